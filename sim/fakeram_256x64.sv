@@ -1,0 +1,52 @@
+// ============================================================================
+// fakeram_256x64.sv : simulation model of the 256x64 table SRAM
+// ============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+  logic        address_known;
+  logic        write_sure;
+  logic        write_maybe;
+
+  assign address_known = (^addr_in !== 1'bx);
+  assign write_sure    = (ce_in === 1'b1) && (we_in === 1'b1) && address_known;
+  assign write_maybe   = (ce_in !== 1'b0) && (we_in !== 1'b0) && !write_sure;
+
+  // --------------------------------------------------------------------------
+  // Read port
+  // --------------------------------------------------------------------------
+  // A write edge also reads, and rd_out then gives the word as it was before
+  // the write. The output holds while the SRAM is deselected.
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      rd_out <= memory[addr_in];
+    end else if (ce_in !== 1'b0) begin
+      rd_out <= 'x;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write port
+  // --------------------------------------------------------------------------
+  // An unknown enable or address makes every word it may have hit unknown.
+  always_ff @(posedge clk) begin
+    if (write_sure) begin
+      memory[addr_in] <= wd_in;
+    end else if (write_maybe && address_known) begin
+      memory[addr_in] <= 'x;
+    end else if (write_maybe) begin
+      for (int word = 0; word < 256; word++) begin
+        memory[word] <= 'x;
+      end
+    end
+  end
+
+endmodule
