@@ -1,0 +1,508 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py : writes the playback cases under tests/cases
+# =============================================================================
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import aru_model as model  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# -----------------------------------------------------------------------------
+# Vector format
+# -----------------------------------------------------------------------------
+
+# name, elements, bits an element; most significant first
+STIM_LAYOUT = (
+    ("pad",        1,  2),
+    ("hint_level", 2,  2),
+    ("hint_port",  2,  6),
+    ("hint_valid", 2,  1),
+    ("dep_depth",  8,  8),
+    ("dep_port",   8,  6),
+    ("dep_valid",  8,  1),
+    ("hdr_data",   16, 32),
+    ("hdr_valid",  16, 1),
+)
+STIM_BITS = sum(count * width for _, count, width in STIM_LAYOUT)
+STIM_DIGITS = STIM_BITS // 4
+EXPECT_DIGITS = (16 * model.LANES + model.LANES) // 4
+IDLE_TAIL_MIN = 10
+
+
+def pack_stim(inputs):
+    line = 0
+    for name, count, width in STIM_LAYOUT:
+        values = [0] if name == "pad" else getattr(inputs, name)
+        vector = 0
+        for index in range(count):
+            vector |= values[index] << (width * index)
+        line = line << (count * width) | vector
+    return f"{line:0{STIM_DIGITS}x}"
+
+
+def unpack_stim(text):
+    line = int(text, 16)
+    inputs = model.CycleInputs()
+    for name, count, width in reversed(STIM_LAYOUT):
+        vector = line & ((1 << (count * width)) - 1)
+        line >>= count * width
+        if name == "pad":
+            continue
+        mask = (1 << width) - 1
+        setattr(inputs, name,
+                [(vector >> (width * index)) & mask for index in range(count)])
+    return inputs
+
+
+def pack_expect(decisions):
+    dec_valid, dec_data = model.port_values(decisions)
+    return f"{dec_data << model.LANES | dec_valid:0{EXPECT_DIGITS}x}"
+
+
+# -----------------------------------------------------------------------------
+# Stimulus building
+# -----------------------------------------------------------------------------
+
+
+def header_word(rng, group, detour=None, flow=None, vc=None, tag=None):
+    # Bits 23 to 17 stay random, because the block must ignore them.
+    word = rng.getrandbits(32) & ~0x1FF
+    word |= group
+    if detour is None:
+        detour = int(rng.getrandbits(2) == 0)
+    word |= detour << 8
+    if vc is not None:
+        word = word & ~(0x3 << 9) | vc << 9
+    if tag is not None:
+        word = word & ~(0x3F << 11) | tag << 11
+    if flow is not None:
+        word = word & ~(0xFF << 24) | flow << 24
+    return word
+
+
+def flow_for_hash(rng, group, hash_value):
+    high = rng.getrandbits(4)
+    low = hash_value ^ high ^ (group & 0xF) ^ (group >> 4)
+    return high << 4 | low
+
+
+def random_depth(rng):
+    # Mostly shallow queues, so that in-flight counts matter, with some
+    # reports past the saturation value.
+    if rng.getrandbits(3) == 0:
+        return rng.getrandbits(8)
+    return rng.getrandbits(5)
+
+
+class Schedule:
+
+    def __init__(self, length):
+        self.cycles = [model.CycleInputs() for _ in range(length)]
+
+    def header(self, cycle, lane, word):
+        self.cycles[cycle].hdr_valid[lane] = 1
+        self.cycles[cycle].hdr_data[lane] = word
+
+    def depth(self, cycle, channel, port, value):
+        inputs = self.cycles[cycle]
+        inputs.dep_valid[channel] = 1
+        inputs.dep_port[channel] = port
+        inputs.dep_depth[channel] = value
+
+    def hint(self, cycle, channel, port, level):
+        inputs = self.cycles[cycle]
+        inputs.hint_valid[channel] = 1
+        inputs.hint_port[channel] = port
+        inputs.hint_level[channel] = level
+
+    def random_reports(self, cycle, rng, one_in=1, avoid=()):
+        ports = [port for port in range(model.PORTS) if port not in avoid]
+        for channel in range(model.DEPTH_CHANNELS):
+            if rng.randrange(one_in) == 0:
+                self.depth(cycle, channel, ports[rng.randrange(len(ports))],
+                           random_depth(rng))
+        for channel in range(model.HINT_CHANNELS):
+            if rng.randrange(one_in) == 0:
+                self.hint(cycle, channel, ports[rng.randrange(len(ports))],
+                          rng.getrandbits(2))
+
+    def fill_idle(self, mode, rng=None):
+        # "hold" keeps the last value on an idle lane or channel, as a bus
+        # would, "junk" drives random data that the block must ignore, and
+        # "zero" leaves it at 0.
+        groups = (("hdr_valid", ("hdr_data",), 32),
+                  ("dep_valid", ("dep_port", "dep_depth"), 8),
+                  ("hint_valid", ("hint_port", "hint_level"), 6))
+        previous = model.CycleInputs()
+        for inputs in self.cycles:
+            for valid_name, data_names, width in groups:
+                for index, valid in enumerate(getattr(inputs, valid_name)):
+                    if valid or mode == "zero":
+                        continue
+                    for name in data_names:
+                        if mode == "hold":
+                            value = getattr(previous, name)[index]
+                        else:
+                            value = rng.getrandbits(width)
+                        getattr(inputs, name)[index] = value
+            previous = inputs
+        self.clip_fields()
+
+    def clip_fields(self):
+        for inputs in self.cycles:
+            inputs.dep_port = [port & 0x3F for port in inputs.dep_port]
+            inputs.hint_port = [port & 0x3F for port in inputs.hint_port]
+            inputs.hint_level = [level & 0x3 for level in inputs.hint_level]
+
+
+def entry_from_slots(slots, rng=None):
+    # Invalid slots carry random port and spare bits where rng is given.
+    entry = 0
+    for slot in range(model.SLOTS):
+        if slot in slots:
+            spare = rng.getrandbits(1) if rng else 0
+            value = 0x80 | spare << 6 | slots[slot]
+        else:
+            value = rng.getrandbits(7) if rng else 0
+        entry |= value << (8 * slot)
+    return entry
+
+
+def random_entry(rng):
+    kind = rng.randrange(32)
+    if kind < 22:
+        masks = (0xF, 0xF)
+    elif kind < 28:
+        masks = (sparse_mask(rng), sparse_mask(rng))
+    elif kind < 31:
+        filled = rng.getrandbits(4) or 0x1
+        masks = (filled, 0) if rng.getrandbits(1) else (0, filled)
+    else:
+        masks = (0, 0)
+    slots = {}
+    for path_class, mask in enumerate(masks):
+        for position in range(model.CLASS_SLOTS):
+            if mask >> position & 1:
+                slots[4 * path_class + position] = rng.randrange(model.PORTS)
+    return entry_from_slots(slots, rng)
+
+
+def sparse_mask(rng):
+    while True:
+        mask = rng.getrandbits(4)
+        if bin(mask).count("1") in (1, 2):
+            return mask
+
+
+def random_table(rng):
+    return [random_entry(rng) for _ in range(model.GROUPS)]
+
+
+def random_weights(rng):
+    return model.Weights(wmin=1 + rng.randrange(7),
+                         wnonmin=1 + rng.randrange(7),
+                         hint_weight=1 + rng.randrange(7),
+                         offset=1 + rng.randrange(48)).pack()
+
+
+# -----------------------------------------------------------------------------
+# Load cases
+# -----------------------------------------------------------------------------
+
+TABLE_SEED = 0x5A17
+
+
+def load_case(seed, length, header_one_in, report_one_in, idle_tail,
+              weights_seed=None):
+    table = random_table(random.Random(TABLE_SEED))
+    weights = random_weights(random.Random(weights_seed or TABLE_SEED))
+    rng = random.Random(seed)
+    schedule = Schedule(length)
+    for cycle in range(length - idle_tail):
+        for lane in range(model.LANES):
+            if header_one_in and rng.randrange(header_one_in) == 0:
+                schedule.header(cycle, lane,
+                                header_word(rng, rng.randrange(model.GROUPS)))
+        schedule.random_reports(cycle, rng, report_one_in)
+    schedule.fill_idle("hold")
+    return table, weights, schedule.cycles
+
+
+def case_workload():
+    return load_case(seed=101, length=1500, header_one_in=1,
+                     report_one_in=1, idle_tail=20)
+
+
+def case_partial():
+    return load_case(seed=102, length=1500, header_one_in=4,
+                     report_one_in=1, idle_tail=20)
+
+
+def case_idle():
+    return load_case(seed=103, length=1500, header_one_in=0,
+                     report_one_in=8, idle_tail=0)
+
+
+def case_after_reset():
+    # Same table as the load cases, because a core reset keeps the table,
+    # but other weights, because it clears them.
+    return load_case(seed=106, length=200, header_one_in=1,
+                     report_one_in=1, idle_tail=20, weights_seed=0x7E5E)
+
+
+# -----------------------------------------------------------------------------
+# Hot port
+# -----------------------------------------------------------------------------
+
+HOT_PORT = 5
+HOT_NONMINIMAL_PORT = 40
+COLD_PORT = 9
+HOT_PROBES = {252: (HOT_PORT, COLD_PORT),
+              253: (COLD_PORT, HOT_PORT),
+              254: (HOT_NONMINIMAL_PORT, COLD_PORT),
+              255: (COLD_PORT, HOT_NONMINIMAL_PORT)}
+HOT_BUSY = 40
+HOT_SETTLE = 50
+HOT_FIRST_PROBE = 80
+HOT_SECOND_PROBE = 105
+
+
+def case_hotport():
+    rng = random.Random(104)
+    table = []
+    for entry in range(model.GROUPS):
+        if entry in HOT_PROBES:
+            first, second = HOT_PROBES[entry]
+            table.append(entry_from_slots({0: first, 1: second}))
+        else:
+            slots = {slot: HOT_PORT for slot in range(4)}
+            slots.update({slot: HOT_NONMINIMAL_PORT for slot in range(4, 8)})
+            table.append(entry_from_slots(slots))
+    weights = model.Weights(wmin=1, wnonmin=0, hint_weight=1, offset=8).pack()
+
+    schedule = Schedule(HOT_SECOND_PROBE + 25)
+
+    # busy phase, with depth reports on both hot ports in every cycle
+    for cycle in range(HOT_BUSY):
+        for lane in range(model.LANES):
+            group = rng.randrange(min(HOT_PROBES))
+            schedule.header(cycle, lane,
+                            header_word(rng, group,
+                                        detour=rng.getrandbits(1)))
+        schedule.random_reports(cycle, rng)
+        schedule.depth(cycle, 0, HOT_PORT, rng.getrandbits(4))
+        schedule.depth(cycle, 1, HOT_NONMINIMAL_PORT, rng.getrandbits(4))
+
+    # equal depth and hint on the probed ports once traffic stops
+    schedule.depth(HOT_SETTLE, 0, HOT_PORT, 6)
+    schedule.depth(HOT_SETTLE, 1, HOT_NONMINIMAL_PORT, 6)
+    schedule.depth(HOT_SETTLE, 2, COLD_PORT, 6)
+    schedule.hint(HOT_SETTLE, 0, HOT_PORT, 1)
+    schedule.hint(HOT_SETTLE, 1, COLD_PORT, 1)
+    schedule.hint(HOT_SETTLE + 1, 0, HOT_NONMINIMAL_PORT, 1)
+    quiet = (HOT_PORT, HOT_NONMINIMAL_PORT, COLD_PORT)
+    for cycle in range(HOT_SETTLE + 2, len(schedule.cycles) - 20):
+        schedule.random_reports(cycle, rng, avoid=quiet)
+
+    # one probe a lane, both orders of the two slots in every tile
+    for cycle, groups in ((HOT_FIRST_PROBE, (252, 253)),
+                          (HOT_SECOND_PROBE, (254, 255))):
+        for lane in range(model.LANES):
+            schedule.header(cycle, lane, header_word(rng, groups[lane % 2]))
+
+    schedule.fill_idle("zero")
+    return table, weights, schedule.cycles
+
+
+# -----------------------------------------------------------------------------
+# Candidate pick, no-route and ties
+# -----------------------------------------------------------------------------
+
+PICK_SINGLE_MINIMAL = range(0, 4)
+PICK_SINGLE_NONMINIMAL = range(4, 8)
+PICK_SINGLE_WITH_FULL = range(8, 12)
+PICK_NO_SLOT = 12
+PICK_PORT_ZERO = 13
+PICK_ZERO_PROBES = (14, 15)
+PICK_NO_ROUTE_BURST = 20
+PICK_FIRST_ZERO_PROBE = 34
+PICK_SECOND_ZERO_PROBE = 60
+PICK_TIE_CYCLE = 70
+
+# lane: (entry, hash, detour, vc)
+PICK_TIES = {
+    0: (16, 0x3, 0, 0),
+    1: (16, 0x0, 0, 1),
+    2: (17, 0xC, 0, 2),
+    3: (17, 0x0, 0, 0),
+    4: (18, 0x0, 0, 1),
+    5: (19, 0x0, 0, 3),
+    6: (19, 0x0, 0, 1),
+    7: (19, 0x0, 1, 2),
+    8: (20, 0x0, 0, 0),
+    9: (21, 0x0, 0, 0),
+    10: (22, 0x0, 0, 0),
+    11: (22, 0x0, 1, 0),
+    12: (PICK_NO_SLOT, 0x0, 0, 2),
+}
+
+
+def pick_table(rng):
+    table = [0] * model.GROUPS
+    for slot in range(4):
+        table[PICK_SINGLE_MINIMAL[slot]] = entry_from_slots({slot: 10 + slot},
+                                                            rng)
+        table[PICK_SINGLE_NONMINIMAL[slot]] = entry_from_slots(
+            {4 + slot: 20 + slot}, rng)
+        full = {4 + other: 28 + other for other in range(4)}
+        full[slot] = 24 + slot
+        table[PICK_SINGLE_WITH_FULL[slot]] = entry_from_slots(full, rng)
+    table[PICK_NO_SLOT] = entry_from_slots({}, rng)
+    table[PICK_PORT_ZERO] = entry_from_slots({2: 0}, rng)
+    table[14] = entry_from_slots({0: 0, 1: 1}, rng)
+    table[15] = entry_from_slots({0: 1, 1: 0}, rng)
+    table[16] = entry_from_slots({0: 40, 3: 41}, rng)
+    table[17] = entry_from_slots({4: 42, 7: 43}, rng)
+    table[18] = entry_from_slots({0: 44, 4: 45}, rng)
+    table[19] = entry_from_slots({0: 46, 4: 47}, rng)
+    table[20] = entry_from_slots({1: 48, 2: 49}, rng)
+    table[21] = entry_from_slots({1: 50, 2: 51}, rng)
+    table[22] = entry_from_slots({5: 52, 6: 53}, rng)
+    return table
+
+
+def case_pick():
+    rng = random.Random(105)
+    table = pick_table(rng)
+    weights = model.Weights(wmin=0, wnonmin=0, hint_weight=2, offset=4).pack()
+    schedule = Schedule(PICK_TIE_CYCLE + 25)
+
+    # every hash on single-slot entries, then detour on a minimal-less entry
+    headers = []
+    for entries, detour in ((PICK_SINGLE_MINIMAL, 1),
+                            (PICK_SINGLE_NONMINIMAL, 0),
+                            (PICK_SINGLE_WITH_FULL, 1),
+                            (PICK_SINGLE_NONMINIMAL, 1)):
+        for entry in entries:
+            for hash_value in range(16):
+                flow = flow_for_hash(rng, entry, hash_value)
+                headers.append(header_word(rng, entry, detour, flow))
+    for index, word in enumerate(headers):
+        schedule.header(index // model.LANES, index % model.LANES, word)
+
+    # routed decisions on port 0 mixed with no-route ones
+    routed_on_zero = 0
+    for cycle in range(PICK_NO_ROUTE_BURST, PICK_NO_ROUTE_BURST + 8):
+        for lane in range(model.LANES):
+            if (cycle + lane) % 2 == 0:
+                word = header_word(rng, PICK_PORT_ZERO)
+                routed_on_zero += 1
+            elif lane % 4 == 1:
+                word = header_word(rng, PICK_NO_SLOT)
+            else:
+                word = header_word(rng, PICK_SINGLE_NONMINIMAL[lane % 4],
+                                   detour=1)
+            schedule.header(cycle, lane, word)
+
+    # Port 1 is given a depth equal to the routed count on port 0, so the
+    # probes tie only if every tile counts exactly the routed decisions.
+    schedule.depth(PICK_FIRST_ZERO_PROBE - 4, 3, 1, routed_on_zero)
+    schedule.depth(PICK_SECOND_ZERO_PROBE - 15, 3, 1, 0)
+    for cycle in (PICK_FIRST_ZERO_PROBE, PICK_SECOND_ZERO_PROBE):
+        for lane in range(model.LANES):
+            schedule.header(cycle, lane,
+                            header_word(rng, PICK_ZERO_PROBES[lane % 2]))
+
+    # equal values within and across classes, and cost order at weight 1
+    tie_depths = {44: 4, 46: 5, 48: 3, 49: 2, 50: 3, 51: 2, 52: 3, 53: 2}
+    for channel, (port, value) in enumerate(tie_depths.items()):
+        schedule.depth(PICK_TIE_CYCLE - 4, channel, port, value)
+    schedule.hint(PICK_TIE_CYCLE - 4, 0, 51, 1)
+    for lane, (entry, hash_value, detour, vc) in PICK_TIES.items():
+        flow = flow_for_hash(rng, entry, hash_value)
+        schedule.header(PICK_TIE_CYCLE, lane,
+                        header_word(rng, entry, detour, flow, vc))
+
+    schedule.fill_idle("junk", rng)
+    return table, weights, schedule.cycles
+
+
+# -----------------------------------------------------------------------------
+# Writing
+# -----------------------------------------------------------------------------
+
+CASES = {
+    "workload": case_workload,
+    "partial": case_partial,
+    "idle": case_idle,
+    "hotport": case_hotport,
+    "pick": case_pick,
+    "after_reset": case_after_reset,
+}
+
+
+def run_model(table, weights, cycles):
+    block = model.AruModel(table, weights)
+    return [block.step(inputs) for inputs in cycles]
+
+
+def check_case(name, cycles, outputs):
+    headers = sum(sum(inputs.hdr_valid) for inputs in cycles)
+    decisions = sum(d is not None for lanes in outputs for d in lanes)
+    if headers != decisions:
+        raise RuntimeError(f"{name}: {headers} headers but {decisions} "
+                           f"decisions")
+    if any(any(inputs.hdr_valid) for inputs in cycles[-IDLE_TAIL_MIN:]):
+        raise RuntimeError(f"{name}: fewer than {IDLE_TAIL_MIN} idle cycles "
+                           f"at the end")
+
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(folder, name, table, weights, cycles):
+    outputs = run_model(table, weights, cycles)
+    check_case(name, cycles, outputs)
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "table.hex", [f"{entry:016x}" for entry in table])
+    write_lines(folder / "weights.hex", [f"{weights:08x}"])
+    write_lines(folder / "length.hex", [f"{len(cycles):08x}"])
+    write_lines(folder / "stim.hex", [pack_stim(inputs) for inputs in cycles])
+    write_lines(folder / "expect.hex",
+                [pack_expect(decisions) for decisions in outputs])
+    return outputs
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the playback cases.")
+    parser.add_argument("--out", type=Path, default=CASES_DIR,
+                        help="folder that receives one folder a case")
+    parser.add_argument("cases", nargs="*", metavar="CASE",
+                        help="cases to write, all when none is named")
+    args = parser.parse_args(argv)
+    unknown = sorted(set(args.cases) - set(CASES))
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}; the cases are "
+                     f"{', '.join(CASES)}")
+
+    for name in args.cases or CASES:
+        table, weights, cycles = CASES[name]()
+        outputs = write_case(args.out / name, name, table, weights, cycles)
+        decisions = [d for lanes in outputs for d in lanes if d is not None]
+        nonminimal = sum(d.path_class for d in decisions)
+        no_route = sum(d.no_route for d in decisions)
+        print(f"{name:12s} {len(cycles):5d} cycles {len(decisions):6d} "
+              f"decisions {nonminimal:6d} non-minimal {no_route:5d} no-route")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
