@@ -24,4 +24,108 @@ module aru_tile
   output logic [TILE_CHAINS-1:0]              scan_out
 );
 
+  // --------------------------------------------------------------------------
+  // Reset, strap and configuration pins
+  // --------------------------------------------------------------------------
+
+  logic               rst_n;
+  logic [2:0]         tile_id_q;
+  logic [CFG_W-1:0]   cfg_q;
+
+  // last stage of the core reset tree
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    tile_id_q <= tile_id;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      cfg_q <= '0;
+    end else begin
+      cfg_q <= cfg;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Load copy
+  // --------------------------------------------------------------------------
+
+  logic [PORTS-1:0][DEPTH_W-1:0]     port_depth;
+  logic [PORTS-1:0][HINT_W-1:0]      port_hint;
+  logic [LANES-1:0]                  new_valid;
+  logic [LANES-1:0][PORT_W-1:0]      new_port;
+  logic [LANES-1:0]                  retire_valid;
+  logic [LANES-1:0][PORT_W-1:0]      retire_port;
+
+  aru_tile_load_copy u_load_copy (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .bcast        (bcast),
+    .port_depth   (port_depth),
+    .port_hint    (port_hint),
+    .new_valid    (new_valid),
+    .new_port     (new_port),
+    .retire_valid (retire_valid),
+    .retire_port  (retire_port)
+  );
+
+  // --------------------------------------------------------------------------
+  // In-flight counts
+  // --------------------------------------------------------------------------
+
+  logic [PORTS-1:0][INFLIGHT_W-1:0]       port_inflight;
+  logic [LANES_PER_TILE-1:0]              own_routed;
+  logic [LANES_PER_TILE-1:0][PORT_W-1:0]  own_port;
+
+  aru_tile_inflight u_inflight (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .tile_id      (tile_id_q),
+    .own_routed   (own_routed),
+    .own_port     (own_port),
+    .new_valid    (new_valid),
+    .new_port     (new_port),
+    .retire_valid (retire_valid),
+    .retire_port  (retire_port),
+    .count        (port_inflight)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < LANES_PER_TILE; lane++) begin : g_lane
+    aru_tile_lane u_lane (
+      .core_clk      (core_clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .cfg           (cfg_q),
+      .lane_valid    (lane_valid[lane]),
+      .lane_entry    (lane_entry[ENTRY_W * lane +: ENTRY_W]),
+      .lane_side     (lane_side[SIDE_W * lane +: SIDE_W]),
+      .port_depth    (port_depth),
+      .port_hint     (port_hint),
+      .port_inflight (port_inflight),
+      .own_routed    (own_routed),
+      .own_port      (own_port),
+      .dec_valid     (dec_valid[lane]),
+      .dec_data      (dec_data[DEC_W * lane +: DEC_W]),
+      .dec_routed    (own_routed[lane])
+    );
+
+    assign own_port[lane] = dec_data[DEC_W * lane + DEC_PORT_LSB +: PORT_W];
+  end
+
+  // --------------------------------------------------------------------------
+  // Scan
+  // --------------------------------------------------------------------------
+
+  // The chains are stitched in the layout.
+  assign scan_out = '0;
+
 endmodule

@@ -1,0 +1,122 @@
+// ============================================================================
+// aru_tile_load_copy.sv : broadcast pin registers and port load copy
+// ============================================================================
+
+module aru_tile_load_copy
+  import aru_pkg::*;
+(
+  input  logic                             core_clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic [BCAST_W-1:0]               bcast,
+
+  output logic [PORTS-1:0][DEPTH_W-1:0]    port_depth,
+  output logic [PORTS-1:0][HINT_W-1:0]     port_hint,
+  output logic [LANES-1:0]                 new_valid,
+  output logic [LANES-1:0][PORT_W-1:0]     new_port,
+  output logic [LANES-1:0]                 retire_valid,
+  output logic [LANES-1:0][PORT_W-1:0]     retire_port
+);
+
+  localparam int GROUP_PORTS = 8;
+  localparam int PORT_GROUPS = PORTS / GROUP_PORTS;
+
+  // --------------------------------------------------------------------------
+  // Port state, one clock gate for eight ports
+  // --------------------------------------------------------------------------
+
+  for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_group
+    logic [GROUP_PORTS-1:0] update;
+    logic                   group_clk;
+
+    for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_update
+      assign update[i] = bcast[PSTATE_W * (GROUP_PORTS * group + i) + PSTATE_UPDATE_BIT];
+    end
+
+    aru_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (|update || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_port
+      localparam int PORT = GROUP_PORTS * group + i;
+      localparam int LSB  = PSTATE_W * PORT;
+
+      logic [DEPTH_W-1:0] depth;
+      logic [HINT_W-1:0]  hint;
+
+      always_ff @(posedge group_clk) begin
+        if (!rst_n) begin
+          depth <= '0;
+          hint  <= '0;
+        end else if (update[i]) begin
+          depth <= bcast[LSB +: DEPTH_W];
+          hint  <= bcast[LSB + PSTATE_HINT_LSB +: HINT_W];
+        end
+      end
+
+      assign port_depth[PORT] = depth;
+      assign port_hint[PORT]  = hint;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // New and retire slots
+  // --------------------------------------------------------------------------
+
+  // The path class of a slot is not kept, because the counts are per port.
+  logic [LANES-1:0] new_seen;
+  logic [LANES-1:0] retire_seen;
+
+  for (genvar n = 0; n < LANES; n++) begin : g_slot
+    localparam int NEW_LSB    = BCAST_NEW_LSB + BSLOT_W * n;
+    localparam int RETIRE_LSB = BCAST_RET_LSB + BSLOT_W * n;
+
+    logic              new_clk;
+    logic              retire_clk;
+    logic [PORT_W-1:0] new_held;
+    logic [PORT_W-1:0] retire_held;
+
+    assign new_seen[n]    = bcast[NEW_LSB + BSLOT_VALID_BIT];
+    assign retire_seen[n] = bcast[RETIRE_LSB + BSLOT_VALID_BIT];
+
+    aru_clock_gate u_new_gate (
+      .clk         (core_clk),
+      .enable      (new_seen[n]),
+      .test_enable (scan_en),
+      .gated_clk   (new_clk)
+    );
+
+    aru_clock_gate u_retire_gate (
+      .clk         (core_clk),
+      .enable      (retire_seen[n]),
+      .test_enable (scan_en),
+      .gated_clk   (retire_clk)
+    );
+
+    always_ff @(posedge new_clk) begin
+      new_held <= bcast[NEW_LSB +: PORT_W];
+    end
+
+    always_ff @(posedge retire_clk) begin
+      retire_held <= bcast[RETIRE_LSB +: PORT_W];
+    end
+
+    assign new_port[n]    = new_held;
+    assign retire_port[n] = retire_held;
+  end
+
+  // valid bits load every cycle
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      new_valid    <= '0;
+      retire_valid <= '0;
+    end else begin
+      new_valid    <= new_seen;
+      retire_valid <= retire_seen;
+    end
+  end
+
+endmodule
