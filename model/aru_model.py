@@ -385,6 +385,8 @@ class AruModel:
         return depth, hint
 
     def step(self, inputs):
+        # Each register is loaded from the value its source held during this
+        # cycle, so every source is read before it is written.
         decisions = list(self.d1)
 
         # decision port and new slots, both from the T4 registers
@@ -395,9 +397,7 @@ class AruModel:
 
         # tiles
         for tile in self.tiles:
-            lanes = range(LANES_PER_TILE * tile.index,
-                          LANES_PER_TILE * (tile.index + 1))
-            tile.step([self.h2[lane] for lane in lanes],
+            tile.step([self.h2[lane] for lane in tile.own_lanes],
                       self.broadcast, self.weights)
 
         # merge and broadcast
