@@ -1,0 +1,78 @@
+# ============================================================================
+# flow.mk : command lines of gatesyn, laypnr and openroad
+# ============================================================================
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+
+GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+LAYPNR_VERSION  := $(shell $(LAYPNR) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+# The flow runs its stages in laypnr. Both names of the netlist are marked
+# old, so that make never runs the flow's own synthesis over it.
+orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+orfs_reports = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
+         WORK_HOME=$(BUILD)/$(1)/orfs PROJECT=$(PROJECT) FLOW_BUILD=$(BUILD) \
+         OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+         DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+         -o $(call orfs_results,$(1))/1_2_yosys.v \
+         -o $(call orfs_results,$(1))/1_2_yosys.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis: level, constraints, macro views, sources
+# ----------------------------------------------------------------------------
+define synthesize
+	@mkdir -p $(BUILD)/$(1)/synth
+	@$(STAGE) --name $(1)-synth --stamp $(BUILD)/$(1)/stamps/synth \
+	  --inputs tools/synth.tcl $(2) $(3) $(4) \
+	  --settings "$(GATESYN_VERSION)" "threads $(THREADS)" \
+	  --outputs $(BUILD)/$(1)/synth/$(1).v -- \
+	  sh -c '$(GATESYN) tools/synth.tcl $(1) $(2) $(BUILD)/$(1)/synth $(THREADS) "$(3)" $(4) \
+	         > $(BUILD)/$(1)/synth/synth.log 2>&1'
+	@cat $(BUILD)/$(1)/synth/summary.rpt
+endef
+
+# ----------------------------------------------------------------------------
+# Floorplan: level, constraints, settings and hooks
+# ----------------------------------------------------------------------------
+define floorplan
+	@$(STAGE) --name $(1)-floorplan --stamp $(BUILD)/$(1)/stamps/floorplan \
+	  --inputs $(BUILD)/$(1)/synth/$(1).v $(2) $(3) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "$(LAYOUT_DONT_USE)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/2_floorplan.odb $(call orfs_results,$(1))/2_floorplan.sdc -- \
+	  sh -c 'mkdir -p $(call orfs_results,$(1)) && \
+	         cp $(BUILD)/$(1)/synth/$(1).v $(call orfs_results,$(1))/1_2_yosys.v && \
+	         cp $(2) $(call orfs_results,$(1))/1_2_yosys.sdc && \
+	         $(call orfs,$(1)) do-1_synth do-floorplan'
+endef
+
+# ----------------------------------------------------------------------------
+# Placement: level, settings and hooks
+# ----------------------------------------------------------------------------
+define place
+	@$(STAGE) --name $(1)-place --stamp $(BUILD)/$(1)/stamps/place \
+	  --inputs $(call orfs_results,$(1))/2_floorplan.odb $(call orfs_results,$(1))/2_floorplan.sdc \
+	           $(2) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "$(LAYOUT_DONT_USE)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/3_place.odb $(call orfs_results,$(1))/3_place.sdc -- \
+	  $(call orfs,$(1)) do-place
+endef
+
+# ----------------------------------------------------------------------------
+# Placed timing, congestion and DEF: level, report script
+# ----------------------------------------------------------------------------
+define report_place
+	@$(STAGE) --name $(1)-report --stamp $(BUILD)/$(1)/stamps/report \
+	  --inputs $(call orfs_results,$(1))/3_place.odb $(call orfs_results,$(1))/3_place.sdc \
+	           $(2) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/3_place.def $(call orfs_reports,$(1))/3_place_timing.rpt -- \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/$(2) RUN_LOG_NAME_STEM=3_report
+	@cat $(call orfs_reports,$(1))/3_place_summary.rpt
+endef
