@@ -18,7 +18,7 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # Vector format
 # -----------------------------------------------------------------------------
 
-# name, elements, bits an element; most significant first
+# fields from the most significant end: name, elements, bits each
 STIM_LAYOUT = (
     ("pad",        1,  2),
     ("hint_level", 2,  2),
