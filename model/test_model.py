@@ -14,7 +14,7 @@ import gen_cases  # noqa: E402
 from aru_model import AruModel, CycleInputs, Decision  # noqa: E402
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Tables, headers and runs
 # -----------------------------------------------------------------------------
 
 
