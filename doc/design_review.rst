@@ -1,0 +1,214 @@
+============================
+Bighornet-ARU design review
+============================
+
+1 Method
+========
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the plan. Each reviewer worked
+concrete cases through the plan step by step and reported a fault only when a
+failing case showed it. The findings are grouped by ordinary operation (O),
+limits, errors and mode changes (L) and budgets (B). A second review, made in
+the same way, found five more cases (S1 to S5). Every one of those five held
+for the plan as written, and their fixes stand in the Bighornet-ARU interface
+specification.
+
+A finding is serious where the case breaks the function or a target as
+planned, and moderate where the fault is confined to one rule, mode, setting
+or margin.
+
+2 Findings
+==========
+
+The findings, their fixes and the test or run that covers each are listed
+below. Section numbers in the fix column refer to the interface specification
+unless the Bighornet-ARU specification is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - O1
+     - A depth update cleared the in-flight counts. Both lanes of tile 0 pick
+       port 5 in cycles 100 to 103, eight decisions. A report sampled in cycle
+       102 holds none of them, yet it clears port 5 in every tile at the end
+       of cycle 105, so a header in cycle 108 costs port 5 at 10 instead of
+       18, and the other tiles lose 14 decisions more.
+     - serious
+     - Each routed decision is retired a fixed 16 cycles after the merge
+       through 16 retire slots in the broadcast. The port state was cut to
+       10 bits to keep the broadcast at 896 bits. Counts of 9 bits add and
+       subtract and are never cleared.
+     - bench run ``hotport``, every decision checked against the reference
+       model and every count back at zero once the last decisions have
+       retired
+   * - O2
+     - Two rules gave the cycle in which ``hdr_ready`` falls. Under the rule
+       "in the access cycle", a header accepted at the end of cycle w - 1
+       reads its SRAM in cycle w, the cycle of a table write, and gets a wrong
+       entry or loses the write.
+     - moderate
+     - One rule. A header accepted at the end of cycle c reads its SRAM in
+       c + 1, so ``hdr_ready`` is low in the cycle before each access (8.3).
+     - bench run ``table_access``, back-to-back headers on every lane across a
+       table write and a table read, checked against the old and new entry
+   * - L1
+     - A fabric reset one fab cycle after the request of a table write
+       cleared the held address and data. The core still saw the request and
+       wrote zeros into entry 0 of all 16 copies. A core reset likewise
+       cleared a counter snapshot, which then read 0 with OKAY.
+     - serious
+     - Four-phase handshake with held address and data that have no reset. A
+       new request waits for the previous acknowledge to fall, the minimum
+       reset lengths cover an open handshake (9.1, 9.2), and a counter read
+       that a core reset overlaps ends with ERROR.
+     - bench runs ``fab_reset`` and ``core_reset``, each reset alone in every
+       cycle of a table write crossing and of a counter read
+   * - L2
+     - With a two-stage reset synchronizer the AHB-Lite slave stayed in reset
+       for two fab cycles after ``fab_rst_n`` rose. A NONSEQ write in the
+       first cycle was taken by a register still in reset and ended OKAY, so
+       the write was lost but reported good. The TAP had the same tail.
+     - serious
+     - The reset ports are synchronous inputs timed in their own domain, with
+       no synchronizer, and the logic runs from the first cycle after release
+       (9.2, 9.3).
+     - bench runs ``fab_reset``, ``core_reset`` and ``mbist``, an AHB write
+       and a TAP instruction in the first cycle after each reset, read back
+   * - L3
+     - After power-up the tables are unwritten. A header on lane 3 read X and
+       gave ``dec_data`` X with ``dec_valid`` 1, and its broadcast slot made
+       the in-flight counts X in every tile. After MBIST every entry is zero,
+       and every lane sent its traffic to port 0.
+     - serious
+     - A ``table_ready`` bit, reset to 0 and cleared by MBIST, holds
+       ``hdr_ready`` low until software sets it (3.2). An entry with no valid
+       slot gives a no-route decision (4.4).
+     - bench runs ``resets`` and ``pick`` (an entry with no valid slot), and
+       the four-state simulation from reset with headers offered before the
+       table is written
+   * - L4
+     - MBIST, about 2,560 core cycles long, held the SRAMs while software
+       wrote entry 40, and the write was dropped with OKAY. A core reset in
+       the middle of a run left the request from the TAP high, so the core
+       ran MBIST again over tables that software had reloaded.
+     - serious
+     - Table accesses during MBIST end with ERROR (8.3). A core reset aborts
+       MBIST, and the TAP reads the run as aborted (10.2).
+     - bench run ``mbist``, a table write during a run and a core reset in
+       mid-run followed by a status read and a table read, and the netlist
+       simulation of MBIST and the TAP
+   * - L5
+     - The flow's shift mode held ``scan_en`` at 1. The ASAP7 clock gate then
+       passes no clock edge in the timer, so the lane, load copy and in-flight
+       registers went untimed in shift and their hold paths were never
+       repaired, while sign-off times them.
+     - moderate
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off mode
+       ``shift`` holds it at 1 (Bighornet-ARU specification, section 9).
+     - sign-off timing in mode ``shift`` at both levels, hold at FF
+   * - L6
+     - In-flight counts of 5 bits reached 31 on a hot port within four cycles.
+       The cost of that port then stopped growing, and every lane kept
+       choosing it until the next depth update.
+     - moderate
+     - Covered by the fix of O1. Counts of 9 bits hold the largest possible
+       value, 260 (Bighornet-ARU specification, section 2).
+     - bench run ``hotport``
+   * - B1
+     - At the busiest cut of the spine about 1,640 long nets cross. A spine of
+       110 um, whose upright SRAM bands take 84 um and block M1 to M4, offers
+       about 1,480 usable tracks, so up to 111% of them would be used.
+     - serious
+     - A logic strip of about 70 um between the bands, a spine of 155 um and a
+       die of about 366 x 325 um, aspect 1.13 (Bighornet-ARU specification,
+       section 12). SRAMs turned R90 are judged at global route.
+     - global route of the top with the full broadcast, no overflow, with the
+       congestion map kept
+   * - B2
+     - The T4 loop held two weight multiplies after the best-of-two selects,
+       about 995 ps at SS by hand estimate and 1,070 ps with OCV and
+       uncertainty, against the 833 ps period.
+     - serious
+     - The weights are applied in T3 as W x (cost + k) for k = 0, 1 and 2, and
+       T4 only compares and selects, about 710 ps by hand estimate.
+     - placed timing of the tile at SS with scan, clock gates, OCV and
+       uncertainty, with the T4 loop path reported
+   * - B3
+     - The power that does not depend on headers (8,064 broadcast flops
+       clocked in every cycle, the clock trunks, leakage and updates) came to
+       22 to 30% of full load. Partial load then reached 42 to 48% against the
+       limit of 40%, and idle stood at its limit of 15%.
+     - moderate
+     - The pin registers of a tile are its load copy and load only under
+       their update bits, slots load only when valid, and the state and
+       delay registers of the top are gated the same way.
+     - power of the three workloads from netlist activity at SS, with the
+       share that does not depend on headers reported
+   * - S1
+     - The candidate pick ignored the valid bits. With only slot 0 valid in
+       the minimal class, a hash could pick slots 1 and 3, and a detoured
+       header got no route although slot 0 held one. This held for the plan.
+     - serious
+     - The pick searches among the valid slots from the hash start (4.2), so a
+       class with any valid slot always yields a candidate. The latency stays
+       seven cycles.
+     - bench run ``pick``
+   * - S2
+     - MBIST could start by itself with TCK stopped. ``tap_trst_n`` is
+       synchronous to TCK, so without TCK the request flop may come up at 1,
+       and every core reset then started a run that wiped the tables. This
+       held for the plan.
+     - serious
+     - The core's synchronizer for the request resets to 1, and a request
+       counts only once it has been seen low after each core reset. While it
+       waits, the TAP reads the run as aborted (10.2).
+     - bench run ``mbist``, with the request held high and TCK stopped across
+       a core reset
+   * - S3
+     - No-route decisions corrupted the in-flight counts. A no-route decision
+       carries port 0. The deciding tile did not add it, but the top sent it
+       for retire, so the count of port 0 in that tile ended one low, and
+       from zero it wrapped to 511.
+       Had it been added, every tile would have counted a port that was never
+       used. This held for the plan.
+     - serious
+     - A no-route decision is never counted. The tile does not add it, and the
+       top sends its new and retire slots with valid 0 (4.5, 7).
+     - bench run ``pick``
+   * - S4
+     - A depth or hint report in the first cycle after a core reset was taken
+       by the top while the tiles, released later through the reset tree,
+       missed it. The state of the top then did not change, so the report was
+       never sent again and the tiles kept depth 0 for that port. This held
+       for the plan.
+     - moderate
+     - Every core register of the top and of the tiles leaves reset on the
+       same third stage of the reset tree, and reports are taken only from
+       then on (9.1). The top never holds a value that the tiles lack.
+     - bench run ``core_reset``, a report in the first cycle taken, seen by a
+       later probe
+   * - S5
+     - A zero weight made the choice within a class ignore the cost. With
+       ``wmin`` at 0, 0 x 100 ties 0 x 3, and the lower slot won whatever its
+       load. This held for the plan.
+     - moderate
+     - Each weight is its register field plus one, so it is never zero (4.3).
+     - bench run ``pick``
+
+3 Status of the tests
+=====================
+
+The bench runs named above belong to the project's testbench. The four-state
+simulation from reset is a short simulation script of the project's, and the
+placed timing of the tile and the global route of the top are runs of the
+flow. Sign-off timing in mode ``shift``, the power of the three workloads and
+the netlist simulation of MBIST and the TAP belong to the later full pass.
+This table records no results. The run records of the project give the
+outcome of each run as it is made.
