@@ -1,0 +1,67 @@
+# ============================================================================
+# Makefile : synthesis and layout of the routing unit
+# ============================================================================
+
+PROJECT   := $(abspath .)
+BUILD     := $(PROJECT)/build/flow
+THREADS   := 8
+FLOW_HOME ?= /opt/orfs/flow
+STAGE     := python3 $(PROJECT)/flow/stage.py
+
+export FLOW_HOME
+
+# Cells that the layout may not place. Unlike synthesis, the layout may size
+# the scan flops and the instantiated clock gates.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
+
+include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+RTL_COMMON := rtl/aru_pkg.sv rtl/aru_clock_gate.sv rtl/aru_sync.sv
+TILE_RTL   := $(RTL_COMMON) $(sort $(wildcard rtl/aru_tile*.sv))
+
+# ----------------------------------------------------------------------------
+# aru_tile
+# ----------------------------------------------------------------------------
+TILE_SDC         := constraints/aru_tile_func.sdc
+TILE_FLOORPLAN   := flow/aru_tile/config.mk flow/aru_tile/floorplan.tcl flow/scan_swap.tcl \
+                    flow/aru_tile/pins.tcl flow/aru_tile/pdn.tcl
+TILE_PLACE       := flow/aru_tile/config.mk flow/place_repair.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place
+tile-synth:
+	$(call synthesize,aru_tile,$(TILE_SDC),,$(TILE_RTL))
+
+tile-floorplan: tile-synth
+	$(call floorplan,aru_tile,$(TILE_SDC),$(TILE_FLOORPLAN))
+
+tile-place: tile-floorplan
+	$(call place,aru_tile,$(TILE_PLACE))
+	$(call report_place,aru_tile,flow/report_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(ASAP7_LEF)/fakeram_256x64.lef
+CHECK     := python3 flow/check_floorplan.py --lef $(CHECK_LEF)
+
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: tile-place floorplan-check-bad
+	$(CHECK) --def $(call orfs_results,aru_tile)/3_place.def \
+	         --settings flow/aru_tile/config.mk --limits signoff/aru_tile.limits.toml
+
+# The failing case must fail, and on each of its six faults.
+floorplan-check-bad:
+	@mkdir -p $(BUILD)
+	@if $(CHECK) --def tests/cases/floorplan_bad/bad.def --settings tests/cases/floorplan_bad/config.mk \
+	             --limits signoff/aru_tile.limits.toml > $(BUILD)/floorplan_bad.txt; then \
+	   cat $(BUILD)/floorplan_bad.txt; echo "floorplan check passed a bad floorplan"; exit 1; fi
+	@for kind in utilization keep-out "pin side" "pin layer" "macro orientation" "routing layer"; do \
+	   grep -q "^FAIL $$kind:" $(BUILD)/floorplan_bad.txt || \
+	     { cat $(BUILD)/floorplan_bad.txt; echo "floorplan check missed a fault of $$kind"; exit 1; }; done
+	@echo "floorplan check fails the bad case on all six rules, as it must"

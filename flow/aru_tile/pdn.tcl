@@ -1,0 +1,28 @@
+# ============================================================================
+# pdn.tcl : tile power grid, rails to M6 pins
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+# The M1 rails are doubled on M2, as the cells' rails are laid, which halves
+# their resistance and gives the stacks to M5 a landing in every row.
+# Straps of 5.4 um on M5 and 10.8 um on M6 keep the tile's static drop near
+# 1.4 mV at full load, against its 3.8 mV share (0.6% of 0.63 V). The M6
+# straps are the tile's supply pins, met by the top's M7 straps.
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 1.20
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 2.70
+
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
