@@ -51,4 +51,149 @@ module aru_control
   input  logic [LANES*DEC_W-1:0]      dec_data
 );
 
+  // --------------------------------------------------------------------------
+  // Crossing between the fabric and the core
+  // --------------------------------------------------------------------------
+  logic               cross_request;
+  logic               cross_write;
+  logic [9:0]         cross_address;
+  logic [31:0]        cross_wdata;
+  logic [31:0]        cross_low;
+  logic               cross_ack;
+  logic [ENTRY_W-1:0] cross_rdata;
+  logic               cross_error;
+  logic               core_reset_flag;
+
+  // --------------------------------------------------------------------------
+  // Core-side links
+  // --------------------------------------------------------------------------
+  logic               mbist_want;
+  logic               mbist_grant;
+  logic               mbist_busy;
+  logic               snapshot;
+  logic [LANES-1:0]   counter_lane;
+  logic [2:0]         counter_kind;
+  logic [31:0]        counter_value;
+
+  // --------------------------------------------------------------------------
+  // MBIST request and status between the TAP and the core
+  // --------------------------------------------------------------------------
+  logic               mbist_request;
+  logic               status_busy;
+  logic               status_done;
+  logic               status_pass;
+  logic               status_blocked;
+  logic [LANES-1:0]   status_fail_mask;
+
+  // --------------------------------------------------------------------------
+  // Fabric clock
+  // --------------------------------------------------------------------------
+  aru_ahb_slave u_ahb (
+    .fab_clk         (fab_clk),
+    .fab_rst_n       (fab_rst_n),
+    .scan_en         (scan_en),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .cross_request   (cross_request),
+    .cross_write     (cross_write),
+    .cross_address   (cross_address),
+    .cross_wdata     (cross_wdata),
+    .cross_low       (cross_low),
+    .cross_ack       (cross_ack),
+    .cross_rdata     (cross_rdata),
+    .cross_error     (cross_error),
+    .core_reset_flag (core_reset_flag)
+  );
+
+  // --------------------------------------------------------------------------
+  // Core clock
+  // --------------------------------------------------------------------------
+  aru_core_regs u_core (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
+    .cross_request   (cross_request),
+    .cross_write     (cross_write),
+    .cross_address   (cross_address),
+    .cross_wdata     (cross_wdata),
+    .cross_low       (cross_low),
+    .cross_ack       (cross_ack),
+    .cross_rdata     (cross_rdata),
+    .cross_error     (cross_error),
+    .core_reset_flag (core_reset_flag),
+    .cfg             (cfg),
+    .lane_allow      (lane_allow),
+    .table_ce        (table_ce),
+    .table_we        (table_we),
+    .table_addr      (table_addr),
+    .table_wdata     (table_wdata),
+    .ram_rdata       (ram_rdata),
+    .mbist_want      (mbist_want),
+    .mbist_busy      (mbist_busy),
+    .mbist_grant     (mbist_grant),
+    .snapshot        (snapshot),
+    .counter_lane    (counter_lane),
+    .counter_kind    (counter_kind),
+    .counter_value   (counter_value)
+  );
+
+  aru_counters u_counters (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
+    .dec_valid       (dec_valid),
+    .dec_data        (dec_data),
+    .snapshot        (snapshot),
+    .counter_lane    (counter_lane),
+    .counter_kind    (counter_kind),
+    .counter_value   (counter_value)
+  );
+
+  aru_mbist u_mbist (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .mbist_request    (mbist_request),
+    .status_busy      (status_busy),
+    .status_done      (status_done),
+    .status_pass      (status_pass),
+    .status_blocked   (status_blocked),
+    .status_fail_mask (status_fail_mask),
+    .want             (mbist_want),
+    .grant            (mbist_grant),
+    .busy             (mbist_busy),
+    .mbist_active     (mbist_active),
+    .mbist_ce         (mbist_ce),
+    .mbist_we         (mbist_we),
+    .mbist_addr       (mbist_addr),
+    .mbist_wdata      (mbist_wdata),
+    .ram_rdata        (ram_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Test clock
+  // --------------------------------------------------------------------------
+  aru_tap u_tap (
+    .tap_tck         (tap_tck),
+    .tap_trst_n      (tap_trst_n),
+    .tap_tms         (tap_tms),
+    .tap_tdi         (tap_tdi),
+    .tap_tdo         (tap_tdo),
+    .scan_en         (scan_en),
+    .mbist_request   (mbist_request),
+    .mbist_busy      (status_busy),
+    .mbist_done      (status_done),
+    .mbist_pass      (status_pass),
+    .mbist_blocked   (status_blocked),
+    .mbist_fail_mask (status_fail_mask)
+  );
+
 endmodule
