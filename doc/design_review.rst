@@ -10,9 +10,8 @@ in it and were given only the requirements and the plan. Each reviewer worked
 concrete cases through the plan step by step and reported a fault only when a
 failing case showed it. The findings are grouped by ordinary operation (O),
 limits, errors and mode changes (L) and budgets (B). A second review, made in
-the same way, found five more cases (S1 to S5). Every one of those five held
-for the plan as written, and their fixes stand in the Bighornet-ARU interface
-specification.
+the same way, found five more cases (S1 to S5). All five held for the plan as
+written, and their fixes stand in the Bighornet-ARU interface specification.
 
 A finding is serious where the case breaks the function or a target as
 planned, and moderate where the fault is confined to one rule, mode, setting
@@ -46,7 +45,7 @@ unless the Bighornet-ARU specification is named.
        10 bits to keep the broadcast at 896 bits. Counts of 9 bits add and
        subtract and are never cleared.
      - bench run ``hotport``, every decision checked against the reference
-       model and every count back at zero once the last decisions have
+       model and all counts back at zero once the last decisions have
        retired
    * - O2
      - Two rules gave the cycle in which ``hdr_ready`` falls. Under the rule
@@ -85,7 +84,7 @@ unless the Bighornet-ARU specification is named.
      - After power-up the tables are unwritten. A header on lane 3 read X and
        gave ``dec_data`` X with ``dec_valid`` 1, and its broadcast slot made
        the in-flight counts X in every tile. After MBIST every entry is zero,
-       and every lane sent its traffic to port 0.
+       and all lanes sent their traffic to port 0.
      - serious
      - A ``table_ready`` bit, reset to 0 and cleared by MBIST, holds
        ``hdr_ready`` low until software sets it (3.2). An entry with no valid
@@ -115,7 +114,7 @@ unless the Bighornet-ARU specification is named.
      - sign-off timing in mode ``shift`` at both levels, hold at FF
    * - L6
      - In-flight counts of 5 bits reached 31 on a hot port within four cycles.
-       The cost of that port then stopped growing, and every lane kept
+       The cost of that port then stopped growing, and all lanes kept
        choosing it until the next depth update.
      - moderate
      - Covered by the fix of O1. Counts of 9 bits hold the largest possible

@@ -7,10 +7,11 @@ Bighornet-ARU integration notes
 
 Bighornet-ARU is delivered as one hardened block, ``aru_top``, which contains
 eight placements of the hardened tile ``aru_tile`` and 16 table SRAMs. Its
-outline is estimated at 366 x 325 um (Bighornet-ARU specification,
-section 12.1). The block routes signals on M1 to M7 and uses M8 and M9 for
-power only, so no chip signal can be routed over it. Its power comes from
-bumps of 50 um pitch over the whole outline, with VDD and VSS alternating.
+outline is estimated in the Bighornet-ARU specification (section 12.1). The
+block routes signals on M1 to M7 and uses M8 and M9 for power only, so no chip
+signal can be routed over it. Its power comes from a bump array over the whole
+outline, with VDD and VSS alternating (Bighornet-ARU specification, section
+12.4).
 
 The ports, fields, registers and cycle rules are defined in the Bighornet-ARU
 interface specification. These notes give what the surrounding chip and its
@@ -31,7 +32,7 @@ tap_tck     tap_trst_n    east        test access port
 ==========  ============  ==========  ==================================================
 
 The three clocks are asynchronous to each other, and the block makes no
-assumption about their phase or ratio. Every crossing between them is inside
+assumption about their phase or ratio. All crossings between them are inside
 the block.
 
 Each reset is active low and synchronous to its own clock. The block has no
@@ -42,10 +43,11 @@ held for at least its minimum length (interface specification, sections 9.1 to
 After a core reset the block keeps its table contents, but lanes accept headers
 only after software has written ``table_ready`` again (section 5 below).
 
-The clock insertion of the block is at most 650 ps at SS from its clock port
-to any flop or SRAM, and its budget is about 600 ps. The chip balances the
-registers that talk to the block against that latency. The port budgets of
-section 3 count from the mean clock arrival at the block's port registers.
+The clock insertion from each clock port to any flop or SRAM of the block stays
+within the specification's limit, and its budget (Bighornet-ARU specification,
+section 11) is the latency against which the chip balances the registers that
+talk to the block. The port budgets of section 3 count from the mean clock
+arrival at the block's port registers.
 
 3 Pins and port budgets
 =======================
@@ -115,7 +117,7 @@ period for it.
 A header is accepted in a cycle in which ``hdr_valid`` and ``hdr_ready`` of
 its lane are both high. ``hdr_ready`` comes from a register and can drop for
 single cycles at any time, because each table write and read takes one cycle
-of every lane concerned (interface specification, section 3.2).
+of each lane concerned (interface specification, section 3.2).
 
 The consumer of decisions has no ready signal and no way to slow the block. It
 must take a decision in every cycle in which ``dec_valid`` of a lane is high,
@@ -127,12 +129,13 @@ forward the packet on port 0.
 A core reset clears the lane pipelines. Headers accepted before it get no
 decision, and the sender must treat them as lost.
 
-The depth and hint channels are sampled in every cycle without a handshake
+The depth and hint channels are sampled in each cycle without a handshake
 (interface specification, section 5). The in-flight accounting assumes that a
-decision shows in the depth reports 16 cycles after the merge (``RETIRE_DELAY``
-in the RTL package, interface specification, section 6.1). A switch whose delay
-from decision to depth report differs needs that constant changed and the block
-rebuilt, or the counts will cover too long or too short a time.
+decision shows in the depth reports a fixed time after the merge,
+``RETIRE_DELAY`` of the RTL package (interface specification, section 6.1). A
+switch whose delay from decision to depth report differs needs that constant
+changed and the block rebuilt, or the counts will cover too long or too short a
+time.
 
 5 Bring-up by software
 ======================
@@ -152,7 +155,7 @@ lanes refuse headers. Software brings the block up in the order below.
      - the core runs as the fabric side sees it, so core registers answer
    * - 2
      - run MBIST through the TAP, if wanted (section 6)
-     - MBIST leaves every entry at zero and ``table_ready`` at 0, so it comes
+     - MBIST leaves all entries at zero and ``table_ready`` at 0, so it comes
        before the table load
    * - 3
      - write ``WEIGHTS``
@@ -170,10 +173,10 @@ lanes refuse headers. Software brings the block up in the order below.
      - the lanes accept headers
 
 A ``TABLE_LO`` write answers at once and a ``TABLE_HI`` write ends within 12
-wait states, so a full table load takes at most 256 x (1 + 1 + 12) = 3,584
-``fab_clk`` cycles, about 9 us at 400 MHz.
+wait states (interface specification, section 8.1), so a full table load takes
+at most 256 x (1 + 1 + 12) = 3,584 ``fab_clk`` cycles, about 9 us at 400 MHz.
 
-The staging register of ``TABLE_LO`` is shared by all entries. Software must
+The staging register of ``TABLE_LO`` is common to all entries. Software must
 write the two words of one entry with no other table write between them, for
 example by holding off an interrupt handler that also writes the table. An
 entry can be rewritten while traffic runs. Headers accepted before the write
@@ -211,8 +214,8 @@ status fields are given in the interface specification (section 10).
        reset, so the 0 comes first
    * - 2
      - load ``MBIST_STATUS`` and shift it out until ``done`` reads 1
-     - the run takes 2,560 core cycles, about 2.1 us or 107 ``tap_tck``
-       cycles at 50 MHz
+     - a run lasts about 107 ``tap_tck`` cycles at 50 MHz (Bighornet-ARU
+       specification, section 6)
    * - 3
      - read ``pass`` and ``fail_mask`` from the same status
      - ``fail_mask`` has one bit for each SRAM
@@ -221,13 +224,13 @@ status fields are given in the interface specification (section 10).
      - clears ``done``
    * - 5
      - reload the tables and set ``table_ready`` (section 5)
-     - the run left every entry at zero
+     - the run left all entries at zero
 
 A core reset during a run aborts it. The status then reads ``aborted`` = 1 and
 ``busy`` = 0 until the request is set to 0, and a new run needs step 1 again.
 A test reset, or five cycles with TMS high, clears the request. While MBIST
 runs, AHB table accesses and ``CONTROL`` writes end with ERROR, and
-``hdr_ready`` stays low on every lane.
+``hdr_ready`` stays low on all lanes.
 
 The TAP is not on a scan chain and runs while the core runs.
 
@@ -242,9 +245,9 @@ outputs are driven low, and the chains exist only in the netlist, where the
 layout stitches them.
 
 In mode ``shift``, ``scan_en`` is 1 and all three clocks run at 100 MHz. Each
-chain shifts on the clock of its own domain, so the three clocks need no phase
-relation. Every clock gate passes its clock while ``scan_en`` is 1. A chain
-holds at most about 1,500 flops, which take 15 us to load at 100 MHz. The
+chain shifts on the clock of its domain, so the three clocks need no phase
+relation. Each clock gate passes its clock while ``scan_en`` is 1. The chain
+length is limited as the Bighornet-ARU specification gives (section 9), and the
 exact lengths come with the netlist at hand-off.
 
 ``scan_en`` must be 0 in functional operation. A capture cycle with
@@ -254,7 +257,7 @@ faster than in that mode.
 8 Hand-off views
 ================
 
-The Makefile builds every view below from a clean checkout. The SRAM views are
+The Makefile builds the views below from a clean checkout. The SRAM views are
 those of the kit (``fakeram_256x64`` under ``$FLOW_HOME/platforms/asap7``),
 which the project refers to and does not copy.
 
@@ -286,7 +289,7 @@ which the project refers to and does not copy.
      - constraints of modes ``func`` and ``shift``, with the port budgets of
        section 3
 
-The SRAM has a typical timing view only. The SRAM arcs in the block's timing
-views are derated from it by 10%, and those arcs and the SRAM power are
-estimates. The README gives the sign-off state of each level and the final
-figures.
+The SRAM has a typical timing view only. The SRAM arcs in the timing views of
+the block are derated from it (Bighornet-ARU specification, section 3), and
+those arcs and the SRAM power are estimates. The README gives the sign-off
+state of each level and the final figures.
