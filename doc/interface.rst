@@ -183,15 +183,23 @@ acceptance.
 
 ``hdr_ready[n]`` is a register. It is low in each of these cases:
 
-* in every cycle from ``core_rst_n`` low until the fourth cycle after it is
-  released (section 9.1);
+* from the cycle after ``core_rst_n`` is first sampled low until at least
+  cycle r+4 of section 9.1;
 * while the ``table_ready`` bit of ``CONTROL`` is 0;
 * from the cycle before an MBIST run takes the tables to the end of the run;
 * in the cycle before each table write (all lanes) and before each table read
   (the lane whose copy is read), so that no lookup meets the access.
 
 The consumer of decisions has no ready signal. It must take a decision in
-every cycle in which ``dec_valid[n]`` is high.
+every cycle in which ``dec_valid[n]`` is high. While ``dec_valid[n]`` is low,
+``dec_data`` of lane n holds the lane's last decision (its value is undefined
+until the lane's first decision after power-up). A core reset drops every
+header in flight without a decision.
+
+A write of ``WEIGHTS`` reaches the tiles within four core cycles after the
+core takes it, so a header in flight at that time may be decided with either
+value. Software changes ``WEIGHTS`` while ``table_ready`` is 0, or accepts that
+mix.
 
 4 Routing decision
 ==================
@@ -297,8 +305,8 @@ The top keeps each port's depth and hint. A value sampled in cycle u is in the
 top's state from cycle u+2, and it reaches the tiles' copies at the end of
 cycle u+2, so a header whose gather runs in cycle u+3 or later sees it (see
 6.2 for the gather cycle). A report that repeats the current value changes
-nothing. Depth and hint inputs are ignored in every cycle in which ``hdr_ready``
-would be low because of a core reset (section 9.1).
+nothing. Depth and hint inputs are ignored while the core is in reset, up to
+and including cycle r+2 of section 9.1, and taken from cycle r+3 on.
 
 6 In-flight accounting
 ======================
@@ -518,9 +526,9 @@ So do writes of ``CONTROL``.
 ``core_rst_n`` passes through three register stages (two in the top, one at
 each tile's pin) and every core register, in the top and in the tiles, leaves
 reset on the third stage. If ``core_rst_n`` is first high in cycle r, the logic
-runs from cycle r+3; headers and load reports are taken from cycle r+3 on, and
-``hdr_ready`` can rise at the earliest in cycle r+4, once ``table_ready`` is
-set. After a core reset every table-ready bit, weight, counter, snapshot,
+runs from cycle r+3 and load reports are taken from cycle r+3 on.
+``hdr_ready`` can rise at the earliest in cycle r+4, and only once
+``table_ready`` is set, so the first header can be accepted in cycle r+4. After a core reset every table-ready bit, weight, counter, snapshot,
 depth, hint and in-flight count is 0. The table contents are kept, but
 ``table_ready`` must be written again.
 
@@ -585,7 +593,8 @@ given below. Any other code selects BYPASS.
    * - 0x9
      - MBIST_STATUS
      - 20 bits, read only: bit 0 ``busy``, bit 1 ``done``, bit 2 ``pass``,
-       bit 3 ``aborted``, bits 19:4 ``fail_mask`` (one bit an SRAM)
+       bit 3 ``aborted``, bits 19:4 ``fail_mask`` (bit 4+n for the SRAM of
+       lane n)
    * - 0xF
      - BYPASS
      - 1 bit

@@ -1,0 +1,76 @@
+{
+  "top": "aru_tile",
+  "files": [
+    "rtl/aru_pkg.sv",
+    "rtl/aru_clock_gate.sv",
+    "rtl/aru_tile_pick.sv",
+    "rtl/aru_tile_cost.sv",
+    "rtl/aru_tile_lane.sv",
+    "rtl/aru_tile_load_copy.sv",
+    "rtl/aru_tile_inflight.sv",
+    "rtl/aru_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "aru_tb",
+    "files": [
+      "rtl/aru_pkg.sv",
+      "rtl/aru_ahb_slave.sv",
+      "rtl/aru_control.sv",
+      "rtl/aru_core_regs.sv",
+      "rtl/aru_counters.sv",
+      "rtl/aru_decision_port.sv",
+      "rtl/aru_front_end.sv",
+      "rtl/aru_gated_register.sv",
+      "rtl/aru_load_merge.sv",
+      "rtl/aru_mbist.sv",
+      "rtl/aru_reset_tree.sv",
+      "rtl/aru_sync.sv",
+      "rtl/aru_table_ram.sv",
+      "rtl/aru_tap.sv",
+      "rtl/aru_top.sv",
+      "tb/aru_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/aru_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/aru_tile/config.mk",
+    "sdc": [
+      "constraints/aru_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
