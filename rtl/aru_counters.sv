@@ -83,13 +83,11 @@ module aru_counters
       .gated_clk   (held_clk)
     );
 
+    // No reset of its own. The snapshot copies the counters in every reset
+    // cycle, and they are zero from the first one on.
     always_ff @(posedge held_clk) begin
       for (int kind = 0; kind < KINDS; kind++) begin
-        if (!core_rst_n) begin
-          value[kind] <= 32'b0;
-        end else begin
-          value[kind] <= count[kind*LANES + lane];
-        end
+        value[kind] <= count[kind*LANES + lane];
       end
     end
 
