@@ -399,9 +399,13 @@ Registers marked "fab" are in the fabric domain and answer with no wait state.
 Registers marked "core" are in the core domain. An access to one crosses to
 the core by a four-phase handshake and ends with wait states, at most 12
 ``fab_clk`` cycles long. A core access ends with ERROR, and has no effect, when
-the core is in reset as the fabric side sees it (``STATUS.core_reset``). An
-access that a core reset overlaps ends with ERROR whether or not it took
-effect.
+the core is in reset as the fabric side sees it (``STATUS.core_reset``). A core
+reset that begins before the core has acknowledged an access ends that access
+with ERROR, whether or not it took effect. One that begins after the
+acknowledge, in the last cycles of the data phase, can let the access end
+OKAY: it then took effect before the reset (a read returns the value from
+before the reset), and the reset clears its effect like that of any other
+core access. An access never ends OKAY without having taken effect.
 
 8.2 Register map
 ----------------
@@ -490,7 +494,7 @@ or ``core_rst_n`` (core).
      - RW
      - 
      - write: write entry e to all 16 copies (core); read: bits 63:32 of
-       the last table read (fab)
+       the last table read (fab), undefined before the first
 
 Unused bits read 0 and are ignored on write. The counters are 32 bits, count
 at the decision port, and wrap. A decision is counted in ``DECISIONS``, and
@@ -638,7 +642,9 @@ The outcome where two requests meet on one resource is given below.
    * - AHB access to a core register while the core is in reset
      - ERROR, no effect (8.1)
    * - AHB access overlapped by a core reset
-     - ERROR, effect undefined; the reset clears what it changed (8.1, 9.1)
+     - ERROR if the reset begins before the core's acknowledge, else OKAY
+       after the access took effect; the reset clears what it changed (8.1,
+       9.1)
    * - AHB table access or ``CONTROL`` write during MBIST
      - ERROR, no effect (8.3)
    * - MBIST request and AHB core access taken in the same core cycle
