@@ -76,3 +76,28 @@ define report_place
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/$(2) RUN_LOG_NAME_STEM=3_report
 	@cat $(call orfs_reports,$(1))/3_place_summary.rpt
 endef
+
+# ----------------------------------------------------------------------------
+# Abstract: level, stage, corner; one session for each corner's view
+# ----------------------------------------------------------------------------
+define abstract
+	@$(STAGE) --name $(1)-abstract-$(3) --stamp $(BUILD)/$(1)/stamps/abstract_$(3) \
+	  --inputs $(call orfs_results,$(1))/$(2).odb flow/write_abstract.tcl flow/$(1)/config.mk tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/$(1)_$(3).lib -- \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(3) \
+	    CORNER=$(3) ABSTRACT_SOURCE=$(2)
+endef
+
+# ----------------------------------------------------------------------------
+# Pictures: level, DEF, picture, heat map, signal layers, LEF files
+# ----------------------------------------------------------------------------
+# laypnr draws no pictures, so openroad draws them from the DEF.
+define picture
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(6)" PICTURE_DEF=$(2) PICTURE_FILE=$(BUILD)/pictures/$(3) \
+	  PICTURE_HEATMAP=$(4) PICTURE_LAYERS=$(5) PICTURE_RESOLUTION=0.1 \
+	  $(OPENROAD) -gui -no_init $(PROJECT)/flow/save_picture.tcl > $(BUILD)/pictures/$(3).log 2>&1
+	@test -s $(BUILD)/pictures/$(3) || { cat $(BUILD)/pictures/$(3).log; exit 1; }
+	@echo "picture $(BUILD)/pictures/$(3)"
+endef
