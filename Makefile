@@ -19,8 +19,13 @@ include tools/flow.mk
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-RTL_COMMON := rtl/aru_pkg.sv rtl/aru_clock_gate.sv rtl/aru_sync.sv
-TILE_RTL   := $(RTL_COMMON) $(sort $(wildcard rtl/aru_tile*.sv))
+RTL_DIR    ?= rtl
+RTL_COMMON := $(RTL_DIR)/aru_pkg.sv $(RTL_DIR)/aru_clock_gate.sv $(RTL_DIR)/aru_sync.sv
+TILE_RTL   := $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/aru_tile*.sv))
+
+ASAP7_LEF  := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEF   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # ----------------------------------------------------------------------------
 # aru_tile
@@ -30,7 +35,7 @@ TILE_FLOORPLAN   := flow/aru_tile/config.mk flow/aru_tile/floorplan.tcl flow/sca
                     flow/aru_tile/pins.tcl flow/aru_tile/pdn.tcl
 TILE_PLACE       := flow/aru_tile/config.mk flow/place_repair.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place
+.PHONY: tile-synth tile-floorplan tile-place tile-picture
 tile-synth:
 	$(call synthesize,aru_tile,$(TILE_SDC),,$(TILE_RTL))
 
@@ -41,14 +46,14 @@ tile-place: tile-floorplan
 	$(call place,aru_tile,$(TILE_PLACE))
 	$(call report_place,aru_tile,flow/report_place.tcl)
 
+tile-picture: tile-place
+	$(call picture,aru_tile,$(call orfs_results,aru_tile)/3_place.def,aru_tile_place.png,,M2-M6,$(CELL_LEF))
+	$(call picture,aru_tile,$(call orfs_results,aru_tile)/3_place.def,aru_tile_congestion.png,Routing,M2-M6,$(CELL_LEF))
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
-CHECK_LEF := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-             $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-             $(ASAP7_LEF)/fakeram_256x64.lef
-CHECK     := python3 flow/check_floorplan.py --lef $(CHECK_LEF)
+CHECK := python3 flow/check_floorplan.py --lef $(CELL_LEF) $(ASAP7_LEF)/fakeram_256x64.lef
 
 .PHONY: floorplan-check floorplan-check-bad
 floorplan-check: tile-place floorplan-check-bad
@@ -65,3 +70,13 @@ floorplan-check-bad:
 	   grep -q "^FAIL $$kind:" $(BUILD)/floorplan_bad.txt || \
 	     { cat $(BUILD)/floorplan_bad.txt; echo "floorplan check missed a fault of $$kind"; exit 1; }; done
 	@echo "floorplan check fails the bad case on all six rules, as it must"
+
+# The top reads the tile by these views. They rest on the placed tile, so
+# timing at the top is an estimate until the tile is routed.
+TILE_VIEWS := $(call orfs_results,aru_tile)
+
+.PHONY: tile-abstract
+tile-abstract: tile-place
+	$(call abstract,aru_tile,3_place,WC)
+	$(call abstract,aru_tile,3_place,TC)
+	$(call abstract,aru_tile,3_place,BC)
