@@ -25,12 +25,22 @@ module aru_tile
 );
 
   // --------------------------------------------------------------------------
-  // Reset, strap and configuration pins
+  // Sizes
   // --------------------------------------------------------------------------
 
-  logic               rst_n;
-  logic [2:0]         tile_id_q;
-  logic [CFG_W-1:0]   cfg_q;
+  // A port costs 127 + 511 + 3 x 7 = 659 at most. With the own hits of three
+  // cycles the largest cost is 665, and the largest value 8 x 665 + 255 =
+  // 5575.
+  localparam int COST_W    = 10;
+  localparam int VALUE_W   = 13;
+  localparam int MULTIPLES = 3 * LANES_PER_TILE + 1;
+
+  // --------------------------------------------------------------------------
+  // Reset and strap pins
+  // --------------------------------------------------------------------------
+
+  logic       rst_n;
+  logic [2:0] tile_id_q;
 
   // last stage of the core reset tree
   always_ff @(posedge core_clk) begin
@@ -41,29 +51,47 @@ module aru_tile
     tile_id_q <= tile_id;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      cfg_q <= '0;
-    end else begin
-      cfg_q <= cfg;
-    end
-  end
+  // --------------------------------------------------------------------------
+  // Configuration
+  // --------------------------------------------------------------------------
+
+  logic [WEIGHT_W-1:0]               hint_weight;
+  logic [WEIGHT_W-1:0]               field_min;
+  logic [WEIGHT_W-1:0]               field_nonmin;
+  logic [MULTIPLES-1:0][VALUE_W-1:0] multiple_min;
+  logic [MULTIPLES-1:0][VALUE_W-1:0] multiple_nonmin;
+
+  aru_tile_weights #(
+    .VALUE_W   (VALUE_W),
+    .MULTIPLES (MULTIPLES)
+  ) u_weights (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .cfg             (cfg),
+    .hint_weight     (hint_weight),
+    .field_min       (field_min),
+    .field_nonmin    (field_nonmin),
+    .multiple_min    (multiple_min),
+    .multiple_nonmin (multiple_nonmin)
+  );
 
   // --------------------------------------------------------------------------
   // Load copy
   // --------------------------------------------------------------------------
 
-  logic [PORTS-1:0][DEPTH_W-1:0]     port_depth;
-  logic [PORTS-1:0][HINT_W-1:0]      port_hint;
-  logic [LANES-1:0]                  new_valid;
-  logic [LANES-1:0][PORT_W-1:0]      new_port;
-  logic [LANES-1:0]                  retire_valid;
-  logic [LANES-1:0][PORT_W-1:0]      retire_port;
+  logic [PORTS-1:0][DEPTH_W-1:0] port_depth;
+  logic [PORTS-1:0][HINT_W-1:0]  port_hint;
+  logic [LANES-1:0]              new_valid;
+  logic [LANES-1:0][PORT_W-1:0]  new_port;
+  logic [LANES-1:0]              retire_valid;
+  logic [LANES-1:0][PORT_W-1:0]  retire_port;
 
   aru_tile_load_copy u_load_copy (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .tile_id      (tile_id_q),
     .bcast        (bcast),
     .port_depth   (port_depth),
     .port_hint    (port_hint),
@@ -77,15 +105,14 @@ module aru_tile
   // In-flight counts
   // --------------------------------------------------------------------------
 
-  logic [PORTS-1:0][INFLIGHT_W-1:0]       port_inflight;
-  logic [LANES_PER_TILE-1:0]              own_routed;
-  logic [LANES_PER_TILE-1:0][PORT_W-1:0]  own_port;
+  logic [PORTS-1:0][INFLIGHT_W-1:0]      port_inflight;
+  logic [LANES_PER_TILE-1:0]             own_routed;
+  logic [LANES_PER_TILE-1:0][PORT_W-1:0] own_port;
 
   aru_tile_inflight u_inflight (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .tile_id      (tile_id_q),
     .own_routed   (own_routed),
     .own_port     (own_port),
     .new_valid    (new_valid),
@@ -96,26 +123,47 @@ module aru_tile
   );
 
   // --------------------------------------------------------------------------
+  // Port costs
+  // --------------------------------------------------------------------------
+
+  logic [PORTS-1:0][COST_W-1:0] port_cost;
+
+  aru_tile_port_cost #(
+    .COST_W (COST_W)
+  ) u_port_cost (
+    .port_depth    (port_depth),
+    .port_hint     (port_hint),
+    .port_inflight (port_inflight),
+    .hint_weight   (hint_weight),
+    .port_cost     (port_cost)
+  );
+
+  // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < LANES_PER_TILE; lane++) begin : g_lane
-    aru_tile_lane u_lane (
-      .core_clk      (core_clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .cfg           (cfg_q),
-      .lane_valid    (lane_valid[lane]),
-      .lane_entry    (lane_entry[ENTRY_W * lane +: ENTRY_W]),
-      .lane_side     (lane_side[SIDE_W * lane +: SIDE_W]),
-      .port_depth    (port_depth),
-      .port_hint     (port_hint),
-      .port_inflight (port_inflight),
-      .own_routed    (own_routed),
-      .own_port      (own_port),
-      .dec_valid     (dec_valid[lane]),
-      .dec_data      (dec_data[DEC_W * lane +: DEC_W]),
-      .dec_routed    (own_routed[lane])
+    aru_tile_lane #(
+      .COST_W    (COST_W),
+      .VALUE_W   (VALUE_W),
+      .MULTIPLES (MULTIPLES)
+    ) u_lane (
+      .core_clk        (core_clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .field_min       (field_min),
+      .field_nonmin    (field_nonmin),
+      .multiple_min    (multiple_min),
+      .multiple_nonmin (multiple_nonmin),
+      .lane_valid      (lane_valid[lane]),
+      .lane_entry      (lane_entry[ENTRY_W * lane +: ENTRY_W]),
+      .lane_side       (lane_side[SIDE_W * lane +: SIDE_W]),
+      .port_cost       (port_cost),
+      .own_routed      (own_routed),
+      .own_port        (own_port),
+      .dec_valid       (dec_valid[lane]),
+      .dec_data        (dec_data[DEC_W * lane +: DEC_W]),
+      .dec_routed      (own_routed[lane])
     );
 
     assign own_port[lane] = dec_data[DEC_W * lane + DEC_PORT_LSB +: PORT_W];

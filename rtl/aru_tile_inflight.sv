@@ -8,7 +8,6 @@ module aru_tile_inflight
   input  logic                                  core_clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
-  input  logic [2:0]                            tile_id,
 
   input  logic [LANES_PER_TILE-1:0]             own_routed,
   input  logic [LANES_PER_TILE-1:0][PORT_W-1:0] own_port,
@@ -33,7 +32,8 @@ module aru_tile_inflight
   // --------------------------------------------------------------------------
 
   // Own decisions are taken from the decision registers, two cycles ahead of
-  // their broadcast slots, so the tile's own new slots are skipped.
+  // their broadcast slots, so the load copy never marks the tile's own new
+  // slots valid.
   localparam int ADDERS = LANES_PER_TILE + LANES;
 
   logic [ADDERS-1:0]              add_valid;
@@ -45,8 +45,35 @@ module aru_tile_inflight
   end
 
   for (genvar n = 0; n < LANES; n++) begin : g_new
-    assign add_valid[LANES_PER_TILE + n] = new_valid[n] && tile_id != 3'(n / LANES_PER_TILE);
+    assign add_valid[LANES_PER_TILE + n] = new_valid[n];
     assign add_port[LANES_PER_TILE + n]  = new_port[n];
+  end
+
+  // --------------------------------------------------------------------------
+  // Port decode, once for each decision
+  // --------------------------------------------------------------------------
+
+  logic [ADDERS-1:0][PORT_GROUPS-1:0] add_group;
+  logic [ADDERS-1:0][GROUP_PORTS-1:0] add_member;
+  logic [LANES-1:0][PORT_GROUPS-1:0]  retire_group;
+  logic [LANES-1:0][GROUP_PORTS-1:0]  retire_member;
+
+  for (genvar s = 0; s < ADDERS; s++) begin : g_add_decode
+    for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_group
+      assign add_group[s][group] = add_valid[s] && add_port[s][PORT_W-1 -: GROUP_BITS] == GROUP_BITS'(group);
+    end
+    for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_member
+      assign add_member[s][i] = add_port[s][PORT_W-GROUP_BITS-1:0] == (PORT_W - GROUP_BITS)'(i);
+    end
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : g_retire_decode
+    for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_group
+      assign retire_group[n][group] = retire_valid[n] && retire_port[n][PORT_W-1 -: GROUP_BITS] == GROUP_BITS'(group);
+    end
+    for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_member
+      assign retire_member[n][i] = retire_port[n][PORT_W-GROUP_BITS-1:0] == (PORT_W - GROUP_BITS)'(i);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -60,10 +87,10 @@ module aru_tile_inflight
     always_comb begin
       touched = 1'b0;
       for (int s = 0; s < ADDERS; s++) begin
-        touched = touched || (add_valid[s] && add_port[s][PORT_W-1 -: GROUP_BITS] == GROUP_BITS'(group));
+        touched = touched || add_group[s][group];
       end
       for (int n = 0; n < LANES; n++) begin
-        touched = touched || (retire_valid[n] && retire_port[n][PORT_W-1 -: GROUP_BITS] == GROUP_BITS'(group));
+        touched = touched || retire_group[n][group];
       end
     end
 
@@ -84,14 +111,14 @@ module aru_tile_inflight
       always_comb begin
         added = '0;
         for (int s = 0; s < ADDERS; s++) begin
-          added = added + TALLY_W'(add_valid[s] && add_port[s] == PORT_W'(PORT));
+          added = added + TALLY_W'(add_group[s][group] && add_member[s][i]);
         end
       end
 
       always_comb begin
         retired = '0;
         for (int n = 0; n < LANES; n++) begin
-          retired = retired + TALLY_W'(retire_valid[n] && retire_port[n] == PORT_W'(PORT));
+          retired = retired + TALLY_W'(retire_group[n][group] && retire_member[n][i]);
         end
       end
 

@@ -4,19 +4,25 @@
 
 module aru_tile_lane
   import aru_pkg::*;
-(
+#(
+  parameter int COST_W    = 10,
+  parameter int VALUE_W   = 13,
+  parameter int MULTIPLES = 3 * LANES_PER_TILE + 1
+) (
   input  logic                                  core_clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
-  input  logic [CFG_W-1:0]                      cfg,
+
+  input  logic [WEIGHT_W-1:0]                   field_min,
+  input  logic [WEIGHT_W-1:0]                   field_nonmin,
+  input  logic [MULTIPLES-1:0][VALUE_W-1:0]     multiple_min,
+  input  logic [MULTIPLES-1:0][VALUE_W-1:0]     multiple_nonmin,
 
   input  logic                                  lane_valid,
   input  logic [ENTRY_W-1:0]                    lane_entry,
   input  logic [SIDE_W-1:0]                     lane_side,
 
-  input  logic [PORTS-1:0][DEPTH_W-1:0]         port_depth,
-  input  logic [PORTS-1:0][HINT_W-1:0]          port_hint,
-  input  logic [PORTS-1:0][INFLIGHT_W-1:0]      port_inflight,
+  input  logic [PORTS-1:0][COST_W-1:0]          port_cost,
 
   input  logic [LANES_PER_TILE-1:0]             own_routed,
   input  logic [LANES_PER_TILE-1:0][PORT_W-1:0] own_port,
@@ -36,16 +42,14 @@ module aru_tile_lane
   localparam int CLASSES     = 2;
   localparam int CLASS_SLOTS = SLOTS / CLASSES;
 
-  // Hits of one cycle's own decisions on a port, for up to three lanes.
+  // Hits of one cycle's own decisions on a port, for up to three lanes, and
+  // of the two cycles that T3 adds.
   localparam int HITS_W      = 2;
   localparam int OWN_W       = HITS_W + 1;
   localparam int K_VALUES    = LANES_PER_TILE + 1;
   localparam int SKEWS       = 2 * LANES_PER_TILE + 1;
-
-  // The largest cost is 127 + 511 + 3 x 7 + 2 x 3 = 665, and the largest
-  // value 8 x (665 + 3) + 255 = 5599.
-  localparam int COST_W      = 10;
-  localparam int VALUE_W     = 13;
+  localparam int STEPS       = 6 * LANES_PER_TILE + 1;
+  localparam int STEP_W      = STEPS > 16 ? 5 : 4;
 
   // --------------------------------------------------------------------------
   // Own decisions on a port
@@ -61,27 +65,6 @@ module aru_tile_lane
       own_hits = own_hits + HITS_W'(routed[lane] && routed_port[lane] == port);
     end
   endfunction
-
-  // --------------------------------------------------------------------------
-  // Weights
-  // --------------------------------------------------------------------------
-
-  logic [WEIGHT_W:0]                 weight_min;
-  logic [WEIGHT_W:0]                 weight_nonmin;
-  logic [WEIGHT_W-1:0]               hint_weight;
-  logic [OFFSET_W-1:0]               offset;
-  logic [K_VALUES-1:0][VALUE_W-1:0]  bias_min;
-  logic [K_VALUES-1:0][VALUE_W-1:0]  bias_nonmin;
-
-  assign weight_min    = {1'b0, cfg[CFG_WMIN_LSB +: WEIGHT_W]} + 1'b1;
-  assign weight_nonmin = {1'b0, cfg[CFG_WNONMIN_LSB +: WEIGHT_W]} + 1'b1;
-  assign hint_weight   = cfg[CFG_HINTW_LSB +: WEIGHT_W];
-  assign offset        = cfg[CFG_OFFSET_LSB +: OFFSET_W];
-
-  for (genvar k = 0; k < K_VALUES; k++) begin : g_bias
-    assign bias_min[k]    = VALUE_W'(k) * VALUE_W'(weight_min);
-    assign bias_nonmin[k] = VALUE_W'(k) * VALUE_W'(weight_nonmin) + VALUE_W'(offset);
-  end
 
   // ==========================================================================
   // T1: entry and side fields at the pins
@@ -116,14 +99,14 @@ module aru_tile_lane
   // T2: candidate pick and gather
   // ==========================================================================
 
-  logic [SLOTS-1:0]                      slot_valid;
-  logic [SLOTS-1:0][PORT_W-1:0]          slot_port;
-  logic [HASH_W-1:0]                     hash;
+  logic [SLOTS-1:0]                       slot_valid;
+  logic [SLOTS-1:0][PORT_W-1:0]           slot_port;
+  logic [HASH_W-1:0]                      hash;
 
-  logic [CANDIDATES-1:0]                 pick_found;
-  logic [CANDIDATES-1:0][1:0]            pick_slot;
-  logic [CANDIDATES-1:0][PORT_W-1:0]     pick_port;
-  logic [CLASSES-1:0]                    pick_second_lower;
+  logic [CANDIDATES-1:0][CLASS_SLOTS-1:0] pick_select;
+  logic [CANDIDATES-1:0]                  pick_found;
+  logic [CANDIDATES-1:0][PORT_W-1:0]      pick_port;
+  logic [CLASSES-1:0]                     pick_second_lower;
 
   // entry slots
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -136,28 +119,30 @@ module aru_tile_lane
   // candidates A and B of each class
   for (genvar c = 0; c < CLASSES; c++) begin : g_pick
     aru_tile_pick u_pick (
-      .slot_valid   (slot_valid[CLASS_SLOTS * c +: CLASS_SLOTS]),
-      .start        (hash[2 * c +: 2]),
-      .first_found  (pick_found[2 * c]),
-      .first_slot   (pick_slot[2 * c]),
-      .second_found (pick_found[2 * c + 1]),
-      .second_slot  (pick_slot[2 * c + 1])
+      .slot_valid    (slot_valid[CLASS_SLOTS * c +: CLASS_SLOTS]),
+      .start         (hash[2 * c +: 2]),
+      .first_select  (pick_select[2 * c]),
+      .second_select (pick_select[2 * c + 1]),
+      .second_lower  (pick_second_lower[c])
     );
-
-    assign pick_second_lower[c] = pick_slot[2 * c + 1] < pick_slot[2 * c];
   end
 
   for (genvar i = 0; i < CANDIDATES; i++) begin : g_pick_port
-    assign pick_port[i] = slot_port[CLASS_SLOTS * (i / 2) + int'(pick_slot[i])];
+    always_comb begin
+      pick_port[i] = '0;
+      for (int s = 0; s < CLASS_SLOTS; s++) begin
+        pick_port[i] = pick_port[i] | ({PORT_W{pick_select[i][s]}} & slot_port[CLASS_SLOTS * (i / 2) + s]);
+      end
+    end
+
+    assign pick_found[i] = |pick_select[i];
   end
 
   // stage register
   logic                                  t2_valid;
   logic [CANDIDATES-1:0]                 t2_found;
   logic [CANDIDATES-1:0][PORT_W-1:0]     t2_port;
-  logic [CANDIDATES-1:0][DEPTH_W-1:0]    t2_depth;
-  logic [CANDIDATES-1:0][HINT_W-1:0]     t2_hint;
-  logic [CANDIDATES-1:0][INFLIGHT_W-1:0] t2_inflight;
+  logic [CANDIDATES-1:0][COST_W-1:0]     t2_cost;
   logic [CANDIDATES-1:0][HITS_W-1:0]     t2_earlier;
   logic [CLASSES-1:0]                    t2_second_lower;
   logic                                  t2_detour;
@@ -181,15 +166,13 @@ module aru_tile_lane
   );
 
   // The decisions now in the decision registers are not yet in the counts,
-  // so their hits on each candidate are kept with the gathered load.
+  // so their hits on each candidate are kept with the gathered cost.
   always_ff @(posedge t2_clk) begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      t2_found[i]    <= pick_found[i];
-      t2_port[i]     <= pick_port[i];
-      t2_depth[i]    <= port_depth[pick_port[i]];
-      t2_hint[i]     <= port_hint[pick_port[i]];
-      t2_inflight[i] <= port_inflight[pick_port[i]];
-      t2_earlier[i]  <= own_hits(pick_port[i], own_routed, own_port);
+      t2_found[i]   <= pick_found[i];
+      t2_port[i]    <= pick_port[i];
+      t2_cost[i]    <= port_cost[pick_port[i]];
+      t2_earlier[i] <= own_hits(pick_port[i], own_routed, own_port);
     end
     t2_second_lower <= pick_second_lower;
     t2_detour       <= t1_side[SIDE_DETOUR];
@@ -198,59 +181,64 @@ module aru_tile_lane
   end
 
   // ==========================================================================
-  // T3: costs and weighted values
+  // T3: weighted values and order within each class
   // ==========================================================================
 
-  logic [CANDIDATES-1:0][OWN_W-1:0]             own_count;
-  logic [CANDIDATES-1:0][COST_W-1:0]            cost;
+  logic [CANDIDATES-1:0][OWN_W-1:0]                 own_count;
   logic [CANDIDATES-1:0][K_VALUES-1:0][VALUE_W-1:0] value;
-  logic [CLASSES-1:0][SKEWS-1:0]                b_wins;
+  logic [CLASSES-1:0][SKEWS-1:0]                    b_wins;
 
-  for (genvar i = 0; i < CANDIDATES; i++) begin : g_cost
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_value
     assign own_count[i] = OWN_W'(t2_earlier[i]) + OWN_W'(own_hits(t2_port[i], own_routed, own_port));
 
-    aru_tile_cost #(
-      .COST_W   (COST_W),
-      .VALUE_W  (VALUE_W),
-      .OWN_W    (OWN_W),
-      .K_VALUES (K_VALUES)
-    ) u_cost (
-      .depth       (t2_depth[i]),
-      .hint        (t2_hint[i]),
-      .inflight    (t2_inflight[i]),
-      .own_count   (own_count[i]),
-      .hint_weight (hint_weight),
-      .weight      (i < 2 ? weight_min : weight_nonmin),
-      .bias        (i < 2 ? bias_min : bias_nonmin),
-      .cost        (cost[i]),
-      .value       (value[i])
+    aru_tile_value #(
+      .COST_W    (COST_W),
+      .VALUE_W   (VALUE_W),
+      .OWN_W     (OWN_W),
+      .K_VALUES  (K_VALUES),
+      .MULTIPLES (MULTIPLES)
+    ) u_value (
+      .cost         (t2_cost[i]),
+      .own_hits     (own_count[i]),
+      .weight_field (i < 2 ? field_min : field_nonmin),
+      .multiple     (i < 2 ? multiple_min : multiple_nonmin),
+      .value        (value[i])
     );
   end
 
   // Both candidates of a class carry the same weight, so B beats A when its
-  // cost is lower. One flag is kept for each skew, L + hits(A) - hits(B),
-  // that the next cycle's decisions can add.
+  // cost is lower. The lead of A over B in gathered cost is compared with
+  // every step that own hits can add, and one flag is kept for each skew,
+  // L + hits(A) - hits(B), of the next cycle.
   for (genvar c = 0; c < CLASSES; c++) begin : g_order
     logic signed [COST_W+1:0] lead;
+    logic [STEPS-1:0]         lead_reaches;
 
-    assign lead = signed'({2'b00, cost[2 * c]}) - signed'({2'b00, cost[2 * c + 1]})
+    assign lead = signed'({2'b00, t2_cost[2 * c]}) - signed'({2'b00, t2_cost[2 * c + 1]})
                 - signed'((COST_W + 2)'(!t2_second_lower[c]));
 
+    for (genvar step = 0; step < STEPS; step++) begin : g_step
+      assign lead_reaches[step] = lead >= signed'((COST_W + 2)'(3 * LANES_PER_TILE - step));
+    end
+
     for (genvar skew = 0; skew < SKEWS; skew++) begin : g_skew
-      assign b_wins[c][skew] = t2_found[2 * c + 1] && lead >= signed'((COST_W + 2)'(LANES_PER_TILE - skew));
+      logic [STEP_W-1:0] step;
+
+      assign step            = STEP_W'(2 * LANES_PER_TILE + skew) + STEP_W'(own_count[2 * c]) - STEP_W'(own_count[2 * c + 1]);
+      assign b_wins[c][skew] = t2_found[2 * c + 1] && lead_reaches[step];
     end
   end
 
   // stage register
-  logic                                          t3_valid;
-  logic [CANDIDATES-1:0][PORT_W-1:0]             t3_port;
+  logic                                             t3_valid;
+  logic [CANDIDATES-1:0][PORT_W-1:0]                t3_port;
   logic [CANDIDATES-1:0][K_VALUES-1:0][VALUE_W-1:0] t3_value;
-  logic [CLASSES-1:0]                            t3_found;
-  logic [CLASSES-1:0][SKEWS-1:0]                 t3_b_wins;
-  logic                                          t3_detour;
-  logic [VC_W-1:0]                               t3_vc;
-  logic [TAG_W-1:0]                              t3_tag;
-  logic                                          t3_clk;
+  logic [CLASSES-1:0]                               t3_found;
+  logic [CLASSES-1:0][SKEWS-1:0]                    t3_b_wins;
+  logic                                             t3_detour;
+  logic [VC_W-1:0]                                  t3_vc;
+  logic [TAG_W-1:0]                                 t3_tag;
+  logic                                             t3_clk;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -318,12 +306,12 @@ module aru_tile_lane
   assign chosen_vc   = (take_nonmin && t3_vc != '1) ? t3_vc + 1'b1 : t3_vc;
 
   always_comb begin
-    decision                                = '0;
-    decision[DEC_PORT_LSB +: PORT_W]        = chosen_port;
-    decision[DEC_CLASS_BIT]                 = take_nonmin;
-    decision[DEC_VC_LSB +: VC_W]            = chosen_vc;
-    decision[DEC_NOROUTE_BIT]               = !routed;
-    decision[DEC_TAG_LSB +: TAG_W]          = t3_tag;
+    decision                         = '0;
+    decision[DEC_PORT_LSB +: PORT_W] = chosen_port;
+    decision[DEC_CLASS_BIT]          = take_nonmin;
+    decision[DEC_VC_LSB +: VC_W]     = chosen_vc;
+    decision[DEC_NOROUTE_BIT]        = !routed;
+    decision[DEC_TAG_LSB +: TAG_W]   = t3_tag;
   end
 
   // decision register

@@ -8,6 +8,7 @@ module aru_tile_load_copy
   input  logic                             core_clk,
   input  logic                             rst_n,
   input  logic                             scan_en,
+  input  logic [2:0]                       tile_id,
   input  logic [BCAST_W-1:0]               bcast,
 
   output logic [PORTS-1:0][DEPTH_W-1:0]    port_depth,
@@ -67,6 +68,8 @@ module aru_tile_load_copy
   // --------------------------------------------------------------------------
 
   // The path class of a slot is not kept, because the counts are per port.
+  // The tile's own new slots are dropped here, since its counts take own
+  // decisions from the decision registers.
   logic [LANES-1:0] new_seen;
   logic [LANES-1:0] retire_seen;
 
@@ -79,7 +82,7 @@ module aru_tile_load_copy
     logic [PORT_W-1:0] new_held;
     logic [PORT_W-1:0] retire_held;
 
-    assign new_seen[n]    = bcast[NEW_LSB + BSLOT_VALID_BIT];
+    assign new_seen[n]    = bcast[NEW_LSB + BSLOT_VALID_BIT] && tile_id != 3'(n / LANES_PER_TILE);
     assign retire_seen[n] = bcast[RETIRE_LSB + BSLOT_VALID_BIT];
 
     aru_clock_gate u_new_gate (
