@@ -48,8 +48,7 @@ module aru_tile_lane
   localparam int OWN_W       = HITS_W + 1;
   localparam int K_VALUES    = LANES_PER_TILE + 1;
   localparam int SKEWS       = 2 * LANES_PER_TILE + 1;
-  localparam int STEPS       = 6 * LANES_PER_TILE + 1;
-  localparam int STEP_W      = STEPS > 16 ? 5 : 4;
+  localparam int STEP_W      = 6 * LANES_PER_TILE < 16 ? 4 : 5;
 
   // --------------------------------------------------------------------------
   // Own decisions on a port
@@ -211,13 +210,14 @@ module aru_tile_lane
   // every step that own hits can add, and one flag is kept for each skew,
   // L + hits(A) - hits(B), of the next cycle.
   for (genvar c = 0; c < CLASSES; c++) begin : g_order
-    logic signed [COST_W+1:0] lead;
-    logic [STEPS-1:0]         lead_reaches;
+    logic signed [COST_W+1:0]   lead;
+    logic [(1 << STEP_W)-1:0]   lead_reaches;
 
     assign lead = signed'({2'b00, t2_cost[2 * c]}) - signed'({2'b00, t2_cost[2 * c + 1]})
                 - signed'((COST_W + 2)'(!t2_second_lower[c]));
 
-    for (genvar step = 0; step < STEPS; step++) begin : g_step
+    // one flag for every value of the step, 0 to 6L being reachable
+    for (genvar step = 0; step < (1 << STEP_W); step++) begin : g_step
       assign lead_reaches[step] = lead >= signed'((COST_W + 2)'(3 * LANES_PER_TILE - step));
     end
 

@@ -27,7 +27,18 @@ module aru_tile_value
   // (hits + k) x weight + offset that is added for each k, because their
   // hits settle late in the cycle.
   for (genvar k = 0; k < K_VALUES; k++) begin : g_value
-    assign value[k] = weighted + multiple[int'(own_hits) + k];
+    logic [VALUE_W-1:0] picked;
+
+    always_comb begin
+      picked = '0;
+      for (int hits = 0; hits + k < MULTIPLES; hits++) begin
+        if (own_hits == OWN_W'(hits)) begin
+          picked = multiple[hits + k];
+        end
+      end
+    end
+
+    assign value[k] = weighted + picked;
   end
 
 endmodule
