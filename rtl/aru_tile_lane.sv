@@ -48,6 +48,7 @@ module aru_tile_lane
   localparam int OWN_W       = HITS_W + 1;
   localparam int K_VALUES    = LANES_PER_TILE + 1;
   localparam int SKEWS       = 2 * LANES_PER_TILE + 1;
+  localparam int SKEW_W      = LANES_PER_TILE < 2 ? 2 : 3;
   localparam int STEP_W      = 6 * LANES_PER_TILE < 16 ? 4 : 5;
 
   // --------------------------------------------------------------------------
@@ -287,9 +288,9 @@ module aru_tile_lane
 
   // best of two in each class
   for (genvar c = 0; c < CLASSES; c++) begin : g_best
-    logic [HITS_W:0] skew;
+    logic [SKEW_W-1:0] skew;
 
-    assign skew          = HITS_W'(LANES_PER_TILE) + last_hits[2 * c] - last_hits[2 * c + 1];
+    assign skew          = SKEW_W'(LANES_PER_TILE) + SKEW_W'(last_hits[2 * c]) - SKEW_W'(last_hits[2 * c + 1]);
     assign best_is_b[c]  = t3_b_wins[c][skew];
     assign best_value[c] = best_is_b[c] ? t3_value[2 * c + 1][last_hits[2 * c + 1]]
                                         : t3_value[2 * c][last_hits[2 * c]];

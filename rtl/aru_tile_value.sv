@@ -31,7 +31,7 @@ module aru_tile_value
 
     always_comb begin
       picked = '0;
-      for (int hits = 0; hits + k < MULTIPLES; hits++) begin
+      for (int hits = 0; hits + K_VALUES <= MULTIPLES; hits++) begin
         if (own_hits == OWN_W'(hits)) begin
           picked = multiple[hits + k];
         end
