@@ -58,6 +58,7 @@ module aru_tile
   logic [WEIGHT_W-1:0]               hint_weight;
   logic [WEIGHT_W-1:0]               field_min;
   logic [WEIGHT_W-1:0]               field_nonmin;
+  logic [OFFSET_W-1:0]               offset;
   logic [MULTIPLES-1:0][VALUE_W-1:0] multiple_min;
   logic [MULTIPLES-1:0][VALUE_W-1:0] multiple_nonmin;
 
@@ -72,6 +73,7 @@ module aru_tile
     .hint_weight     (hint_weight),
     .field_min       (field_min),
     .field_nonmin    (field_nonmin),
+    .offset          (offset),
     .multiple_min    (multiple_min),
     .multiple_nonmin (multiple_nonmin)
   );
@@ -153,6 +155,7 @@ module aru_tile
       .scan_en         (scan_en),
       .field_min       (field_min),
       .field_nonmin    (field_nonmin),
+      .offset          (offset),
       .multiple_min    (multiple_min),
       .multiple_nonmin (multiple_nonmin),
       .lane_valid      (lane_valid[lane]),

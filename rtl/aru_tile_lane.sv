@@ -15,6 +15,7 @@ module aru_tile_lane
 
   input  logic [WEIGHT_W-1:0]                   field_min,
   input  logic [WEIGHT_W-1:0]                   field_nonmin,
+  input  logic [OFFSET_W-1:0]                   offset,
   input  logic [MULTIPLES-1:0][VALUE_W-1:0]     multiple_min,
   input  logic [MULTIPLES-1:0][VALUE_W-1:0]     multiple_nonmin,
 
@@ -201,6 +202,7 @@ module aru_tile_lane
       .cost         (t2_cost[i]),
       .own_hits     (own_count[i]),
       .weight_field (i < 2 ? field_min : field_nonmin),
+      .offset       (i < 2 ? '0 : offset),
       .multiple     (i < 2 ? multiple_min : multiple_nonmin),
       .value        (value[i])
     );

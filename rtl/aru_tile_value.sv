@@ -14,6 +14,7 @@ module aru_tile_value
   input  logic [COST_W-1:0]                 cost,
   input  logic [OWN_W-1:0]                  own_hits,
   input  logic [WEIGHT_W-1:0]               weight_field,
+  input  logic [OFFSET_W-1:0]               offset,
   input  logic [MULTIPLES-1:0][VALUE_W-1:0] multiple,
   output logic [K_VALUES-1:0][VALUE_W-1:0]  value
 );
@@ -21,11 +22,11 @@ module aru_tile_value
   logic [VALUE_W-1:0] weighted;
 
   // The weight is the field plus one, so the cost is added once more.
-  assign weighted = VALUE_W'(cost) * VALUE_W'(weight_field) + VALUE_W'(cost);
+  assign weighted = VALUE_W'(cost) * VALUE_W'(weight_field) + VALUE_W'(cost) + VALUE_W'(offset);
 
   // Own decisions that the gathered count lacks only pick the multiple
-  // (hits + k) x weight + offset that is added for each k, because their
-  // hits settle late in the cycle.
+  // (hits + k) x weight that is added for each k, because their hits settle
+  // late in the cycle.
   for (genvar k = 0; k < K_VALUES; k++) begin : g_value
     logic [VALUE_W-1:0] picked;
 
