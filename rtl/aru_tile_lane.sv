@@ -71,10 +71,11 @@ module aru_tile_lane
   // T1: entry and side fields at the pins
   // ==========================================================================
 
-  logic                t1_valid;
-  logic [ENTRY_W-1:0]  t1_entry;
-  logic [SIDE_W-1:0]   t1_side;
-  logic                t1_clk;
+  logic                         t1_valid;
+  logic [SLOTS-1:0]             t1_slot_valid;
+  logic [SLOTS-1:0][PORT_W-1:0] t1_slot_port;
+  logic [SIDE_W-1:0]            t1_side;
+  logic                         t1_clk;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -91,17 +92,19 @@ module aru_tile_lane
     .gated_clk   (t1_clk)
   );
 
+  // the spare bit of each slot is not kept
   always_ff @(posedge t1_clk) begin
-    t1_entry <= lane_entry;
-    t1_side  <= lane_side;
+    for (int s = 0; s < SLOTS; s++) begin
+      t1_slot_valid[s] <= lane_entry[SLOT_W * s + SLOT_VALID_BIT];
+      t1_slot_port[s]  <= lane_entry[SLOT_W * s +: PORT_W];
+    end
+    t1_side <= lane_side;
   end
 
   // ==========================================================================
   // T2: candidate pick and gather
   // ==========================================================================
 
-  logic [SLOTS-1:0]                       slot_valid;
-  logic [SLOTS-1:0][PORT_W-1:0]           slot_port;
   logic [HASH_W-1:0]                      hash;
 
   logic [CANDIDATES-1:0][CLASS_SLOTS-1:0] pick_select;
@@ -109,18 +112,12 @@ module aru_tile_lane
   logic [CANDIDATES-1:0][PORT_W-1:0]      pick_port;
   logic [CLASSES-1:0]                     pick_second_lower;
 
-  // entry slots
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign slot_valid[s] = t1_entry[SLOT_W * s + SLOT_VALID_BIT];
-    assign slot_port[s]  = t1_entry[SLOT_W * s +: PORT_W];
-  end
-
   assign hash = t1_side[SIDE_HASH_LSB +: HASH_W];
 
   // candidates A and B of each class
   for (genvar c = 0; c < CLASSES; c++) begin : g_pick
     aru_tile_pick u_pick (
-      .slot_valid    (slot_valid[CLASS_SLOTS * c +: CLASS_SLOTS]),
+      .slot_valid    (t1_slot_valid[CLASS_SLOTS * c +: CLASS_SLOTS]),
       .start         (hash[2 * c +: 2]),
       .first_select  (pick_select[2 * c]),
       .second_select (pick_select[2 * c + 1]),
@@ -132,7 +129,7 @@ module aru_tile_lane
     always_comb begin
       pick_port[i] = '0;
       for (int s = 0; s < CLASS_SLOTS; s++) begin
-        pick_port[i] = pick_port[i] | ({PORT_W{pick_select[i][s]}} & slot_port[CLASS_SLOTS * (i / 2) + s]);
+        pick_port[i] = pick_port[i] | ({PORT_W{pick_select[i][s]}} & t1_slot_port[CLASS_SLOTS * (i / 2) + s]);
       end
     end
 
