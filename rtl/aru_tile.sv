@@ -29,8 +29,8 @@ module aru_tile
   // --------------------------------------------------------------------------
 
   // A port costs 127 + 511 + 3 x 7 = 659 at most. With the own hits of three
-  // cycles the largest cost is 665, and the largest value 8 x 665 + 255 =
-  // 5575.
+  // cycles (6 at two lanes) the largest cost is 665, and the largest value
+  // 8 x 665 + 255 = 5575. Both widths also hold three lanes.
   localparam int COST_W    = 10;
   localparam int VALUE_W   = 13;
   localparam int MULTIPLES = 3 * LANES_PER_TILE + 1;

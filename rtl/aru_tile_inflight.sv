@@ -23,8 +23,8 @@ module aru_tile_inflight
   localparam int PORT_GROUPS = PORTS / GROUP_PORTS;
   localparam int GROUP_BITS  = PORT_W - 3;
 
-  // Sixteen decisions a cycle at most are added to one port, and as many
-  // retired.
+  // One port gains at most one decision a lane in a cycle and loses as many,
+  // 16 with two lanes a tile and 24 with three.
   localparam int TALLY_W     = 5;
 
   // --------------------------------------------------------------------------
