@@ -17,11 +17,13 @@
     "rtl/aru_table_ram.sv",
     "rtl/aru_tap.sv",
     "rtl/aru_tile.sv",
-    "rtl/aru_tile_cost.sv",
     "rtl/aru_tile_inflight.sv",
     "rtl/aru_tile_lane.sv",
     "rtl/aru_tile_load_copy.sv",
     "rtl/aru_tile_pick.sv",
+    "rtl/aru_tile_port_cost.sv",
+    "rtl/aru_tile_value.sv",
+    "rtl/aru_tile_weights.sv",
     "rtl/aru_top.sv"
   ],
   "inc": [],

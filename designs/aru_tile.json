@@ -3,11 +3,13 @@
   "files": [
     "rtl/aru_pkg.sv",
     "rtl/aru_clock_gate.sv",
-    "rtl/aru_tile_pick.sv",
-    "rtl/aru_tile_cost.sv",
+    "rtl/aru_tile_inflight.sv",
     "rtl/aru_tile_lane.sv",
     "rtl/aru_tile_load_copy.sv",
-    "rtl/aru_tile_inflight.sv",
+    "rtl/aru_tile_pick.sv",
+    "rtl/aru_tile_port_cost.sv",
+    "rtl/aru_tile_value.sv",
+    "rtl/aru_tile_weights.sv",
     "rtl/aru_tile.sv"
   ],
   "inc": [],
