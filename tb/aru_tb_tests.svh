@@ -1,0 +1,954 @@
+// ============================================================================
+// aru_tb_tests.svh : the bench runs
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Bring-up
+// ----------------------------------------------------------------------------
+// All three resets are low from time 0. The fabric leaves reset first, then
+// the core, then the TAP, each past its minimum length.
+task automatic power_up(input bit hold_core = 1'b0);
+  core_rst_n = 1'b0;
+  fab_rst_n = 1'b0;
+  tap_trst_n = 1'b0;
+  fab_step(8);
+  fab_rst_n = 1'b1;
+  if (hold_core) return;
+  power_up_core();
+endtask
+
+task automatic power_up_core();
+  core_step(CORE_RESET_MIN + 4);
+  core_rst_n = 1'b1;
+  if (tap_trst_n !== 1'b1) begin
+    repeat (3) @(posedge tap_tck);
+    @(negedge tap_tck);
+    #(TCK_SKEW_NS);
+    tap_trst_n = 1'b1;
+    tap_tms = 1'b0;
+    tb_tap_ir = IR_IDCODE;
+  end
+  wait_core_running();
+endtask
+
+// Brings the block up on the bench table, with the lanes open.
+task automatic simple_bring_up();
+  power_up();
+  for (int e = 0; e < 256; e++) table_image[e] = simple_entry(e);
+  table_load_all();
+  reg_write(REG_WEIGHTS, rand32());
+  pred_on = 1'b1;
+  lanes_open();
+endtask
+
+task automatic fab_reset_pulse(input int cycles = 4);
+  fab_step();
+  fab_rst_n = 1'b0;
+  fab_step(cycles);
+  fab_rst_n = 1'b1;
+endtask
+
+// Waits until the master has spent the given cycles in the data phase of
+// one transfer of its list, or has finished the list.
+task automatic wait_data_phase(input int xfer, input int cycle);
+  int polls;
+  polls = 0;
+  do begin
+    @(posedge fab_clk);
+    #(2.0 * FAB_SKEW_NS);
+    polls++;
+  end while (!(bfm_dp_xfer == xfer && bfm_dp_cycle >= cycle) && bfm_busy && polls < 200);
+endtask
+
+task automatic wait_window_closed();
+  int polls;
+  polls = 0;
+  while (tw_open && polls < 200) begin
+    @(negedge core_clk);
+    polls++;
+  end
+  `ARU_CHECK(!tw_open, ("table access window still open"))
+endtask
+
+// Clock cycles of the data phase of a table write, the most of three.
+task automatic measure_table_write(input int e, input logic [63:0] value, output int waits);
+  waits = 0;
+  for (int t = 0; t < 3; t++) begin
+    table_write(e, value);
+    if (xf_waits[1] > waits) waits = xf_waits[1];
+  end
+endtask
+
+task automatic measure_read(input logic [15:0] addr, output int waits);
+  logic [31:0] data;
+  waits = 0;
+  for (int t = 0; t < 3; t++) begin
+    reg_read(addr, data);
+    if (xf_waits[0] > waits) waits = xf_waits[0];
+  end
+endtask
+
+// Takes a snapshot with the lanes quiet, so it matches the port exactly.
+task automatic snapshot_quiet(output int unsigned decisions [0:15]);
+  lanes_drain();
+  reg_write(REG_SNAPSHOT, rand32());
+  for (int n = 0; n < 16; n++) decisions[n] = obs_decisions[n];
+endtask
+
+// ----------------------------------------------------------------------------
+// workload, partial, idle, hotport, pick
+// ----------------------------------------------------------------------------
+task automatic test_play(input string name, input bit figures);
+  case_bring_up(name);
+  case_play();
+  if (figures && case_ok) play_figures();
+  core_step(20);
+endtask
+
+// ----------------------------------------------------------------------------
+// table_access
+// ----------------------------------------------------------------------------
+task automatic test_table_access();
+  logic [7:0]  entry;
+  logic [7:0]  other;
+  logic [63:0] value;
+  logic [5:0]  port;
+
+  simple_bring_up();
+  entry = 8'h3C;
+  other = 8'hA7;
+  table_write(entry, single_slot_entry(1, 6'd17));
+  traffic_groups[0] = entry;
+  traffic_group_count = 1;
+  traffic_start(16'hffff, 256, GROUPS_LIST);
+  core_step(12);
+
+  // writes and reads of the entry that every lane is reading
+  for (int t = 0; t < 8; t++) begin
+    port = 6'(20 + 5 * t);
+    table_write(entry, single_slot_entry(t % 4, port));
+    core_step(rand_below(6));
+    table_expect((5 * t + 3) % 16, entry, pred_table[entry], "across lookups");
+    core_step(rand_below(6));
+  end
+
+  // a write of another entry and reads of every copy
+  table_write(other, single_slot_entry(5, 6'd44));
+  for (int copy = 0; copy < 16; copy++) table_expect(copy, entry, pred_table[entry], "from every copy");
+
+  // mixed groups, with writes to entries in use
+  traffic_groups[1] = other;
+  traffic_groups[2] = 8'h00;
+  traffic_groups[3] = 8'hFF;
+  traffic_group_count = 4;
+  traffic_start(16'hffff, 256, GROUPS_LIST);
+  for (int t = 0; t < 6; t++) begin
+    value = (t % 2 == 0) ? single_slot_entry(4 + t % 4, 6'(t * 9)) : simple_entry(t);
+    table_write(traffic_groups[t % 4], value);
+    table_expect(rand_below(16), traffic_groups[(t + 1) % 4], pred_table[traffic_groups[(t + 1) % 4]], "in use");
+  end
+  lanes_drain();
+endtask
+
+// ----------------------------------------------------------------------------
+// fab_reset
+// ----------------------------------------------------------------------------
+task automatic test_fab_reset();
+  logic [7:0]  entry;
+  logic [7:0]  second;
+  logic [63:0] old_value;
+  logic [63:0] new_value;
+  logic [63:0] seen;
+  logic [31:0] stage_value;
+  logic [31:0] weights;
+  logic [31:0] data;
+  int          waits;
+  int          resp;
+  int          lane;
+  int unsigned snap [0:15];
+
+  simple_bring_up();
+  entry = 8'h5A;
+  second = 8'h66;
+  old_value = single_slot_entry(2, 6'd12);
+  new_value = single_slot_entry(0, 6'd51);
+  traffic_groups[0] = entry;
+  traffic_groups[1] = 8'h00;
+  traffic_groups[2] = second;
+  traffic_group_count = 3;
+
+  // the staging register keeps its word across a fabric reset
+  reg_write(table_lo(7), 32'hC3C3_5A5A);
+  fab_reset_pulse();
+  wait_core_running();
+  reg_write(table_hi(second), 32'h0000_0085);
+  table_expect(9, second, {32'h0000_0085, 32'hC3C3_5A5A}, "written after a fabric reset between its halves");
+  table_write(second, simple_entry(second));
+
+  // a fabric reset in each cycle of a table write's crossing
+  traffic_start(16'hffff, 200, GROUPS_LIST);
+  measure_table_write(entry, old_value, waits);
+  note($sformatf("table write: %0d wait states", waits));
+  for (int i = 0; i <= waits; i++) begin
+    table_write(entry, old_value);
+    stage_value = rand32();
+    xf_clear();
+    xf_add(table_lo(entry), 1'b1, new_value[31:0]);
+    xf_add(table_hi(entry), 1'b1, new_value[63:32]);
+    fork
+      ahb_exec();
+      begin
+        wait_data_phase(1, i);
+        fab_rst_n = 1'b0;
+        fab_step(4);
+        fab_rst_n = 1'b1;
+        while (bfm_busy) fab_step();
+        resp = xf_resp[1];
+        xf_clear();
+        xf_add(table_lo(second), 1'b1, stage_value);
+        ahb_exec(1'b1);
+        `ARU_CHECK(xf_resp[0] == RESP_OKAY,
+                   ("staging write in the first cycle after a fabric reset: %s", resp_name(xf_resp[0])))
+      end
+    join
+    wait_core_running();
+    wait_window_closed();
+    table_read(i % 16, entry, seen);
+    `ARU_CHECK(seen === old_value || seen === new_value,
+               ("fabric reset in cycle %0d of a table write: entry %0d holds %h, neither old %h nor new %h",
+                i, entry, seen, old_value, new_value))
+    if (resp == RESP_OKAY)
+      `ARU_CHECK(seen === new_value,
+                 ("fabric reset in cycle %0d: table write reported OKAY but entry %0d holds %h", i, entry, seen))
+    `ARU_CHECK(seen === pred_table[entry],
+               ("fabric reset in cycle %0d: entry %0d holds %h, but hdr_ready showed %s", i, entry, seen,
+                pred_table[entry] === new_value ? "a write" : "no write"))
+    pred_table[entry] = seen;
+    table_expect((i + 5) % 16, 0, pred_table[0], "after a fabric reset");
+    reg_write(table_hi(second), 32'(i));
+    table_expect((i + 11) % 16, second, {32'(i), stage_value}, "staged in the first cycle after a fabric reset");
+    table_write(second, simple_entry(second));
+    core_step(10);
+  end
+
+  // a fabric reset in each cycle of a counter read
+  lane = 6;
+  snapshot_quiet(snap);
+  traffic_start(16'hffff, 200, GROUPS_LIST);
+  reg_expect(REG_DECISIONS + 16'(4 * lane), snap[lane], "of the snapshot");
+  measure_read(REG_DECISIONS + 16'(4 * lane), waits);
+  note($sformatf("counter read: %0d wait states", waits));
+  reg_read(REG_WEIGHTS, weights);
+  for (int i = 0; i <= waits; i++) begin
+    xf_clear();
+    xf_add(REG_DECISIONS + 16'(4 * lane), 1'b0, 32'h0);
+    fork
+      ahb_exec();
+      begin
+        wait_data_phase(0, i);
+        fab_rst_n = 1'b0;
+        fab_step(4);
+        fab_rst_n = 1'b1;
+        while (bfm_busy) fab_step();
+        resp = xf_resp[0];
+        data = xf_rdata[0];
+        xf_clear();
+        xf_add(REG_WEIGHTS, 1'b1, rand32());
+        ahb_exec(1'b1);
+      end
+    join
+    if (resp == RESP_OKAY)
+      `ARU_CHECK(data === snap[lane],
+                 ("fabric reset in cycle %0d of a counter read: OKAY with %h, snapshot is %h", i, data, snap[lane]))
+    `ARU_CHECK(resp != RESP_ERROR,
+               ("fabric reset in cycle %0d of a counter read: ERROR before the reset", i))
+    `ARU_CHECK(xf_resp[0] != RESP_ABORTED, ("write in the first cycle after a fabric reset got no response"))
+    if (xf_resp[0] == RESP_OKAY) weights = xf_wdata[0] & WEIGHTS_MASK;
+    wait_core_running();
+    reg_expect(REG_WEIGHTS, weights, "after the write in the first cycle after a fabric reset");
+    reg_expect(REG_DECISIONS + 16'(4 * lane), snap[lane], "after a fabric reset");
+  end
+  lanes_drain();
+endtask
+
+// ----------------------------------------------------------------------------
+// core_reset
+// ----------------------------------------------------------------------------
+// The acknowledge needs two fabric edges to cross and one more to reach the
+// response register, and the reset tree adds a cycle, so a core reset that
+// starts five or more cycles before the undisturbed response starts before
+// the acknowledge and must end the access with ERROR. A later one may end
+// it OKAY, but only with the access done.
+localparam int CORE_RESET_SEEN_CYCLES = 5;
+
+task automatic test_core_reset();
+  logic [7:0]  entry;
+  logic [63:0] old_value;
+  logic [63:0] new_value;
+  logic [63:0] seen;
+  logic [31:0] data;
+  logic [31:0] value;
+  int          waits;
+  int          resp;
+  int          lane;
+  int unsigned snap [0:15];
+  logic [7:0]  probe_a;
+  logic [7:0]  probe_b;
+  logic [5:0]  port_p;
+  logic [5:0]  port_q;
+  logic [5:0]  port_r;
+  logic [5:0]  port_s;
+  int          first_high;
+
+  simple_bring_up();
+  entry = 8'h93;
+  old_value = single_slot_entry(3, 6'd27);
+  new_value = single_slot_entry(1, 6'd60);
+  traffic_groups[0] = entry;
+  traffic_groups[1] = 8'h00;
+  traffic_groups[2] = 8'h41;
+  traffic_group_count = 3;
+
+  // an access in the first fabric cycle after a core reset
+  value = 32'h0012_0345;
+  core_reset_pulse();
+  reg_write(REG_WEIGHTS, value, RESP_NONE);
+  resp = xf_resp[0];
+  wait_core_running();
+  reg_expect(REG_WEIGHTS, resp == RESP_OKAY ? value : 32'h0,
+             resp == RESP_OKAY ? "after OKAY in the first cycle after a core reset" : "after ERROR");
+  reg_write(REG_TABLE_COPY, 32'h9);
+  reg_expect(REG_TABLE_COPY, 32'h9, "written right after STATUS showed the core running");
+  lanes_open();
+
+  // a core reset in each cycle of a table write's crossing
+  traffic_start(16'hffff, 200, GROUPS_LIST);
+  measure_table_write(entry, old_value, waits);
+  note($sformatf("table write: %0d wait states", waits));
+  for (int i = 0; i <= waits; i++) begin
+    table_write(entry, old_value);
+    xf_clear();
+    xf_add(table_lo(entry), 1'b1, new_value[31:0]);
+    xf_add(table_hi(entry), 1'b1, new_value[63:32]);
+    fork
+      ahb_exec();
+      begin
+        wait_data_phase(1, i);
+        core_reset_pulse();
+      end
+    join
+    resp = xf_resp[1];
+    if (i + CORE_RESET_SEEN_CYCLES <= waits)
+      `ARU_CHECK(resp == RESP_ERROR,
+                 ("core reset in cycle %0d of %0d of a table write: response %s, expected ERROR", i, waits,
+                  resp_name(resp)))
+    wait_core_running();
+    wait_window_closed();
+    table_read(i % 16, entry, seen);
+    `ARU_CHECK(seen === old_value || seen === new_value,
+               ("core reset in cycle %0d of a table write: entry %0d holds %h, neither old %h nor new %h",
+                i, entry, seen, old_value, new_value))
+    if (resp == RESP_OKAY)
+      `ARU_CHECK(seen === new_value,
+                 ("core reset in cycle %0d: table write reported OKAY but entry %0d holds %h", i, entry, seen))
+    pred_table[entry] = seen;
+    table_expect((i + 3) % 16, 0, pred_table[0], "after a core reset");
+    lanes_open();
+    core_step(10);
+  end
+
+  // a core reset in each cycle of a counter read
+  lane = 11;
+  measure_read(REG_DECISIONS + 16'(4 * lane), waits);
+  note($sformatf("counter read: %0d wait states", waits));
+  for (int i = 0; i <= waits; i++) begin
+    traffic_start(16'hffff, 256, GROUPS_LIST);
+    core_step(24);
+    snapshot_quiet(snap);
+    `ARU_CHECK(snap[lane] != 0, ("no decision on lane %0d before the counter read", lane))
+    xf_clear();
+    xf_add(REG_DECISIONS + 16'(4 * lane), 1'b0, 32'h0);
+    fork
+      ahb_exec();
+      begin
+        wait_data_phase(0, i);
+        core_reset_pulse();
+      end
+    join
+    resp = xf_resp[0];
+    data = xf_rdata[0];
+    if (i + CORE_RESET_SEEN_CYCLES <= waits)
+      `ARU_CHECK(resp == RESP_ERROR,
+                 ("core reset in cycle %0d of %0d of a counter read: response %s with %h, expected ERROR", i,
+                  waits, resp_name(resp), data))
+    if (resp == RESP_OKAY)
+      `ARU_CHECK(data === snap[lane],
+                 ("core reset in cycle %0d of a counter read: OKAY with %h, the snapshot held %h", i, data,
+                  snap[lane]))
+    wait_core_running();
+    reg_expect(REG_DECISIONS + 16'(4 * lane), 32'h0, "after a core reset");
+    lanes_open();
+  end
+
+  // a core reset in mid-traffic, then the after_reset case on the kept table
+  reg_write(REG_CONTROL, 32'h0);
+  case_load("after_reset");
+  if (case_ok) begin
+    lanes_drain();
+    table_load_all();
+    reg_write(REG_WEIGHTS, rand32());
+    pred_on = 1'b0;
+    traffic_reports = 1'b1;
+    lanes_open();
+    traffic_start(16'hffff, 256, GROUPS_RANDOM);
+    core_step(40);
+    core_rst_n = 1'b0;
+    core_step(4);
+    traffic_reports = 1'b0;
+    core_step(CORE_RESET_MIN - 4);
+    core_rst_n = 1'b1;
+    core_step(40);
+    traffic_stop();
+    wait_core_running();
+    core_step(20);
+    reg_write(REG_WEIGHTS, case_weights[0][31:0]);
+    case_play();
+  end
+
+  // a depth report in the first cycle that the core takes after a reset
+  probe_a = 8'h2E;
+  probe_b = 8'hD1;
+  port_p = 6'd21;
+  port_q = 6'd34;
+  port_r = 6'd47;
+  port_s = 6'd9;
+  lanes_drain();
+  table_write(probe_a, {48'h0, 2'b10, port_q, 2'b10, port_p});
+  table_write(probe_b, {48'h0, 2'b10, port_s, 2'b10, port_r});
+  drive_mode = DRIVE_MANUAL;
+  core_step();
+  lanes_drive_idle();
+  core_rst_n = 1'b0;
+  for (int c = 0; c < CORE_RESET_MIN + 3; c++) begin
+    if (c == CORE_RESET_MIN) core_rst_n = 1'b1;
+    dep_valid = 8'h04;
+    dep_port[12 +: 6] = port_r;
+    dep_depth[16 +: 8] = 8'd60;
+    core_step();
+  end
+  first_high = core_cycle - 3;
+  dep_valid = 8'h01;
+  dep_port[0 +: 6] = port_p;
+  dep_depth[0 +: 8] = 8'd50;
+  core_step();
+  lanes_drive_idle();
+  note($sformatf("depth report of port %0d in cycle %0d, three cycles after the reset ended", port_p,
+                 first_high + 3));
+  wait_core_running();
+  lanes_open();
+  fixed_on[probe_a] = 1'b1;
+  fixed_choice[probe_a] = {1'b0, port_q};
+  fixed_on[probe_b] = 1'b1;
+  fixed_choice[probe_b] = {1'b0, port_r};
+  pred_on = 1'b1;
+  core_step();
+  for (int n = 0; n < 16; n++)
+    hdr_data[32*n +: 32] = make_header(probe_a, n % 2, 2'(n), 6'(n + 1), {4'h0, probe_a[3:0] ^ probe_a[7:4]}, 7'h0);
+  hdr_valid = 16'hffff;
+  core_step();
+  hdr_valid = 16'h0;
+  core_step(30);
+  for (int n = 0; n < 16; n++)
+    hdr_data[32*n +: 32] = make_header(probe_b, n % 2, 2'(n), 6'(n + 33), {4'h0, probe_b[3:0] ^ probe_b[7:4]}, 7'h0);
+  hdr_valid = 16'hffff;
+  core_step();
+  hdr_valid = 16'h0;
+  core_step(DECISION_LATENCY + 4);
+  drive_mode = DRIVE_QUIET;
+endtask
+
+// ----------------------------------------------------------------------------
+// mbist
+// ----------------------------------------------------------------------------
+task automatic mbist_wait_active(input int limit = 40);
+  logic [31:0] data;
+  int polls;
+  polls = 0;
+  do begin
+    reg_read(REG_CORE_STATUS, data);
+    polls++;
+  end while (data[1] !== 1'b1 && polls < limit);
+  `ARU_CHECK(data[1] === 1'b1, ("CORE_STATUS %h: mbist_active never set after the request", data))
+endtask
+
+task automatic mbist_wait_done(output logic [19:0] status);
+  int polls;
+  bit busy_seen;
+  polls = 0;
+  busy_seen = 1'b0;
+  do begin
+    tap_status(status);
+    if (status[STATUS_BUSY] === 1'b1) busy_seen = 1'b1;
+    polls++;
+  end while (status[STATUS_DONE] !== 1'b1 && polls < 40);
+  `ARU_CHECK(busy_seen, ("MBIST_STATUS never showed busy during a run"))
+  `ARU_CHECK(status[STATUS_DONE] === 1'b1, ("MBIST_STATUS %h: done not set after %0d reads", status, polls))
+endtask
+
+task automatic mbist_expect_idle(input int cycles, input string when);
+  logic [31:0] data;
+  for (int t = 0; t < cycles / 400; t++) begin
+    core_step(400);
+    reg_read(REG_CORE_STATUS, data);
+    `ARU_CHECK(data[1] === 1'b0, ("CORE_STATUS %h %s: MBIST started by itself", data, when))
+  end
+endtask
+
+task automatic test_mbist();
+  logic [19:0] status;
+  logic [31:0] data;
+  logic [31:0] weights;
+  logic [63:0] seen;
+  logic        previous;
+
+  simple_bring_up();
+  tap_idcode_check("after tap_trst_n");
+  tap_status(status);
+  `ARU_CHECK(status[3:0] === 4'h0, ("MBIST_STATUS %h before any request", status))
+
+  // an instruction from the first cycle after tap_trst_n
+  tap_trst_pulse();
+  tap_ir(IR_BYPASS);
+  tap_dr(9, 32'h0000_01A5, data);
+  `ARU_CHECK(data[8:0] === {8'hA5, 1'b0}, ("BYPASS loaded in the first cycle after tap_trst_n shifted %h", data[8:0]))
+  tap_idcode_check("selected again");
+
+  // a run with lanes busy and AHB accesses during it
+  traffic_start(16'hffff, 256, GROUPS_RANDOM);
+  core_step(20);
+  ready_relax_open = 1'b1;
+  tap_request(1'b1, previous);
+  `ARU_CHECK(previous === 1'b0, ("MBIST_CTRL captured %b before the first request", previous))
+  mbist_wait_active();
+  tb_table_ready = 1'b0;
+  ready_relax_open = 1'b0;
+  reg_read(REG_CORE_STATUS, data);
+  `ARU_CHECK(data[1] === 1'b1, ("CORE_STATUS %h during a run", data))
+  table_write(8'h44, single_slot_entry(0, 6'd3), RESP_ERROR);
+  table_read(2, 8'h44, seen, RESP_ERROR);
+  reg_write(REG_CONTROL, 32'h1, RESP_ERROR);
+  weights = 32'h0051_0423;
+  reg_write(REG_WEIGHTS, weights);
+  reg_expect(REG_WEIGHTS, weights, "written during a run");
+  mbist_wait_done(status);
+  `ARU_CHECK(status[STATUS_PASS] === 1'b1 && status[STATUS_BUSY] === 1'b0 && status[STATUS_ABORTED] === 1'b0 &&
+             status[19:4] === 16'h0, ("MBIST_STATUS %h at the end of a run, expected pass and no failing SRAM", status))
+  reg_expect(REG_CORE_STATUS, 32'h0, "after a run");
+  reg_expect(REG_CONTROL, 32'h0, "after a run");
+  for (int e = 0; e < 256; e++) pred_table[e] = 64'h0;
+  tap_request(1'b0, previous);
+  `ARU_CHECK(previous === 1'b1, ("MBIST_CTRL captured %b with the request set", previous))
+  tap_status(status);
+  `ARU_CHECK(status[STATUS_DONE] === 1'b0 && status[STATUS_BUSY] === 1'b0,
+             ("MBIST_STATUS %h after the request fell", status))
+
+  // every entry of every copy is zero: a sweep of all groups on all lanes
+  traffic_stop();
+  lanes_open();
+  traffic_sweep_base = 0;
+  traffic_start(16'hffff, 256, GROUPS_SWEEP);
+  core_step(260);
+  lanes_drain();
+  table_expect(0, 8'h44, 64'h0, "after a run with a write during it");
+  table_expect(15, 8'hFF, 64'h0, "after a run");
+
+  // a core reset in the middle of a run
+  reg_write(REG_CONTROL, 32'h0);
+  table_write(8'h10, 64'h0123_4567_89AB_CDEF);
+  ready_relax_open = 1'b1;
+  tap_request(1'b1, previous);
+  mbist_wait_active();
+  ready_relax_open = 1'b0;
+  core_step(700);
+  core_reset_pulse();
+  wait_core_running();
+  tap_status(status);
+  `ARU_CHECK(status[STATUS_ABORTED] === 1'b1 && status[STATUS_BUSY] === 1'b0,
+             ("MBIST_STATUS %h after a core reset in a run, expected aborted and not busy", status))
+  table_write(8'h10, 64'hFEDC_BA98_7654_3210);
+  table_expect(4, 8'h10, 64'hFEDC_BA98_7654_3210, "written after an aborted run");
+  mbist_expect_idle(3200, "with the request still high after an aborted run");
+  table_expect(12, 8'h10, 64'hFEDC_BA98_7654_3210, "kept while the request stays high");
+  tap_status(status);
+  `ARU_CHECK(status[STATUS_ABORTED] === 1'b1 && status[STATUS_BUSY] === 1'b0,
+             ("MBIST_STATUS %h while the request waits, expected aborted and not busy", status))
+
+  // the request falls and rises again: a full run
+  tap_request(1'b0, previous);
+  tap_request(1'b1, previous);
+  mbist_wait_active();
+  mbist_wait_done(status);
+  `ARU_CHECK(status[STATUS_PASS] === 1'b1 && status[19:4] === 16'h0,
+             ("MBIST_STATUS %h at the end of a run after an abort", status))
+  for (int e = 0; e < 256; e++) pred_table[e] = 64'h0;
+  table_expect(7, 8'h10, 64'h0, "after a full run");
+
+  // the request left high while TCK is stopped across a core reset
+  tck_run = 1'b0;
+  core_step(40);
+  core_reset_pulse();
+  wait_core_running();
+  table_write(8'h22, 64'h0000_0000_0000_0085);
+  mbist_expect_idle(3200, "with TCK stopped and the request high across a core reset");
+  table_expect(1, 8'h22, 64'h0000_0000_0000_0085, "kept while TCK is stopped");
+  tck_run = 1'b1;
+  tap_status(status);
+  `ARU_CHECK(status[STATUS_ABORTED] === 1'b1 && status[STATUS_BUSY] === 1'b0,
+             ("MBIST_STATUS %h after TCK restarts, expected aborted and not busy", status))
+
+  // tap_trst_n clears the request
+  tap_trst_pulse();
+  tap_ir(IR_MBIST_CTRL);
+  tap_dr(1, 32'h0, data);
+  `ARU_CHECK(data[0] === 1'b0, ("MBIST_CTRL captured %b after tap_trst_n", data[0]))
+  tap_idcode_check("after the request was cleared");
+  mbist_expect_idle(400, "after tap_trst_n");
+endtask
+
+// ----------------------------------------------------------------------------
+// resets
+// ----------------------------------------------------------------------------
+task automatic core_registers_cleared(input string when);
+  reg_expect(REG_CONTROL, 32'h0, when);
+  reg_expect(REG_CORE_STATUS, 32'h0, when);
+  reg_expect(REG_WEIGHTS, 32'h0, when);
+  reg_expect(REG_TABLE_COPY, 32'h0, when);
+  reg_expect(REG_DECISIONS + 16'(4 * rand_below(16)), 32'h0, when);
+  reg_expect(REG_NONMINIMAL + 16'(4 * rand_below(16)), 32'h0, when);
+  reg_expect(REG_NOROUTE + 16'(4 * rand_below(16)), 32'h0, when);
+endtask
+
+// Reads ID and STATUS until told to stop; counts the times STATUS showed 1.
+bit background_stop = 1'b0;
+int background_status_ones = 0;
+
+task automatic background_fab_reads();
+  logic [31:0] data;
+  background_status_ones = 0;
+  while (!background_stop) begin
+    reg_read(REG_ID, data);
+    `ARU_CHECK(data === ID_VALUE, ("ID read %h during a core reset", data))
+    reg_read(REG_STATUS, data);
+    if (data === 32'h1) background_status_ones++;
+  end
+endtask
+
+task automatic background_tap_scans();
+  while (!background_stop) tap_idcode_check("during another domain's reset");
+endtask
+
+task automatic test_resets();
+  logic [31:0] data;
+  logic [31:0] weights;
+  int          extra_core;
+  int          extra_fab;
+  int          extra_tap;
+
+  // headers offered before the table is written and before table_ready
+  power_up();
+  pred_on = 1'b0;
+  traffic_start(16'hffff, 256, GROUPS_RANDOM);
+  core_step(40);
+  for (int e = 0; e < 256; e++) table_image[e] = simple_entry(e);
+  table_load_all();
+  weights = 32'h0033_0215;
+  reg_write(REG_WEIGHTS, weights);
+  core_step(40);
+  traffic_stop();
+  `ARU_CHECK(accepted_total == 0 && decided_total == 0,
+             ("%0d headers accepted and %0d decisions before table_ready was set", accepted_total, decided_total))
+  pred_on = 1'b1;
+  lanes_open();
+  traffic_start(16'hffff, 240, GROUPS_RANDOM);
+  core_step(30);
+
+  // core reset alone, with the fabric and the TAP busy
+  background_stop = 1'b0;
+  fork
+    background_fab_reads();
+    background_tap_scans();
+    begin
+      core_step(20);
+      core_reset_pulse();
+      core_step(40);
+      background_stop = 1'b1;
+    end
+  join
+  `ARU_CHECK(background_status_ones > 0, ("STATUS never read 1 during a core reset"))
+  wait_core_running();
+  core_registers_cleared("after a core reset");
+  lanes_open();
+  core_step(20);
+  reg_write(REG_WEIGHTS, weights);
+  reg_write(REG_TABLE_COPY, 32'h6);
+
+  // fabric reset alone, with a core read in flight and the TAP busy
+  background_stop = 1'b0;
+  fork
+    background_tap_scans();
+    begin
+      while (!background_stop) reg_read(REG_WEIGHTS, data, RESP_NONE);
+    end
+    begin
+      fab_step(7);
+      fab_rst_n = 1'b0;
+      background_stop = 1'b1;
+      fab_step(4);
+      fab_rst_n = 1'b1;
+      while (bfm_busy) fab_step();
+      xf_clear();
+      xf_add(REG_STATUS, 1'b0, 32'h0);
+      xf_add(REG_ID, 1'b0, 32'h0);
+      ahb_exec(1'b1);
+      `ARU_CHECK(xf_resp[0] == RESP_OKAY && xf_rdata[0] === 32'h1,
+                 ("STATUS read in the first cycle after a fabric reset: %s %h, expected the reset value 1",
+                  resp_name(xf_resp[0]), xf_rdata[0]))
+      `ARU_CHECK(xf_resp[1] == RESP_OKAY && xf_rdata[1] === ID_VALUE,
+                 ("ID read after a fabric reset: %s %h", resp_name(xf_resp[1]), xf_rdata[1]))
+    end
+  join
+  wait_core_running();
+  reg_expect(REG_WEIGHTS, weights, "after a fabric reset alone");
+  reg_expect(REG_TABLE_COPY, 32'h6, "after a fabric reset alone");
+  reg_expect(REG_CONTROL, 32'h1, "after a fabric reset alone");
+  core_step(20);
+
+  // TAP reset alone, in the middle of a scan
+  background_stop = 1'b0;
+  fork
+    begin
+      while (!background_stop) reg_expect(REG_WEIGHTS, weights, "during a TAP reset");
+    end
+    begin
+      tap_select(IR_MBIST_STATUS);
+      tap_walk(8'b001, 3);
+      tap_walk(8'b0, 7);
+      tap_trst_pulse();
+      tap_idcode_check("loaded by tap_trst_n in the middle of a scan");
+      background_stop = 1'b1;
+    end
+  join
+  tap_status(data[19:0]);
+  `ARU_CHECK(data[3:0] === 4'h0, ("MBIST_STATUS %h after a TAP reset", data[19:0]))
+  core_step(20);
+
+  // all three together, held past each minimum and released in two orders
+  for (int t = 0; t < 2; t++) begin
+    extra_core = rand_below(8);
+    extra_fab = rand_below(4);
+    extra_tap = rand_below(2);
+    fork
+      core_reset_pulse(CORE_RESET_MIN + extra_core + (t == 0 ? 0 : 20));
+      begin
+        fab_step();
+        fab_rst_n = 1'b0;
+        fab_step(4 + extra_fab + (t == 0 ? 8 : 0));
+        fab_rst_n = 1'b1;
+        xf_clear();
+        xf_add(REG_ID, 1'b0, 32'h0);
+        ahb_exec(1'b1);
+        `ARU_CHECK(xf_resp[0] == RESP_OKAY && xf_rdata[0] === ID_VALUE,
+                   ("ID read in the first cycle after the resets: %s %h", resp_name(xf_resp[0]), xf_rdata[0]))
+      end
+      begin
+        tap_trst_pulse(2 + extra_tap);
+        tap_ir(IR_MBIST_STATUS);
+        tap_dr(20, 32'h0, data);
+        `ARU_CHECK(data[3:0] === 4'h0, ("MBIST_STATUS %h after all resets", data[19:0]))
+      end
+    join
+    wait_core_running();
+    core_registers_cleared("after all three resets");
+    tap_idcode_check("after all three resets");
+    lanes_open();
+    core_step(40);
+  end
+  lanes_drain();
+endtask
+
+// ----------------------------------------------------------------------------
+// registers
+// ----------------------------------------------------------------------------
+task automatic test_registers();
+  logic [31:0] data;
+  logic [63:0] value;
+  logic [15:0] unmapped [0:13];
+  int unsigned snap [0:15];
+
+  // with the core held in reset
+  power_up(1'b1);
+  reg_expect(REG_STATUS, 32'h1, "with the core in reset");
+  reg_expect(REG_ID, ID_VALUE, "with the core in reset");
+  reg_read(REG_WEIGHTS, data, RESP_ERROR);
+  reg_write(REG_WEIGHTS, 32'h0000_0111, RESP_ERROR);
+  reg_write(REG_CONTROL, 32'h1, RESP_ERROR);
+  reg_read(REG_CORE_STATUS, data, RESP_ERROR);
+  reg_write(REG_SNAPSHOT, 32'h0, RESP_ERROR);
+  reg_read(REG_DECISIONS, data, RESP_ERROR);
+  reg_write(table_lo(3), 32'h1111_2222);
+  reg_write(table_hi(3), 32'h3333_4444, RESP_ERROR);
+  reg_read(table_lo(3), data, RESP_ERROR);
+  power_up_core();
+
+  // reset values
+  reg_expect(REG_ID, ID_VALUE);
+  reg_expect(REG_STATUS, 32'h0);
+  reg_expect(REG_CONTROL, 32'h0, "at reset");
+  reg_expect(REG_CORE_STATUS, 32'h0, "at reset");
+  reg_expect(REG_WEIGHTS, 32'h0, "at reset, after a write during the core reset");
+  reg_expect(REG_TABLE_COPY, 32'h0, "at reset");
+  reg_expect(REG_SNAPSHOT, 32'h0, "a write-only register");
+  for (int n = 0; n < 16; n++) begin
+    reg_expect(REG_DECISIONS + 16'(4 * n), 32'h0, "at reset");
+    reg_expect(REG_NONMINIMAL + 16'(4 * n), 32'h0, "at reset");
+    reg_expect(REG_NOROUTE + 16'(4 * n), 32'h0, "at reset");
+  end
+
+  // read-write fields
+  reg_write(REG_WEIGHTS, 32'hFFFF_FFFF);
+  reg_expect(REG_WEIGHTS, WEIGHTS_MASK, "after writing all ones");
+  reg_write(REG_WEIGHTS, 32'h1234_5678);
+  reg_expect(REG_WEIGHTS, 32'h1234_5678 & WEIGHTS_MASK);
+  reg_write(REG_TABLE_COPY, 32'hFFFF_FFF0);
+  reg_expect(REG_TABLE_COPY, 32'h0);
+  reg_write(REG_TABLE_COPY, 32'hFFFF_FFFF);
+  reg_expect(REG_TABLE_COPY, 32'hF);
+  reg_write(REG_TABLE_COPY, 32'h5);
+  reg_expect(REG_TABLE_COPY, 32'h5);
+  reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+  reg_expect(REG_CONTROL, 32'h0, "after writing all ones but bit 0");
+  reg_expect(REG_CORE_STATUS, 32'h0, "with table_ready 0");
+
+  // read-only registers
+  reg_write(REG_ID, 32'h0, RESP_ERROR);
+  reg_write(REG_STATUS, 32'h1, RESP_ERROR);
+  reg_write(REG_CORE_STATUS, 32'h3, RESP_ERROR);
+  reg_write(REG_DECISIONS, 32'h55, RESP_ERROR);
+  reg_write(REG_NONMINIMAL + 16'h24, 32'h55, RESP_ERROR);
+  reg_write(REG_NOROUTE + 16'h3C, 32'h55, RESP_ERROR);
+  reg_expect(REG_ID, ID_VALUE, "after a write");
+  reg_expect(REG_STATUS, 32'h0, "after a write");
+  reg_expect(REG_CORE_STATUS, 32'h0, "after a write");
+  reg_expect(REG_DECISIONS, 32'h0, "after a write");
+  reg_expect(REG_NONMINIMAL + 16'h24, 32'h0, "after a write");
+  reg_expect(REG_NOROUTE + 16'h3C, 32'h0, "after a write");
+
+  // unmapped addresses
+  unmapped = '{16'h0008, 16'h000C, 16'h0024, 16'h0028, 16'h0040, 16'h00FC, 16'h01C0, 16'h01FC,
+               16'h0200, 16'h07FC, 16'h1000, 16'h2000, 16'h8000, 16'hFFFC};
+  for (int i = 0; i < 14; i++) begin
+    reg_read(unmapped[i], data, RESP_ERROR);
+    reg_write(unmapped[i], 32'hFFFF_FFFF, RESP_ERROR);
+  end
+  reg_expect(REG_WEIGHTS, 32'h1234_5678 & WEIGHTS_MASK, "after writes to unmapped addresses");
+  reg_expect(REG_TABLE_COPY, 32'h5, "after writes to unmapped addresses");
+
+  // wrong sizes
+  for (int size = 0; size < 8; size++) begin
+    if (size == 2) continue;
+    reg_access(REG_WEIGHTS, 1'b1, 32'h0, RESP_ERROR, data, 3'(size));
+    reg_access(REG_ID, 1'b0, 32'h0, RESP_ERROR, data, 3'(size));
+  end
+  reg_access(table_lo(9), 1'b1, 32'hDEAD_BEEF, RESP_ERROR, data, 3'd1);
+  reg_expect(REG_WEIGHTS, 32'h1234_5678 & WEIGHTS_MASK, "after writes of other sizes");
+
+  // IDLE and BUSY transfers, and a transfer to another slave
+  xf_clear();
+  xf_add(REG_WEIGHTS, 1'b1, 32'h0, 3'd2, HTRANS_IDLE);
+  xf_add(REG_WEIGHTS, 1'b1, 32'h0, 3'd2, HTRANS_BUSY);
+  xf_add(REG_WEIGHTS, 1'b1, 32'h0, 3'd2, HTRANS_NONSEQ, 1'b0);
+  xf_add(REG_TABLE_COPY, 1'b1, 32'h0, 3'd2, HTRANS_IDLE);
+  xf_add(REG_ID, 1'b0, 32'h0, 3'd2, HTRANS_BUSY);
+  ahb_exec();
+  for (int i = 0; i < 5; i++)
+    `ARU_CHECK(xf_resp[i] == RESP_OKAY && xf_waits[i] == 0,
+               ("IDLE, BUSY or unselected transfer %0d: %s after %0d wait states", i, resp_name(xf_resp[i]),
+                xf_waits[i]))
+  reg_expect(REG_WEIGHTS, 32'h1234_5678 & WEIGHTS_MASK, "after IDLE, BUSY and unselected writes");
+  reg_expect(REG_TABLE_COPY, 32'h5, "after an IDLE write");
+
+  // back-to-back transfers across both domains
+  xf_clear();
+  xf_add(REG_ID, 1'b0, 32'h0);
+  xf_add(REG_WEIGHTS, 1'b1, 32'h0042_0601);
+  xf_add(REG_WEIGHTS, 1'b0, 32'h0);
+  xf_add(REG_STATUS, 1'b0, 32'h0);
+  xf_add(REG_TABLE_COPY, 1'b1, 32'h0000_000C);
+  xf_add(REG_TABLE_COPY, 1'b0, 32'h0);
+  xf_add(16'h0030, 1'b0, 32'h0);
+  xf_add(REG_ID, 1'b0, 32'h0);
+  ahb_exec();
+  `ARU_CHECK(xf_resp[0] == RESP_OKAY && xf_rdata[0] === ID_VALUE, ("pipelined ID read: %h", xf_rdata[0]))
+  `ARU_CHECK(xf_resp[1] == RESP_OKAY, ("pipelined WEIGHTS write: %s", resp_name(xf_resp[1])))
+  `ARU_CHECK(xf_resp[2] == RESP_OKAY && xf_rdata[2] === 32'h0042_0601, ("pipelined WEIGHTS read: %h", xf_rdata[2]))
+  `ARU_CHECK(xf_resp[3] == RESP_OKAY && xf_rdata[3] === 32'h0, ("pipelined STATUS read: %h", xf_rdata[3]))
+  `ARU_CHECK(xf_resp[5] == RESP_OKAY && xf_rdata[5] === 32'hC, ("pipelined TABLE_COPY read: %h", xf_rdata[5]))
+  `ARU_CHECK(xf_resp[6] == RESP_ERROR, ("pipelined unmapped read: %s", resp_name(xf_resp[6])))
+  `ARU_CHECK(xf_resp[7] == RESP_OKAY && xf_rdata[7] === ID_VALUE, ("pipelined ID read after ERROR: %h", xf_rdata[7]))
+
+  // table staging, copies and the held high word
+  reg_write(table_lo(5), 32'hAAAA_0001);
+  reg_write(table_lo(9), 32'hAAAA_0002);
+  reg_write(table_hi(200), 32'hBBBB_0003);
+  table_expect(0, 200, 64'hBBBB_0003_AAAA_0002, "written with the last staged word");
+  table_write(77, 64'h8C8D_0E0F_1011_9293);
+  for (int copy = 0; copy < 16; copy++) table_expect(copy, 77, 64'h8C8D_0E0F_1011_9293, "in every copy");
+  reg_read(table_lo(200), data);
+  reg_expect(table_hi(3), 32'hBBBB_0003, "held from the last table read");
+  reg_expect(table_hi(250), 32'hBBBB_0003, "held from the last table read");
+
+  // decision counters against a played case, through SNAPSHOT
+  case_load("pick");
+  if (case_ok) begin
+    table_load_all();
+    reg_write(REG_WEIGHTS, case_weights[0][31:0]);
+    case_play();
+    core_step(12);
+    reg_expect(REG_DECISIONS + 16'h4, 32'h0, "before a snapshot");
+    reg_expect(REG_NOROUTE + 16'h8, 32'h0, "before a snapshot");
+    reg_write(REG_SNAPSHOT, 32'h0);
+    for (int n = 0; n < 16; n++) begin
+      reg_expect(REG_DECISIONS + 16'(4 * n), obs_decisions[n], $sformatf("for lane %0d after the case", n));
+      reg_expect(REG_NONMINIMAL + 16'(4 * n), obs_nonminimal[n], $sformatf("for lane %0d after the case", n));
+      reg_expect(REG_NOROUTE + 16'(4 * n), obs_noroute[n], $sformatf("for lane %0d after the case", n));
+      snap[n] = obs_decisions[n];
+    end
+    traffic_start(16'h5A5A, 256, GROUPS_RANDOM);
+    core_step(30);
+    lanes_drain();
+    for (int n = 0; n < 16; n += 3)
+      reg_expect(REG_DECISIONS + 16'(4 * n), snap[n], "held until the next snapshot");
+    reg_write(REG_SNAPSHOT, 32'h0);
+    for (int n = 0; n < 16; n++) begin
+      reg_expect(REG_DECISIONS + 16'(4 * n), obs_decisions[n], "after a second snapshot");
+      reg_expect(REG_NONMINIMAL + 16'(4 * n), obs_nonminimal[n], "after a second snapshot");
+      reg_expect(REG_NOROUTE + 16'(4 * n), obs_noroute[n], "after a second snapshot");
+    end
+  end
+
+  // a core reset clears the core registers and the counters
+  background_stop = 1'b0;
+  fork
+    background_fab_reads();
+    begin
+      core_reset_pulse();
+      core_step(20);
+      background_stop = 1'b1;
+    end
+  join
+  `ARU_CHECK(background_status_ones > 0, ("STATUS never read 1 during a core reset"))
+  wait_core_running();
+  core_registers_cleared("after a core reset");
+  reg_write(REG_SNAPSHOT, 32'h0);
+  for (int n = 0; n < 16; n += 5) reg_expect(REG_DECISIONS + 16'(4 * n), 32'h0, "snapshot after a core reset");
+endtask
