@@ -93,11 +93,92 @@ endef
 # Pictures: level, DEF, picture, heat map, signal layers, LEF files
 # ----------------------------------------------------------------------------
 # laypnr draws no pictures, so openroad draws them from the DEF.
+PICTURE_RESOLUTION ?= 0.1
+
 define picture
 	@mkdir -p $(BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(6)" PICTURE_DEF=$(2) PICTURE_FILE=$(BUILD)/pictures/$(3) \
-	  PICTURE_HEATMAP=$(4) PICTURE_LAYERS=$(5) PICTURE_RESOLUTION=0.1 \
+	  PICTURE_HEATMAP=$(4) PICTURE_LAYERS=$(5) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_THREADS=$(THREADS) \
 	  $(OPENROAD) -gui -no_init $(PROJECT)/flow/save_picture.tcl > $(BUILD)/pictures/$(3).log 2>&1
 	@test -s $(BUILD)/pictures/$(3) || { cat $(BUILD)/pictures/$(3).log; exit 1; }
 	@echo "picture $(BUILD)/pictures/$(3)"
+endef
+
+# ============================================================================
+# Stages from the clock tree to the final files
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree: level, settings and hooks
+# ----------------------------------------------------------------------------
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+# That option is its own, so it joins the level's CTS_ARGS here, with the
+# bound that the level sets in CTS_MAX_SKEW.
+define clock_tree
+	@$(STAGE) --name $(1)-cts --stamp $(BUILD)/$(1)/stamps/cts \
+	  --inputs $(call orfs_results,$(1))/3_place.odb $(call orfs_results,$(1))/3_place.sdc \
+	           $(2) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "$(LAYOUT_DONT_USE)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/4_cts.odb $(call orfs_results,$(1))/4_cts.sdc -- \
+	  $(call orfs,$(1)) do-cts 'CTS_TOOL_ARGS=-max_skew $$(CTS_MAX_SKEW)'
+	@cat $(call orfs_reports,$(1))/4_cts_summary.rpt
+endef
+
+# ----------------------------------------------------------------------------
+# Global route and its repair: level, settings and hooks
+# ----------------------------------------------------------------------------
+define global_route
+	@$(STAGE) --name $(1)-grt --stamp $(BUILD)/$(1)/stamps/grt \
+	  --inputs $(call orfs_results,$(1))/4_cts.odb $(call orfs_results,$(1))/4_cts.sdc \
+	           $(2) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "$(LAYOUT_DONT_USE)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/5_1_grt.odb $(call orfs_results,$(1))/5_1_grt.sdc -- \
+	  $(call orfs,$(1)) do-5_1_grt
+	@cat $(call orfs_reports,$(1))/5_1_grt_summary.rpt
+endef
+
+# ----------------------------------------------------------------------------
+# Detailed route and filler cells: level, settings and hooks
+# ----------------------------------------------------------------------------
+define detail_route
+	@$(STAGE) --name $(1)-route --stamp $(BUILD)/$(1)/stamps/route \
+	  --inputs $(call orfs_results,$(1))/5_1_grt.odb $(call orfs_results,$(1))/5_1_grt.sdc \
+	           $(2) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "$(LAYOUT_DONT_USE)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/5_route.odb $(call orfs_results,$(1))/5_route.sdc -- \
+	  $(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@cat $(call orfs_reports,$(1))/5_2_route_summary.rpt
+endef
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist and GDS: level, settings and hooks
+# ----------------------------------------------------------------------------
+# The GDS is merged by KLayout, as the flow does. The files are then copied
+# under final/ by their level's name.
+define finish
+	@$(STAGE) --name $(1)-final --stamp $(BUILD)/$(1)/stamps/final \
+	  --inputs $(call orfs_results,$(1))/5_route.odb $(call orfs_results,$(1))/5_route.sdc \
+	           $(2) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
+	  --outputs $(foreach kind,odb def v gds,$(BUILD)/$(1)/final/$(1).$(kind)) -- \
+	  sh -c '$(call orfs,$(1)) do-finish do-gds && mkdir -p $(BUILD)/$(1)/final && \
+	         for kind in odb def v gds spef; do \
+	           cp $(call orfs_results,$(1))/6_final.$$kind $(BUILD)/$(1)/final/$(1).$$kind || exit 1; done'
+	@cat $(call orfs_reports,$(1))/6_final_summary.rpt
+endef
+
+# ----------------------------------------------------------------------------
+# One corner's view of a partition: level, script, corner, output, inputs,
+# further variables
+# ----------------------------------------------------------------------------
+# Each corner's view is written in a session that loads that corner alone,
+# since with several loaded every view takes the slow clock-to-output.
+define corner_view
+	@$(STAGE) --name $(1)-$(basename $(notdir $(4))) \
+	  --stamp $(BUILD)/$(1)/stamps/$(basename $(notdir $(4)))-$(basename $(notdir $(2))) \
+	  --inputs $(5) $(2) flow/$(1)/config.mk tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" $(6) \
+	  --outputs $(4) -- \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(4))) \
+	    CORNER=$(3) CORNERS= $(6)
 endef
