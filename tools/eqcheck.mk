@@ -10,13 +10,16 @@ EQCHECK_PROVE    = python3 $(PROJECT)/tools/eqcheck/prove.py --eqcheck $(EQCHECK
                      --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) \
                      --constant scan_en=0 --remove-port scan_out
 
-# Layout stage whose netlist is proved at each level
-EQCHECK_TILE_LAYOUT ?= 3_place.odb
+# Last layout stage of each level, as a make target and its database
+EQCHECK_TILE_FLOW ?= tile-place
+EQCHECK_TILE_DB   ?= $(call orfs_results,aru_tile)/3_place.odb
+EQCHECK_TOP_FLOW  ?= top-place
+EQCHECK_TOP_DB    ?= $(call orfs_results,aru_top)/3_place.odb
 
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# The cells that synthesis reads at SS
+# The cells that synthesis reads at SS, then the table SRAM
 EQCHECK_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT, \
                        $(EQCHECK_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -24,6 +27,7 @@ EQCHECK_CELL_LIBS := $(foreach vt,LVT RVT SLVT, \
                        $(EQCHECK_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                        $(EQCHECK_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                        $(EQCHECK_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+EQCHECK_SRAM_LIB  := $(EQCHECK_NLDM)/fakeram_256x64.lib
 
 # ----------------------------------------------------------------------------
 # Reference: level, libraries, sources, black boxes
@@ -60,12 +64,12 @@ define eqcheck_stages
 endef
 
 # ----------------------------------------------------------------------------
-# Placed netlist: level, layout stage
+# Layout netlist: level, database
 # ----------------------------------------------------------------------------
 define eqcheck_export
 	@mkdir -p $(EQCHECK_BUILD)/$(1)/layout
-	@echo "eqcheck $(1): netlist of $(2)"
-	@EQCHECK_DB=$(call orfs_results,$(1))/$(2) EQCHECK_NETLIST=$(EQCHECK_BUILD)/$(1)/layout/$(1).v \
+	@echo "eqcheck $(1): netlist of $(notdir $(2))"
+	@EQCHECK_DB=$(2) EQCHECK_NETLIST=$(EQCHECK_BUILD)/$(1)/layout/$(1).v \
 	  $(LAYPNR) -threads $(EQCHECK_THREADS) -exit $(PROJECT)/tools/eqcheck/export.tcl \
 	  > $(EQCHECK_BUILD)/$(1)/export.log 2>&1 || { tail -20 $(EQCHECK_BUILD)/$(1)/export.log; exit 1; }
 	@grep "^export:" $(EQCHECK_BUILD)/$(1)/export.log
@@ -76,7 +80,7 @@ endef
 # ----------------------------------------------------------------------------
 # The lane reads past the end of two of its arrays (SV-276 in synthesis),
 # where simulation gives x and the netlist any value, so an x of the
-# reference is a don't-care. Under free the proof found no answer in 17 min.
+# reference is a don't-care. Under free the proof ended without an answer.
 EQCHECK_TILE_X   ?= dont_care
 EQCHECK_TILE      = $(EQCHECK_PROVE) --work $(EQCHECK_BUILD)/aru_tile --top aru_tile \
                       --liberty $(EQCHECK_CELL_LIBS) --clock core_clk --golden-x $(EQCHECK_TILE_X)
@@ -95,7 +99,31 @@ eqcheck-tile-bad: eqcheck-tile-reference
 	  { echo "eqcheck aru_tile bad: the sed line matched no gate"; exit 1; }
 	@$(EQCHECK_TILE) --job bad --netlist $(EQCHECK_TILE_BAD) --expect different
 
-eqcheck-tile: tile-place eqcheck-tile-bad
+eqcheck-tile: $(EQCHECK_TILE_FLOW) eqcheck-tile-bad
 	@$(EQCHECK_TILE) --job synth --netlist $(BUILD)/aru_tile/synth/aru_tile.v
-	$(call eqcheck_export,aru_tile,$(EQCHECK_TILE_LAYOUT))
+	$(call eqcheck_export,aru_tile,$(EQCHECK_TILE_DB))
 	@$(EQCHECK_TILE) --job layout --netlist $(EQCHECK_BUILD)/aru_tile/layout/aru_tile.v
+
+# ----------------------------------------------------------------------------
+# aru_top
+# ----------------------------------------------------------------------------
+# Tiles and SRAMs are compared at their pins, and the tile's sources give
+# the reference its ports. The top is proved in seconds without stages,
+# whose netlists name the tile by its Liberty view, which the reference
+# cannot share. With three clocks the control rule is off, so glitches and
+# clock-domain crossings are left unchecked here.
+EQCHECK_TOP_X       ?= free
+EQCHECK_TOP          = $(EQCHECK_PROVE) --work $(EQCHECK_BUILD)/aru_top --top aru_top \
+                         --liberty $(EQCHECK_CELL_LIBS) $(EQCHECK_SRAM_LIB) \
+                         --clock core_clk fab_clk tap_tck --control-rule off --golden-x $(EQCHECK_TOP_X)
+EQCHECK_TOP_SOURCES  = $(TOP_RTL) $(filter-out $(TOP_RTL),$(TILE_RTL))
+
+.PHONY: eqcheck-top eqcheck-top-reference
+eqcheck-top-reference: top-synth
+	@if [ -z "$(strip $(TOP_RTL))" ]; then echo "eqcheck aru_top: no TOP_RTL"; exit 1; fi
+	$(call eqcheck_reference,aru_top,$(EQCHECK_CELL_LIBS) $(EQCHECK_SRAM_LIB),$(EQCHECK_TOP_SOURCES),aru_tile)
+
+eqcheck-top: $(EQCHECK_TOP_FLOW) eqcheck-top-reference
+	@$(EQCHECK_TOP) --job synth --netlist $(BUILD)/aru_top/synth/aru_top.v
+	$(call eqcheck_export,aru_top,$(EQCHECK_TOP_DB))
+	@$(EQCHECK_TOP) --job layout --netlist $(EQCHECK_BUILD)/aru_top/layout/aru_top.v
