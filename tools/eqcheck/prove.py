@@ -148,12 +148,21 @@ def main():
     if os.path.exists(report):
         os.remove(report)
 
+    # The checker keeps its own wall budget. The margin beyond it only
+    # catches a checker that hangs, which then fails like no answer.
     start = time.monotonic()
     with open(os.path.join(work, f"{options.job}.out"), "w") as output:
-        result = subprocess.run([options.eqcheck, "--config", job], cwd=work,
-                                stdout=output, stderr=subprocess.STDOUT)
+        try:
+            code = subprocess.run([options.eqcheck, "--config", job], cwd=work,
+                                  stdout=output, stderr=subprocess.STDOUT,
+                                  timeout=options.wall + 600).returncode
+        except subprocess.TimeoutExpired:
+            output.write(f"prove: the checker ran past {options.wall + 600} s and was stopped\n")
+            code = 2
+        except OSError as error:
+            output.write(f"prove: the checker did not start: {error}\n")
+            code = 5
     seconds = time.monotonic() - start
-    code = result.returncode
 
     # Result
     claim = ""
