@@ -22,6 +22,8 @@ include tools/flow.mk
 RTL_DIR    ?= rtl
 RTL_COMMON := $(RTL_DIR)/aru_pkg.sv $(RTL_DIR)/aru_clock_gate.sv $(RTL_DIR)/aru_sync.sv
 TILE_RTL   := $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/aru_tile*.sv))
+TOP_RTL    := $(RTL_COMMON) $(filter-out $(RTL_COMMON) $(wildcard $(RTL_DIR)/aru_tile_*.sv), \
+                                         $(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 ASAP7_LEF  := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEF   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -33,7 +35,7 @@ CELL_LEF   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_
 TILE_SDC         := constraints/aru_tile_func.sdc
 TILE_FLOORPLAN   := flow/aru_tile/config.mk flow/aru_tile/floorplan.tcl flow/scan_swap.tcl \
                     flow/aru_tile/pins.tcl flow/aru_tile/pdn.tcl
-TILE_PLACE       := flow/aru_tile/config.mk flow/place_repair.tcl
+TILE_PLACE       := flow/aru_tile/config.mk flow/place_ports.tcl flow/place_repair.tcl
 
 .PHONY: tile-synth tile-floorplan tile-place tile-picture
 tile-synth:
@@ -50,15 +52,55 @@ tile-picture: tile-place
 	$(call picture,aru_tile,$(call orfs_results,aru_tile)/3_place.def,aru_tile_place.png,,M2-M6,$(CELL_LEF))
 	$(call picture,aru_tile,$(call orfs_results,aru_tile)/3_place.def,aru_tile_congestion.png,Routing,M2-M6,$(CELL_LEF))
 
+# The top reads the tile by these views. They rest on the placed tile, so
+# timing at the top is an estimate until the tile is routed.
+TILE_VIEWS := $(call orfs_results,aru_tile)
+
+.PHONY: tile-abstract
+tile-abstract: tile-place
+	$(call abstract,aru_tile,3_place,WC)
+	$(call abstract,aru_tile,3_place,TC)
+	$(call abstract,aru_tile,3_place,BC)
+
+# ----------------------------------------------------------------------------
+# aru_top
+# ----------------------------------------------------------------------------
+# The tile stands in the top as a macro of its own views, read last.
+TOP_SDC    := constraints/aru_top_func.sdc
+TOP_LEF    := $(CELL_LEF) $(ASAP7_LEF)/fakeram_256x64.lef $(TILE_VIEWS)/aru_tile.lef
+TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/aru_tile_WC.lib
+
+.PHONY: top-synth top-floorplan top-place top-picture
+top-synth: tile-abstract
+	$(call synthesize,aru_top,$(TOP_SDC),$(TOP_MACROS),$(TOP_RTL))
+
+TOP_FLOORPLAN := flow/aru_top/config.mk flow/aru_top/floorplan.tcl flow/aru_top/post_floorplan.tcl \
+                 flow/scan_swap.tcl flow/aru_top/macros.tcl flow/aru_top/pins.tcl flow/aru_top/pdn.tcl \
+                 $(TILE_VIEWS)/aru_tile.lef $(TILE_VIEWS)/aru_tile_WC.lib
+TOP_PLACE     := flow/aru_top/config.mk flow/place_ports.tcl flow/place_repair.tcl
+
+top-floorplan: top-synth
+	$(call floorplan,aru_top,$(TOP_SDC),$(TOP_FLOORPLAN))
+
+top-place: top-floorplan
+	$(call place,aru_top,$(TOP_PLACE))
+	$(call report_place,aru_top,flow/report_place.tcl)
+
+top-picture: top-place
+	$(call picture,aru_top,$(call orfs_results,aru_top)/3_place.def,aru_top_place.png,,M2-M7,$(TOP_LEF))
+	$(call picture,aru_top,$(call orfs_results,aru_top)/3_place.def,aru_top_congestion.png,Routing,M2-M7,$(TOP_LEF))
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-CHECK := python3 flow/check_floorplan.py --lef $(CELL_LEF) $(ASAP7_LEF)/fakeram_256x64.lef
+CHECK := python3 flow/check_floorplan.py --lef $(TOP_LEF)
 
 .PHONY: floorplan-check floorplan-check-bad
-floorplan-check: tile-place floorplan-check-bad
+floorplan-check: tile-place top-place floorplan-check-bad
 	$(CHECK) --def $(call orfs_results,aru_tile)/3_place.def \
 	         --settings flow/aru_tile/config.mk --limits signoff/aru_tile.limits.toml
+	$(CHECK) --def $(call orfs_results,aru_top)/3_place.def \
+	         --settings flow/aru_top/config.mk --limits signoff/aru_top.limits.toml
 
 # The failing case must fail, and on each of its six faults.
 floorplan-check-bad:
@@ -70,13 +112,3 @@ floorplan-check-bad:
 	   grep -q "^FAIL $$kind:" $(BUILD)/floorplan_bad.txt || \
 	     { cat $(BUILD)/floorplan_bad.txt; echo "floorplan check missed a fault of $$kind"; exit 1; }; done
 	@echo "floorplan check fails the bad case on all six rules, as it must"
-
-# The top reads the tile by these views. They rest on the placed tile, so
-# timing at the top is an estimate until the tile is routed.
-TILE_VIEWS := $(call orfs_results,aru_tile)
-
-.PHONY: tile-abstract
-tile-abstract: tile-place
-	$(call abstract,aru_tile,3_place,WC)
-	$(call abstract,aru_tile,3_place,TC)
-	$(call abstract,aru_tile,3_place,BC)

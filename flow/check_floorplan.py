@@ -19,7 +19,8 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
+        text = handle.read().replace("\\\n", " ")
+        for line in text.splitlines():
             found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)
@@ -75,7 +76,7 @@ def read_def(path):
         words = item.split()
         placed = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", item)
         components.append({
-            "name": words[1], "master": words[2],
+            "name": words[1].replace("\\", ""), "master": words[2],
             "status": placed.group(1) if placed else "UNPLACED",
             "origin": (float(placed.group(2)) / units, float(placed.group(3)) / units) if placed else None,
             "orient": ORIENTATIONS.get(placed.group(4), placed.group(4)) if placed else None,
@@ -88,7 +89,7 @@ def read_def(path):
             continue
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", item)
         placed = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)", item)
-        pins.append({"name": item.split()[1],
+        pins.append({"name": item.split()[1].replace("\\", ""),
                      "layer": layer.group(1) if layer else None,
                      "at": (float(placed.group(2)) / units, float(placed.group(3)) / units) if placed else None})
 

@@ -16,10 +16,13 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 
 # A DEF holds no route guides, so the congestion map takes a global route
-# of its own. The map is rebuilt after it, or it stays empty.
+# of its own. The map is rebuilt after it, or it stays empty. A few rounds
+# of rip-up show where the die is short of tracks, and more would only take
+# time on a die that cannot close.
 if {$::env(PICTURE_HEATMAP) eq "Routing"} {
+  set_thread_count $::env(PICTURE_THREADS)
   set_routing_layers -signal $::env(PICTURE_LAYERS)
-  global_route -allow_congestion
+  global_route -allow_congestion -congestion_iterations 3
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true

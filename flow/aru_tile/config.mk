@@ -43,6 +43,7 @@ export UTILIZATION_GROWTH     = 8
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/../place_ports.tcl
 export POST_RESIZE_TCL        = $(DESIGN_DIR)/../place_repair.tcl
 export TNS_END_PERCENT        = 100
 

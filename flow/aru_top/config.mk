@@ -1,0 +1,75 @@
+# ============================================================================
+# config.mk : layout settings of the routing unit's top level
+# ============================================================================
+
+PROJECT    ?= $(abspath $(DESIGN_DIR)/../..)
+FLOW_BUILD ?= $(PROJECT)/build/flow
+TILE_VIEWS ?= $(FLOW_BUILD)/aru_tile/orfs/results/asap7/aru_tile/base
+
+export DESIGN_NAME      = aru_top
+export DESIGN_NICKNAME  = aru_top
+export PLATFORM         = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and macros
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/aru_top/synth/aru_top.v
+export SDC_FILE            = $(PROJECT)/constraints/aru_top_func.sdc
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+export ADDITIONAL_LEFS    += $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/aru_tile.lef
+export ADDITIONAL_LIBS    += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/aru_tile_$(CORNER).lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export TILE_CHANNEL          = 12.0
+export SPINE_TRACK_USE       = 0.80
+export SRAM_PAIR_GAP         = 10.0
+
+# Between each SRAM band and its tiles a band of this height is left free,
+# so that the broadcast can turn towards the tile pins above the SRAMs. With
+# the 2 um halo alone, a trial route of the placed top found 14% of the die
+# over capacity (381% at worst); with 10 um no gcell lacked free tracks.
+export PIN_ACCESS            = 10.0
+export FLOORPLAN_MARGIN      = 1.08
+export PRE_FLOORPLAN_TCL     = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(DESIGN_DIR)/post_floorplan.tcl
+export IO_CONSTRAINTS        = $(DESIGN_DIR)/pins.tcl
+export PDN_TCL               = $(DESIGN_DIR)/pdn.tcl
+
+# The TAP keeps plain flops, since no chain passes through it.
+export SCAN_EXCLUDE          = u_control.u_tap.*
+
+# The halo around every macro is a keep-out of rows and cells.
+export MACRO_KEEPOUT         = 2.0
+export MACRO_ROWS_HALO_X     = 2.0
+export MACRO_ROWS_HALO_Y     = 2.0
+export MACRO_PLACE_HALO      = 2.0 2.0
+export MACRO_ORIENT          = g_tile?0?.u_tile:MX g_tile?1?.u_tile:MX g_tile?2?.u_tile:MX g_tile?3?.u_tile:MX \
+                               g_tile?4?.u_tile:R0 g_tile?5?.u_tile:R0 g_tile?6?.u_tile:R0 g_tile?7?.u_tile:R0 \
+                               g_lane*.u_table_ram.u_ram:R0,MY
+
+export PIN_SIDES             = hdr_*:left dec_*:left dep_*:bottom hint_*:bottom core_clk:top core_rst_n:top \
+                               ahb_*:right fab_*:right tap_*:right scan_*:right
+export PIN_LAYERS            = left:M4,M6 right:M4,M6 top:M7 bottom:M7
+export PIN_CORNER_SPACE      = 1.0
+
+# M1 carries the cells' own wiring and the rails, so signals start on M2.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The spine is sized by its tracks, not by its cells, so the start is far
+# below the tile's and only its ceiling is held.
+export FLOORPLAN_UTILIZATION  = 9
+export UTILIZATION_GROWTH     = 10
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/../place_ports.tcl
+export POST_RESIZE_TCL        = $(DESIGN_DIR)/../place_repair.tcl
+export TNS_END_PERCENT        = 100
