@@ -340,7 +340,7 @@ task automatic reg_access(input logic [15:0] addr, input bit write, input logic 
   rdata = xf_rdata[0];
   if (expect_resp != RESP_NONE)
     `ARU_CHECK(xf_resp[0] == expect_resp,
-               ("%s of address %h (size %0d): response %s, expected %s", write ? "write" : "read", addr, size,
+               ("%s of address %h (size %0d): response %s, expected %s", choose(write, "write", "read"), addr, size,
                 resp_name(xf_resp[0]), resp_name(expect_resp)))
 endtask
 

@@ -197,6 +197,7 @@ bit          tw_applied;
 bit          tw_clean;
 int          tw_low_count [0:15];
 int          tw_low_cycle [0:15];
+int          tw_checked = 0;
 
 function automatic void tw_begin(input bit write, input int lane, input logic [7:0] entry,
                                  input logic [63:0] value);
@@ -225,13 +226,14 @@ function automatic void tw_end(input int outcome);
   tw_open = 1'b0;
   concerned = tw_write ? 16'hffff : 16'h1 << tw_lane;
   if (tw_clean) begin
+    tw_checked++;
     first = -1;
     for (int n = 0; n < 16; n++) begin
       if (concerned[n]) begin
         if (outcome == TW_OKAY)
           `ARU_CHECK(tw_low_count[n] == 1,
                      ("lane %0d: hdr_ready low in %0d cycles around a table %s of entry %0d, expected exactly 1",
-                      n, tw_low_count[n], tw_write ? "write" : "read", tw_entry))
+                      n, tw_low_count[n], choose(tw_write, "write", "read"), tw_entry))
         else if (outcome == TW_ERROR)
           `ARU_CHECK(tw_low_count[n] == 0,
                      ("lane %0d: hdr_ready low in %0d cycles around a table access that ended with ERROR",

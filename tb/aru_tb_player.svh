@@ -62,7 +62,6 @@ endtask
 // ----------------------------------------------------------------------------
 // Playback
 // ----------------------------------------------------------------------------
-bit play_on = 1'b0;
 int play_first = 0;
 real play_start_ns = 0.0;
 real play_end_ns = 0.0;
@@ -154,11 +153,15 @@ task automatic case_play();
   while (core_cycle <= play_first + case_cycles) @(negedge core_clk);
   play_on = 1'b0;
   drive_mode = DRIVE_QUIET;
-  $display("FIGURE playback_start_ns %0.0f", play_start_ns);
-  $display("FIGURE playback_end_ns %0.0f", play_end_ns);
   if (play_mismatch_cycles > 0)
     note($sformatf("playback: %0d cycles differ from the model, the first is cycle %0d",
                    play_mismatch_cycles, play_first_mismatch));
+endtask
+
+// The window of playback, for the power runs.
+task automatic play_window_figures();
+  $display("FIGURE playback_start_ns %0.0f", play_start_ns);
+  $display("FIGURE playback_end_ns %0.0f", play_end_ns);
 endtask
 
 // Full-load figures, over the longest run of cycles in which every lane

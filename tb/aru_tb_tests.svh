@@ -101,6 +101,7 @@ endtask
 task automatic test_play(input string name, input bit figures);
   case_bring_up(name);
   case_play();
+  if (case_ok) play_window_figures();
   if (figures && case_ok) play_figures();
   core_step(20);
 endtask
@@ -222,7 +223,9 @@ task automatic test_fab_reset();
                  ("fabric reset in cycle %0d: table write reported OKAY but entry %0d holds %h", i, entry, seen))
     `ARU_CHECK(seen === pred_table[entry],
                ("fabric reset in cycle %0d: entry %0d holds %h, but hdr_ready showed %s", i, entry, seen,
-                pred_table[entry] === new_value ? "a write" : "no write"))
+                choose(pred_table[entry] === new_value, "a write", "no write")))
+    note($sformatf("fabric reset from cycle %0d of the table write: %s, entry %s", i, resp_name(resp),
+                   choose(seen === new_value, "written", "kept")));
     pred_table[entry] = seen;
     table_expect((i + 5) % 16, 0, pred_table[0], "after a fabric reset");
     reg_write(table_hi(second), 32'(i));
@@ -263,6 +266,8 @@ task automatic test_fab_reset();
     `ARU_CHECK(resp != RESP_ERROR,
                ("fabric reset in cycle %0d of a counter read: ERROR before the reset", i))
     `ARU_CHECK(xf_resp[0] != RESP_ABORTED, ("write in the first cycle after a fabric reset got no response"))
+    note($sformatf("fabric reset from cycle %0d of the counter read: %s, write after it %s", i, resp_name(resp),
+                   resp_name(xf_resp[0])));
     if (xf_resp[0] == RESP_OKAY) weights = xf_wdata[0] & WEIGHTS_MASK;
     wait_core_running();
     reg_expect(REG_WEIGHTS, weights, "after the write in the first cycle after a fabric reset");
@@ -314,9 +319,10 @@ task automatic test_core_reset();
   core_reset_pulse();
   reg_write(REG_WEIGHTS, value, RESP_NONE);
   resp = xf_resp[0];
+  note($sformatf("write in the first fabric cycle after a core reset: %s", resp_name(resp)));
   wait_core_running();
   reg_expect(REG_WEIGHTS, resp == RESP_OKAY ? value : 32'h0,
-             resp == RESP_OKAY ? "after OKAY in the first cycle after a core reset" : "after ERROR");
+             choose(resp == RESP_OKAY, "after OKAY in the first cycle after a core reset", "after ERROR"));
   reg_write(REG_TABLE_COPY, 32'h9);
   reg_expect(REG_TABLE_COPY, 32'h9, "written right after STATUS showed the core running");
   lanes_open();
@@ -351,6 +357,8 @@ task automatic test_core_reset();
     if (resp == RESP_OKAY)
       `ARU_CHECK(seen === new_value,
                  ("core reset in cycle %0d: table write reported OKAY but entry %0d holds %h", i, entry, seen))
+    note($sformatf("core reset from cycle %0d of the table write: %s, entry %s", i, resp_name(resp),
+                   choose(seen === new_value, "written", "kept")));
     pred_table[entry] = seen;
     table_expect((i + 3) % 16, 0, pred_table[0], "after a core reset");
     lanes_open();
@@ -385,6 +393,7 @@ task automatic test_core_reset();
       `ARU_CHECK(data === snap[lane],
                  ("core reset in cycle %0d of a counter read: OKAY with %h, the snapshot held %h", i, data,
                   snap[lane]))
+    note($sformatf("core reset from cycle %0d of the counter read: %s", i, resp_name(resp)));
     wait_core_running();
     reg_expect(REG_DECISIONS + 16'(4 * lane), 32'h0, "after a core reset");
     lanes_open();
@@ -491,6 +500,7 @@ task automatic mbist_wait_done(output logic [19:0] status);
     if (status[STATUS_BUSY] === 1'b1) busy_seen = 1'b1;
     polls++;
   end while (status[STATUS_DONE] !== 1'b1 && polls < 40);
+  note($sformatf("MBIST_STATUS %h after %0d reads", status, polls));
   `ARU_CHECK(busy_seen, ("MBIST_STATUS never showed busy during a run"))
   `ARU_CHECK(status[STATUS_DONE] === 1'b1, ("MBIST_STATUS %h: done not set after %0d reads", status, polls))
 endtask
@@ -546,11 +556,27 @@ task automatic test_mbist();
   reg_expect(REG_CORE_STATUS, 32'h0, "after a run");
   reg_expect(REG_CONTROL, 32'h0, "after a run");
   for (int e = 0; e < 256; e++) pred_table[e] = 64'h0;
-  tap_request(1'b0, previous);
+  tap_request(1'b1, previous);
   `ARU_CHECK(previous === 1'b1, ("MBIST_CTRL captured %b with the request set", previous))
+
+  // five cycles of TMS high load IDCODE and clear the request
+  tap_walk(8'b0001_1111, 6);
+  tb_tap_ir = IR_IDCODE;
+  tap_dr(32, 32'h0, data);
+  `ARU_CHECK(data === IDCODE_VALUE, ("data register after Test-Logic-Reset by TMS: %h, expected IDCODE", data))
+  tap_request(1'b0, previous);
+  `ARU_CHECK(previous === 1'b0, ("MBIST_CTRL captured %b after Test-Logic-Reset by TMS", previous))
   tap_status(status);
   `ARU_CHECK(status[STATUS_DONE] === 1'b0 && status[STATUS_BUSY] === 1'b0,
              ("MBIST_STATUS %h after the request fell", status))
+
+  // other codes select BYPASS
+  for (int code = 0; code < 16; code++) begin
+    if (code == IR_IDCODE || code == IR_MBIST_CTRL || code == IR_MBIST_STATUS) continue;
+    tap_ir(4'(code));
+    tap_dr(9, 32'h0000_0133, data);
+    `ARU_CHECK(data[8:0] === 9'h066, ("instruction %h shifted %h, expected the one-bit bypass", code, data[8:0]))
+  end
 
   // every entry of every copy is zero: a sweep of all groups on all lanes
   traffic_stop();
@@ -906,6 +932,15 @@ task automatic test_registers();
   reg_read(table_lo(200), data);
   reg_expect(table_hi(3), 32'hBBBB_0003, "held from the last table read");
   reg_expect(table_hi(250), 32'hBBBB_0003, "held from the last table read");
+  table_write(78, 64'h5151_0000_AAAA_0001);
+  table_write(79, 64'h6262_0000_BBBB_0002);
+  reg_expect(table_lo(78), 32'hAAAA_0001, "read for its high word");
+  reg_write(REG_WEIGHTS, 32'h0000_0321);
+  reg_expect(table_hi(79), 32'h5151_0000, "held across a register write");
+  table_write(79, 64'h7373_0000_CCCC_0003);
+  reg_expect(table_hi(1), 32'h5151_0000, "held across a table write");
+  reg_expect(table_lo(79), 32'hCCCC_0003, "read for its high word");
+  reg_expect(table_hi(2), 32'h7373_0000, "from the last table read");
 
   // decision counters against a played case, through SNAPSHOT
   case_load("pick");

@@ -3,6 +3,14 @@
 // ============================================================================
 
 // ----------------------------------------------------------------------------
+// Cycle counters
+// ----------------------------------------------------------------------------
+int core_cycle = 0;
+bit play_on = 1'b0;
+
+always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+// ----------------------------------------------------------------------------
 // Check accounting
 // ----------------------------------------------------------------------------
 localparam int  FAIL_PRINT_LIMIT = 60;
@@ -27,6 +35,12 @@ function automatic void report_fail(input string what);
     $display("further failures are counted only");
 endfunction
 
+// Picks one of two words without the padding that a ternary of literals adds.
+function automatic string choose(input bit first, input string yes, input string no);
+  if (first) return yes;
+  return no;
+endfunction
+
 function automatic void note(input string what);
   $display("aru_tb: %s", what);
 endfunction
@@ -34,6 +48,7 @@ endfunction
 task automatic bench_finish();
   if (!bench_done) begin
     bench_done = 1'b1;
+    $display("aru_tb: %0d table accesses checked for their hdr_ready cycle", tw_checked);
     $display("aru_tb: test %s, %0d checks, %0d failed", test_name, check_count, fail_count);
     if (fail_count == 0 && check_count > 0)
       $display("BENCH PASS");
@@ -64,14 +79,8 @@ function automatic int rand_below(input int limit);
 endfunction
 
 // ----------------------------------------------------------------------------
-// Cycle counters and waits
+// Waits
 // ----------------------------------------------------------------------------
-int core_cycle = 0;
-int fab_cycle = 0;
-
-always @(posedge core_clk) core_cycle <= core_cycle + 1;
-always @(posedge fab_clk) fab_cycle <= fab_cycle + 1;
-
 // Inputs change a little after the rising edge that starts a cycle.
 task automatic core_step(input int cycles = 1);
   repeat (cycles) @(posedge core_clk);
