@@ -197,7 +197,6 @@ bit          tw_applied;
 bit          tw_clean;
 int          tw_low_count [0:15];
 int          tw_low_cycle [0:15];
-int          tw_checked = 0;
 
 function automatic void tw_begin(input bit write, input int lane, input logic [7:0] entry,
                                  input logic [63:0] value);

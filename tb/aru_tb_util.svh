@@ -7,6 +7,7 @@
 // ----------------------------------------------------------------------------
 int core_cycle = 0;
 bit play_on = 1'b0;
+int tw_checked = 0;
 
 always @(posedge core_clk) core_cycle <= core_cycle + 1;
 
