@@ -34,8 +34,23 @@ CELL_LEF   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_
 # ----------------------------------------------------------------------------
 TILE_SDC         := constraints/aru_tile_func.sdc
 TILE_FLOORPLAN   := flow/aru_tile/config.mk flow/aru_tile/floorplan.tcl flow/scan_swap.tcl \
-                    flow/aru_tile/pins.tcl flow/aru_tile/pdn.tcl
-TILE_PLACE       := flow/aru_tile/config.mk flow/place_ports.tcl flow/place_repair.tcl
+                    flow/aru_tile/pins.tcl flow/aru_tile/pdn.tcl flow/aru_tile/wire_rc.tcl
+TILE_PLACE       := flow/aru_tile/config.mk flow/aru_tile/wire_rc.tcl flow/aru_tile/global_place.tcl \
+                    flow/place_ports.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+TILE_CTS         := flow/aru_tile/config.mk flow/aru_tile/wire_rc.tcl flow/aru_tile/clock_gates.tcl \
+                    flow/aru_tile/cts.tcl flow/stage_summary.tcl $(TILE_SDC)
+TILE_GRT         := flow/aru_tile/config.mk flow/aru_tile/wire_rc.tcl flow/aru_tile/global_route.tcl \
+                    flow/stage_summary.tcl
+TILE_ROUTE       := flow/aru_tile/config.mk flow/aru_tile/detail_route.tcl flow/stage_summary.tcl
+TILE_FINISH      := flow/aru_tile/config.mk flow/aru_tile/final_report.tcl flow/stage_summary.tcl
+TILE_RESULTS     := $(call orfs_results,aru_tile)
+TILE_FINAL       := $(BUILD)/aru_tile/final
+TILE_ROUTED      := $(TILE_FINAL)/aru_tile.odb $(TILE_FINAL)/aru_tile.spef
+
+# The DC clock gates take about 80 ps of setup on their enables at SS,
+# twice that of the plain sizes, and a gate's clock runs well ahead of its
+# registers', so the tile's layout never sizes a gate into them.
+tile-%: LAYOUT_DONT_USE := $(LAYOUT_DONT_USE) ICGx*DC_ASAP7*
 
 .PHONY: tile-synth tile-floorplan tile-place tile-picture
 tile-synth:
@@ -49,18 +64,47 @@ tile-place: tile-floorplan
 	$(call report_place,aru_tile,flow/report_place.tcl)
 
 tile-picture: tile-place
-	$(call picture,aru_tile,$(call orfs_results,aru_tile)/3_place.def,aru_tile_place.png,,M2-M6,$(CELL_LEF))
-	$(call picture,aru_tile,$(call orfs_results,aru_tile)/3_place.def,aru_tile_congestion.png,Routing,M2-M6,$(CELL_LEF))
+	$(call picture,aru_tile,$(TILE_RESULTS)/3_place.def,aru_tile_place.png,,M2-M6,$(CELL_LEF))
+	$(call picture,aru_tile,$(TILE_RESULTS)/3_place.def,aru_tile_congestion.png,Routing,M2-M6,$(CELL_LEF))
 
 # The top reads the tile by these views. They rest on the placed tile, so
 # timing at the top is an estimate until the tile is routed.
-TILE_VIEWS := $(call orfs_results,aru_tile)
+TILE_VIEWS := $(TILE_RESULTS)
 
 .PHONY: tile-abstract
 tile-abstract: tile-place
-	$(call abstract,aru_tile,3_place,WC)
-	$(call abstract,aru_tile,3_place,TC)
-	$(call abstract,aru_tile,3_place,BC)
+	$(call corner_view,aru_tile,flow/write_abstract.tcl,WC,$(TILE_RESULTS)/aru_tile_WC.lib,$(TILE_RESULTS)/3_place.odb,ABSTRACT_SOURCE=3_place)
+	$(call corner_view,aru_tile,flow/write_abstract.tcl,TC,$(TILE_RESULTS)/aru_tile_TC.lib,$(TILE_RESULTS)/3_place.odb,ABSTRACT_SOURCE=3_place)
+	$(call corner_view,aru_tile,flow/write_abstract.tcl,BC,$(TILE_RESULTS)/aru_tile_BC.lib,$(TILE_RESULTS)/3_place.odb,ABSTRACT_SOURCE=3_place)
+
+# ----------------------------------------------------------------------------
+# aru_tile from the clock tree to GDS
+# ----------------------------------------------------------------------------
+.PHONY: tile-cts tile-grt tile-route tile-final tile-abstract-final tile-picture-final tile-signoff
+tile-cts: tile-place
+	$(call clock_tree,aru_tile,$(TILE_CTS))
+
+tile-grt: tile-cts
+	$(call global_route,aru_tile,$(TILE_GRT))
+
+tile-route: tile-grt
+	$(call detail_route,aru_tile,$(TILE_ROUTE))
+
+tile-final: tile-route
+	$(call finish,aru_tile,$(TILE_FINISH))
+
+# Routed views for the top, in final/ beside the GDS
+tile-abstract-final: tile-final
+	$(call corner_view,aru_tile,flow/write_routed_views.tcl,WC,$(TILE_FINAL)/aru_tile_WC.lib,$(TILE_ROUTED),VIEWS_DIR=$(TILE_FINAL))
+	$(call corner_view,aru_tile,flow/write_routed_views.tcl,TC,$(TILE_FINAL)/aru_tile_TC.lib,$(TILE_ROUTED),VIEWS_DIR=$(TILE_FINAL))
+	$(call corner_view,aru_tile,flow/write_routed_views.tcl,BC,$(TILE_FINAL)/aru_tile_BC.lib,$(TILE_ROUTED),VIEWS_DIR=$(TILE_FINAL))
+
+tile-picture-final: tile-final
+	$(call picture,aru_tile,$(TILE_FINAL)/aru_tile.def,aru_tile_final.png,,M2-M6,$(CELL_LEF))
+
+# Sign-off takes 10 to 20 minutes and much memory: run nothing large beside it.
+tile-signoff: tile-final
+	signoff run signoff/aru_tile.toml --out build/signoff/aru_tile
 
 # ----------------------------------------------------------------------------
 # aru_top

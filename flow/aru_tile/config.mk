@@ -10,12 +10,25 @@ export DESIGN_NICKNAME  = aru_tile
 export PLATFORM         = asap7
 
 # ----------------------------------------------------------------------------
-# Netlist and constraints
+# Netlist, constraints and corners
 # ----------------------------------------------------------------------------
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/aru_tile/synth/aru_tile.v
 export SDC_FILE            = $(PROJECT)/constraints/aru_tile_func.sdc
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
+
+# The flow unsets SDC_FILE after synthesis, so the hooks that read the
+# constraints again take them by this name.
+export CONSTRAINTS_FILE    = $(SDC_FILE)
+
+# Setup binds at SS and hold at FF, so every stage times both. A view of
+# one corner is written with CORNERS left empty.
+export CORNERS             = WC BC
+export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES)
+export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES)
+
+# Estimates of the platform, with clock wires at the tree's layer
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -43,9 +56,51 @@ export UTILIZATION_GROWTH     = 8
 export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/../place_ports.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/global_place.tcl
 export POST_RESIZE_TCL        = $(DESIGN_DIR)/../place_repair.tcl
 export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A tree of large LVT buffers, sized on the M5 estimate, for the tile's
+# 220 ps from the core_clk pin to any flop at SS. The skew bound (ps)
+# reaches the tree builder through CTS_TOOL_ARGS.
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 10
+export CTS_MAX_SKEW           = 20
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list "$(CTS_BUF_LIST)" \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                $(CTS_TOOL_ARGS)
+
+# Repair runs in the hook, after the constraints are read again on the tree.
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_gates.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
+
+# Hold repair keeps 10 ps in hand: 6 ps for the difference of flat timing
+# across the top, and 4 ps for the gap between the layout's estimates and
+# sign-off's extraction.
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/detail_route.tcl
+
+# The kit's decap cells carry M1 shapes, which cells placed after routing
+# would lay against the routed wires, so the rows are filled with plain
+# filler cells alone.
+export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_report.tcl
 
 # ----------------------------------------------------------------------------
 # Reports
