@@ -5,8 +5,8 @@
 LAYPNR ?= /usr/local/bin/laypnr
 
 # One timing session: script, then settings as NAME=VALUE words. laypnr
-# takes OpenROAD's Tcl, so the scripts stand in checks/ and run in openroad
-# too, only slower.
+# takes OpenROAD's Tcl, so the scripts stand in checks/. It links both
+# netlists from Liberty alone, where openroad would want every LEF view.
 timing_session = env $(2) $(LAYPNR) -threads $(CHECK_THREADS) -exit $(PROJECT)/$(1)
 
 # The trial tree of the placed top is bounded in skew as the tile's tree is,
