@@ -59,7 +59,15 @@ if {[llength $tiles] == 0} {
   error "$top_module holds no instance of $tile_module"
 }
 set tile_names [lmap tile $tiles { get_full_name $tile }]
-note "[llength $tiles] copies of $tile_module: [join $tile_names {, }]"
+
+# A stub of the tile among the top's modules would leave every copy empty.
+foreach tile $tile_names {
+  set cells [llength [get_cells -quiet [string map {[ \\[ ] \\]} $tile]/*]]
+  if {$cells == 0} {
+    error "$tile holds no cells of the tile netlist"
+  }
+}
+note "[llength $tiles] copies of $tile_module with $cells cells each: [join $tile_names {, }]"
 
 # ----------------------------------------------------------------------------
 # Parasitics
