@@ -42,9 +42,9 @@ TOP_SPEF_FF  ?= $(TOP_SIGNOFF)/parasitics/FF.spef
 TOP_DEF      ?= $(TOP_SIGNOFF)/layout/final.def
 TOP_IR       ?= $(TOP_SIGNOFF)/ir
 
-LEVELS = TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
-         TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF_SS=$(TILE_SPEF_SS) TILE_SPEF_FF=$(TILE_SPEF_FF) \
-         PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME)
+CHECK_LEVELS = TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
+               TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF_SS=$(TILE_SPEF_SS) TILE_SPEF_FF=$(TILE_SPEF_FF) \
+               PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME)
 
 # The maps need matplotlib, which the machine's Python lacks.
 CHECKS_VENV   := $(CHECKS_BUILD)/venv
@@ -69,13 +69,13 @@ checks-timing:
 flat-timing:
 	@status=0; for corner in SS FF; do for mode in func shift; do \
 	   $(RUN_CHECK) $(CHECKS_BUILD)/flat/$${corner}_$$mode.log flat_timing $(CHECK_SECONDS) \
-	     $(call timing_session,checks/flat_timing.tcl,$(LEVELS) CORNER=$$corner MODE=$$mode \
+	     $(call timing_session,checks/flat_timing.tcl,$(CHECK_LEVELS) CORNER=$$corner MODE=$$mode \
 	       SDC=$(PROJECT)/constraints/aru_top_$$mode.sdc REPORT_DIR=$(CHECKS_BUILD)/flat/$${corner}_$$mode) \
 	   || status=1; done; done; exit $$status
 
 clock-insertion:
 	@$(RUN_CHECK) $(CHECKS_BUILD)/clock_insertion.log clock_insertion $(CHECK_SECONDS) \
-	   $(call timing_session,checks/clock_insertion.tcl,$(LEVELS) $(INSERTION_LIMITS) CORNER=SS \
+	   $(call timing_session,checks/clock_insertion.tcl,$(CHECK_LEVELS) $(INSERTION_LIMITS) CORNER=SS \
 	     SDC=$(PROJECT)/constraints/aru_top_func.sdc)
 
 slvt-share:
@@ -116,40 +116,40 @@ checks-timing-placed:
 # ----------------------------------------------------------------------------
 # Each check must fail its case, on every fault that the case holds:
 # command, name, FAIL keys.
-BAD := $(CHECKS_BUILD)/bad
+CHECKS_BAD := $(CHECKS_BUILD)/bad
 TIMING_BAD := tests/cases/timing_bad
 
 define expect_failure
-	@mkdir -p $(BAD)
-	@if $(1) > $(BAD)/$(2).txt; then \
-	   cat $(BAD)/$(2).txt; echo "$(2) passed a bad input"; exit 1; fi
+	@mkdir -p $(CHECKS_BAD)
+	@if $(1) > $(CHECKS_BAD)/$(2).txt; then \
+	   cat $(CHECKS_BAD)/$(2).txt; echo "$(2) passed a bad input"; exit 1; fi
 	@for key in $(3); do \
-	   grep -q "^FAIL $$key:" $(BAD)/$(2).txt || \
-	     { cat $(BAD)/$(2).txt; echo "$(2) missed the fault $$key"; exit 1; }; done
+	   grep -q "^FAIL $$key:" $(CHECKS_BAD)/$(2).txt || \
+	     { cat $(CHECKS_BAD)/$(2).txt; echo "$(2) missed the fault $$key"; exit 1; }; done
 	@echo "$(2) fails its bad case, as it must"
 endef
 
 .PHONY: checks-timing-bad
 checks-timing-bad: $(CHECKS_VENV)/installed
-	$(call expect_failure,$(RUN_CHECK) $(BAD)/flat_timing.log flat_timing $(CHECK_SECONDS) \
+	$(call expect_failure,$(RUN_CHECK) $(CHECKS_BAD)/flat_timing.log flat_timing $(CHECK_SECONDS) \
 	  $(call timing_session,checks/flat_timing.tcl,PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \
-	    CORNER=SS MODE=func SDC=$(TIMING_BAD)/aru_top.sdc REPORT_DIR=$(BAD)/flat \
+	    CORNER=SS MODE=func SDC=$(TIMING_BAD)/aru_top.sdc REPORT_DIR=$(CHECKS_BAD)/flat \
 	    TOP_NETLIST=$(TIMING_BAD)/aru_top.v TOP_SPEF_SS=$(TIMING_BAD)/aru_top.spef \
 	    TILE_NETLIST=$(TIMING_BAD)/aru_tile.v TILE_SPEF_SS=$(TIMING_BAD)/aru_tile.spef),flat_timing,\
 	  flat_timing_setup_ss_func flat_timing_hold_ss_func)
-	$(call expect_failure,$(RUN_CHECK) $(BAD)/clock_insertion.log clock_insertion $(CHECK_SECONDS) \
+	$(call expect_failure,$(RUN_CHECK) $(CHECKS_BAD)/clock_insertion.log clock_insertion $(CHECK_SECONDS) \
 	  $(call timing_session,checks/clock_insertion.tcl,PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \
 	    $(INSERTION_LIMITS) CORNER=SS SDC=$(TIMING_BAD)/aru_top.sdc \
 	    TOP_NETLIST=$(TIMING_BAD)/aru_top.v TOP_SPEF_SS=$(TIMING_BAD)/aru_top.spef \
 	    TILE_NETLIST=$(TIMING_BAD)/aru_tile.v TILE_SPEF_SS=$(TIMING_BAD)/aru_tile.spef),clock_insertion,\
 	  clock_insertion clock_insertion_to_tile clock_insertion_in_tile)
-	$(call expect_failure,$(RUN_CHECK) $(BAD)/slvt_share.log slvt_share $(CHECK_SECONDS) \
+	$(call expect_failure,$(RUN_CHECK) $(CHECKS_BAD)/slvt_share.log slvt_share $(CHECK_SECONDS) \
 	  python3 checks/slvt_share.py --top-def tests/cases/slvt_bad/aru_top.def \
 	    --tile-def tests/cases/slvt_bad/aru_tile.def --macro fakeram_256x64 --limit $(SLVT_LIMIT_PCT),slvt_share,\
 	  slvt_share)
-	$(call expect_failure,$(RUN_CHECK) $(BAD)/ir_map.log ir_map $(CHECK_SECONDS) \
+	$(call expect_failure,$(RUN_CHECK) $(CHECKS_BAD)/ir_map.log ir_map $(CHECK_SECONDS) \
 	  $(CHECKS_PYTHON) checks/ir_map.py --level aru_tile=tests/cases/ir_bad/aru_tile \
 	    --level aru_top=tests/cases/ir_bad/aru_top \
 	    --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib' \
-	    --limit $(IR_LIMIT_PCT) --load $(IR_LOAD) --pictures $(BAD)/ir,ir_map,\
+	    --limit $(IR_LIMIT_PCT) --load $(IR_LOAD) --pictures $(CHECKS_BAD)/ir,ir_map,\
 	  ir_map_VDD ir_map_VSS)
