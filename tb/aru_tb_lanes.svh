@@ -20,10 +20,6 @@ function automatic logic [15:0] make_decision(input logic [5:0] port, input logi
   return {tag, no_route, vc, nonminimal, port};
 endfunction
 
-function automatic logic [7:0] header_hash(input logic [31:0] header);
-  return {4'h0, header[27:24] ^ header[31:28] ^ header[3:0] ^ header[7:4]};
-endfunction
-
 // ----------------------------------------------------------------------------
 // Prediction for bench-built tables
 // ----------------------------------------------------------------------------
@@ -89,6 +85,86 @@ function automatic logic [63:0] single_slot_entry(input int slot, input logic [5
 endfunction
 
 // ----------------------------------------------------------------------------
+// Prediction of the own-tile load
+// ----------------------------------------------------------------------------
+// Tile t owns the ports 4t to 4t+3 and the three entries LOAD_BASE+3t to
+// LOAD_BASE+3t+2: two minimal slots, two non-minimal slots, and one of each.
+// With no depth or hint reported and no other tile on those ports, the cost
+// of a port is the number of the tile's routed decisions on it made from 21
+// cycles to 1 cycle before the choice (section 6), so the bench can predict
+// every choice from its own record of the decisions.
+localparam int LOAD_BASE   = 8'h10;
+localparam int LOAD_WINDOW = 21;
+localparam int LOAD_SLOTS  = 64;
+
+bit          load_on = 1'b0;
+int          load_wmin = 1;
+int          load_wnonmin = 1;
+int          load_offset = 0;
+int          load_count [0:8*4*LOAD_SLOTS-1];
+int          load_stamp [0:8*LOAD_SLOTS-1];
+
+function automatic logic [63:0] load_entry(input int t, input int kind);
+  logic [5:0] base;
+  base = 6'(4 * t);
+  case (kind)
+    0:       return {48'h0, 2'b10, base + 6'd1, 2'b10, base};
+    1:       return {16'h0, 2'b10, base + 6'd3, 2'b10, base + 6'd2, 32'h0};
+    default: return {8'h0, 2'b10, base + 6'd2, 40'h0, 2'b10, base};
+  endcase
+endfunction
+
+function automatic bit load_entry_of(input logic [7:0] group);
+  return load_on && group >= LOAD_BASE && group < LOAD_BASE + 24;
+endfunction
+
+function automatic int load_cost(input int t, input int port, input int cycle);
+  int total;
+  int slot;
+  total = 0;
+  for (int x = cycle - LOAD_WINDOW; x < cycle; x++) begin
+    slot = x % LOAD_SLOTS;
+    if (load_stamp[LOAD_SLOTS*t + slot] == x) total += load_count[(4*t + port)*LOAD_SLOTS + slot];
+  end
+  return total;
+endfunction
+
+function automatic void load_record(input int t, input int port, input int cycle);
+  int slot;
+  slot = cycle % LOAD_SLOTS;
+  if (load_stamp[LOAD_SLOTS*t + slot] != cycle) begin
+    load_stamp[LOAD_SLOTS*t + slot] = cycle;
+    for (int p = 0; p < 4; p++) load_count[(4*t + p)*LOAD_SLOTS + slot] = 0;
+  end
+  load_count[(4*t + port)*LOAD_SLOTS + slot]++;
+endfunction
+
+// The choice of a header accepted in cycle c is made in cycle c+5.
+function automatic logic [16:0] load_predict(input logic [31:0] header, input int lane, input int accepted);
+  int t;
+  int kind;
+  int choice;
+  int cost [0:3];
+  logic [1:0] vc;
+  logic [1:0] vc_up;
+  t = lane / 2;
+  kind = int'(header[7:0]) - LOAD_BASE - 3 * t;
+  vc = header[10:9];
+  vc_up = (vc == 2'd3) ? 2'd3 : vc + 2'd1;
+  if (kind < 0 || kind > 2) return 17'h0;
+  for (int p = 0; p < 4; p++) cost[p] = load_cost(t, p, accepted + 5);
+  case (kind)
+    0:       choice = (cost[1] < cost[0]) ? 1 : 0;
+    1:       choice = header[8] ? -1 : ((cost[3] < cost[2]) ? 3 : 2);
+    default: choice = (header[8] || load_wmin * cost[0] <= load_wnonmin * cost[2] + load_offset) ? 0 : 2;
+  endcase
+  if (choice < 0) return {1'b1, make_decision(6'd0, 1'b0, vc, 1'b1, header[16:11])};
+  load_record(t, choice, accepted + 5);
+  if (choice >= 2) return {1'b1, make_decision(6'(4 * t + choice), 1'b1, vc_up, 1'b0, header[16:11])};
+  return {1'b1, make_decision(6'(4 * t + choice), 1'b0, vc, 1'b0, header[16:11])};
+endfunction
+
+// ----------------------------------------------------------------------------
 // Input driver
 // ----------------------------------------------------------------------------
 localparam int DRIVE_QUIET   = 0;
@@ -99,6 +175,7 @@ localparam int DRIVE_MANUAL  = 3;
 localparam int GROUPS_RANDOM = 0;
 localparam int GROUPS_LIST   = 1;
 localparam int GROUPS_SWEEP  = 2;
+localparam int GROUPS_TILE   = 3;
 
 int          drive_mode = DRIVE_QUIET;
 logic [15:0] traffic_lanes = 16'hffff;
@@ -126,6 +203,7 @@ task automatic traffic_drive();
     case (traffic_group_mode)
       GROUPS_LIST:  group = traffic_groups[rand_below(traffic_group_count)];
       GROUPS_SWEEP: group = 8'(traffic_sweep_base + core_cycle + 16 * n);
+      GROUPS_TILE:  group = 8'(LOAD_BASE + 3 * (n / 2) + rand_below(3));
       default:      group = rand32()[7:0];
     endcase
     hdr_data[32*n +: 32] = make_header(group, rand_below(4) == 0, rand32()[1:0], rand32()[5:0],
@@ -298,6 +376,7 @@ initial begin
     fixed_on[e] = 1'b0;
     pred_table[e] = 64'h0;
   end
+  for (int i = 0; i < 8 * LOAD_SLOTS; i++) load_stamp[i] = -1;
 end
 
 function automatic bit core_reset_blocks(input int k);
@@ -433,7 +512,10 @@ task automatic lanes_monitor();
     for (int n = 0; n < 16; n++) begin
       if (hdr_valid[n] === 1'b1 && hdr_ready[n] === 1'b1) begin
         slot = (k + DECISION_LATENCY) % RING;
-        guess = pred_on ? predict(hdr_data[32*n +: 32]) : 17'h0;
+        if (load_entry_of(hdr_data[32*n +: 8]))
+          guess = load_predict(hdr_data[32*n +: 32], n, k);
+        else
+          guess = pred_on ? predict(hdr_data[32*n +: 32]) : 17'h0;
         ring_valid[slot][n] = 1'b1;
         ring_known[slot][n] = guess[16];
         ring_data[16*slot+n] = guess[15:0];

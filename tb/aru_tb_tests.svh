@@ -104,6 +104,33 @@ task automatic test_play(input string name, input bit figures);
   if (case_ok) play_window_figures();
   if (figures && case_ok) play_figures();
   core_step(20);
+  if (name == "hotport") own_load_probe();
+endtask
+
+// Every lane picks among its own tile's ports while the bench predicts each
+// choice from the tile's earlier decisions, after a core reset has cleared
+// every depth, hint and count.
+task automatic own_load_probe();
+  logic [31:0] weights;
+  lanes_drain();
+  core_reset_pulse();
+  wait_core_running();
+  weights = rand32() & 32'h0007_0077;
+  load_wmin = int'(weights[2:0]) + 1;
+  load_wnonmin = int'(weights[6:4]) + 1;
+  load_offset = int'(weights[18:16]);
+  reg_write(REG_WEIGHTS, weights);
+  for (int t = 0; t < 8; t++)
+    for (int kind = 0; kind < 3; kind++) table_write(LOAD_BASE + 3 * t + kind, load_entry(t, kind));
+  note($sformatf("own-tile load probe with W_min %0d, W_nonmin %0d, offset %0d", load_wmin, load_wnonmin,
+                 load_offset));
+  load_on = 1'b1;
+  pred_on = 1'b1;
+  lanes_open();
+  traffic_start(16'hffff, 200, GROUPS_TILE);
+  core_step(300);
+  lanes_drain();
+  load_on = 1'b0;
 endtask
 
 // ----------------------------------------------------------------------------
