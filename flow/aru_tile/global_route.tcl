@@ -5,17 +5,21 @@
 set flow_dir [file dirname $::env(DESIGN_DIR)]
 set reports  $::env(REPORTS_DIR)
 
-# The route stops with an error where it overflows, so a stage that gets
-# here has none. The count of the report's entries is kept as a check.
+# The route stops with an error where an edge overflows its tracks. Edges
+# over the capacity that the layer adjustment leaves, with tracks still
+# free, are counted from the report of the last incremental route.
 set overflow 0
-if {[file exists $::global_route_congestion_report]} {
-  set handle [open $::global_route_congestion_report]
-  foreach line [split [read $handle] \n] {
-    if {[string match "*violation type*" $line]} {
-      incr overflow
+foreach name {congestion_post_recover_power.rpt congestion_post_repair_timing.rpt congestion.rpt} {
+  if {[file exists $reports/$name]} {
+    set handle [open $reports/$name]
+    foreach line [split [read $handle] \n] {
+      if {[string match "*violation type*" $line]} {
+        incr overflow
+      }
     }
+    close $handle
+    break
   }
-  close $handle
 }
 
 report_clock_latency -scenes WC -digits 1 > $reports/5_grt_latency.rpt
@@ -26,5 +30,5 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -di
               > $reports/5_grt_hold.rpt
 
 set ::summary_stage  5_1_grt
-set ::summary_extra  [dict create congested_gcells $overflow]
+set ::summary_extra  [dict create edges_over_adjusted_capacity $overflow]
 source $flow_dir/stage_summary.tcl
