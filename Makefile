@@ -156,3 +156,13 @@ floorplan-check-bad:
 	   grep -q "^FAIL $$kind:" $(BUILD)/floorplan_bad.txt || \
 	     { cat $(BUILD)/floorplan_bad.txt; echo "floorplan check missed a fault of $$kind"; exit 1; }; done
 	@echo "floorplan check fails the bad case on all six rules, as it must"
+
+# ----------------------------------------------------------------------------
+# Equivalence and the project's own checks
+# ----------------------------------------------------------------------------
+# Each level is proved at its last layout stage.
+EQCHECK_TILE_FLOW := tile-final
+EQCHECK_TILE_DB   := $(TILE_FINAL)/aru_tile.odb
+
+include tools/eqcheck.mk
+include checks/checks.mk
