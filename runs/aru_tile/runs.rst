@@ -1,0 +1,51 @@
+==============
+aru_tile runs
+==============
+
+1 Layout runs
+=============
+
+The tile's layout runs from placement to GDS are listed below. Each run
+starts from the synthesized netlist of the RTL that stood at its commit.
+Setup is taken at SS and hold at FF, on estimated wires up to global route
+and on extracted wires at the final stage. Overflow counts the gcell edges
+over the capacity that the layer adjustment leaves, after the last
+incremental route. None of them was short of real tracks, which would have
+stopped the route.
+
+========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
+Commit    Stage      Cells       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Util.   Area (um2)
+========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
+bdf4ea2   place      24,901      +8.3      0.0                                   68.0%
+bdf4ea2   cts        26,773      +10.4     0.0       +10.0                       72.0%   3,413.9
+bdf4ea2   grt        27,128      +10.6     0.0       +10.1      10                72.6%   3,445.9
+bdf4ea2   route      27,128                                                0     72.6%   3,445.9
+bdf4ea2   final      27,128      +10.9     0.0       +9.5                  0     72.6%   3,445.9
+9d769d8   place      25,005      +21.1     0.0                                   68.2%
+9d769d8   cts        26,514      +2.8      0.0       +10.0                       71.5%   3,390.7
+9d769d8   grt        26,696      +2.6      0.0       +10.3      34                71.8%   3,406.0
+9d769d8   route      26,696                                                0     71.8%   3,406.0
+9d769d8   final      26,696      +3.0      0.0       +10.1                 0     71.8%   3,406.0
+========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
+
+The cell count of a placed run leaves out taps and fillers. Commit 9d769d8
+changed only the power grid, whose denser straps moved the placement.
+
+2 Sign-off runs
+===============
+
+The whole sign-off runs of the routed tile are listed below, with their
+figures at SS for setup and FF for hold.
+
+========  ============  ============  ==========  =========  ==========================
+Layout    Setup (ps)    Hold (ps)     Power (mW)  IR drop    Failed checks
+========  ============  ============  ==========  =========  ==========================
+bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mutants,
+                                                             gatesim, structure, power,
+                                                             ir, sdc, record
+9d769d8   +10.0         +8.6          9.21        0.22%      gatesim, record
+========  ============  ============  ==========  =========  ==========================
+
+The first run's power and drop come from a run of its own, once the
+configuration let the testbench build. The records of the clock tree, the
+power grid and sign-off give the causes and fixes.
