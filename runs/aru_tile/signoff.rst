@@ -1,6 +1,6 @@
-================
+=================
 aru_tile sign-off
-================
+=================
 
 1 First run
 ===========
