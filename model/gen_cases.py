@@ -4,6 +4,9 @@
 # =============================================================================
 
 import argparse
+import copy
+import functools
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -382,7 +385,8 @@ def case_pick():
     rng = random.Random(105)
     table = pick_table(rng)
     weights = model.Weights(wmin=0, wnonmin=0, hint_weight=2, offset=4).pack()
-    schedule = Schedule(PICK_TIE_CYCLE + 25)
+    plan = plan_own_decisions()
+    schedule = Schedule(OWN_START + len(plan) + 20)
 
     # every hash on single-slot entries, then detour on a minimal-less entry
     headers = []
@@ -430,8 +434,261 @@ def case_pick():
         schedule.header(PICK_TIE_CYCLE, lane,
                         header_word(rng, entry, detour, flow, vc))
 
+    add_own_decisions(plan, table, weights, schedule)
     schedule.fill_idle("junk", rng)
     return table, weights, schedule.cycles
+
+
+# -----------------------------------------------------------------------------
+# Own decisions of the last three cycles
+# -----------------------------------------------------------------------------
+
+OWN_START = PICK_TIE_CYCLE + 25
+OWN_TILE = 0
+OWN_LANES = tuple(range(model.LANES_PER_TILE * OWN_TILE,
+                        model.LANES_PER_TILE * (OWN_TILE + 1)))
+OWN_PORTS = (34, 37)
+OWN_DECOYS = tuple(port ^ 1 << bit for port in OWN_PORTS for bit in range(6))
+OWN_SLOT_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
+OWN_FIRST_GROUP = 24
+OWN_DECOY_GROUP = OWN_FIRST_GROUP + 4 * len(OWN_SLOT_PAIRS)
+OWN_LOOKAHEAD = 4
+
+# own hits of candidates A and B: cycles g-1 and g, then cycle g+1
+OWN_MIXES = tuple((early_a, early_b, late_a, late_b)
+                  for early_a in range(5) for early_b in range(5 - early_a)
+                  for late_a in range(3) for late_b in range(3 - late_a))
+
+# mix, A in the lower slot, equal values
+OWN_CORNERS = frozenset((mix, a_lower, tie) for mix in OWN_MIXES
+                        for a_lower in (True, False) for tie in (True, False))
+
+
+def own_other(port):
+    return OWN_PORTS[1 - OWN_PORTS.index(port)]
+
+
+def own_steps():
+    # The margin is the second port's value less the first port's. Both lanes
+    # see the same margin, so a margin of one sends both to the same port.
+    first, second = OWN_PORTS
+    steps = []
+    for ports in ((first, first), (first, second), (second, second),
+                  (first, None), (second, None), (None, None)):
+        steps.append((ports, 0))
+        live = set(ports) - {None}
+        if live == {first}:
+            steps.append((ports, 1))
+        elif live == {second}:
+            steps.append((ports, -1))
+    return tuple(steps)
+
+
+OWN_STEPS = own_steps()
+
+
+def own_lower(port, margin):
+    return port if margin == 0 else own_other(port)
+
+
+def own_corner(window, port, margin, first):
+    early = window[0] + window[1]
+    late = window[2]
+    second = own_other(first)
+    mix = (early.count(first), early.count(second),
+           late.count(first), late.count(second))
+    return mix, own_lower(port, margin) == first, margin == 0
+
+
+@functools.lru_cache(maxsize=None)
+def own_lane_options(window, port, margin):
+    if port is None:
+        return ((None, None),)
+    return tuple((own_corner(window, port, margin, first), first)
+                 for first in OWN_PORTS)
+
+
+def own_best_firsts(window, step, covered):
+    ports, margin = step
+    best = None
+    for choice in itertools.product(*(own_lane_options(window, port, margin)
+                                      for port in ports)):
+        new = {corner for corner, _ in choice
+               if corner is not None and corner not in covered}
+        if best is None or len(new) > len(best[0]):
+            best = (new, choice)
+    return best
+
+
+def own_search(history, covered):
+    # Sequence of up to OWN_LOOKAHEAD steps that reaches the most new corners
+    # a cycle. Four steps always reach one, since a window is three cycles.
+    best = None
+
+    def walk(history, covered, sequence, reached):
+        nonlocal best
+        if reached:
+            key = (reached / len(sequence), -len(sequence))
+            if best is None or key > best[0]:
+                best = (key, list(sequence))
+
+        # a step reaches at most two corners, one a lane
+        left = OWN_LOOKAHEAD - len(sequence)
+        bound = (reached + 2 * left) / OWN_LOOKAHEAD
+        if left == 0 or best is not None and bound <= best[0][0]:
+            return
+        for step in OWN_STEPS:
+            new, _ = own_best_firsts(tuple(history[-3:]), step, covered)
+            sequence.append(step)
+            walk(history + [step[0]], covered | new, sequence,
+                 reached + len(new))
+            sequence.pop()
+
+    walk(list(history), set(covered), [], 0)
+    return best[1]
+
+
+def plan_own_decisions():
+    # Each planned cycle is (ports, margin, lanes), with a lane given as
+    # (corner, candidate A) or (None, None) for a decoy.
+    history = [(None, None)] * 3
+    covered = set()
+    plan = []
+    while covered != OWN_CORNERS:
+        for step in own_search(history, covered):
+            new, lanes = own_best_firsts(tuple(history[-3:]), step, covered)
+            covered |= new
+            plan.append((step[0], step[1], lanes))
+            history.append(step[0])
+    return plan
+
+
+def own_group(path_class, lower, pair):
+    kind = 2 * path_class + OWN_PORTS.index(lower)
+    return OWN_FIRST_GROUP + kind * len(OWN_SLOT_PAIRS) + pair
+
+
+def own_table(table, rng):
+    # Minimal entries carry decoy ports in their non-minimal slots, which the
+    # detour bit of their headers leaves out.
+    for path_class in (model.MINIMAL, model.NONMINIMAL):
+        for lower in OWN_PORTS:
+            for pair, (low, high) in enumerate(OWN_SLOT_PAIRS):
+                base = model.CLASS_SLOTS * path_class
+                slots = {base + low: lower, base + high: own_other(lower)}
+                if path_class == model.MINIMAL:
+                    slots.update({4 + slot: OWN_DECOYS[(2 * pair + slot)
+                                                    % len(OWN_DECOYS)]
+                                  for slot in range(4)})
+                table[own_group(path_class, lower, pair)] = entry_from_slots(
+                    slots, rng)
+    for index, port in enumerate(OWN_DECOYS):
+        table[OWN_DECOY_GROUP + index] = entry_from_slots(
+            {index % model.SLOTS: port}, rng)
+
+
+def own_classes(plan):
+    # A corner reached again is tried in the other class.
+    classes = {}
+    latest = {}
+    toggle = model.MINIMAL
+    for index, (_, _, lanes) in enumerate(plan):
+        for lane, (corner, _) in enumerate(lanes):
+            if corner is None:
+                continue
+            if corner in latest:
+                path_class = 1 - latest[corner]
+            else:
+                path_class = toggle
+                toggle = 1 - toggle
+            latest[corner] = path_class
+            classes[index, lane] = path_class
+    return classes
+
+
+def own_probe_word(rng, port, margin, first, path_class):
+    lower = own_lower(port, margin)
+    pair = rng.randrange(len(OWN_SLOT_PAIRS))
+    low, high = OWN_SLOT_PAIRS[pair]
+    if first == lower:
+        starts = [slot for slot in range(4) if not low < slot <= high]
+    else:
+        starts = list(range(low + 1, high + 1))
+    start = rng.choice(starts)
+    if path_class == model.MINIMAL:
+        hash_value = start | rng.getrandbits(2) << 2
+    else:
+        hash_value = rng.getrandbits(2) | start << 2
+    group = own_group(path_class, lower, pair)
+    flow = flow_for_hash(rng, group, hash_value)
+    return header_word(rng, group, int(path_class == model.MINIMAL), flow)
+
+
+def add_own_decisions(plan, table, weights, schedule):
+    # One own hit must move a value by exactly one unit.
+    fields = model.Weights.unpack(weights)
+    if fields.wmin or fields.wnonmin:
+        raise ValueError("the own-decision stretch needs weights of 1")
+    rng = random.Random(107)
+    own_table(table, rng)
+    classes = own_classes(plan)
+    decoys = [OWN_DECOY_GROUP + index for index in range(len(OWN_DECOYS))]
+    decoys.append(PICK_NO_SLOT)
+    history = [(None, None)] * 3 + [ports for ports, _, _ in plan]
+
+    block = model.AruModel(table, weights)
+    outputs = []
+    for cycle, inputs in enumerate(schedule.cycles):
+        index = cycle - OWN_START
+        if 0 <= index < len(plan):
+            ports, margin, lanes = plan[index]
+            for lane, (port, (_, first)) in enumerate(zip(ports, lanes)):
+                if port is None:
+                    word = header_word(rng, rng.choice(decoys), detour=0)
+                else:
+                    word = own_probe_word(rng, port, margin, first,
+                                          classes[index, lane])
+                schedule.header(cycle, OWN_LANES[lane], word)
+            if any(port is not None for port in ports):
+                window = history[index:index + 3]
+                own_depths(rng, schedule, cycle, block, window, margin,
+                           fields.hint_weight)
+        outputs.append(block.step(inputs))
+
+    # every planned choice as the model makes it
+    for index, (ports, _, _) in enumerate(plan):
+        made = outputs[OWN_START + index + 7]
+        for lane, port in enumerate(ports):
+            decision = made[OWN_LANES[lane]]
+            if port is not None and decision.port != port:
+                raise RuntimeError(f"pick: own-decision cycle {index} lane "
+                                   f"{lane} took port {decision.port}, not "
+                                   f"{port}")
+
+
+def own_depths(rng, schedule, cycle, block, window, margin, hint_weight):
+    # The gather runs three cycles after the header and reads the counts after
+    # the edge that ends the cycle before, so a copy of the model is run two
+    # cycles past this one to read them.
+    ahead = copy.deepcopy(block)
+    for inputs in schedule.cycles[cycle:cycle + 3]:
+        ahead.step(inputs)
+    tile = ahead.tiles[OWN_TILE]
+    recent = [port for ports in window for port in ports]
+    first, second = OWN_PORTS
+    load = {port: tile.counts[port] + tile.hint[port] * hint_weight
+            + recent.count(port) for port in OWN_PORTS}
+
+    # depth of the first port less that of the second
+    difference = load[second] - load[first] - margin
+    base = rng.randrange(32)
+    depths = {first: base + max(difference, 0),
+              second: base + max(-difference, 0)}
+    if max(depths.values()) > model.DEPTH_MAX:
+        raise RuntimeError(f"pick: own-decision depth {depths} out of range")
+    for channel, port in zip(rng.sample(range(model.DEPTH_CHANNELS), 2),
+                             OWN_PORTS):
+        schedule.depth(cycle, channel, port, depths[port])
 
 
 # -----------------------------------------------------------------------------

@@ -2,7 +2,9 @@
 # test_model.py : hand-worked checks of the reference model
 # =============================================================================
 
+import itertools
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 import pytest
@@ -436,3 +438,152 @@ def test_pick_single_slot_entries_leave_through_that_slot():
                     & 0x3F
             checked += 1
     assert checked >= 3 * 4 * 16
+
+# -----------------------------------------------------------------------------
+# Own decisions in the pick case
+# -----------------------------------------------------------------------------
+
+
+@dataclass(frozen=True)
+class OwnChoice:
+    cycle: int
+    lane: int
+    path_class: int
+    mix: tuple
+    a_lower: bool
+    lead: int
+    flips: frozenset
+
+    @property
+    def corner(self):
+        return self.mix, self.a_lower, self.lead == 0
+
+
+class OwnHitTile(model.Tile):
+    # Splits the own hits into cycles g-1 and g and cycle g+1, can misread
+    # them, and records every choice between two candidates of one class
+    # with the single-count changes that would turn it.
+
+    def __init__(self, index, misread=None):
+        super().__init__(index)
+        self.misread = misread
+        self.cycle = 0
+        self.choices = []
+
+    def hits(self, port):
+        recent = list(self.recent_own)
+        early = recent[0].count(port) + recent[1].count(port)
+        late = recent[2].count(port)
+        if self.misread:
+            early, late = self.misread(early, late)
+        return early, late
+
+    def value(self, work, weights, shift=None):
+        valued = []
+        for index, (candidate, cost) in enumerate(zip(work.candidates,
+                                                      work.costs)):
+            cost += sum(self.hits(candidate.port))
+            if shift and shift[0] == index:
+                cost += shift[1]
+            valued.append((weights.weighted(candidate.path_class, cost),
+                           candidate))
+        minimal = valued[:len(work.minimal)]
+        nonminimal = valued[len(work.minimal):]
+        return model.choose(work.header, minimal, nonminimal)
+
+    def decide(self, work, weights):
+        decision = self.value(work, weights)
+        pair = (work.minimal if decision.path_class == model.MINIMAL
+                else work.nonminimal)
+        if decision.routed and len(pair) == 2:
+            self.record(work, weights, decision, pair)
+        return decision
+
+    def record(self, work, weights, decision, pair):
+        first = work.candidates.index(pair[0])
+        indices = (first, first + 1)
+        hits = [self.hits(candidate.port) for candidate in pair]
+        values = [work.costs[index] + sum(count)
+                  for index, count in zip(indices, hits)]
+        flips = set()
+        for index, count in zip(indices, hits):
+            for delta in (1, -1):
+                if sum(count) + delta >= 0 and \
+                        self.value(work, weights, (index, delta)) != decision:
+                    flips.add((index - first, delta))
+        lane = next(lane for lane, item in enumerate(self.t3) if item is work)
+        self.choices.append(OwnChoice(
+            cycle=self.cycle, lane=lane, path_class=decision.path_class,
+            mix=(hits[0][0], hits[1][0], hits[0][1], hits[1][1]),
+            a_lower=pair[0].slot < pair[1].slot, lead=values[0] - values[1],
+            flips=frozenset(flips)))
+
+
+# first choice of the stretch, five cycles after its first header
+OWN_FIRST_CHOICE = gen_cases.OWN_START + 5
+
+
+def run_own_stretch(misread=None):
+    lines = read_case("pick")
+    table = [int(value, 16) for value in lines["table"]]
+    block = AruModel(table, int(lines["weights"][0], 16))
+    tile = OwnHitTile(gen_cases.OWN_TILE, misread)
+    block.tiles[gen_cases.OWN_TILE] = tile
+    made = []
+    for stim in lines["stim"]:
+        tile.cycle = block.cycle
+        made.append(gen_cases.pack_expect(
+            block.step(gen_cases.unpack_stim(stim))))
+    choices = [choice for choice in tile.choices
+               if choice.cycle >= OWN_FIRST_CHOICE]
+    return choices, made, lines["expect"]
+
+
+def changed_decisions(made, expect):
+    changed = 0
+    for cycle in range(OWN_FIRST_CHOICE + 2, len(expect)):
+        for lane in range(model.LANES):
+            ours = int(made[cycle], 16) >> (16 + 16 * lane) & 0xFFFF
+            theirs = int(expect[cycle], 16) >> (16 + 16 * lane) & 0xFFFF
+            changed += ours != theirs
+    return changed
+
+
+def test_pick_reaches_every_own_hit_corner():
+    choices, made, expect = run_own_stretch()
+    assert made == expect
+
+    corners = {(mix, a_lower, tie)
+               for mix in itertools.product(range(5), range(5), range(3),
+                                            range(3))
+               if mix[0] + mix[1] <= 4 and mix[2] + mix[3] <= 2
+               for a_lower in (True, False) for tie in (True, False)}
+    assert len(corners) == 360
+    assert {choice.corner for choice in choices} == corners
+
+    # equal, or the lower slot one unit dearer, and turned by one count
+    for choice in choices:
+        assert choice.lead in (0, 1 if choice.a_lower else -1)
+        assert choice.flips
+    assert {choice.path_class for choice in choices} == {0, 1}
+    assert {choice.lane for choice in choices} == {0, 1}
+
+
+# An own-hit count of one value is read one off, in every candidate.
+MISREADS = ([("early", count, count + delta) for count in range(5)
+             for delta in (1, -1) if count + delta >= 0]
+            + [("late", count, count + delta) for count in range(3)
+               for delta in (1, -1) if count + delta >= 0])
+
+
+@pytest.mark.parametrize("stage, count, seen", MISREADS)
+def test_pick_catches_misread_own_hits(stage, count, seen):
+    def misread(early, late):
+        if stage == "early" and early == count:
+            early = seen
+        if stage == "late" and late == count:
+            late = seen
+        return early, late
+
+    _, made, expect = run_own_stretch(misread)
+    assert changed_decisions(made, expect) > 0
