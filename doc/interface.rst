@@ -193,8 +193,11 @@ acceptance.
 The consumer of decisions has no ready signal. It must take a decision in
 every cycle in which ``dec_valid[n]`` is high. While ``dec_valid[n]`` is low,
 ``dec_data`` of lane n holds the lane's last decision (its value is undefined
-until the lane's first decision after power-up). A core reset drops every
-header in flight without a decision.
+until the lane's first decision after power-up, and again after a core
+reset until the lane's next decision). A core reset drops every header in
+flight without a decision. Because the reset passes three register stages,
+``dec_valid`` may still be high in the first three cycles after
+``core_rst_n`` is first sampled low; it is low from the fourth.
 
 A write of ``WEIGHTS`` reaches the tiles within four core cycles after the
 core takes it, so a header in flight at that time may be decided with either
@@ -519,7 +522,8 @@ concerned in the cycle between, so a header accepted before the access reads
 the old entry and one accepted after it reads the new one.
 
 Table writes and reads during an MBIST run end with ERROR and have no effect.
-So do writes of ``CONTROL``.
+So do writes of ``CONTROL``. The fabric-side halves (a ``TABLE_LO`` write to
+the staging register and a ``TABLE_HI`` read) touch no SRAM and end OKAY.
 
 9 Resets and modes
 ==================
@@ -602,6 +606,10 @@ given below. Any other code selects BYPASS.
    * - 0xF
      - BYPASS
      - 1 bit
+
+``tap_tdo`` is 0 outside the Shift-IR and Shift-DR states, since the block
+has no three-state outputs. ``fail_mask`` reads 0 until the first run
+completes after a test reset.
 
 10.2 MBIST handshake
 --------------------
