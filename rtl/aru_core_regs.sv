@@ -150,15 +150,16 @@ module aru_core_regs
     end
   end
 
-  // Steps count from the cycle after the take. Registers answer in step 0, a
-  // table write reaches the SRAMs in step 2 and a table read returns in step 3.
+  // Steps count from the cycle after the take. Registers and table writes
+  // load the response in step 0, a table write reaches the SRAMs in step 2
+  // and a table read returns in step 3.
   logic op_table;
   logic respond;
   logic ack_set;
   logic register_write;
 
   assign op_table = op_table_write | op_table_read;
-  assign respond = (step[0] & ~op_table) | (step[3] & op_table_read);
+  assign respond = (step[0] & ~op_table_read) | (step[3] & op_table_read);
   assign ack_set = (step[1] & ~op_table) | (step[2] & op_table_write) | (step[4] & op_table_read);
   assign register_write = step[0] & op_write & ~op_refused & ~op_table;
 
