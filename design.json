@@ -90,7 +90,8 @@
   "spec": "doc/spec.rst",
   "model": "model/aru_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "aru_tile"
   ],
   "platform": "asap7",
   "flow": {
