@@ -78,10 +78,9 @@ endef
 # ----------------------------------------------------------------------------
 # aru_tile
 # ----------------------------------------------------------------------------
-# The lane reads past the end of two of its arrays (SV-276 in synthesis),
-# where simulation gives x and the netlist any value, so an x of the
-# reference is a don't-care. Under free the proof ended without an answer.
-EQCHECK_TILE_X   ?= dont_care
+# An x of the reference may take any value. The lane's reads now stay inside
+# their arrays, so none is left for the netlist to choose.
+EQCHECK_TILE_X   ?= free
 EQCHECK_TILE      = $(EQCHECK_PROVE) --work $(EQCHECK_BUILD)/aru_tile --top aru_tile \
                       --liberty $(EQCHECK_CELL_LIBS) --clock core_clk --golden-x $(EQCHECK_TILE_X)
 EQCHECK_TILE_BAD  = $(EQCHECK_BUILD)/aru_tile/bad/aru_tile.v
