@@ -109,19 +109,29 @@ tile-signoff: tile-final
 # ----------------------------------------------------------------------------
 # aru_top
 # ----------------------------------------------------------------------------
-# The tile stands in the top as a macro of its own views, read last.
-TOP_SDC    := constraints/aru_top_func.sdc
-TOP_LEF    := $(CELL_LEF) $(ASAP7_LEF)/fakeram_256x64.lef $(TILE_VIEWS)/aru_tile.lef
-TOP_MACROS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/aru_tile_WC.lib
+# The tile stands in the top as a macro of its routed views, read last. The
+# tile's own targets build them where they are missing. Every stage of the
+# top takes their content as an input, so a new tile runs the top again.
+TOP_TILE_VIEWS := $(TILE_FINAL)
+TOP_TILE_FILES := $(addprefix $(TOP_TILE_VIEWS)/aru_tile,.lef .gds _WC.lib _TC.lib _BC.lib)
+TOP_SDC        := constraints/aru_top_func.sdc
+TOP_LEF        := $(CELL_LEF) $(ASAP7_LEF)/fakeram_256x64.lef $(TOP_TILE_VIEWS)/aru_tile.lef
+TOP_MACROS     := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(TOP_TILE_VIEWS)/aru_tile_WC.lib
+TOP_RESULTS    := $(call orfs_results,aru_top)
+TOP_FINAL      := $(BUILD)/aru_top/final
+
+$(TOP_TILE_FILES):
+	$(MAKE) --no-print-directory tile-abstract-final
 
 .PHONY: top-synth top-floorplan top-place top-picture
-top-synth: tile-abstract
+top-synth: | $(TOP_TILE_FILES)
 	$(call synthesize,aru_top,$(TOP_SDC),$(TOP_MACROS),$(TOP_RTL))
 
 TOP_FLOORPLAN := flow/aru_top/config.mk flow/aru_top/floorplan.tcl flow/aru_top/post_floorplan.tcl \
                  flow/scan_swap.tcl flow/aru_top/macros.tcl flow/aru_top/pins.tcl flow/aru_top/pdn.tcl \
-                 $(TILE_VIEWS)/aru_tile.lef $(TILE_VIEWS)/aru_tile_WC.lib
-TOP_PLACE     := flow/aru_top/config.mk flow/place_ports.tcl flow/place_repair.tcl
+                 $(TOP_TILE_FILES)
+TOP_PLACE     := flow/aru_top/config.mk flow/aru_top/global_place.tcl flow/aru_top/scan_chains.tcl \
+                 flow/place_ports.tcl flow/place_repair.tcl $(TOP_TILE_FILES)
 
 top-floorplan: top-synth
 	$(call floorplan,aru_top,$(TOP_SDC),$(TOP_FLOORPLAN))
@@ -131,8 +141,8 @@ top-place: top-floorplan
 	$(call report_place,aru_top,flow/report_place.tcl)
 
 top-picture: top-place
-	$(call picture,aru_top,$(call orfs_results,aru_top)/3_place.def,aru_top_place.png,,M2-M7,$(TOP_LEF))
-	$(call picture,aru_top,$(call orfs_results,aru_top)/3_place.def,aru_top_congestion.png,Routing,M2-M7,$(TOP_LEF))
+	$(call picture,aru_top,$(TOP_RESULTS)/3_place.def,aru_top_place.png,,M2-M7,$(TOP_LEF))
+	$(call picture,aru_top,$(TOP_RESULTS)/3_place.def,aru_top_congestion.png,Routing,M2-M7,$(TOP_LEF))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -4,7 +4,7 @@
 
 PROJECT    ?= $(abspath $(DESIGN_DIR)/../..)
 FLOW_BUILD ?= $(PROJECT)/build/flow
-TILE_VIEWS ?= $(FLOW_BUILD)/aru_tile/orfs/results/asap7/aru_tile/base
+TILE_VIEWS ?= $(FLOW_BUILD)/aru_tile/final
 
 export DESIGN_NAME      = aru_top
 export DESIGN_NICKNAME  = aru_top
@@ -18,8 +18,23 @@ export SDC_FILE            = $(PROJECT)/constraints/aru_top_func.sdc
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
 
+# The flow unsets SDC_FILE after synthesis, so the hooks that read the
+# constraints again take them by this name.
+export CONSTRAINTS_FILE    = $(SDC_FILE)
+
 export ADDITIONAL_LEFS    += $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/aru_tile.lef
 export ADDITIONAL_LIBS    += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/aru_tile_$(CORNER).lib
+export ADDITIONAL_GDS     += $(TILE_VIEWS)/aru_tile.gds
+
+# Setup binds at SS and hold at FF, so every stage times both, with each
+# corner's view of the tile. The SRAM has a typical view alone, derated in
+# the constraints.
+export CORNERS             = WC BC
+export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/aru_tile_WC.lib
+export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/aru_tile_BC.lib
+
+# Estimates of the platform, with clock wires at the tree's layer
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -70,6 +85,7 @@ export UTILIZATION_GROWTH     = 10
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/../place_ports.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/global_place.tcl
 export POST_RESIZE_TCL        = $(DESIGN_DIR)/../place_repair.tcl
 export TNS_END_PERCENT        = 100
+
