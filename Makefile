@@ -145,6 +145,43 @@ top-picture: top-place
 	$(call picture,aru_top,$(TOP_RESULTS)/3_place.def,aru_top_congestion.png,Routing,M2-M7,$(TOP_LEF))
 
 # ----------------------------------------------------------------------------
+# aru_top from the clock tree to GDS
+# ----------------------------------------------------------------------------
+TOP_CTS    := flow/aru_top/config.mk flow/aru_top/wire_rc.tcl flow/aru_top/clock_trunk.tcl \
+              flow/aru_top/cts.tcl flow/stage_summary.tcl $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_GRT    := flow/aru_top/config.mk flow/aru_top/wire_rc.tcl flow/aru_top/global_route.tcl \
+              flow/stage_summary.tcl $(TOP_TILE_FILES)
+TOP_ROUTE  := flow/aru_top/config.mk flow/aru_top/detail_route.tcl flow/stage_summary.tcl
+TOP_FINISH := flow/aru_top/config.mk flow/aru_top/final_report.tcl flow/stage_summary.tcl $(TOP_TILE_FILES)
+
+.PHONY: top-cts top-grt top-route top-final top-picture-final top-early top-signoff
+top-cts: top-place
+	$(call clock_tree,aru_top,$(TOP_CTS))
+
+top-grt: top-cts
+	$(call global_route,aru_top,$(TOP_GRT))
+
+top-route: top-grt
+	$(call detail_route,aru_top,$(TOP_ROUTE))
+
+top-final: top-route
+	$(call finish,aru_top,$(TOP_FINISH))
+
+top-picture-final: top-final
+	$(call picture,aru_top,$(TOP_FINAL)/aru_top.def,aru_top_final.png,,M2-M7,$(TOP_LEF))
+	$(call picture,aru_top,$(TOP_FINAL)/aru_top.def,aru_top_final_congestion.png,Routing,M2-M7,$(TOP_LEF))
+
+# The placed DEF holds the scan ports' buffers and chains, which the
+# constraints name.
+top-early: top-place
+	signoff run signoff/aru_top.toml --early $(TOP_RESULTS)/3_place.def --out build/signoff/aru_top.early
+
+# A whole run takes most of the machine's memory: run nothing large beside
+# it, and never two at once.
+top-signoff: top-final
+	signoff run signoff/aru_top.toml --out build/signoff/aru_top
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 CHECK := python3 flow/check_floorplan.py --lef $(TOP_LEF)

@@ -89,3 +89,55 @@ export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/global_place.tcl
 export POST_RESIZE_TCL        = $(DESIGN_DIR)/../place_repair.tcl
 export TNS_END_PERCENT        = 100
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The core clock reaches the tiles by a trunk of its own, and the tree
+# builder grows the register tree from the trunk's root at the spine
+# centre, and the fabric and TAP trees from their ports. Large LVT buffers
+# are sized on the M5 estimate. The skew bound (ps) reaches the tree
+# builder through CTS_TOOL_ARGS.
+export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_L
+export CLOCK_TILE_CELL        = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_CELL        = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 10
+export CTS_MAX_SKEW           = 30
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list "$(CTS_BUF_LIST)" \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                $(CTS_TOOL_ARGS)
+
+# Mean arrival at the tile's registers behind its clock pin at SS (ps), from
+# the tile's routed timing. The register tree is balanced against it, to
+# within the tolerance (ps), by buffers of the delay cell.
+export TILE_CLOCK_INSERTION   = 155
+export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_DELAY_CELL       = BUFx4f_ASAP7_75t_L
+
+# Repair runs in the hook, after the constraints are read again on the tree.
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
+
+# Hold repair keeps 10 ps in hand, for the gap between the layout's
+# estimates and sign-off's extraction.
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/detail_route.tcl
+
+# The kit's decap cells carry M1 shapes, which cells placed after routing
+# would lay against the routed wires, so the rows are filled with plain
+# filler cells alone.
+export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+export POST_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_report.tcl

@@ -1,0 +1,37 @@
+# ============================================================================
+# global_route.tcl : top hook after global routing and its repair
+# ============================================================================
+
+set flow_dir [file dirname $::env(DESIGN_DIR)]
+set reports  $::env(REPORTS_DIR)
+
+# The route stops with an error where an edge overflows its tracks. Edges
+# over the capacity that the layer adjustment leaves, with tracks still
+# free, are counted from the report of the last incremental route.
+set overflow 0
+foreach name {congestion_post_recover_power.rpt congestion_post_repair_timing.rpt congestion.rpt} {
+  if {[file exists $reports/$name]} {
+    set handle [open $reports/$name]
+    foreach line [split [read $handle] \n] {
+      if {[string match "*violation type*" $line]} {
+        incr overflow
+      }
+    }
+    close $handle
+    break
+  }
+}
+
+report_clock_latency -scenes WC -digits 1 > $reports/5_grt_latency.rpt
+report_clock_latency -scenes BC -digits 1 >> $reports/5_grt_latency.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+              > $reports/5_grt_timing.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+              > $reports/5_grt_hold.rpt
+
+# The congestion picture is drawn from this DEF.
+write_def $::env(RESULTS_DIR)/5_1_grt.def
+
+set ::summary_stage  5_1_grt
+set ::summary_extra  [dict create edges_over_adjusted_capacity $overflow]
+source $flow_dir/stage_summary.tcl
