@@ -54,13 +54,13 @@ set count_file [open $::env(POWER_PINS_FILE)]
 set listed [string trim [read $count_file]]
 close $count_file
 
-# Groups: total, sequential, combinational, clock; each internal,
-# switching, leakage and total.
+# Groups: total, sequential, combinational, clock, macro; each internal,
+# switching, leakage and total. Leakage is written for the cells alone.
 set power [sta::design_power [sta::cmd_corner]]
 set result [open $::env(POWER_RESULT) w]
 puts -nonewline $result [format "%s annotated %d listed %d" $::env(POWER_NAME) $annotated $listed]
-foreach group {total sequential combinational clock} offset {0 4 8 12} {
+foreach group {total sequential combinational clock macro} offset {0 4 8 12 16} {
   puts -nonewline $result [format " %s %.6e" $group [lindex $power [expr {$offset + 3}]]]
 }
-puts $result [format " leakage %.6e" [lindex $power 2]]
+puts $result [format " leakage %.6e" [expr {[lindex $power 2] - [lindex $power 18]}]]
 close $result

@@ -8,7 +8,7 @@ import re
 import sys
 
 WORKLOADS = ("workload", "partial", "idle")
-GROUPS = ("total", "sequential", "combinational", "clock", "leakage")
+GROUPS = ("total", "sequential", "combinational", "clock", "leakage", "macro")
 
 
 class ResultError(Exception):
@@ -34,8 +34,10 @@ def read_result(path, workload):
         raise ResultError(f"{path}: {error}")
     if listed == 0 or annotated < listed:
         raise ResultError(f"{path}: {annotated} of {listed} cell pins took the run's activity")
+    # Standard cells alone: the SRAM macros are left out of the total.
+    result["total"] -= result["macro"]
     if result["total"] <= 0.0:
-        raise ResultError(f"{path}: no power")
+        raise ResultError(f"{path}: no standard-cell power")
     return result
 
 
@@ -80,11 +82,11 @@ def main():
 
     # Power in mW, summed over the instances given
     print(f"  {'workload':<10} {'total':>9} {'sequential':>11} {'combinational':>14} {'clock':>9} "
-          f"{'leakage':>9} {'lookups':>8}   (mW at SS, {copies} x {options.level})")
+          f"{'leakage':>9} {'SRAMs':>9} {'lookups':>8}   (mW at SS, {copies} x {options.level})")
     for workload in WORKLOADS:
         values = power[workload]
         print(f"  {workload:<10} " + " ".join(f"{1000.0 * values[group]:>{width}.3f}"
-                                            for group, width in zip(GROUPS, (9, 11, 14, 9, 9)))
+                                            for group, width in zip(GROUPS, (9, 11, 14, 9, 9, 9)))
               + f" {lookups[workload][1]:>8}")
 
     full = power["workload"]["total"]
