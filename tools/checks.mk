@@ -216,10 +216,17 @@ SIM_POWER_START  ?= 3
 SIM_POWER_TILES  ?= 0 1 2 3 4 5 6 7
 SIM_POWER_PERIOD := 833.3
 POWER_LIMITS     := --idle-limit 15 --partial-limit 40
+SRAM_LIBERTY     := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# The whole block reads the tiles' parasitics, and the top's own once the
+# routed top stands in. Until then the top's wires are left out.
+SIM_TOP_SPEF ?= $(if $(filter $(SIM_TOP_FINAL),$(SIM_TOP_NETLIST)),$(basename $(SIM_TOP_FINAL)).spef)
+SIM_BLOCK_SPEF = $(if $(SIM_TOP_SPEF),- $(SIM_TOP_SPEF)) \
+                 $(foreach tile,0 1 2 3 4 5 6 7,g_tile[$(tile)].u_tile $(SIM_TILE_SPEF))
 POWER_BAD        := $(PROJECT)/tests/cases/power_bad
 SRAM_BAD         := $(PROJECT)/tests/cases/sram_duty_bad
 
-.PHONY: check-power check-power-bad sim-power-workload sim-power-tile
+.PHONY: check-power check-power-bad sim-power-workload sim-power-tile sim-power-top
 check-power: $(SIM_CELLS) check-power-bad
 	$(call sim_source,$(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST) $(SIM_TILE_SPEF),power_ratios_tile)
 	@mkdir -p $(SIM_POWER)
@@ -232,6 +239,8 @@ check-power: $(SIM_CELLS) check-power-bad
 	     $(foreach workload,workload partial idle,--run $(workload) $(SIM_POWER)/$(workload).log $(SIM_POWER)/$(workload)_sram.vcd)
 	@for tile in $(SIM_POWER_TILES); do for workload in workload partial idle; do \
 	   $(SIM_MAKE) sim-power-tile SIM_TILE=$$tile SIM_WORKLOAD=$$workload || exit 1; done; done
+	@for workload in workload partial idle; do \
+	   $(SIM_MAKE) sim-power-top SIM_WORKLOAD=$$workload || exit 1; done
 	@status=0; \
 	 $(SIM_RUN) $(SIM_POWER)/power_ratios_tile.log power_ratios_tile $(SIM_SECONDS) \
 	   $(SIM_PYTHON)/power_ratios.py --level aru_tile --name power_ratios_tile --lookups $(SIM_POWER)/lookups.txt \
@@ -241,6 +250,11 @@ check-power: $(SIM_CELLS) check-power-bad
 	   $(SIM_PYTHON)/power_ratios.py --level aru_tile --name power_ratios_tiles --lookups $(SIM_POWER)/lookups.txt \
 	     $(POWER_LIMITS) $(foreach workload,workload partial idle,--result $(workload) \
 	       "$(foreach tile,$(SIM_POWER_TILES),$(SIM_POWER)/tile$(tile)_$(workload).txt)") \
+	   || status=1; \
+	 $(if $(SIM_TOP_SPEF),,echo "  the top's wires are left out, so the block's figures are estimates";) \
+	 $(SIM_RUN) $(SIM_POWER)/power_ratios_block.log power_ratios_block $(SIM_SECONDS) \
+	   $(SIM_PYTHON)/power_ratios.py --level aru_top --name power_ratios_block --lookups $(SIM_POWER)/lookups.txt \
+	     $(POWER_LIMITS) $(foreach workload,workload partial idle,--result $(workload) $(SIM_POWER)/top_$(workload).txt) \
 	   || status=1; \
 	 exit $$status
 
@@ -281,6 +295,23 @@ sim-power-tile:
 	   test -s $(SIM_POWER)/tile$(SIM_TILE)_$(SIM_WORKLOAD).txt || \
 	   { tail -5 $(SIM_POWER)/tile$(SIM_TILE)_$(SIM_WORKLOAD).log; \
 	     echo "FAIL power_tile$(SIM_TILE)_$(SIM_WORKLOAD): see $(SIM_POWER)/tile$(SIM_TILE)_$(SIM_WORKLOAD).log"; exit 1; }
+
+# The whole block and workload, with the SRAMs as macros
+sim-power-top:
+	@$(SIM_RUN) $(SIM_POWER)/top_$(SIM_WORKLOAD)_pins.log power_pins_top_$(SIM_WORKLOAD) $(SIM_SECONDS) \
+	   $(SIM_PYTHON)/pin_activity.py --netlist $(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST) --top aru_top \
+	     --scope aru_tb/dut --start $(SIM_POWER)/$(SIM_WORKLOAD)_start.saif --end $(SIM_POWER)/$(SIM_WORKLOAD)_end.saif \
+	     --name power_pins_top_$(SIM_WORKLOAD) --out $(SIM_POWER)/top_$(SIM_WORKLOAD).saif \
+	     --count $(SIM_POWER)/top_$(SIM_WORKLOAD).pins
+	@FLOW_HOME=$(FLOW_HOME) POWER_MACROS=$(SRAM_LIBERTY) POWER_NETLISTS="$(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST)" \
+	   POWER_TOP=aru_top POWER_SPEF="$(SIM_BLOCK_SPEF)" POWER_PERIOD_PS=$(SIM_POWER_PERIOD) \
+	   POWER_SAIF=$(SIM_POWER)/top_$(SIM_WORKLOAD).saif POWER_PINS_FILE=$(SIM_POWER)/top_$(SIM_WORKLOAD).pins \
+	   POWER_NAME=$(SIM_WORKLOAD) POWER_RESULT=$(SIM_POWER)/top_$(SIM_WORKLOAD).txt \
+	   timeout $(SIM_SECONDS) $(LAYPNR) -threads $(SIM_THREADS) -exit $(PROJECT)/checks/power.tcl \
+	     > $(SIM_POWER)/top_$(SIM_WORKLOAD).log 2>&1 && \
+	   test -s $(SIM_POWER)/top_$(SIM_WORKLOAD).txt || \
+	   { tail -5 $(SIM_POWER)/top_$(SIM_WORKLOAD).log; \
+	     echo "FAIL power_top_$(SIM_WORKLOAD): see $(SIM_POWER)/top_$(SIM_WORKLOAD).log"; exit 1; }
 
 # Results above the limits, and a dump with an enable off its lookup and a
 # lookup without its enable, must fail.
