@@ -159,17 +159,17 @@ check-fourstate-bad:
 # ============================================================================
 # MBIST and TAP on the netlist
 # ============================================================================
-# The bench's mbist run on the top's netlist with the tiles' netlist starts
-# every flop of the cell models at a random value. From X, a held register
-# without reset, such as the AHB response flag, stays unknown and stops the
-# bus before MBIST is reached.
+# The bench's mbist run on the top's netlist with the tiles' netlist, from
+# an unknown start (x) and with every flop of the cell models starting at a
+# random value. Registers without reset decide a random start as they do
+# after power-up, where an unknown start hides them behind X.
 SIM_MBIST       := $(SIM_CHECKS)/mbist
-SIM_MBIST_SEEDS ?= 1 2 3
+SIM_MBIST_SEEDS ?= x 1 2 3
 MBIST_BAD       := $(PROJECT)/tests/cases/mbist_bad
 
-# file list, seed, log, name, further options, further roots
+# file list, seed or x, log, name, further options, further roots
 define bench_run
-	@$(call sim_poppy,$(1),aru_tb $(6),$(3),--seed 1 -initreg random:$(2) +period_ns=0.8333 $(5)); \
+	@$(call sim_poppy,$(1),aru_tb $(6),$(3),--seed 1 $(if $(filter x,$(2)),,-initreg random:$(2)) +period_ns=0.8333 $(5)); \
 	  $(SIM_PYTHON)/bench_verdict.py --log $(3) --exit $$? --name $(4) --limit "$(SIM_SECONDS) s"
 endef
 
@@ -187,7 +187,7 @@ check-mbist: $(SIM_CELLS) check-mbist-bad
 
 .PHONY: sim-bench-one
 sim-bench-one:
-	$(call bench_run,$(SIM_LIST),$(SIM_SEED),$(SIM_LOG),$(SIM_NAME)_state$(SIM_SEED),+test=$(SIM_TEST) $(SIM_OPTIONS),$(SIM_ROOTS))
+	$(call bench_run,$(SIM_LIST),$(SIM_SEED),$(SIM_LOG),$(SIM_NAME)_start$(SIM_SEED),+test=$(SIM_TEST) $(SIM_OPTIONS),$(SIM_ROOTS))
 
 # A stuck SRAM bit must fail the run on its MBIST result.
 check-mbist-bad: $(SIM_CELLS)
