@@ -16,21 +16,21 @@ The design is not signed off. Each figure below names its run and the commit of 
 | Header to decision | at most 10 cycles | 7 | bench `workload`, RTL, 8dbb1de |
 | Setup at SS, tile | met | +10.0 ps (func) | tile sign-off, 9d769d8 |
 | Hold at FF, tile | met | +8.6 ps | tile sign-off, 9d769d8 |
-| Setup at SS, top | met | +51.3 ps after placement (estimate) | top placement, b281389 |
-| Hold at FF, top | met | not yet routed | |
+| Setup at SS, top | met | +5.9 ps after the clock tree, on estimated wires | top clock tree stage, 24b8114 |
+| Hold at FF, top | met | +10.0 ps after the clock tree, on estimated wires; not yet routed | top clock tree stage, 24b8114 |
 | SLVT share, both levels | at most 28% | 20.1% (placed top, routed tile) | own check `slvt-share`, 578f05b |
-| Clock insertion, port to any flop or SRAM | at most 650 ps | 406.7 ps (trial tree on the placed top, estimate) | own check `clock-insertion`, 578f05b |
-| Idle and partial power over full load | at most 15% and 40% | idle 12.8%, partial 48.2% (miss) | own check `power_ratios_tiles`, all eight routed tiles, bdf4ea2 |
+| Clock insertion, port to any flop or SRAM | at most 650 ps | 406.7 ps (trial tree on the placed top, estimate); the designed tree gives 221 ps to the tile pins and 392 to 419 ps to the SRAMs | own check `clock-insertion`, 578f05b; top clock tree stage, 24b8114 |
+| Idle and partial power over full load | at most 15% and 40% | idle 12.7%, partial 48.7% (miss), synthesized top with the eight routed tiles | own check `power_ratios_block`, a8bf1c1 |
 | SRAM enables only on lookup cycles | always | met: 23,680, 5,912 and 0 lookups, each with its enable and no other | own check `sram_enable_duty`, synthesized top, 784a309 |
 | Static IR drop, tile | at most 0.6% | 0.22% | tile sign-off, 9d769d8 |
 | Static IR drop, top | at most 1.8% | not yet measured | |
-| Cells | about 290,000 placed | 26,696 a tile after routing (9d769d8), 55,249 at the top after placement (bdf4ea2): 268,817 | layout runs |
+| Cells | about 290,000 placed | 26,696 a tile after routing (9d769d8), 49,375 at the top after its clock tree (24b8114): 262,943 | layout runs |
 
 The synthesized tile has 22,413 cells (2,167 flops), the synthesized top 27,128 of its own (7,664 flops). Two lanes a tile give the 16 lanes and 16 SRAMs of the specification; one lane gave 13,800 cells a tile and three 33,600 in trial synthesis, with three lanes missing T3 timing.
 
 Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (11 runs pass on the RTL in Verilator and in the four-state simulator; mutants pass at both levels, 26 of 30 at the top), constraints by level and mode, both levels through placement at 833 ps, the tile through scan, clock tree, routing and GDS, equivalence of the tile's routed and the top's placed netlists with the RTL, and the scan shift of the tile's four chains. The tile's last whole sign-off (layout of 9d769d8) ended OPEN on gatesim alone, which the RTL fix of 73316c7 mends (`signoff --only gatesim` then passes); the whole run was not repeated.
 
-Open: partial-load power is 48.2% of full load against 40%, because the load copies and their clock keep most of their power while depth and hint reports arrive every cycle; the top's clock tree, routing, GDS and whole sign-off; flat timing, clock insertion and IR maps on the routed top; the scan shift, MBIST and TAP simulations of the final top netlist; coverage in CI; RTL freeze. Every open item stands in `signoff/pending` with its figure and cause.
+Open: partial-load power is 48.7% of full load against 40%, because the load copies and their clock keep most of their power while depth and hint reports arrive every cycle; the top's routing, GDS and whole sign-off (its scan chains and clock trunk are built); flat timing, clock insertion and IR maps on the routed top; the scan shift, MBIST and TAP simulations of the final top netlist; coverage in CI; RTL freeze. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
