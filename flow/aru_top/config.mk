@@ -54,6 +54,10 @@ export POST_FLOORPLAN_TCL    = $(DESIGN_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS        = $(DESIGN_DIR)/pins.tcl
 export PDN_TCL               = $(DESIGN_DIR)/pdn.tcl
 
+# Bumps on a 50 um grid over the whole outline, with 20 um pads
+export BUMP_PITCH            = 50.0
+export BUMP_PAD              = 20.0
+
 # The TAP keeps plain flops, since no chain passes through it.
 export SCAN_EXCLUDE          = u_control.u_tap.*
 

@@ -9,12 +9,34 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Bump array
+# ----------------------------------------------------------------------------
+# The bumps stand on a square grid of BUMP_PITCH, centred on the die, with
+# VDD and VSS alternating in both directions. Every bump column therefore
+# holds bumps of both rails, and gets an M9 strap of each, both under the
+# pads, VDD to the west of the column's centre and VSS to the east.
+set block  [ord::get_db_block]
+set dbu    [expr {double([$block getDbUnitsPerMicron])}]
+set die    [$block getDieArea]
+set core   [$block getCoreArea]
+set pitch  $::env(BUMP_PITCH)
+set pad    $::env(BUMP_PAD)
+set strap  1.600
+set pair   [expr {$pad / 2.0}]
+
+set columns [expr {int(floor([$die dx] / $dbu / $pitch))}]
+set first_x [expr {([$die dx] / $dbu - ($columns - 1) * $pitch) / 2.0}]
+set m9_offset [expr {$first_x - $pair / 2.0 - [$core xMin] / $dbu}]
+set m9_offset [expr {$m9_offset - $pitch * floor($m9_offset / $pitch)}]
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M8 and M9 carry power only, one strap of each rail under every bump
-# column and row of the 50 um array. M7 straps cross the whole die and meet
-# the tiles' M6 straps. The spine's cells get the tile's own rails and M5
-# and M6 straps.
+# M8 and M9 carry power only. The M8 straps, one of each rail every
+# BUMP_PITCH, spread each bump's current to the M9 straps of the other
+# columns and down to M7. M7 straps cross the whole die and meet the tiles'
+# M6 straps. The spine's cells get the tile's own rails and M5 and M6
+# straps.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
@@ -22,8 +44,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072  -pitch 5.40  -offset 1.20
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096  -pitch 10.80 -offset 2.70
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544  -pitch 10.80 -offset 2.70
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 23.400 -pitch 50.00 -offset 12.50
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 23.400 -pitch 50.00 -offset 12.50
+add_pdn_stripe -grid top -layer M8 -width $strap -spacing [expr {$pitch / 2.0 - $strap}] \
+               -pitch $pitch -offset [expr {$pitch / 4.0}]
+add_pdn_stripe -grid top -layer M9 -width $strap -spacing [expr {$pair - $strap}] \
+               -pitch $pitch -offset $m9_offset -starts_with POWER
+
+puts [format "pdn: %d bump columns from x = %.1f um, M9 pairs %.1f um apart" $columns $first_x $pair]
 
 # Cut pitches keep the vias of M6 to M7 and M8 to M9 apart by the deck's
 # spacing, which pdngen's default arrays break.
