@@ -133,8 +133,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The top's registers and SRAMs are to be clocked with the tiles' own
 # registers, which lie TILE_CLOCK_INSERTION behind the tile pins on
-# average. Where the two sides differ by more than half a buffer, buffers
-# are put in front of the early side at the spine centre, one at a time.
+# average. Where the two sides differ by more than the tolerance, buffers
+# are put in front of the early side at the spine centre, one at a time:
+# small ones before the register tree's root, and trunk buffers before the
+# two halves of the H, whose long wires a small one would drive slowly.
 proc mean_arrivals {} {
   set tile_sum 0.0
   set tiles    0
@@ -159,7 +161,6 @@ proc mean_arrivals {} {
   list [expr {$tile_sum / $tiles + $::env(TILE_CLOCK_INSERTION)}] [expr {$register_sum / $registers}]
 }
 
-set delay_master [$db findMaster $::env(CLOCK_DELAY_CELL)]
 set centre_net   [$block findNet clock_trunk_centre]
 lassign [centre_of [$block findInst clock_trunk_centre]] centre_x centre_y
 set delays {}
@@ -182,9 +183,13 @@ for {set step 0} {$step < 12} {incr step} {
   }
   set side [expr {$gap > 0 ? "registers" : "tiles"}]
   set name clock_delay_${side}_$step
-  set cell [insert_buffer -buffer_cell [$delay_master getName] -load_pins $loads \
+  set held [concat [get_cells -of_objects $loads] [get_nets clock_trunk_centre]]
+  unset_dont_touch $held
+  set master [expr {$gap > 0 ? $::env(CLOCK_DELAY_CELL) : $::env(CLOCK_TRUNK_CELL)}]
+  set cell [insert_buffer -buffer_cell $master -load_pins $loads \
                           -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
                           -buffer_name $name -net_name $name]
+  set_dont_touch $held
   set_dont_touch $cell
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   lappend delays [get_full_name $cell]
