@@ -26,52 +26,124 @@ sdc  = ["constraints/aru_top_shift.sdc"]
 # ----------------------------------------------------------------------------
 # The full-load run of the testbench gives the activity. Its window leaves
 # out the reset and the table writes ahead of the traffic. Each rail is fed
-# at its own M9 strap under each of its bumps (50 um grid, VDD and VSS
-# alternating, 20 um pads), at three points along the pad. The points are
-# written by flow/aru_top/bump_sources.py from the final DEF.
+# at its own M9 straps under each of its bumps (50 um grid, VDD and VSS
+# alternating, 20 um pads), at three points along the pad on each strap.
+# The points are written by flow/aru_top/bump_sources.py from the final DEF.
 [power]
 workload = "test=workload"
 from_ns  = "playback_start_ns"
 to_ns    = "playback_end_ns"
 sources.VDD = [
-  ["M9", 31.217, 31.700], ["M9", 31.217, 39.700], ["M9", 31.217, 47.700],
-  ["M9", 31.217, 131.700], ["M9", 31.217, 139.700], ["M9", 31.217, 147.700],
-  ["M9", 31.217, 231.700], ["M9", 31.217, 239.700], ["M9", 31.217, 247.700],
-  ["M9", 81.217, 81.700], ["M9", 81.217, 89.700], ["M9", 81.217, 97.700],
-  ["M9", 81.217, 181.700], ["M9", 81.217, 189.700], ["M9", 81.217, 197.700],
-  ["M9", 81.217, 281.700], ["M9", 81.217, 289.700], ["M9", 81.217, 297.700],
-  ["M9", 131.217, 31.700], ["M9", 131.217, 39.700], ["M9", 131.217, 47.700],
-  ["M9", 131.217, 131.700], ["M9", 131.217, 139.700], ["M9", 131.217, 147.700],
-  ["M9", 131.217, 231.700], ["M9", 131.217, 239.700], ["M9", 131.217, 247.700],
-  ["M9", 181.217, 81.700], ["M9", 181.217, 89.700], ["M9", 181.217, 97.700],
-  ["M9", 181.217, 181.700], ["M9", 181.217, 189.700], ["M9", 181.217, 197.700],
-  ["M9", 181.217, 281.700], ["M9", 181.217, 289.700], ["M9", 181.217, 297.700],
-  ["M9", 231.217, 31.700], ["M9", 231.217, 39.700], ["M9", 231.217, 47.700],
-  ["M9", 231.217, 131.700], ["M9", 231.217, 139.700], ["M9", 231.217, 147.700],
-  ["M9", 231.217, 231.700], ["M9", 231.217, 239.700], ["M9", 231.217, 247.700],
-  ["M9", 281.217, 81.700], ["M9", 281.217, 89.700], ["M9", 281.217, 97.700],
-  ["M9", 281.217, 181.700], ["M9", 281.217, 189.700], ["M9", 281.217, 197.700],
-  ["M9", 281.217, 281.700], ["M9", 281.217, 289.700], ["M9", 281.217, 297.700]
+  ["M9", 32.080, 31.700], ["M9", 32.080, 39.700], ["M9", 32.080, 47.700],
+  ["M9", 38.080, 31.700], ["M9", 38.080, 39.700], ["M9", 38.080, 47.700],
+  ["M9", 44.080, 31.700], ["M9", 44.080, 39.700], ["M9", 44.080, 47.700],
+  ["M9", 32.080, 131.700], ["M9", 32.080, 139.700], ["M9", 32.080, 147.700],
+  ["M9", 38.080, 131.700], ["M9", 38.080, 139.700], ["M9", 38.080, 147.700],
+  ["M9", 44.080, 131.700], ["M9", 44.080, 139.700], ["M9", 44.080, 147.700],
+  ["M9", 32.080, 231.700], ["M9", 32.080, 239.700], ["M9", 32.080, 247.700],
+  ["M9", 38.080, 231.700], ["M9", 38.080, 239.700], ["M9", 38.080, 247.700],
+  ["M9", 44.080, 231.700], ["M9", 44.080, 239.700], ["M9", 44.080, 247.700],
+  ["M9", 80.080, 81.700], ["M9", 80.080, 89.700], ["M9", 80.080, 97.700],
+  ["M9", 86.080, 81.700], ["M9", 86.080, 89.700], ["M9", 86.080, 97.700],
+  ["M9", 92.080, 81.700], ["M9", 92.080, 89.700], ["M9", 92.080, 97.700],
+  ["M9", 80.080, 181.700], ["M9", 80.080, 189.700], ["M9", 80.080, 197.700],
+  ["M9", 86.080, 181.700], ["M9", 86.080, 189.700], ["M9", 86.080, 197.700],
+  ["M9", 92.080, 181.700], ["M9", 92.080, 189.700], ["M9", 92.080, 197.700],
+  ["M9", 80.080, 281.700], ["M9", 80.080, 289.700], ["M9", 80.080, 297.700],
+  ["M9", 86.080, 281.700], ["M9", 86.080, 289.700], ["M9", 86.080, 297.700],
+  ["M9", 92.080, 281.700], ["M9", 92.080, 289.700], ["M9", 92.080, 297.700],
+  ["M9", 128.080, 31.700], ["M9", 128.080, 39.700], ["M9", 128.080, 47.700],
+  ["M9", 134.080, 31.700], ["M9", 134.080, 39.700], ["M9", 134.080, 47.700],
+  ["M9", 140.080, 31.700], ["M9", 140.080, 39.700], ["M9", 140.080, 47.700],
+  ["M9", 128.080, 131.700], ["M9", 128.080, 139.700], ["M9", 128.080, 147.700],
+  ["M9", 134.080, 131.700], ["M9", 134.080, 139.700], ["M9", 134.080, 147.700],
+  ["M9", 140.080, 131.700], ["M9", 140.080, 139.700], ["M9", 140.080, 147.700],
+  ["M9", 128.080, 231.700], ["M9", 128.080, 239.700], ["M9", 128.080, 247.700],
+  ["M9", 134.080, 231.700], ["M9", 134.080, 239.700], ["M9", 134.080, 247.700],
+  ["M9", 140.080, 231.700], ["M9", 140.080, 239.700], ["M9", 140.080, 247.700],
+  ["M9", 182.080, 81.700], ["M9", 182.080, 89.700], ["M9", 182.080, 97.700],
+  ["M9", 188.080, 81.700], ["M9", 188.080, 89.700], ["M9", 188.080, 97.700],
+  ["M9", 194.080, 81.700], ["M9", 194.080, 89.700], ["M9", 194.080, 97.700],
+  ["M9", 182.080, 181.700], ["M9", 182.080, 189.700], ["M9", 182.080, 197.700],
+  ["M9", 188.080, 181.700], ["M9", 188.080, 189.700], ["M9", 188.080, 197.700],
+  ["M9", 194.080, 181.700], ["M9", 194.080, 189.700], ["M9", 194.080, 197.700],
+  ["M9", 182.080, 281.700], ["M9", 182.080, 289.700], ["M9", 182.080, 297.700],
+  ["M9", 188.080, 281.700], ["M9", 188.080, 289.700], ["M9", 188.080, 297.700],
+  ["M9", 194.080, 281.700], ["M9", 194.080, 289.700], ["M9", 194.080, 297.700],
+  ["M9", 230.080, 31.700], ["M9", 230.080, 39.700], ["M9", 230.080, 47.700],
+  ["M9", 236.080, 31.700], ["M9", 236.080, 39.700], ["M9", 236.080, 47.700],
+  ["M9", 242.080, 31.700], ["M9", 242.080, 39.700], ["M9", 242.080, 47.700],
+  ["M9", 230.080, 131.700], ["M9", 230.080, 139.700], ["M9", 230.080, 147.700],
+  ["M9", 236.080, 131.700], ["M9", 236.080, 139.700], ["M9", 236.080, 147.700],
+  ["M9", 242.080, 131.700], ["M9", 242.080, 139.700], ["M9", 242.080, 147.700],
+  ["M9", 230.080, 231.700], ["M9", 230.080, 239.700], ["M9", 230.080, 247.700],
+  ["M9", 236.080, 231.700], ["M9", 236.080, 239.700], ["M9", 236.080, 247.700],
+  ["M9", 242.080, 231.700], ["M9", 242.080, 239.700], ["M9", 242.080, 247.700],
+  ["M9", 278.080, 81.700], ["M9", 278.080, 89.700], ["M9", 278.080, 97.700],
+  ["M9", 284.080, 81.700], ["M9", 284.080, 89.700], ["M9", 284.080, 97.700],
+  ["M9", 290.080, 81.700], ["M9", 290.080, 89.700], ["M9", 290.080, 97.700],
+  ["M9", 278.080, 181.700], ["M9", 278.080, 189.700], ["M9", 278.080, 197.700],
+  ["M9", 284.080, 181.700], ["M9", 284.080, 189.700], ["M9", 284.080, 197.700],
+  ["M9", 290.080, 181.700], ["M9", 290.080, 189.700], ["M9", 290.080, 197.700],
+  ["M9", 278.080, 281.700], ["M9", 278.080, 289.700], ["M9", 278.080, 297.700],
+  ["M9", 284.080, 281.700], ["M9", 284.080, 289.700], ["M9", 284.080, 297.700],
+  ["M9", 290.080, 281.700], ["M9", 290.080, 289.700], ["M9", 290.080, 297.700]
 ]
 sources.VSS = [
-  ["M9", 41.217, 81.700], ["M9", 41.217, 89.700], ["M9", 41.217, 97.700],
-  ["M9", 41.217, 181.700], ["M9", 41.217, 189.700], ["M9", 41.217, 197.700],
-  ["M9", 41.217, 281.700], ["M9", 41.217, 289.700], ["M9", 41.217, 297.700],
-  ["M9", 91.217, 31.700], ["M9", 91.217, 39.700], ["M9", 91.217, 47.700],
-  ["M9", 91.217, 131.700], ["M9", 91.217, 139.700], ["M9", 91.217, 147.700],
-  ["M9", 91.217, 231.700], ["M9", 91.217, 239.700], ["M9", 91.217, 247.700],
-  ["M9", 141.217, 81.700], ["M9", 141.217, 89.700], ["M9", 141.217, 97.700],
-  ["M9", 141.217, 181.700], ["M9", 141.217, 189.700], ["M9", 141.217, 197.700],
-  ["M9", 141.217, 281.700], ["M9", 141.217, 289.700], ["M9", 141.217, 297.700],
-  ["M9", 191.217, 31.700], ["M9", 191.217, 39.700], ["M9", 191.217, 47.700],
-  ["M9", 191.217, 131.700], ["M9", 191.217, 139.700], ["M9", 191.217, 147.700],
-  ["M9", 191.217, 231.700], ["M9", 191.217, 239.700], ["M9", 191.217, 247.700],
-  ["M9", 241.217, 81.700], ["M9", 241.217, 89.700], ["M9", 241.217, 97.700],
-  ["M9", 241.217, 181.700], ["M9", 241.217, 189.700], ["M9", 241.217, 197.700],
-  ["M9", 241.217, 281.700], ["M9", 241.217, 289.700], ["M9", 241.217, 297.700],
-  ["M9", 291.217, 31.700], ["M9", 291.217, 39.700], ["M9", 291.217, 47.700],
-  ["M9", 291.217, 131.700], ["M9", 291.217, 139.700], ["M9", 291.217, 147.700],
-  ["M9", 291.217, 231.700], ["M9", 291.217, 239.700], ["M9", 291.217, 247.700]
+  ["M9", 29.080, 81.700], ["M9", 29.080, 89.700], ["M9", 29.080, 97.700],
+  ["M9", 35.080, 81.700], ["M9", 35.080, 89.700], ["M9", 35.080, 97.700],
+  ["M9", 41.080, 81.700], ["M9", 41.080, 89.700], ["M9", 41.080, 97.700],
+  ["M9", 29.080, 181.700], ["M9", 29.080, 189.700], ["M9", 29.080, 197.700],
+  ["M9", 35.080, 181.700], ["M9", 35.080, 189.700], ["M9", 35.080, 197.700],
+  ["M9", 41.080, 181.700], ["M9", 41.080, 189.700], ["M9", 41.080, 197.700],
+  ["M9", 29.080, 281.700], ["M9", 29.080, 289.700], ["M9", 29.080, 297.700],
+  ["M9", 35.080, 281.700], ["M9", 35.080, 289.700], ["M9", 35.080, 297.700],
+  ["M9", 41.080, 281.700], ["M9", 41.080, 289.700], ["M9", 41.080, 297.700],
+  ["M9", 83.080, 31.700], ["M9", 83.080, 39.700], ["M9", 83.080, 47.700],
+  ["M9", 89.080, 31.700], ["M9", 89.080, 39.700], ["M9", 89.080, 47.700],
+  ["M9", 95.080, 31.700], ["M9", 95.080, 39.700], ["M9", 95.080, 47.700],
+  ["M9", 83.080, 131.700], ["M9", 83.080, 139.700], ["M9", 83.080, 147.700],
+  ["M9", 89.080, 131.700], ["M9", 89.080, 139.700], ["M9", 89.080, 147.700],
+  ["M9", 95.080, 131.700], ["M9", 95.080, 139.700], ["M9", 95.080, 147.700],
+  ["M9", 83.080, 231.700], ["M9", 83.080, 239.700], ["M9", 83.080, 247.700],
+  ["M9", 89.080, 231.700], ["M9", 89.080, 239.700], ["M9", 89.080, 247.700],
+  ["M9", 95.080, 231.700], ["M9", 95.080, 239.700], ["M9", 95.080, 247.700],
+  ["M9", 131.080, 81.700], ["M9", 131.080, 89.700], ["M9", 131.080, 97.700],
+  ["M9", 137.080, 81.700], ["M9", 137.080, 89.700], ["M9", 137.080, 97.700],
+  ["M9", 143.080, 81.700], ["M9", 143.080, 89.700], ["M9", 143.080, 97.700],
+  ["M9", 131.080, 181.700], ["M9", 131.080, 189.700], ["M9", 131.080, 197.700],
+  ["M9", 137.080, 181.700], ["M9", 137.080, 189.700], ["M9", 137.080, 197.700],
+  ["M9", 143.080, 181.700], ["M9", 143.080, 189.700], ["M9", 143.080, 197.700],
+  ["M9", 131.080, 281.700], ["M9", 131.080, 289.700], ["M9", 131.080, 297.700],
+  ["M9", 137.080, 281.700], ["M9", 137.080, 289.700], ["M9", 137.080, 297.700],
+  ["M9", 143.080, 281.700], ["M9", 143.080, 289.700], ["M9", 143.080, 297.700],
+  ["M9", 179.080, 31.700], ["M9", 179.080, 39.700], ["M9", 179.080, 47.700],
+  ["M9", 185.080, 31.700], ["M9", 185.080, 39.700], ["M9", 185.080, 47.700],
+  ["M9", 191.080, 31.700], ["M9", 191.080, 39.700], ["M9", 191.080, 47.700],
+  ["M9", 179.080, 131.700], ["M9", 179.080, 139.700], ["M9", 179.080, 147.700],
+  ["M9", 185.080, 131.700], ["M9", 185.080, 139.700], ["M9", 185.080, 147.700],
+  ["M9", 191.080, 131.700], ["M9", 191.080, 139.700], ["M9", 191.080, 147.700],
+  ["M9", 179.080, 231.700], ["M9", 179.080, 239.700], ["M9", 179.080, 247.700],
+  ["M9", 185.080, 231.700], ["M9", 185.080, 239.700], ["M9", 185.080, 247.700],
+  ["M9", 191.080, 231.700], ["M9", 191.080, 239.700], ["M9", 191.080, 247.700],
+  ["M9", 233.080, 81.700], ["M9", 233.080, 89.700], ["M9", 233.080, 97.700],
+  ["M9", 239.080, 81.700], ["M9", 239.080, 89.700], ["M9", 239.080, 97.700],
+  ["M9", 245.080, 81.700], ["M9", 245.080, 89.700], ["M9", 245.080, 97.700],
+  ["M9", 233.080, 181.700], ["M9", 233.080, 189.700], ["M9", 233.080, 197.700],
+  ["M9", 239.080, 181.700], ["M9", 239.080, 189.700], ["M9", 239.080, 197.700],
+  ["M9", 245.080, 181.700], ["M9", 245.080, 189.700], ["M9", 245.080, 197.700],
+  ["M9", 233.080, 281.700], ["M9", 233.080, 289.700], ["M9", 233.080, 297.700],
+  ["M9", 239.080, 281.700], ["M9", 239.080, 289.700], ["M9", 239.080, 297.700],
+  ["M9", 245.080, 281.700], ["M9", 245.080, 289.700], ["M9", 245.080, 297.700],
+  ["M9", 281.080, 31.700], ["M9", 281.080, 39.700], ["M9", 281.080, 47.700],
+  ["M9", 287.080, 31.700], ["M9", 287.080, 39.700], ["M9", 287.080, 47.700],
+  ["M9", 293.080, 31.700], ["M9", 293.080, 39.700], ["M9", 293.080, 47.700],
+  ["M9", 281.080, 131.700], ["M9", 281.080, 139.700], ["M9", 281.080, 147.700],
+  ["M9", 287.080, 131.700], ["M9", 287.080, 139.700], ["M9", 287.080, 147.700],
+  ["M9", 293.080, 131.700], ["M9", 293.080, 139.700], ["M9", 293.080, 147.700],
+  ["M9", 281.080, 231.700], ["M9", 281.080, 239.700], ["M9", 281.080, 247.700],
+  ["M9", 287.080, 231.700], ["M9", 287.080, 239.700], ["M9", 287.080, 247.700],
+  ["M9", 293.080, 231.700], ["M9", 293.080, 239.700], ["M9", 293.080, 247.700]
 ]
 
 # ----------------------------------------------------------------------------

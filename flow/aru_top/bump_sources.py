@@ -7,7 +7,8 @@
 The bumps stand on a square grid of the given pitch, centred on the die,
 with VDD and VSS alternating in both directions (VDD where the column and
 row numbers add up to an even number). Each bump feeds its own rail's M9
-strap under its pad at three points along the pad.
+strap under its pad, at three points along the pad and, on a strap of 4 um
+or more, at three across it.
 """
 
 import argparse
@@ -26,11 +27,11 @@ def die_and_straps(path, layer):
     for net in ("VDD", "VSS"):
         start = special.index(f"- {net} ")
         body = special[start:special.index(";", start)]
-        centres = set()
+        found = set()
         pattern = rf"{layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)"
         for match in re.finditer(pattern, body):
-            centres.add(int(match.group(2)) / units)
-        straps[net] = sorted(centres)
+            found.add((int(match.group(2)) / units, int(match.group(1)) / units))
+        straps[net] = sorted(found)
     return die, straps
 
 
@@ -57,12 +58,15 @@ def main():
         for row in range(rows):
             y = first_y + row * options.pitch
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            under = [centre for centre in straps[net] if abs(centre - x) <= reach]
+            under = [(centre, width) for centre, width in straps[net]
+                     if abs(centre - x) + width / 2 <= reach]
             if not under:
                 sys.exit(f"bump_sources: no {options.layer} strap of {net} under the bump at ({x:.1f}, {y:.1f})")
-            for strap in under:
-                for offset in (-reach + 2.0, 0.0, reach - 2.0):
-                    points[net].append((strap, y + offset))
+            for centre, width in under:
+                across = (0.0,) if width < 4.0 else (-width / 2 + 1.0, 0.0, width / 2 - 1.0)
+                for step in across:
+                    for offset in (-reach + 2.0, 0.0, reach - 2.0):
+                        points[net].append((centre + step, y + offset))
 
     for net in ("VDD", "VSS"):
         entries = ", ".join(f'["{options.layer}", {x:.3f}, {y:.3f}]' for x, y in points[net])

@@ -60,9 +60,10 @@ export POST_FLOORPLAN_TCL    = $(DESIGN_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS        = $(DESIGN_DIR)/pins.tcl
 export PDN_TCL               = $(DESIGN_DIR)/pdn.tcl
 
-# Bumps on a 50 um grid over the whole outline, with 20 um pads
-export BUMP_PITCH            = 50.0
-export BUMP_PAD              = 20.0
+# M8 and M9 straps of the widest size that the kit allows, at the spacing
+# that wide wires need
+export POWER_STRAP           = 2.0
+export POWER_STRAP_GAP       = 1.0
 
 # The TAP keeps plain flops, since no chain passes through it.
 export SCAN_EXCLUDE          = u_control.u_tap.*
