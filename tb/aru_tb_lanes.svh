@@ -474,6 +474,10 @@ task automatic lanes_monitor();
   // decisions due in this cycle
   if (live) begin
     `ARU_CHECK(!$isunknown(dec_valid), ("dec_valid unknown: %b", dec_valid))
+    if (k >= core_first_low + 4 && k <= core_last_low + 4)
+      `ARU_CHECK(dec_valid === 16'h0,
+                 ("dec_valid %h in cycle %0d of a core reset first sampled low in cycle %0d, expected low from the fourth",
+                  dec_valid, k - core_first_low, core_first_low))
     `ARU_CHECK(((dec_valid ^ ring_valid[slot]) & ~ring_dc[slot]) == 16'h0,
                ("dec_valid %h, expected %h from the headers accepted %0d cycles earlier",
                 dec_valid, ring_valid[slot] & ~ring_dc[slot], DECISION_LATENCY))

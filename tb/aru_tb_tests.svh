@@ -506,6 +506,26 @@ endtask
 // ----------------------------------------------------------------------------
 // mbist
 // ----------------------------------------------------------------------------
+// Reads entry e back after a table write that answered resp: an OKAY write
+// must have taken effect and an ERROR one must have left the entry alone.
+// An entry never written since power-up has no old value to compare.
+task automatic table_write_outcome(input int e, input bit old_known, input logic [63:0] old_value,
+                                   input logic [63:0] new_value, input int resp, input string what,
+                                   input int copy = -1);
+  logic [63:0] seen;
+  table_read(copy < 0 ? rand_below(16) : copy, e, seen);
+  if (xf_resp[0] != RESP_OKAY) return;
+  `ARU_CHECK(!(resp == RESP_ERROR && seen === new_value && !(old_known && old_value === new_value)),
+             ("table write of entry %0d %s ended ERROR although it took effect", e, what))
+  if (resp == RESP_OKAY)
+    `ARU_CHECK(seen === new_value, ("table write of entry %0d %s ended OKAY but the entry holds %h, expected %h", e,
+                                    what, seen, new_value))
+  if (resp == RESP_ERROR && old_known)
+    `ARU_CHECK(seen === old_value, ("table write of entry %0d %s ended ERROR but the entry holds %h, expected %h", e,
+                                    what, seen, old_value))
+  pred_table[e] = seen;
+endtask
+
 task automatic mbist_wait_active(input int limit = 40);
   logic [31:0] data;
   int polls;
@@ -545,13 +565,16 @@ task automatic test_mbist();
   logic [19:0] status;
   logic [31:0] data;
   logic [31:0] weights;
+  logic [31:0] staged;
+  logic [63:0] written;
   logic [63:0] seen;
   logic        previous;
+  int          resp;
 
   simple_bring_up();
   tap_idcode_check("after tap_trst_n");
   tap_status(status);
-  `ARU_CHECK(status[3:0] === 4'h0, ("MBIST_STATUS %h before any request", status))
+  `ARU_CHECK(status === 20'h0, ("MBIST_STATUS %h before any request, expected 0", status))
 
   // an instruction from the first cycle after tap_trst_n
   tap_trst_pulse();
@@ -559,6 +582,13 @@ task automatic test_mbist();
   tap_dr(9, 32'h0000_01A5, data);
   `ARU_CHECK(data[8:0] === {8'hA5, 1'b0}, ("BYPASS loaded in the first cycle after tap_trst_n shifted %h", data[8:0]))
   tap_idcode_check("selected again");
+  tap_tour();
+
+  // the held high word that a TABLE_HI read returns during the run
+  table_write(8'h44, 64'h5C00_0000_0000_0083);
+  table_expect(3, 8'h44, 64'h5C00_0000_0000_0083, "before a run");
+  staged = 32'h3F15_3A2C;
+  written = {32'h1A2B_AB05, staged};
 
   // a run with lanes busy and AHB accesses during it
   traffic_start(16'hffff, 256, GROUPS_RANDOM);
@@ -571,18 +601,42 @@ task automatic test_mbist();
   ready_relax_open = 1'b0;
   reg_read(REG_CORE_STATUS, data);
   `ARU_CHECK(data[1] === 1'b1, ("CORE_STATUS %h during a run", data))
-  table_write(8'h44, single_slot_entry(0, 6'd3), RESP_ERROR);
-  table_read(2, 8'h44, seen, RESP_ERROR);
-  reg_write(REG_CONTROL, 32'h1, RESP_ERROR);
   weights = 32'h0051_0423;
   reg_write(REG_WEIGHTS, weights);
   reg_expect(REG_WEIGHTS, weights, "written during a run");
+  table_write(8'h44, single_slot_entry(0, 6'd3), RESP_ERROR);
+  `ARU_CHECK(xf_resp[0] == RESP_OKAY, ("staging write during a run: %s, expected OKAY", resp_name(xf_resp[0])))
+  table_read(2, 8'h44, seen, RESP_ERROR);
+  reg_write(REG_CONTROL, 32'h1, RESP_ERROR);
+
+  // the fabric-side halves touch no SRAM and end OKAY during the run
+  reg_expect(table_hi(8'h9D), 32'h5C00_0000, "during a run, held from the table read before it");
+  reg_write(table_lo(8'h31), staged);
+  reg_write(table_hi(8'h45), written[63:32], RESP_ERROR);
   mbist_wait_done(status);
   `ARU_CHECK(status[STATUS_PASS] === 1'b1 && status[STATUS_BUSY] === 1'b0 && status[STATUS_ABORTED] === 1'b0 &&
              status[19:4] === 16'h0, ("MBIST_STATUS %h at the end of a run, expected pass and no failing SRAM", status))
+
+  // The first core access after the run is a table write that follows a
+  // refused one. It must end OKAY and carry the word staged during the run.
+  for (int e = 0; e < 256; e++) pred_table[e] = 64'h0;
+  reg_write(table_hi(8'h45), written[63:32]);
+  resp = xf_resp[0];
   reg_expect(REG_CORE_STATUS, 32'h0, "after a run");
   reg_expect(REG_CONTROL, 32'h0, "after a run");
-  for (int e = 0; e < 256; e++) pred_table[e] = 64'h0;
+  table_write_outcome(8'h45, 1'b1, 64'h0, written, resp, "right after a run", 6);
+  table_expect(9, 8'h44, 64'h0, "after a refused write during a run");
+
+  // lanes open right after the run and look up the new entry
+  traffic_groups[0] = 8'h45;
+  traffic_groups[1] = 8'h44;
+  traffic_groups[2] = 8'h00;
+  traffic_group_count = 3;
+  traffic_start(16'hffff, 256, GROUPS_LIST);
+  lanes_open();
+  core_step(30);
+  lanes_drain();
+  reg_write(REG_CONTROL, 32'h0);
   tap_request(1'b1, previous);
   `ARU_CHECK(previous === 1'b1, ("MBIST_CTRL captured %b with the request set", previous))
 
@@ -665,6 +719,9 @@ task automatic test_mbist();
   tap_dr(1, 32'h0, data);
   `ARU_CHECK(data[0] === 1'b0, ("MBIST_CTRL captured %b after tap_trst_n", data[0]))
   tap_idcode_check("after the request was cleared");
+  tap_status(status);
+  `ARU_CHECK(status[19:4] === 16'h0 && status[STATUS_DONE] === 1'b0 && status[STATUS_BUSY] === 1'b0,
+             ("MBIST_STATUS %h after tap_trst_n that followed completed runs", status))
   mbist_expect_idle(400, "after tap_trst_n");
 endtask
 
@@ -792,7 +849,7 @@ task automatic test_resets();
     end
   join
   tap_status(data[19:0]);
-  `ARU_CHECK(data[3:0] === 4'h0, ("MBIST_STATUS %h after a TAP reset", data[19:0]))
+  `ARU_CHECK(data[19:0] === 20'h0, ("MBIST_STATUS %h after a TAP reset, expected 0", data[19:0]))
   core_step(20);
 
   // all three together, held past each minimum and released in two orders
@@ -817,7 +874,7 @@ task automatic test_resets();
         tap_trst_pulse(2 + extra_tap);
         tap_ir(IR_MBIST_STATUS);
         tap_dr(20, 32'h0, data);
-        `ARU_CHECK(data[3:0] === 4'h0, ("MBIST_STATUS %h after all resets", data[19:0]))
+        `ARU_CHECK(data[19:0] === 20'h0, ("MBIST_STATUS %h after all resets, expected 0", data[19:0]))
       end
     join
     wait_core_running();
@@ -832,11 +889,38 @@ endtask
 // ----------------------------------------------------------------------------
 // registers
 // ----------------------------------------------------------------------------
+// A refused access, then a table write whose high word follows it directly
+// (staged first) or after its own staging write.
+task automatic table_write_after_refusal(input logic [15:0] addr, input bit write, input logic [2:0] size,
+                                         input int e, input bit staged_first, input string what);
+  logic [63:0] value;
+  int          refused;
+  int          staging;
+  int          trigger;
+  value = {rand32(), rand32()};
+  xf_clear();
+  if (staged_first) xf_add(table_lo(e), 1'b1, value[31:0]);
+  xf_add(addr, write, 32'hFFFF_FFFF, size);
+  if (!staged_first) xf_add(table_lo(e), 1'b1, value[31:0]);
+  xf_add(table_hi(e), 1'b1, value[63:32]);
+  ahb_exec();
+  refused = staged_first ? 1 : 0;
+  staging = staged_first ? 0 : 1;
+  trigger = 2;
+  `ARU_CHECK(xf_resp[refused] == RESP_ERROR, ("%s: %s, expected ERROR", what, resp_name(xf_resp[refused])))
+  `ARU_CHECK(xf_resp[staging] == RESP_OKAY, ("staging write of entry %0d around %s: %s", e, what,
+                                             resp_name(xf_resp[staging])))
+  `ARU_CHECK(xf_resp[trigger] == RESP_OKAY, ("table write of entry %0d right after %s: %s, expected OKAY", e, what,
+                                             resp_name(xf_resp[trigger])))
+  table_write_outcome(e, 1'b0, 64'h0, value, xf_resp[trigger], {"after ", what});
+endtask
+
 task automatic test_registers();
   logic [31:0] data;
   logic [63:0] value;
   logic [15:0] unmapped [0:13];
   int unsigned snap [0:15];
+  int          resp;
 
   // with the core held in reset
   power_up(1'b1);
@@ -852,6 +936,14 @@ task automatic test_registers();
   reg_write(table_hi(3), 32'h3333_4444, RESP_ERROR);
   reg_read(table_lo(3), data, RESP_ERROR);
   power_up_core();
+
+  // the first core access after the reset is a table write
+  reg_write(table_hi(3), 32'h0000_0086, RESP_NONE);
+  resp = xf_resp[0];
+  `ARU_CHECK(resp == RESP_OKAY, ("table write right after accesses refused during a core reset: %s, expected OKAY",
+                                 resp_name(resp)))
+  table_write_outcome(3, 1'b0, 64'h0, {32'h0000_0086, 32'h1111_2222}, resp,
+                      "after accesses refused during a core reset", int'(tb_table_copy));
 
   // reset values
   reg_expect(REG_ID, ID_VALUE);
@@ -949,6 +1041,17 @@ task automatic test_registers();
   `ARU_CHECK(xf_resp[6] == RESP_ERROR, ("pipelined unmapped read: %s", resp_name(xf_resp[6])))
   `ARU_CHECK(xf_resp[7] == RESP_OKAY && xf_rdata[7] === ID_VALUE, ("pipelined ID read after ERROR: %h", xf_rdata[7]))
 
+  // table writes right after accesses refused for other reasons
+  table_write_after_refusal(16'h0024, 1'b0, 3'd2, 8'h60, 1'b1, "an unmapped read");
+  table_write_after_refusal(16'h2000, 1'b1, 3'd2, 8'h61, 1'b0, "an unmapped write");
+  table_write_after_refusal(16'h07FC, 1'b1, 3'd2, 8'h62, 1'b1, "a write below the tables");
+  table_write_after_refusal(REG_WEIGHTS, 1'b1, 3'd1, 8'h63, 1'b1, "a WEIGHTS write of size 1");
+  table_write_after_refusal(table_lo(8'h70), 1'b0, 3'd0, 8'h64, 1'b0, "a table read of size 0");
+  table_write_after_refusal(table_hi(8'h65), 1'b1, 3'd1, 8'h65, 1'b1, "a table write of size 1");
+  table_write_after_refusal(REG_CORE_STATUS, 1'b1, 3'd2, 8'h66, 1'b1, "a CORE_STATUS write");
+  table_write_after_refusal(REG_DECISIONS + 16'hC, 1'b1, 3'd2, 8'h67, 1'b0, "a DECISIONS write");
+  table_write_after_refusal(REG_ID, 1'b1, 3'd2, 8'h68, 1'b1, "an ID write");
+
   // table staging, copies and the held high word
   reg_write(table_lo(5), 32'hAAAA_0001);
   reg_write(table_lo(9), 32'hAAAA_0002);
@@ -1013,4 +1116,24 @@ task automatic test_registers();
   core_registers_cleared("after a core reset");
   reg_write(REG_SNAPSHOT, 32'h0);
   for (int n = 0; n < 16; n += 5) reg_expect(REG_DECISIONS + 16'(4 * n), 32'h0, "snapshot after a core reset");
+
+  // a read that a core reset cuts short, then a table write as the next access
+  xf_clear();
+  xf_add(REG_WEIGHTS, 1'b0, 32'h0);
+  fork
+    ahb_exec();
+    begin
+      wait_data_phase(0, 0);
+      core_reset_pulse();
+    end
+  join
+  `ARU_CHECK(xf_resp[0] == RESP_ERROR, ("WEIGHTS read with a core reset from its first wait state: %s, expected ERROR",
+                                        resp_name(xf_resp[0])))
+  wait_core_running();
+  value = {rand32(), rand32()};
+  table_write(8'h69, value, RESP_NONE);
+  resp = xf_resp[1];
+  `ARU_CHECK(resp == RESP_OKAY, ("table write right after a read cut short by a core reset: %s, expected OKAY",
+                                 resp_name(resp)))
+  table_write_outcome(8'h69, 1'b0, 64'h0, value, resp, "after a read cut short by a core reset");
 endtask
