@@ -105,32 +105,297 @@ task automatic test_play(input string name, input bit figures);
   if (figures && case_ok) play_figures();
   core_step(20);
   if (name == "hotport") own_load_probe();
+  if (name == "workload") begin
+    routed_flag_probe();
+    weights_probe();
+  end
 endtask
 
-// Every lane picks among its own tile's ports while the bench predicts each
-// choice from the tile's earlier decisions, after a core reset has cleared
-// every depth, hint and count.
-task automatic own_load_probe();
+// Clears every depth, hint and count by a core reset, reports small depths
+// of the probe's ports, then writes the weights and the probe's entries.
+// The depths open gaps of a few units, so a port can stay the cheaper one
+// after both lanes of its tile chose it in the last cycle.
+task automatic load_probe_setup();
   logic [31:0] weights;
   lanes_drain();
   core_reset_pulse();
   wait_core_running();
+  drive_mode = DRIVE_MANUAL;
+  core_step();
+  for (int c = 0; c < 4; c++) begin
+    dep_valid = 8'hFF;
+    for (int channel = 0; channel < 8; channel++) begin
+      load_depth[8*c + channel] = rand_below(6);
+      dep_port[6*channel +: 6] = 6'(8 * c + channel);
+      dep_depth[8*channel +: 8] = 8'(load_depth[8*c + channel]);
+    end
+    core_step();
+  end
+  lanes_drive_idle();
+  drive_mode = DRIVE_QUIET;
   weights = rand32() & 32'h0007_0077;
-  load_wmin = int'(weights[2:0]) + 1;
-  load_wnonmin = int'(weights[6:4]) + 1;
-  load_offset = int'(weights[18:16]);
-  reg_write(REG_WEIGHTS, weights);
+  load_weights(weights);
   for (int t = 0; t < 8; t++)
     for (int kind = 0; kind < 3; kind++) table_write(LOAD_BASE + 3 * t + kind, load_entry(t, kind));
-  note($sformatf("own-tile load probe with W_min %0d, W_nonmin %0d, offset %0d", load_wmin, load_wnonmin,
-                 load_offset));
   load_on = 1'b1;
   pred_on = 1'b1;
   lanes_open();
+endtask
+
+task automatic load_weights(input logic [31:0] weights);
+  load_wmin = int'(weights[2:0]) + 1;
+  load_wnonmin = int'(weights[6:4]) + 1;
+  load_offset = int'(weights[23:16]);
+  note($sformatf("own-tile load probe with W_min %0d, W_nonmin %0d, offset %0d", load_wmin, load_wnonmin,
+                 load_offset));
+  reg_write(REG_WEIGHTS, weights);
+endtask
+
+// Every lane picks among its own tile's ports while the bench predicts each
+// choice from the tile's earlier decisions.
+task automatic own_load_probe();
+  load_probe_setup();
   traffic_start(16'hffff, 200, GROUPS_TILE);
   core_step(300);
   lanes_drain();
   load_on = 1'b0;
+endtask
+
+// A core reset lands while every lane's decisions are routed. The first
+// header of each lane after it picks between two idle ports that tie, so a
+// decision that outlived the reset would tip the choice. The weights then
+// change between stretches of traffic, up and down and one field at a time,
+// with no header in a lane.
+task automatic routed_flag_probe();
+  logic [31:0] changes [0:4];
+  load_probe_setup();
+  traffic_start(16'hffff, 200, GROUPS_TILE);
+  core_step(60);
+  traffic_start(16'hffff, 256, GROUPS_PAIR);
+  core_step(12);
+  core_reset_pulse();
+  load_wmin = 1;
+  load_wnonmin = 1;
+  load_offset = 0;
+  wait_core_running();
+  lanes_open();
+  core_step(12);
+  traffic_start(16'hffff, 200, GROUPS_TILE);
+  core_step(100);
+
+  changes = '{32'h0002_0017, 32'h0002_0011, 32'h0002_0061, 32'h0002_0066, 32'h0005_0066};
+  for (int i = 0; i < 5; i++) begin
+    lanes_drain();
+    load_weights(changes[i]);
+    core_step(6);
+    traffic_start(16'hffff, 200, GROUPS_TILE);
+    core_step(80);
+  end
+  lanes_drain();
+  load_on = 1'b0;
+endtask
+
+// Each WEIGHTS value is followed by bursts whose loads bring every lane's
+// two weighted values within a unit of each other, so a weight field that
+// the tiles miss, or a change that they do not take up, turns some choices.
+// From the second value on, each write changes one field alone, because a
+// change of one field must be taken up without help from the others. A core
+// reset then must leave every depth and hint at 0.
+task automatic weights_probe();
+  logic [31:0] settings [0:12];
+  logic [31:0] weights;
+  settings = '{32'h0007_0400, 32'h0007_0405, 32'h0007_0435, 32'h0007_0635, 32'h0080_0635,
+               32'h0080_0632, 32'h0080_0672, 32'h0080_0172, 32'h00FF_0172, 32'h00FF_0177,
+               32'h00FF_0777, 32'h0000_0777, 32'h0000_0770};
+  lanes_drain();
+  pred_on = 1'b1;
+  for (int n = 0; n < 32; n++) table_write(PROBE_BASE + n, probe_entry(n));
+  for (int t = 0; t < 8; t++)
+    for (int kind = 0; kind < 3; kind++) table_write(LOAD_BASE + 3 * t + kind, load_entry(t, kind));
+  for (int i = 0; i < 13; i++) begin
+    weights = settings[i] | (rand32() & ~WEIGHTS_MASK);
+    reg_write(REG_WEIGHTS, weights);
+    core_step(8);
+    hit_burst(weights, i % 2 == 0);
+    probe_burst(weights, i % 2);
+    probe_burst(weights, 1 - i % 2);
+    hit_burst(weights, i % 2 != 0);
+  end
+
+  // loads after a core reset, with a hint weight that shows any hint left
+  lanes_drain();
+  core_reset_pulse();
+  wait_core_running();
+  weights = 32'h0000_0700;
+  reg_write(REG_WEIGHTS, weights);
+  lanes_open();
+  for (int half = 0; half < 2; half++) begin
+    for (int p = 0; p < 64; p++) begin
+      probe_depth[p] = 0;
+      probe_hint[p] = 0;
+      probe_report[p] = 1'b0;
+    end
+    probe_fixed_burst(weights, half);
+    for (int n = 0; n < 16; n++) begin
+      probe_depth[32*half + 2*n] = 3;
+      probe_report[32*half + 2*n] = 1'b1;
+    end
+    probe_fixed_burst(weights, half);
+  end
+  for (int e = PROBE_BASE; e < PROBE_BASE + 32; e++) fixed_on[e] = 1'b0;
+  for (int e = LOAD_BASE; e < LOAD_BASE + 24; e++) fixed_on[e] = 1'b0;
+endtask
+
+// Reports the flagged ports: eight depths and two hints a cycle.
+task automatic probe_send_reports();
+  int depth_ports [$];
+  int hint_ports [$];
+  for (int p = 0; p < 64; p++) begin
+    if (probe_report[p]) begin
+      depth_ports.push_back(p);
+      hint_ports.push_back(p);
+    end
+  end
+  drive_mode = DRIVE_MANUAL;
+  core_step();
+  while (depth_ports.size() > 0 || hint_ports.size() > 0) begin
+    lanes_drive_idle();
+    for (int channel = 0; channel < 8 && depth_ports.size() > 0; channel++) begin
+      dep_valid[channel] = 1'b1;
+      dep_port[6*channel +: 6] = 6'(depth_ports[0]);
+      dep_depth[8*channel +: 8] = 8'(probe_depth[depth_ports.pop_front()]);
+    end
+    for (int channel = 0; channel < 2 && hint_ports.size() > 0; channel++) begin
+      hint_valid[channel] = 1'b1;
+      hint_port[6*channel +: 6] = 6'(hint_ports[0]);
+      hint_level[2*channel +: 2] = 2'(probe_hint[hint_ports.pop_front()]);
+    end
+    core_step();
+  end
+  lanes_drive_idle();
+  core_step(3);
+endtask
+
+// Sends the headers of the cycles in order, with hdr_valid per lane, and
+// waits until their decisions are no longer counted.
+task automatic probe_send_headers(input logic [31:0] headers [0:63], input logic [15:0] valid [0:3],
+                                  input int cycles);
+  for (int c = 0; c < cycles; c++) begin
+    for (int n = 0; n < 16; n++) hdr_data[32*n +: 32] = headers[16*c + n];
+    hdr_valid = valid[c];
+    core_step();
+  end
+  lanes_drive_idle();
+  drive_mode = DRIVE_QUIET;
+  core_step(24);
+endtask
+
+task automatic probe_burst(input logic [31:0] weights, input int half);
+  logic [31:0] headers [0:63];
+  logic [15:0] valid [0:3];
+  bit          detour;
+  for (int p = 0; p < 64; p++) probe_report[p] = p / 32 == half;
+  for (int n = 0; n < 16; n++) begin
+    detour = rand_below(8) == 0;
+    headers[n] = make_header(8'(PROBE_BASE + 16 * half + n), detour, rand32()[1:0], rand32()[5:0],
+                             rand32()[7:0], rand32()[6:0]);
+    fixed_on[PROBE_BASE + 16 * half + n] = 1'b1;
+    fixed_choice[PROBE_BASE + 16 * half + n] = probe_draw(16 * half + n, weights, detour);
+  end
+  probe_send_reports();
+  valid[0] = 16'hffff;
+  probe_send_headers(headers, valid, 1);
+endtask
+
+// The same entries with the loads that the caller set.
+task automatic probe_fixed_burst(input logic [31:0] weights, input int half);
+  logic [31:0] headers [0:63];
+  logic [15:0] valid [0:3];
+  bit          detour;
+  for (int n = 0; n < 16; n++) begin
+    detour = n == 5;
+    headers[n] = make_header(8'(PROBE_BASE + 16 * half + n), detour, rand32()[1:0], rand32()[5:0],
+                             rand32()[7:0], rand32()[6:0]);
+    fixed_on[PROBE_BASE + 16 * half + n] = 1'b1;
+    fixed_choice[PROBE_BASE + 16 * half + n] = probe_choice(16 * half + n, weights, detour);
+  end
+  probe_send_reports();
+  valid[0] = 16'hffff;
+  probe_send_headers(headers, valid, 1);
+endtask
+
+// Own decisions of the last three cycles in a choice between classes. In
+// three cycles the lanes of tile t put decisions on its minimal port 4t
+// (entry kind 0) or its non-minimal port 4t+2 (kind 1), or send nothing. In
+// the fourth both lanes choose between 4t and 4t+2 (kind 2), whose values
+// include all those decisions (section 6.2) and lie within a unit. With
+// first_only set, lane 2t+1 sends nothing before its choice, which is then
+// its first header since the last WEIGHTS write.
+task automatic hit_burst(input logic [31:0] weights, input bit first_only);
+  logic [31:0] headers [0:63];
+  logic [15:0] valid [0:3];
+  int          w_min;
+  int          w_nonmin;
+  int          offset;
+  int          kmin;
+  int          knon;
+  int          kind;
+  int          value_min;
+  int          target;
+  int          base;
+  w_min = int'(weights[2:0]) + 1;
+  w_nonmin = int'(weights[6:4]) + 1;
+  offset = int'(weights[23:16]);
+  for (int p = 0; p < 64; p++) begin
+    probe_hint[p] = 0;
+    probe_report[p] = p < 32;
+  end
+  for (int c = 0; c < 3; c++) valid[c] = 16'h0;
+  valid[3] = 16'hffff;
+  for (int t = 0; t < 8; t++) begin
+    base = 4 * t;
+    kmin = 0;
+    knon = 0;
+    for (int c = 0; c < 3; c++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        kind = (first_only && lane == 1) ? 2 : rand_below(3);
+        headers[16*c + 2*t + lane] = rand32();
+        if (kind < 2) begin
+          valid[c][2*t + lane] = 1'b1;
+          headers[16*c + 2*t + lane] = make_header(8'(LOAD_BASE + 3 * t + kind), kind == 0 && rand32()[0],
+                                                   rand32()[1:0], rand32()[5:0], rand32()[7:0], rand32()[6:0]);
+          if (kind == 0) kmin++;
+          else knon++;
+        end
+      end
+    end
+    for (int lane = 0; lane < 2; lane++)
+      headers[48 + 2*t + lane] = make_header(8'(LOAD_BASE + 3 * t + 2), 1'b0, rand32()[1:0], rand32()[5:0],
+                                             rand32()[7:0], rand32()[6:0]);
+
+    // the gaps of 8 keep kinds 0 and 1 on 4t and 4t+2 through six hits
+    probe_depth[base] = 4 + rand_below(12);
+    probe_depth[base + 1] = probe_depth[base] + 8;
+    value_min = w_min * (probe_depth[base] + kmin);
+    target = value_min - offset + rand_below(3) - 1;
+    probe_depth[base + 2] = 0;
+    if (target > 0) probe_depth[base + 2] = (target + w_nonmin - 1) / w_nonmin - knon;
+    if (probe_depth[base + 2] < 0) probe_depth[base + 2] = 0;
+    if (probe_depth[base + 2] > 119) probe_depth[base + 2] = 119;
+    probe_depth[base + 3] = probe_depth[base + 2] + 8;
+
+    fixed_on[LOAD_BASE + 3 * t] = 1'b1;
+    fixed_choice[LOAD_BASE + 3 * t] = {1'b0, 6'(base)};
+    fixed_on[LOAD_BASE + 3 * t + 1] = 1'b1;
+    fixed_choice[LOAD_BASE + 3 * t + 1] = {1'b1, 6'(base + 2)};
+    fixed_on[LOAD_BASE + 3 * t + 2] = 1'b1;
+    if (value_min <= w_nonmin * (probe_depth[base + 2] + knon) + offset)
+      fixed_choice[LOAD_BASE + 3 * t + 2] = {1'b0, 6'(base)};
+    else
+      fixed_choice[LOAD_BASE + 3 * t + 2] = {1'b1, 6'(base + 2)};
+  end
+  probe_send_reports();
+  probe_send_headers(headers, valid, 4);
 endtask
 
 // ----------------------------------------------------------------------------
