@@ -59,3 +59,30 @@ Both runs had the clock trunk's net names of commit 115b967, which change
 no figure of the layout. The first run's record check failed only because
 the project's run figures had no row of the top yet, and the second run
 wrote them.
+
+3 Scan chains
+=============
+
+The top's own chains of the last layout are given below, as the placement
+stage stitched them. Wire is the sum of the distances between neighbours,
+before routing. Chains 0 to 31 run inside the tiles, four to a tile, from
+and to the top's ports. The 87 flops of the TAP are not scanned, and every
+synchronizer's two stages stand side by side in their chain. The enable
+reaches 7,577 flops, 416 clock gates and the eight tiles through a tree of
+691 repeaters in the final layout, ten deep, with 45 loads at most.
+
+=======  ========  =======  =========
+Chain    Domain    Flops    Wire (um)
+=======  ========  =======  =========
+32       core_clk  1,054    4,076
+33       core_clk  1,054    3,856
+34       core_clk  1,055    4,138
+35       core_clk  1,054    4,414
+36       core_clk  1,056    4,541
+37       core_clk  1,055    4,015
+38       core_clk  1,055    4,504
+39       fab_clk   194      832
+=======  ========  =======  =========
+
+No shift simulation of the routed top was run here. Sign-off times the
+shift mode with the enable held at 1 (setup +2.31 ns, hold +7.5 ps).
