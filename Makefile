@@ -167,9 +167,18 @@ top-route: top-grt
 top-final: top-route
 	$(call finish,aru_top,$(TOP_FINISH))
 
+# The layout is drawn without the power-only layers, and the congestion map
+# from the global route's DEF. At 0.8 um a pixel both pictures are small
+# enough to commit.
+top-picture-final: PICTURE_RESOLUTION := 0.8
 top-picture-final: top-final
-	$(call picture,aru_top,$(TOP_FINAL)/aru_top.def,aru_top_final.png,,M2-M7,$(TOP_LEF))
-	$(call picture,aru_top,$(TOP_FINAL)/aru_top.def,aru_top_final_congestion.png,Routing,M2-M7,$(TOP_LEF))
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEF)" PICTURE_DEF=$(TOP_FINAL)/aru_top.def \
+	  PICTURE_FILE=$(BUILD)/pictures/aru_top_final.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(OPENROAD) -gui -no_init -threads $(THREADS) flow/aru_top/layout_picture.tcl \
+	  > $(BUILD)/pictures/aru_top_final.png.log 2>&1
+	@test -s $(BUILD)/pictures/aru_top_final.png || { cat $(BUILD)/pictures/aru_top_final.png.log; exit 1; }
+	$(call picture,aru_top,$(TOP_RESULTS)/5_1_grt.def,aru_top_grt_congestion.png,Routing,M2-M7,$(TOP_LEF))
 
 # The placed DEF holds the scan ports' buffers and chains, which the
 # constraints name.
@@ -210,6 +219,8 @@ floorplan-check-bad:
 # Each level is proved at its last layout stage.
 EQCHECK_TILE_FLOW := tile-final
 EQCHECK_TILE_DB   := $(TILE_FINAL)/aru_tile.odb
+EQCHECK_TOP_FLOW  := top-final
+EQCHECK_TOP_DB    := $(TOP_FINAL)/aru_top.odb
 
 include tools/eqcheck.mk
 include checks/checks.mk

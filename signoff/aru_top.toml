@@ -22,6 +22,131 @@ name = "shift"
 sdc  = ["constraints/aru_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The full-load run of the testbench gives the activity. Its window leaves
+# out the reset and the table writes ahead of the traffic. Each rail is fed
+# at its own M9 straps under each of its bumps (50 um grid, VDD and VSS
+# alternating, 20 um pads), at three points along the pad on each strap.
+# The points are written by flow/aru_top/bump_sources.py from the final DEF.
+[power]
+workload = "test=workload"
+from_ns  = "playback_start_ns"
+to_ns    = "playback_end_ns"
+sources.VDD = [
+  ["M9", 32.080, 31.700], ["M9", 32.080, 39.700], ["M9", 32.080, 47.700],
+  ["M9", 38.080, 31.700], ["M9", 38.080, 39.700], ["M9", 38.080, 47.700],
+  ["M9", 44.080, 31.700], ["M9", 44.080, 39.700], ["M9", 44.080, 47.700],
+  ["M9", 32.080, 131.700], ["M9", 32.080, 139.700], ["M9", 32.080, 147.700],
+  ["M9", 38.080, 131.700], ["M9", 38.080, 139.700], ["M9", 38.080, 147.700],
+  ["M9", 44.080, 131.700], ["M9", 44.080, 139.700], ["M9", 44.080, 147.700],
+  ["M9", 32.080, 231.700], ["M9", 32.080, 239.700], ["M9", 32.080, 247.700],
+  ["M9", 38.080, 231.700], ["M9", 38.080, 239.700], ["M9", 38.080, 247.700],
+  ["M9", 44.080, 231.700], ["M9", 44.080, 239.700], ["M9", 44.080, 247.700],
+  ["M9", 80.080, 81.700], ["M9", 80.080, 89.700], ["M9", 80.080, 97.700],
+  ["M9", 86.080, 81.700], ["M9", 86.080, 89.700], ["M9", 86.080, 97.700],
+  ["M9", 92.080, 81.700], ["M9", 92.080, 89.700], ["M9", 92.080, 97.700],
+  ["M9", 80.080, 181.700], ["M9", 80.080, 189.700], ["M9", 80.080, 197.700],
+  ["M9", 86.080, 181.700], ["M9", 86.080, 189.700], ["M9", 86.080, 197.700],
+  ["M9", 92.080, 181.700], ["M9", 92.080, 189.700], ["M9", 92.080, 197.700],
+  ["M9", 80.080, 281.700], ["M9", 80.080, 289.700], ["M9", 80.080, 297.700],
+  ["M9", 86.080, 281.700], ["M9", 86.080, 289.700], ["M9", 86.080, 297.700],
+  ["M9", 92.080, 281.700], ["M9", 92.080, 289.700], ["M9", 92.080, 297.700],
+  ["M9", 128.080, 31.700], ["M9", 128.080, 39.700], ["M9", 128.080, 47.700],
+  ["M9", 134.080, 31.700], ["M9", 134.080, 39.700], ["M9", 134.080, 47.700],
+  ["M9", 140.080, 31.700], ["M9", 140.080, 39.700], ["M9", 140.080, 47.700],
+  ["M9", 128.080, 131.700], ["M9", 128.080, 139.700], ["M9", 128.080, 147.700],
+  ["M9", 134.080, 131.700], ["M9", 134.080, 139.700], ["M9", 134.080, 147.700],
+  ["M9", 140.080, 131.700], ["M9", 140.080, 139.700], ["M9", 140.080, 147.700],
+  ["M9", 128.080, 231.700], ["M9", 128.080, 239.700], ["M9", 128.080, 247.700],
+  ["M9", 134.080, 231.700], ["M9", 134.080, 239.700], ["M9", 134.080, 247.700],
+  ["M9", 140.080, 231.700], ["M9", 140.080, 239.700], ["M9", 140.080, 247.700],
+  ["M9", 182.080, 81.700], ["M9", 182.080, 89.700], ["M9", 182.080, 97.700],
+  ["M9", 188.080, 81.700], ["M9", 188.080, 89.700], ["M9", 188.080, 97.700],
+  ["M9", 194.080, 81.700], ["M9", 194.080, 89.700], ["M9", 194.080, 97.700],
+  ["M9", 182.080, 181.700], ["M9", 182.080, 189.700], ["M9", 182.080, 197.700],
+  ["M9", 188.080, 181.700], ["M9", 188.080, 189.700], ["M9", 188.080, 197.700],
+  ["M9", 194.080, 181.700], ["M9", 194.080, 189.700], ["M9", 194.080, 197.700],
+  ["M9", 182.080, 281.700], ["M9", 182.080, 289.700], ["M9", 182.080, 297.700],
+  ["M9", 188.080, 281.700], ["M9", 188.080, 289.700], ["M9", 188.080, 297.700],
+  ["M9", 194.080, 281.700], ["M9", 194.080, 289.700], ["M9", 194.080, 297.700],
+  ["M9", 230.080, 31.700], ["M9", 230.080, 39.700], ["M9", 230.080, 47.700],
+  ["M9", 236.080, 31.700], ["M9", 236.080, 39.700], ["M9", 236.080, 47.700],
+  ["M9", 242.080, 31.700], ["M9", 242.080, 39.700], ["M9", 242.080, 47.700],
+  ["M9", 230.080, 131.700], ["M9", 230.080, 139.700], ["M9", 230.080, 147.700],
+  ["M9", 236.080, 131.700], ["M9", 236.080, 139.700], ["M9", 236.080, 147.700],
+  ["M9", 242.080, 131.700], ["M9", 242.080, 139.700], ["M9", 242.080, 147.700],
+  ["M9", 230.080, 231.700], ["M9", 230.080, 239.700], ["M9", 230.080, 247.700],
+  ["M9", 236.080, 231.700], ["M9", 236.080, 239.700], ["M9", 236.080, 247.700],
+  ["M9", 242.080, 231.700], ["M9", 242.080, 239.700], ["M9", 242.080, 247.700],
+  ["M9", 278.080, 81.700], ["M9", 278.080, 89.700], ["M9", 278.080, 97.700],
+  ["M9", 284.080, 81.700], ["M9", 284.080, 89.700], ["M9", 284.080, 97.700],
+  ["M9", 290.080, 81.700], ["M9", 290.080, 89.700], ["M9", 290.080, 97.700],
+  ["M9", 278.080, 181.700], ["M9", 278.080, 189.700], ["M9", 278.080, 197.700],
+  ["M9", 284.080, 181.700], ["M9", 284.080, 189.700], ["M9", 284.080, 197.700],
+  ["M9", 290.080, 181.700], ["M9", 290.080, 189.700], ["M9", 290.080, 197.700],
+  ["M9", 278.080, 281.700], ["M9", 278.080, 289.700], ["M9", 278.080, 297.700],
+  ["M9", 284.080, 281.700], ["M9", 284.080, 289.700], ["M9", 284.080, 297.700],
+  ["M9", 290.080, 281.700], ["M9", 290.080, 289.700], ["M9", 290.080, 297.700]
+]
+sources.VSS = [
+  ["M9", 29.080, 81.700], ["M9", 29.080, 89.700], ["M9", 29.080, 97.700],
+  ["M9", 35.080, 81.700], ["M9", 35.080, 89.700], ["M9", 35.080, 97.700],
+  ["M9", 41.080, 81.700], ["M9", 41.080, 89.700], ["M9", 41.080, 97.700],
+  ["M9", 29.080, 181.700], ["M9", 29.080, 189.700], ["M9", 29.080, 197.700],
+  ["M9", 35.080, 181.700], ["M9", 35.080, 189.700], ["M9", 35.080, 197.700],
+  ["M9", 41.080, 181.700], ["M9", 41.080, 189.700], ["M9", 41.080, 197.700],
+  ["M9", 29.080, 281.700], ["M9", 29.080, 289.700], ["M9", 29.080, 297.700],
+  ["M9", 35.080, 281.700], ["M9", 35.080, 289.700], ["M9", 35.080, 297.700],
+  ["M9", 41.080, 281.700], ["M9", 41.080, 289.700], ["M9", 41.080, 297.700],
+  ["M9", 83.080, 31.700], ["M9", 83.080, 39.700], ["M9", 83.080, 47.700],
+  ["M9", 89.080, 31.700], ["M9", 89.080, 39.700], ["M9", 89.080, 47.700],
+  ["M9", 95.080, 31.700], ["M9", 95.080, 39.700], ["M9", 95.080, 47.700],
+  ["M9", 83.080, 131.700], ["M9", 83.080, 139.700], ["M9", 83.080, 147.700],
+  ["M9", 89.080, 131.700], ["M9", 89.080, 139.700], ["M9", 89.080, 147.700],
+  ["M9", 95.080, 131.700], ["M9", 95.080, 139.700], ["M9", 95.080, 147.700],
+  ["M9", 83.080, 231.700], ["M9", 83.080, 239.700], ["M9", 83.080, 247.700],
+  ["M9", 89.080, 231.700], ["M9", 89.080, 239.700], ["M9", 89.080, 247.700],
+  ["M9", 95.080, 231.700], ["M9", 95.080, 239.700], ["M9", 95.080, 247.700],
+  ["M9", 131.080, 81.700], ["M9", 131.080, 89.700], ["M9", 131.080, 97.700],
+  ["M9", 137.080, 81.700], ["M9", 137.080, 89.700], ["M9", 137.080, 97.700],
+  ["M9", 143.080, 81.700], ["M9", 143.080, 89.700], ["M9", 143.080, 97.700],
+  ["M9", 131.080, 181.700], ["M9", 131.080, 189.700], ["M9", 131.080, 197.700],
+  ["M9", 137.080, 181.700], ["M9", 137.080, 189.700], ["M9", 137.080, 197.700],
+  ["M9", 143.080, 181.700], ["M9", 143.080, 189.700], ["M9", 143.080, 197.700],
+  ["M9", 131.080, 281.700], ["M9", 131.080, 289.700], ["M9", 131.080, 297.700],
+  ["M9", 137.080, 281.700], ["M9", 137.080, 289.700], ["M9", 137.080, 297.700],
+  ["M9", 143.080, 281.700], ["M9", 143.080, 289.700], ["M9", 143.080, 297.700],
+  ["M9", 179.080, 31.700], ["M9", 179.080, 39.700], ["M9", 179.080, 47.700],
+  ["M9", 185.080, 31.700], ["M9", 185.080, 39.700], ["M9", 185.080, 47.700],
+  ["M9", 191.080, 31.700], ["M9", 191.080, 39.700], ["M9", 191.080, 47.700],
+  ["M9", 179.080, 131.700], ["M9", 179.080, 139.700], ["M9", 179.080, 147.700],
+  ["M9", 185.080, 131.700], ["M9", 185.080, 139.700], ["M9", 185.080, 147.700],
+  ["M9", 191.080, 131.700], ["M9", 191.080, 139.700], ["M9", 191.080, 147.700],
+  ["M9", 179.080, 231.700], ["M9", 179.080, 239.700], ["M9", 179.080, 247.700],
+  ["M9", 185.080, 231.700], ["M9", 185.080, 239.700], ["M9", 185.080, 247.700],
+  ["M9", 191.080, 231.700], ["M9", 191.080, 239.700], ["M9", 191.080, 247.700],
+  ["M9", 233.080, 81.700], ["M9", 233.080, 89.700], ["M9", 233.080, 97.700],
+  ["M9", 239.080, 81.700], ["M9", 239.080, 89.700], ["M9", 239.080, 97.700],
+  ["M9", 245.080, 81.700], ["M9", 245.080, 89.700], ["M9", 245.080, 97.700],
+  ["M9", 233.080, 181.700], ["M9", 233.080, 189.700], ["M9", 233.080, 197.700],
+  ["M9", 239.080, 181.700], ["M9", 239.080, 189.700], ["M9", 239.080, 197.700],
+  ["M9", 245.080, 181.700], ["M9", 245.080, 189.700], ["M9", 245.080, 197.700],
+  ["M9", 233.080, 281.700], ["M9", 233.080, 289.700], ["M9", 233.080, 297.700],
+  ["M9", 239.080, 281.700], ["M9", 239.080, 289.700], ["M9", 239.080, 297.700],
+  ["M9", 245.080, 281.700], ["M9", 245.080, 289.700], ["M9", 245.080, 297.700],
+  ["M9", 281.080, 31.700], ["M9", 281.080, 39.700], ["M9", 281.080, 47.700],
+  ["M9", 287.080, 31.700], ["M9", 287.080, 39.700], ["M9", 287.080, 47.700],
+  ["M9", 293.080, 31.700], ["M9", 293.080, 39.700], ["M9", 293.080, 47.700],
+  ["M9", 281.080, 131.700], ["M9", 281.080, 139.700], ["M9", 281.080, 147.700],
+  ["M9", 287.080, 131.700], ["M9", 287.080, 139.700], ["M9", 287.080, 147.700],
+  ["M9", 293.080, 131.700], ["M9", 293.080, 139.700], ["M9", 293.080, 147.700],
+  ["M9", 281.080, 231.700], ["M9", 281.080, 239.700], ["M9", 281.080, 247.700],
+  ["M9", 287.080, 231.700], ["M9", 287.080, 239.700], ["M9", 287.080, 247.700],
+  ["M9", 293.080, 231.700], ["M9", 293.080, 239.700], ["M9", 293.080, 247.700]
+]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The kit's model ORs each write into the old word, so the project's own
@@ -84,6 +209,75 @@ load_ff  = 5.0
 name     = "*_clk"
 modes    = ["func"]
 driver   = "BUFx4_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# AHB-Lite to the core: a four-phase handshake. The request and the
+# acknowledge each pass a two-stage synchronizer, and so does the core's
+# reset flag that makes the fabric side refuse core accesses.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_ahb.request_q", "u_control.u_core.ack", "u_control.u_core.core_reset_q"]
+reason = "request, acknowledge and core reset flag of the AHB-Lite handshake, each a level held until the other side answers"
+
+# The held address, write data, staged low word and direction are loaded
+# before the request rises and kept until the acknowledge has fallen. The
+# core takes them only under its synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_ahb.address_q", "u_control.u_ahb.wdata_q", "u_control.u_ahb.low_q", "u_control.u_ahb.write_q"]
+reason = "held AHB-Lite access, stable from before the request until the acknowledge falls, taken under the synchronized request"
+
+# The read word and the error flag are loaded before the acknowledge rises
+# and kept until the next access is taken. The fabric side reads them only
+# under its synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_core.rdata_q", "u_control.u_core.error_q"]
+reason = "held response of the core, stable from before the acknowledge until the next take, read under the synchronized acknowledge"
+
+# TAP to MBIST: the request and the run's status each pass a two-stage
+# synchronizer. The fail mask stands still from the end of the run, before
+# done rises, until the request falls.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_tap.request_q", "u_control.u_mbist.busy_q", "u_control.u_mbist.done_q",
+          "u_control.u_mbist.pass_q", "u_control.u_mbist.blocked_q", "u_control.u_mbist.fail_mask"]
+reason = "MBIST request from the TAP and the run's status back to it, levels of a four-phase handshake"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+  "hdr_data[17]", "hdr_data[18]", "hdr_data[19]", "hdr_data[20]", "hdr_data[21]", "hdr_data[22]",
+  "hdr_data[23]", "hdr_data[49]", "hdr_data[50]", "hdr_data[51]", "hdr_data[52]", "hdr_data[53]",
+  "hdr_data[54]", "hdr_data[55]", "hdr_data[81]", "hdr_data[82]", "hdr_data[83]", "hdr_data[84]",
+  "hdr_data[85]", "hdr_data[86]", "hdr_data[87]", "hdr_data[113]", "hdr_data[114]", "hdr_data[115]",
+  "hdr_data[116]", "hdr_data[117]", "hdr_data[118]", "hdr_data[119]", "hdr_data[145]", "hdr_data[146]",
+  "hdr_data[147]", "hdr_data[148]", "hdr_data[149]", "hdr_data[150]", "hdr_data[151]", "hdr_data[177]",
+  "hdr_data[178]", "hdr_data[179]", "hdr_data[180]", "hdr_data[181]", "hdr_data[182]", "hdr_data[183]",
+  "hdr_data[209]", "hdr_data[210]", "hdr_data[211]", "hdr_data[212]", "hdr_data[213]", "hdr_data[214]",
+  "hdr_data[215]", "hdr_data[241]", "hdr_data[242]", "hdr_data[243]", "hdr_data[244]", "hdr_data[245]",
+  "hdr_data[246]", "hdr_data[247]", "hdr_data[273]", "hdr_data[274]", "hdr_data[275]", "hdr_data[276]",
+  "hdr_data[277]", "hdr_data[278]", "hdr_data[279]", "hdr_data[305]", "hdr_data[306]", "hdr_data[307]",
+  "hdr_data[308]", "hdr_data[309]", "hdr_data[310]", "hdr_data[311]", "hdr_data[337]", "hdr_data[338]",
+  "hdr_data[339]", "hdr_data[340]", "hdr_data[341]", "hdr_data[342]", "hdr_data[343]", "hdr_data[369]",
+  "hdr_data[370]", "hdr_data[371]", "hdr_data[372]", "hdr_data[373]", "hdr_data[374]", "hdr_data[375]",
+  "hdr_data[401]", "hdr_data[402]", "hdr_data[403]", "hdr_data[404]", "hdr_data[405]", "hdr_data[406]",
+  "hdr_data[407]", "hdr_data[433]", "hdr_data[434]", "hdr_data[435]", "hdr_data[436]", "hdr_data[437]",
+  "hdr_data[438]", "hdr_data[439]", "hdr_data[465]", "hdr_data[466]", "hdr_data[467]", "hdr_data[468]",
+  "hdr_data[469]", "hdr_data[470]", "hdr_data[471]", "hdr_data[497]", "hdr_data[498]", "hdr_data[499]",
+  "hdr_data[500]", "hdr_data[501]", "hdr_data[502]", "hdr_data[503]"
+]
+reason = "bits 23 to 17 of every header are ignored by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave tells a transfer from IDLE and BUSY by htrans[1] alone, and answers IDLE and BUSY alike"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -89,10 +89,10 @@ endfunction
 // ----------------------------------------------------------------------------
 // Tile t owns the ports 4t to 4t+3 and the three entries LOAD_BASE+3t to
 // LOAD_BASE+3t+2: two minimal slots, two non-minimal slots, and one of each.
-// With no depth or hint reported and no other tile on those ports, the cost
-// of a port is the number of the tile's routed decisions on it made from 21
-// cycles to 1 cycle before the choice (section 6), so the bench can predict
-// every choice from its own record of the decisions.
+// With a fixed depth, no hint and no other tile on those ports, the cost of
+// a port is its depth plus the number of the tile's routed decisions on it
+// made from 21 cycles to 1 cycle before the choice (section 6), so the bench
+// can predict every choice from its own record of the decisions.
 localparam int LOAD_BASE   = 8'h10;
 localparam int LOAD_WINDOW = 21;
 localparam int LOAD_SLOTS  = 64;
@@ -101,6 +101,7 @@ bit          load_on = 1'b0;
 int          load_wmin = 1;
 int          load_wnonmin = 1;
 int          load_offset = 0;
+int          load_depth [0:31];
 int          load_count [0:8*4*LOAD_SLOTS-1];
 int          load_stamp [0:8*LOAD_SLOTS-1];
 
@@ -152,7 +153,7 @@ function automatic logic [16:0] load_predict(input logic [31:0] header, input in
   vc = header[10:9];
   vc_up = (vc == 2'd3) ? 2'd3 : vc + 2'd1;
   if (kind < 0 || kind > 2) return 17'h0;
-  for (int p = 0; p < 4; p++) cost[p] = load_cost(t, p, accepted + 5);
+  for (int p = 0; p < 4; p++) cost[p] = load_depth[4*t + p] + load_cost(t, p, accepted + 5);
   case (kind)
     0:       choice = (cost[1] < cost[0]) ? 1 : 0;
     1:       choice = header[8] ? -1 : ((cost[3] < cost[2]) ? 3 : 2);
@@ -162,6 +163,68 @@ function automatic logic [16:0] load_predict(input logic [31:0] header, input in
   load_record(t, choice, accepted + 5);
   if (choice >= 2) return {1'b1, make_decision(6'(4 * t + choice), 1'b1, vc_up, 1'b0, header[16:11])};
   return {1'b1, make_decision(6'(4 * t + choice), 1'b0, vc, 1'b0, header[16:11])};
+endfunction
+
+// ----------------------------------------------------------------------------
+// Prediction of the weights probe
+// ----------------------------------------------------------------------------
+// Entry PROBE_BASE+i has one minimal slot on port 2i and one non-minimal
+// slot on port 2i+1, so lane n reads entry n for ports 0 to 31 and entry
+// 16+n for ports 32 to 63. Before each burst of one header a lane the bench
+// reports the loads of the ports, and the bursts lie far enough apart that
+// no decision of an earlier one is still counted.
+localparam int PROBE_BASE = 8'hE0;
+
+int probe_depth [0:63];
+int probe_hint [0:63];
+bit probe_report [0:63];
+
+function automatic logic [63:0] probe_entry(input int i);
+  logic [63:0] entry;
+  for (int s = 0; s < 8; s++) entry[8*s +: 8] = {1'b0, rand32()[6:0]};
+  entry[8*(i % 4) +: 8] = {1'b1, rand32()[0], 6'(2 * i)};
+  entry[8*(4 + (i / 4) % 4) +: 8] = {1'b1, rand32()[0], 6'(2 * i + 1)};
+  return entry;
+endfunction
+
+function automatic logic [6:0] probe_choice(input int i, input logic [31:0] weights, input bit detour);
+  int hint_weight;
+  int value_min;
+  int value_nonmin;
+  hint_weight = int'(weights[10:8]);
+  value_min = (int'(weights[2:0]) + 1) * (probe_depth[2*i] + probe_hint[2*i] * hint_weight);
+  value_nonmin = (int'(weights[6:4]) + 1) * (probe_depth[2*i+1] + probe_hint[2*i+1] * hint_weight) +
+                 int'(weights[23:16]);
+  if (detour || value_min <= value_nonmin) return {1'b0, 6'(2 * i)};
+  return {1'b1, 6'(2 * i + 1)};
+endfunction
+
+// Draws loads for entry i that put the two weighted values within one unit
+// of each other where the depth range allows, and returns the choice.
+function automatic logic [6:0] probe_draw(input int i, input logic [31:0] weights, input bit detour);
+  int w_min;
+  int w_nonmin;
+  int hint_weight;
+  int offset;
+  int target;
+  bit found;
+  w_min = int'(weights[2:0]) + 1;
+  w_nonmin = int'(weights[6:4]) + 1;
+  hint_weight = int'(weights[10:8]);
+  offset = int'(weights[23:16]);
+  found = 1'b0;
+  for (int attempt = 0; attempt < 16 && !found; attempt++) begin
+    probe_depth[2*i] = rand_below(48);
+    probe_hint[2*i] = rand_below(4);
+    probe_hint[2*i+1] = rand_below(4);
+    target = w_min * (probe_depth[2*i] + probe_hint[2*i] * hint_weight) - offset + rand_below(3) - 1;
+    if (target >= 0) begin
+      probe_depth[2*i+1] = (target + w_nonmin - 1) / w_nonmin - probe_hint[2*i+1] * hint_weight;
+      found = probe_depth[2*i+1] >= 0 && probe_depth[2*i+1] <= 127;
+    end
+  end
+  if (!found) probe_depth[2*i+1] = rand_below(128);
+  return probe_choice(i, weights, detour);
 endfunction
 
 // ----------------------------------------------------------------------------
@@ -176,6 +239,7 @@ localparam int GROUPS_RANDOM = 0;
 localparam int GROUPS_LIST   = 1;
 localparam int GROUPS_SWEEP  = 2;
 localparam int GROUPS_TILE   = 3;
+localparam int GROUPS_PAIR   = 4;
 
 int          drive_mode = DRIVE_QUIET;
 logic [15:0] traffic_lanes = 16'hffff;
@@ -204,6 +268,7 @@ task automatic traffic_drive();
       GROUPS_LIST:  group = traffic_groups[rand_below(traffic_group_count)];
       GROUPS_SWEEP: group = 8'(traffic_sweep_base + core_cycle + 16 * n);
       GROUPS_TILE:  group = 8'(LOAD_BASE + 3 * (n / 2) + rand_below(3));
+      GROUPS_PAIR:  group = 8'(LOAD_BASE + 3 * (n / 2));
       default:      group = rand32()[7:0];
     endcase
     hdr_data[32*n +: 32] = make_header(group, rand_below(4) == 0, rand32()[1:0], rand32()[5:0],
@@ -377,6 +442,7 @@ initial begin
     pred_table[e] = 64'h0;
   end
   for (int i = 0; i < 8 * LOAD_SLOTS; i++) load_stamp[i] = -1;
+  for (int p = 0; p < 32; p++) load_depth[p] = 0;
 end
 
 function automatic bit core_reset_blocks(input int k);
@@ -404,6 +470,8 @@ function automatic void core_reset_cut(input int k);
   tb_table_ready = 1'b0;
   tb_table_copy = 4'h0;
   tw_clean = 1'b0;
+  for (int i = 0; i < 8 * LOAD_SLOTS; i++) load_stamp[i] = -1;
+  for (int p = 0; p < 32; p++) load_depth[p] = 0;
 endfunction
 
 task automatic lanes_monitor();
@@ -474,6 +542,10 @@ task automatic lanes_monitor();
   // decisions due in this cycle
   if (live) begin
     `ARU_CHECK(!$isunknown(dec_valid), ("dec_valid unknown: %b", dec_valid))
+    if (k >= core_first_low + 4 && k <= core_last_low + 4)
+      `ARU_CHECK(dec_valid === 16'h0,
+                 ("dec_valid %h in cycle %0d of a core reset first sampled low in cycle %0d, expected low from the fourth",
+                  dec_valid, k - core_first_low, core_first_low))
     `ARU_CHECK(((dec_valid ^ ring_valid[slot]) & ~ring_dc[slot]) == 16'h0,
                ("dec_valid %h, expected %h from the headers accepted %0d cycles earlier",
                 dec_valid, ring_valid[slot] & ~ring_dc[slot], DECISION_LATENCY))

@@ -20,6 +20,72 @@ localparam int STATUS_ABORTED = 3;
 logic [3:0] tb_tap_ir = IR_IDCODE;
 
 // ----------------------------------------------------------------------------
+// Controller states and TDO monitor
+// ----------------------------------------------------------------------------
+localparam int TS_UNKNOWN  = -1;
+localparam int TS_RESET    = 0;
+localparam int TS_IDLE     = 1;
+localparam int TS_SEL_DR   = 2;
+localparam int TS_CAP_DR   = 3;
+localparam int TS_SHIFT_DR = 4;
+localparam int TS_EXIT1_DR = 5;
+localparam int TS_PAUSE_DR = 6;
+localparam int TS_EXIT2_DR = 7;
+localparam int TS_UPD_DR   = 8;
+localparam int TS_SEL_IR   = 9;
+localparam int TS_CAP_IR   = 10;
+localparam int TS_SHIFT_IR = 11;
+localparam int TS_EXIT1_IR = 12;
+localparam int TS_PAUSE_IR = 13;
+localparam int TS_EXIT2_IR = 14;
+localparam int TS_UPD_IR   = 15;
+
+int tap_state = TS_UNKNOWN;
+int tap_state_visits [0:15];
+
+function automatic int tap_next(input int state, input logic tms);
+  case (state)
+    TS_RESET:    return tms ? TS_RESET : TS_IDLE;
+    TS_IDLE:     return tms ? TS_SEL_DR : TS_IDLE;
+    TS_SEL_DR:   return tms ? TS_SEL_IR : TS_CAP_DR;
+    TS_CAP_DR:   return tms ? TS_EXIT1_DR : TS_SHIFT_DR;
+    TS_SHIFT_DR: return tms ? TS_EXIT1_DR : TS_SHIFT_DR;
+    TS_EXIT1_DR: return tms ? TS_UPD_DR : TS_PAUSE_DR;
+    TS_PAUSE_DR: return tms ? TS_EXIT2_DR : TS_PAUSE_DR;
+    TS_EXIT2_DR: return tms ? TS_UPD_DR : TS_SHIFT_DR;
+    TS_UPD_DR:   return tms ? TS_SEL_DR : TS_IDLE;
+    TS_SEL_IR:   return tms ? TS_RESET : TS_CAP_IR;
+    TS_CAP_IR:   return tms ? TS_EXIT1_IR : TS_SHIFT_IR;
+    TS_SHIFT_IR: return tms ? TS_EXIT1_IR : TS_SHIFT_IR;
+    TS_EXIT1_IR: return tms ? TS_UPD_IR : TS_PAUSE_IR;
+    TS_PAUSE_IR: return tms ? TS_EXIT2_IR : TS_PAUSE_IR;
+    TS_EXIT2_IR: return tms ? TS_UPD_IR : TS_SHIFT_IR;
+    default:     return tms ? TS_SEL_DR : TS_IDLE;
+  endcase
+endfunction
+
+initial begin
+  for (int s = 0; s < 16; s++) tap_state_visits[s] = 0;
+end
+
+// TDO moved at the falling edge inside the state that this rising edge
+// leaves, so it is judged against that state before the state advances.
+task automatic tap_monitor();
+  if (tap_state != TS_UNKNOWN) begin
+    tap_state_visits[tap_state]++;
+    `ARU_CHECK(!$isunknown(tap_tdo), ("tap_tdo unknown in TAP state %0d", tap_state))
+    if (tap_state != TS_SHIFT_DR && tap_state != TS_SHIFT_IR)
+      `ARU_CHECK(tap_tdo === 1'b0, ("tap_tdo %b in TAP state %0d, outside Shift-IR and Shift-DR", tap_tdo, tap_state))
+  end
+  if (tap_trst_n !== 1'b1) tap_state = TS_RESET;
+  else if (tap_state != TS_UNKNOWN) tap_state = tap_next(tap_state, tap_tms);
+endtask
+
+always @(posedge tap_tck) begin
+  if (clocks_ready && !bench_done) tap_monitor();
+end
+
+// ----------------------------------------------------------------------------
 // TCK cycles
 // ----------------------------------------------------------------------------
 // TMS and TDI change after the falling edge, and TDO is taken at the rising
@@ -36,6 +102,16 @@ endtask
 task automatic tap_moves(input logic [7:0] tms_bits, input int count);
   logic unused;
   for (int i = 0; i < count; i++) tap_cycle(tms_bits[i], 1'b0, unused);
+endtask
+
+task automatic tap_sequence(input logic [63:0] tms_bits, input logic [63:0] tdi_bits, input int count,
+                            output logic [63:0] tdo_bits);
+  logic bit_out;
+  tdo_bits = '0;
+  for (int i = 0; i < count; i++) begin
+    tap_cycle(tms_bits[i], tdi_bits[i], bit_out);
+    tdo_bits[i] = bit_out;
+  end
 endtask
 
 // Shifts count bits, LSB first, and leaves the shift state on the last one.
@@ -57,11 +133,15 @@ localparam int TAP_IR    = 1;
 localparam int TAP_DR    = 2;
 localparam int TAP_TRST  = 3;
 localparam int TAP_MOVES = 4;
+localparam int TAP_BITS  = 5;
 
 int          tap_op = TAP_NONE;
 int          tap_count;
 logic [31:0] tap_in;
 logic [31:0] tap_out;
+logic [63:0] tap_tms_bits;
+logic [63:0] tap_tdi_bits;
+logic [63:0] tap_tdo_bits;
 
 initial begin
   wait (clocks_ready);
@@ -94,6 +174,9 @@ initial begin
         tap_trst_n = 1'b1;
         tap_tms = 1'b0;
         tb_tap_ir = IR_IDCODE;
+      end
+      TAP_BITS: begin
+        tap_sequence(tap_tms_bits, tap_tdi_bits, tap_count, tap_tdo_bits);
       end
       default: begin
         tap_moves(tap_in[7:0], tap_count);
@@ -154,4 +237,48 @@ task automatic tap_idcode_check(input string when);
   tap_select(IR_IDCODE);
   tap_dr(32, rand32(), data);
   `ARU_CHECK(data === IDCODE_VALUE, ("IDCODE %s: %h, expected %h", when, data, IDCODE_VALUE))
+endtask
+
+// ----------------------------------------------------------------------------
+// Tour of every controller state
+// ----------------------------------------------------------------------------
+task automatic tap_bits(input logic [63:0] tms_bits, input logic [63:0] tdi_bits, input int count,
+                        output logic [63:0] tdo_bits);
+  tap_tms_bits = tms_bits;
+  tap_tdi_bits = tdi_bits;
+  tap_call(TAP_BITS, count, 32'h0);
+  tdo_bits = tap_tdo_bits;
+endtask
+
+// The pause and exit states are passed with a 1 in the low bit of the
+// register behind TDO, so a state that wrongly drives TDO shows it.
+task automatic tap_tour();
+  logic [63:0] tdo_bits;
+  logic [31:0] data;
+
+  // IDCODE captured, then the pause states of both paths and Test-Logic-Reset
+  tap_select(IR_IDCODE);
+  tap_bits(64'h7_CB65, 64'h0, 20, tdo_bits);
+  tb_tap_ir = IR_IDCODE;
+  `ARU_CHECK(tdo_bits[19:0] === 20'h0, ("TAP tour without a shift state: tap_tdo showed %h", tdo_bits[19:0]))
+  tap_dr(32, 32'h0, data);
+  `ARU_CHECK(data === IDCODE_VALUE, ("IDCODE after an IR pass without shift: %h", data))
+
+  // BYPASS loaded with a 1 across Pause-DR and a second shift
+  tap_ir(IR_BYPASS);
+  tap_bits(64'h691, 64'h218, 13, tdo_bits);
+  `ARU_CHECK(tdo_bits[12:0] === 13'h210,
+             ("BYPASS across Pause-DR: tap_tdo sequence %h, expected %h", tdo_bits[12:0], 13'h210))
+
+  // MBIST_STATUS loaded by an IR shift split by Pause-IR
+  tap_bits(64'hD43, 64'h410, 13, tdo_bits);
+  tb_tap_ir = IR_MBIST_STATUS;
+  `ARU_CHECK(tdo_bits[12:0] === 13'h010,
+             ("IR shift across Pause-IR: tap_tdo sequence %h, expected the capture 0001", tdo_bits[12:0]))
+  tap_dr(20, 32'h0, data);
+  `ARU_CHECK(data[19:4] === 16'h0 && data[0] === 1'b0,
+             ("MBIST_STATUS selected across Pause-IR: %h", data[19:0]))
+
+  for (int s = 0; s < 16; s++)
+    `ARU_CHECK(tap_state_visits[s] > 0, ("TAP state %0d never visited", s))
 endtask

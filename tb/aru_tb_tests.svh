@@ -105,32 +105,297 @@ task automatic test_play(input string name, input bit figures);
   if (figures && case_ok) play_figures();
   core_step(20);
   if (name == "hotport") own_load_probe();
+  if (name == "workload") begin
+    routed_flag_probe();
+    weights_probe();
+  end
 endtask
 
-// Every lane picks among its own tile's ports while the bench predicts each
-// choice from the tile's earlier decisions, after a core reset has cleared
-// every depth, hint and count.
-task automatic own_load_probe();
+// Clears every depth, hint and count by a core reset, reports small depths
+// of the probe's ports, then writes the weights and the probe's entries.
+// The depths open gaps of a few units, so a port can stay the cheaper one
+// after both lanes of its tile chose it in the last cycle.
+task automatic load_probe_setup();
   logic [31:0] weights;
   lanes_drain();
   core_reset_pulse();
   wait_core_running();
+  drive_mode = DRIVE_MANUAL;
+  core_step();
+  for (int c = 0; c < 4; c++) begin
+    dep_valid = 8'hFF;
+    for (int channel = 0; channel < 8; channel++) begin
+      load_depth[8*c + channel] = rand_below(6);
+      dep_port[6*channel +: 6] = 6'(8 * c + channel);
+      dep_depth[8*channel +: 8] = 8'(load_depth[8*c + channel]);
+    end
+    core_step();
+  end
+  lanes_drive_idle();
+  drive_mode = DRIVE_QUIET;
   weights = rand32() & 32'h0007_0077;
-  load_wmin = int'(weights[2:0]) + 1;
-  load_wnonmin = int'(weights[6:4]) + 1;
-  load_offset = int'(weights[18:16]);
-  reg_write(REG_WEIGHTS, weights);
+  load_weights(weights);
   for (int t = 0; t < 8; t++)
     for (int kind = 0; kind < 3; kind++) table_write(LOAD_BASE + 3 * t + kind, load_entry(t, kind));
-  note($sformatf("own-tile load probe with W_min %0d, W_nonmin %0d, offset %0d", load_wmin, load_wnonmin,
-                 load_offset));
   load_on = 1'b1;
   pred_on = 1'b1;
   lanes_open();
+endtask
+
+task automatic load_weights(input logic [31:0] weights);
+  load_wmin = int'(weights[2:0]) + 1;
+  load_wnonmin = int'(weights[6:4]) + 1;
+  load_offset = int'(weights[23:16]);
+  note($sformatf("own-tile load probe with W_min %0d, W_nonmin %0d, offset %0d", load_wmin, load_wnonmin,
+                 load_offset));
+  reg_write(REG_WEIGHTS, weights);
+endtask
+
+// Every lane picks among its own tile's ports while the bench predicts each
+// choice from the tile's earlier decisions.
+task automatic own_load_probe();
+  load_probe_setup();
   traffic_start(16'hffff, 200, GROUPS_TILE);
   core_step(300);
   lanes_drain();
   load_on = 1'b0;
+endtask
+
+// A core reset lands while every lane's decisions are routed. The first
+// header of each lane after it picks between two idle ports that tie, so a
+// decision that outlived the reset would tip the choice. The weights then
+// change between stretches of traffic, up and down and one field at a time,
+// with no header in a lane.
+task automatic routed_flag_probe();
+  logic [31:0] changes [0:4];
+  load_probe_setup();
+  traffic_start(16'hffff, 200, GROUPS_TILE);
+  core_step(60);
+  traffic_start(16'hffff, 256, GROUPS_PAIR);
+  core_step(12);
+  core_reset_pulse();
+  load_wmin = 1;
+  load_wnonmin = 1;
+  load_offset = 0;
+  wait_core_running();
+  lanes_open();
+  core_step(12);
+  traffic_start(16'hffff, 200, GROUPS_TILE);
+  core_step(100);
+
+  changes = '{32'h0002_0017, 32'h0002_0011, 32'h0002_0061, 32'h0002_0066, 32'h0005_0066};
+  for (int i = 0; i < 5; i++) begin
+    lanes_drain();
+    load_weights(changes[i]);
+    core_step(6);
+    traffic_start(16'hffff, 200, GROUPS_TILE);
+    core_step(80);
+  end
+  lanes_drain();
+  load_on = 1'b0;
+endtask
+
+// Each WEIGHTS value is followed by bursts whose loads bring every lane's
+// two weighted values within a unit of each other, so a weight field that
+// the tiles miss, or a change that they do not take up, turns some choices.
+// From the second value on, each write changes one field alone, because a
+// change of one field must be taken up without help from the others. A core
+// reset then must leave every depth and hint at 0.
+task automatic weights_probe();
+  logic [31:0] settings [0:12];
+  logic [31:0] weights;
+  settings = '{32'h0007_0400, 32'h0007_0405, 32'h0007_0435, 32'h0007_0635, 32'h0080_0635,
+               32'h0080_0632, 32'h0080_0672, 32'h0080_0172, 32'h00FF_0172, 32'h00FF_0177,
+               32'h00FF_0777, 32'h0000_0777, 32'h0000_0770};
+  lanes_drain();
+  pred_on = 1'b1;
+  for (int n = 0; n < 32; n++) table_write(PROBE_BASE + n, probe_entry(n));
+  for (int t = 0; t < 8; t++)
+    for (int kind = 0; kind < 3; kind++) table_write(LOAD_BASE + 3 * t + kind, load_entry(t, kind));
+  for (int i = 0; i < 13; i++) begin
+    weights = settings[i] | (rand32() & ~WEIGHTS_MASK);
+    reg_write(REG_WEIGHTS, weights);
+    core_step(8);
+    hit_burst(weights, i % 2 == 0);
+    probe_burst(weights, i % 2);
+    probe_burst(weights, 1 - i % 2);
+    hit_burst(weights, i % 2 != 0);
+  end
+
+  // loads after a core reset, with a hint weight that shows any hint left
+  lanes_drain();
+  core_reset_pulse();
+  wait_core_running();
+  weights = 32'h0000_0700;
+  reg_write(REG_WEIGHTS, weights);
+  lanes_open();
+  for (int half = 0; half < 2; half++) begin
+    for (int p = 0; p < 64; p++) begin
+      probe_depth[p] = 0;
+      probe_hint[p] = 0;
+      probe_report[p] = 1'b0;
+    end
+    probe_fixed_burst(weights, half);
+    for (int n = 0; n < 16; n++) begin
+      probe_depth[32*half + 2*n] = 3;
+      probe_report[32*half + 2*n] = 1'b1;
+    end
+    probe_fixed_burst(weights, half);
+  end
+  for (int e = PROBE_BASE; e < PROBE_BASE + 32; e++) fixed_on[e] = 1'b0;
+  for (int e = LOAD_BASE; e < LOAD_BASE + 24; e++) fixed_on[e] = 1'b0;
+endtask
+
+// Reports the flagged ports: eight depths and two hints a cycle.
+task automatic probe_send_reports();
+  int depth_ports [$];
+  int hint_ports [$];
+  for (int p = 0; p < 64; p++) begin
+    if (probe_report[p]) begin
+      depth_ports.push_back(p);
+      hint_ports.push_back(p);
+    end
+  end
+  drive_mode = DRIVE_MANUAL;
+  core_step();
+  while (depth_ports.size() > 0 || hint_ports.size() > 0) begin
+    lanes_drive_idle();
+    for (int channel = 0; channel < 8 && depth_ports.size() > 0; channel++) begin
+      dep_valid[channel] = 1'b1;
+      dep_port[6*channel +: 6] = 6'(depth_ports[0]);
+      dep_depth[8*channel +: 8] = 8'(probe_depth[depth_ports.pop_front()]);
+    end
+    for (int channel = 0; channel < 2 && hint_ports.size() > 0; channel++) begin
+      hint_valid[channel] = 1'b1;
+      hint_port[6*channel +: 6] = 6'(hint_ports[0]);
+      hint_level[2*channel +: 2] = 2'(probe_hint[hint_ports.pop_front()]);
+    end
+    core_step();
+  end
+  lanes_drive_idle();
+  core_step(3);
+endtask
+
+// Sends the headers of the cycles in order, with hdr_valid per lane, and
+// waits until their decisions are no longer counted.
+task automatic probe_send_headers(input logic [31:0] headers [0:63], input logic [15:0] valid [0:3],
+                                  input int cycles);
+  for (int c = 0; c < cycles; c++) begin
+    for (int n = 0; n < 16; n++) hdr_data[32*n +: 32] = headers[16*c + n];
+    hdr_valid = valid[c];
+    core_step();
+  end
+  lanes_drive_idle();
+  drive_mode = DRIVE_QUIET;
+  core_step(24);
+endtask
+
+task automatic probe_burst(input logic [31:0] weights, input int half);
+  logic [31:0] headers [0:63];
+  logic [15:0] valid [0:3];
+  bit          detour;
+  for (int p = 0; p < 64; p++) probe_report[p] = p / 32 == half;
+  for (int n = 0; n < 16; n++) begin
+    detour = rand_below(8) == 0;
+    headers[n] = make_header(8'(PROBE_BASE + 16 * half + n), detour, rand32()[1:0], rand32()[5:0],
+                             rand32()[7:0], rand32()[6:0]);
+    fixed_on[PROBE_BASE + 16 * half + n] = 1'b1;
+    fixed_choice[PROBE_BASE + 16 * half + n] = probe_draw(16 * half + n, weights, detour);
+  end
+  probe_send_reports();
+  valid[0] = 16'hffff;
+  probe_send_headers(headers, valid, 1);
+endtask
+
+// The same entries with the loads that the caller set.
+task automatic probe_fixed_burst(input logic [31:0] weights, input int half);
+  logic [31:0] headers [0:63];
+  logic [15:0] valid [0:3];
+  bit          detour;
+  for (int n = 0; n < 16; n++) begin
+    detour = n == 5;
+    headers[n] = make_header(8'(PROBE_BASE + 16 * half + n), detour, rand32()[1:0], rand32()[5:0],
+                             rand32()[7:0], rand32()[6:0]);
+    fixed_on[PROBE_BASE + 16 * half + n] = 1'b1;
+    fixed_choice[PROBE_BASE + 16 * half + n] = probe_choice(16 * half + n, weights, detour);
+  end
+  probe_send_reports();
+  valid[0] = 16'hffff;
+  probe_send_headers(headers, valid, 1);
+endtask
+
+// Own decisions of the last three cycles in a choice between classes. In
+// three cycles the lanes of tile t put decisions on its minimal port 4t
+// (entry kind 0) or its non-minimal port 4t+2 (kind 1), or send nothing. In
+// the fourth both lanes choose between 4t and 4t+2 (kind 2), whose values
+// include all those decisions (section 6.2) and lie within a unit. With
+// first_only set, lane 2t+1 sends nothing before its choice, which is then
+// its first header since the last WEIGHTS write.
+task automatic hit_burst(input logic [31:0] weights, input bit first_only);
+  logic [31:0] headers [0:63];
+  logic [15:0] valid [0:3];
+  int          w_min;
+  int          w_nonmin;
+  int          offset;
+  int          kmin;
+  int          knon;
+  int          kind;
+  int          value_min;
+  int          target;
+  int          base;
+  w_min = int'(weights[2:0]) + 1;
+  w_nonmin = int'(weights[6:4]) + 1;
+  offset = int'(weights[23:16]);
+  for (int p = 0; p < 64; p++) begin
+    probe_hint[p] = 0;
+    probe_report[p] = p < 32;
+  end
+  for (int c = 0; c < 3; c++) valid[c] = 16'h0;
+  valid[3] = 16'hffff;
+  for (int t = 0; t < 8; t++) begin
+    base = 4 * t;
+    kmin = 0;
+    knon = 0;
+    for (int c = 0; c < 3; c++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        kind = (first_only && lane == 1) ? 2 : rand_below(3);
+        headers[16*c + 2*t + lane] = rand32();
+        if (kind < 2) begin
+          valid[c][2*t + lane] = 1'b1;
+          headers[16*c + 2*t + lane] = make_header(8'(LOAD_BASE + 3 * t + kind), kind == 0 && rand32()[0],
+                                                   rand32()[1:0], rand32()[5:0], rand32()[7:0], rand32()[6:0]);
+          if (kind == 0) kmin++;
+          else knon++;
+        end
+      end
+    end
+    for (int lane = 0; lane < 2; lane++)
+      headers[48 + 2*t + lane] = make_header(8'(LOAD_BASE + 3 * t + 2), 1'b0, rand32()[1:0], rand32()[5:0],
+                                             rand32()[7:0], rand32()[6:0]);
+
+    // the gaps of 8 keep kinds 0 and 1 on 4t and 4t+2 through six hits
+    probe_depth[base] = 4 + rand_below(12);
+    probe_depth[base + 1] = probe_depth[base] + 8;
+    value_min = w_min * (probe_depth[base] + kmin);
+    target = value_min - offset + rand_below(3) - 1;
+    probe_depth[base + 2] = 0;
+    if (target > 0) probe_depth[base + 2] = (target + w_nonmin - 1) / w_nonmin - knon;
+    if (probe_depth[base + 2] < 0) probe_depth[base + 2] = 0;
+    if (probe_depth[base + 2] > 119) probe_depth[base + 2] = 119;
+    probe_depth[base + 3] = probe_depth[base + 2] + 8;
+
+    fixed_on[LOAD_BASE + 3 * t] = 1'b1;
+    fixed_choice[LOAD_BASE + 3 * t] = {1'b0, 6'(base)};
+    fixed_on[LOAD_BASE + 3 * t + 1] = 1'b1;
+    fixed_choice[LOAD_BASE + 3 * t + 1] = {1'b1, 6'(base + 2)};
+    fixed_on[LOAD_BASE + 3 * t + 2] = 1'b1;
+    if (value_min <= w_nonmin * (probe_depth[base + 2] + knon) + offset)
+      fixed_choice[LOAD_BASE + 3 * t + 2] = {1'b0, 6'(base)};
+    else
+      fixed_choice[LOAD_BASE + 3 * t + 2] = {1'b1, 6'(base + 2)};
+  end
+  probe_send_reports();
+  probe_send_headers(headers, valid, 4);
 endtask
 
 // ----------------------------------------------------------------------------
@@ -506,6 +771,26 @@ endtask
 // ----------------------------------------------------------------------------
 // mbist
 // ----------------------------------------------------------------------------
+// Reads entry e back after a table write that answered resp: an OKAY write
+// must have taken effect and an ERROR one must have left the entry alone.
+// An entry never written since power-up has no old value to compare.
+task automatic table_write_outcome(input int e, input bit old_known, input logic [63:0] old_value,
+                                   input logic [63:0] new_value, input int resp, input string what,
+                                   input int copy = -1);
+  logic [63:0] seen;
+  table_read(copy < 0 ? rand_below(16) : copy, e, seen);
+  if (xf_resp[0] != RESP_OKAY) return;
+  `ARU_CHECK(!(resp == RESP_ERROR && seen === new_value && !(old_known && old_value === new_value)),
+             ("table write of entry %0d %s ended ERROR although it took effect", e, what))
+  if (resp == RESP_OKAY)
+    `ARU_CHECK(seen === new_value, ("table write of entry %0d %s ended OKAY but the entry holds %h, expected %h", e,
+                                    what, seen, new_value))
+  if (resp == RESP_ERROR && old_known)
+    `ARU_CHECK(seen === old_value, ("table write of entry %0d %s ended ERROR but the entry holds %h, expected %h", e,
+                                    what, seen, old_value))
+  pred_table[e] = seen;
+endtask
+
 task automatic mbist_wait_active(input int limit = 40);
   logic [31:0] data;
   int polls;
@@ -545,13 +830,16 @@ task automatic test_mbist();
   logic [19:0] status;
   logic [31:0] data;
   logic [31:0] weights;
+  logic [31:0] staged;
+  logic [63:0] written;
   logic [63:0] seen;
   logic        previous;
+  int          resp;
 
   simple_bring_up();
   tap_idcode_check("after tap_trst_n");
   tap_status(status);
-  `ARU_CHECK(status[3:0] === 4'h0, ("MBIST_STATUS %h before any request", status))
+  `ARU_CHECK(status === 20'h0, ("MBIST_STATUS %h before any request, expected 0", status))
 
   // an instruction from the first cycle after tap_trst_n
   tap_trst_pulse();
@@ -559,6 +847,13 @@ task automatic test_mbist();
   tap_dr(9, 32'h0000_01A5, data);
   `ARU_CHECK(data[8:0] === {8'hA5, 1'b0}, ("BYPASS loaded in the first cycle after tap_trst_n shifted %h", data[8:0]))
   tap_idcode_check("selected again");
+  tap_tour();
+
+  // the held high word that a TABLE_HI read returns during the run
+  table_write(8'h44, 64'h5C00_0000_0000_0083);
+  table_expect(3, 8'h44, 64'h5C00_0000_0000_0083, "before a run");
+  staged = 32'h3F15_3A2C;
+  written = {32'h1A2B_AB05, staged};
 
   // a run with lanes busy and AHB accesses during it
   traffic_start(16'hffff, 256, GROUPS_RANDOM);
@@ -571,18 +866,42 @@ task automatic test_mbist();
   ready_relax_open = 1'b0;
   reg_read(REG_CORE_STATUS, data);
   `ARU_CHECK(data[1] === 1'b1, ("CORE_STATUS %h during a run", data))
-  table_write(8'h44, single_slot_entry(0, 6'd3), RESP_ERROR);
-  table_read(2, 8'h44, seen, RESP_ERROR);
-  reg_write(REG_CONTROL, 32'h1, RESP_ERROR);
   weights = 32'h0051_0423;
   reg_write(REG_WEIGHTS, weights);
   reg_expect(REG_WEIGHTS, weights, "written during a run");
+  table_write(8'h44, single_slot_entry(0, 6'd3), RESP_ERROR);
+  `ARU_CHECK(xf_resp[0] == RESP_OKAY, ("staging write during a run: %s, expected OKAY", resp_name(xf_resp[0])))
+  table_read(2, 8'h44, seen, RESP_ERROR);
+  reg_write(REG_CONTROL, 32'h1, RESP_ERROR);
+
+  // the fabric-side halves touch no SRAM and end OKAY during the run
+  reg_expect(table_hi(8'h9D), 32'h5C00_0000, "during a run, held from the table read before it");
+  reg_write(table_lo(8'h31), staged);
+  reg_write(table_hi(8'h45), written[63:32], RESP_ERROR);
   mbist_wait_done(status);
   `ARU_CHECK(status[STATUS_PASS] === 1'b1 && status[STATUS_BUSY] === 1'b0 && status[STATUS_ABORTED] === 1'b0 &&
              status[19:4] === 16'h0, ("MBIST_STATUS %h at the end of a run, expected pass and no failing SRAM", status))
+
+  // The first core access after the run is a table write that follows a
+  // refused one. It must end OKAY and carry the word staged during the run.
+  for (int e = 0; e < 256; e++) pred_table[e] = 64'h0;
+  reg_write(table_hi(8'h45), written[63:32]);
+  resp = xf_resp[0];
   reg_expect(REG_CORE_STATUS, 32'h0, "after a run");
   reg_expect(REG_CONTROL, 32'h0, "after a run");
-  for (int e = 0; e < 256; e++) pred_table[e] = 64'h0;
+  table_write_outcome(8'h45, 1'b1, 64'h0, written, resp, "right after a run", 6);
+  table_expect(9, 8'h44, 64'h0, "after a refused write during a run");
+
+  // lanes open right after the run and look up the new entry
+  traffic_groups[0] = 8'h45;
+  traffic_groups[1] = 8'h44;
+  traffic_groups[2] = 8'h00;
+  traffic_group_count = 3;
+  traffic_start(16'hffff, 256, GROUPS_LIST);
+  lanes_open();
+  core_step(30);
+  lanes_drain();
+  reg_write(REG_CONTROL, 32'h0);
   tap_request(1'b1, previous);
   `ARU_CHECK(previous === 1'b1, ("MBIST_CTRL captured %b with the request set", previous))
 
@@ -665,6 +984,9 @@ task automatic test_mbist();
   tap_dr(1, 32'h0, data);
   `ARU_CHECK(data[0] === 1'b0, ("MBIST_CTRL captured %b after tap_trst_n", data[0]))
   tap_idcode_check("after the request was cleared");
+  tap_status(status);
+  `ARU_CHECK(status[19:4] === 16'h0 && status[STATUS_DONE] === 1'b0 && status[STATUS_BUSY] === 1'b0,
+             ("MBIST_STATUS %h after tap_trst_n that followed completed runs", status))
   mbist_expect_idle(400, "after tap_trst_n");
 endtask
 
@@ -792,7 +1114,7 @@ task automatic test_resets();
     end
   join
   tap_status(data[19:0]);
-  `ARU_CHECK(data[3:0] === 4'h0, ("MBIST_STATUS %h after a TAP reset", data[19:0]))
+  `ARU_CHECK(data[19:0] === 20'h0, ("MBIST_STATUS %h after a TAP reset, expected 0", data[19:0]))
   core_step(20);
 
   // all three together, held past each minimum and released in two orders
@@ -817,7 +1139,7 @@ task automatic test_resets();
         tap_trst_pulse(2 + extra_tap);
         tap_ir(IR_MBIST_STATUS);
         tap_dr(20, 32'h0, data);
-        `ARU_CHECK(data[3:0] === 4'h0, ("MBIST_STATUS %h after all resets", data[19:0]))
+        `ARU_CHECK(data[19:0] === 20'h0, ("MBIST_STATUS %h after all resets, expected 0", data[19:0]))
       end
     join
     wait_core_running();
@@ -832,11 +1154,38 @@ endtask
 // ----------------------------------------------------------------------------
 // registers
 // ----------------------------------------------------------------------------
+// A refused access, then a table write whose high word follows it directly
+// (staged first) or after its own staging write.
+task automatic table_write_after_refusal(input logic [15:0] addr, input bit write, input logic [2:0] size,
+                                         input int e, input bit staged_first, input string what);
+  logic [63:0] value;
+  int          refused;
+  int          staging;
+  int          trigger;
+  value = {rand32(), rand32()};
+  xf_clear();
+  if (staged_first) xf_add(table_lo(e), 1'b1, value[31:0]);
+  xf_add(addr, write, 32'hFFFF_FFFF, size);
+  if (!staged_first) xf_add(table_lo(e), 1'b1, value[31:0]);
+  xf_add(table_hi(e), 1'b1, value[63:32]);
+  ahb_exec();
+  refused = staged_first ? 1 : 0;
+  staging = staged_first ? 0 : 1;
+  trigger = 2;
+  `ARU_CHECK(xf_resp[refused] == RESP_ERROR, ("%s: %s, expected ERROR", what, resp_name(xf_resp[refused])))
+  `ARU_CHECK(xf_resp[staging] == RESP_OKAY, ("staging write of entry %0d around %s: %s", e, what,
+                                             resp_name(xf_resp[staging])))
+  `ARU_CHECK(xf_resp[trigger] == RESP_OKAY, ("table write of entry %0d right after %s: %s, expected OKAY", e, what,
+                                             resp_name(xf_resp[trigger])))
+  table_write_outcome(e, 1'b0, 64'h0, value, xf_resp[trigger], {"after ", what});
+endtask
+
 task automatic test_registers();
   logic [31:0] data;
   logic [63:0] value;
   logic [15:0] unmapped [0:13];
   int unsigned snap [0:15];
+  int          resp;
 
   // with the core held in reset
   power_up(1'b1);
@@ -852,6 +1201,14 @@ task automatic test_registers();
   reg_write(table_hi(3), 32'h3333_4444, RESP_ERROR);
   reg_read(table_lo(3), data, RESP_ERROR);
   power_up_core();
+
+  // the first core access after the reset is a table write
+  reg_write(table_hi(3), 32'h0000_0086, RESP_NONE);
+  resp = xf_resp[0];
+  `ARU_CHECK(resp == RESP_OKAY, ("table write right after accesses refused during a core reset: %s, expected OKAY",
+                                 resp_name(resp)))
+  table_write_outcome(3, 1'b0, 64'h0, {32'h0000_0086, 32'h1111_2222}, resp,
+                      "after accesses refused during a core reset", int'(tb_table_copy));
 
   // reset values
   reg_expect(REG_ID, ID_VALUE);
@@ -949,6 +1306,17 @@ task automatic test_registers();
   `ARU_CHECK(xf_resp[6] == RESP_ERROR, ("pipelined unmapped read: %s", resp_name(xf_resp[6])))
   `ARU_CHECK(xf_resp[7] == RESP_OKAY && xf_rdata[7] === ID_VALUE, ("pipelined ID read after ERROR: %h", xf_rdata[7]))
 
+  // table writes right after accesses refused for other reasons
+  table_write_after_refusal(16'h0024, 1'b0, 3'd2, 8'h60, 1'b1, "an unmapped read");
+  table_write_after_refusal(16'h2000, 1'b1, 3'd2, 8'h61, 1'b0, "an unmapped write");
+  table_write_after_refusal(16'h07FC, 1'b1, 3'd2, 8'h62, 1'b1, "a write below the tables");
+  table_write_after_refusal(REG_WEIGHTS, 1'b1, 3'd1, 8'h63, 1'b1, "a WEIGHTS write of size 1");
+  table_write_after_refusal(table_lo(8'h70), 1'b0, 3'd0, 8'h64, 1'b0, "a table read of size 0");
+  table_write_after_refusal(table_hi(8'h65), 1'b1, 3'd1, 8'h65, 1'b1, "a table write of size 1");
+  table_write_after_refusal(REG_CORE_STATUS, 1'b1, 3'd2, 8'h66, 1'b1, "a CORE_STATUS write");
+  table_write_after_refusal(REG_DECISIONS + 16'hC, 1'b1, 3'd2, 8'h67, 1'b0, "a DECISIONS write");
+  table_write_after_refusal(REG_ID, 1'b1, 3'd2, 8'h68, 1'b1, "an ID write");
+
   // table staging, copies and the held high word
   reg_write(table_lo(5), 32'hAAAA_0001);
   reg_write(table_lo(9), 32'hAAAA_0002);
@@ -1013,4 +1381,24 @@ task automatic test_registers();
   core_registers_cleared("after a core reset");
   reg_write(REG_SNAPSHOT, 32'h0);
   for (int n = 0; n < 16; n += 5) reg_expect(REG_DECISIONS + 16'(4 * n), 32'h0, "snapshot after a core reset");
+
+  // a read that a core reset cuts short, then a table write as the next access
+  xf_clear();
+  xf_add(REG_WEIGHTS, 1'b0, 32'h0);
+  fork
+    ahb_exec();
+    begin
+      wait_data_phase(0, 0);
+      core_reset_pulse();
+    end
+  join
+  `ARU_CHECK(xf_resp[0] == RESP_ERROR, ("WEIGHTS read with a core reset from its first wait state: %s, expected ERROR",
+                                        resp_name(xf_resp[0])))
+  wait_core_running();
+  value = {rand32(), rand32()};
+  table_write(8'h69, value, RESP_NONE);
+  resp = xf_resp[1];
+  `ARU_CHECK(resp == RESP_OKAY, ("table write right after a read cut short by a core reset: %s, expected OKAY",
+                                 resp_name(resp)))
+  table_write_outcome(8'h69, 1'b0, 64'h0, value, resp, "after a read cut short by a core reset");
 endtask

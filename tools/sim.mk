@@ -6,7 +6,7 @@ ifndef BENCH_TESTS
 include tb/bench.mk
 endif
 
-POPPY_DIR   ?= build/bench/poppy
+POPPY_DIR   ?= $(BENCH_DIR)/poppy
 POPPY_SEED  ?= 1
 POPPY_FILES := $(POPPY_DIR)/files.f
 

@@ -14,19 +14,21 @@ proc pin_centre {object} {
 }
 
 # One buffer of the trunk at a place of its own, driven from a given net.
-# Legalization moves it by a row or two at most.
+# Legalization moves it by a row or two at most. A net never takes the name
+# of a cell, which some netlist readers refuse.
 proc trunk_buffer {name master input x y} {
   set block [ord::get_db_block]
   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-  set inst  [odb::dbInst_create $block $master $name]
-  set net   [odb::dbNet_create $block $name]
+  set inst  [odb::dbInst_create $block $master clock_trunk_$name]
+  set net   [odb::dbNet_create $block clock_$name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
                     [expr {round($y * $dbu - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-  lappend ::trunk_cells $name
+  lappend ::trunk_cells clock_trunk_$name
+  lappend ::trunk_nets  clock_$name
   return $net
 }
 
@@ -79,17 +81,18 @@ set centre_x     [expr {($half_x(west) + $half_x(east)) / 2.0}]
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
 set leaf_master  [$db findMaster $::env(CLOCK_TILE_CELL)]
 set ::trunk_cells {}
+set ::trunk_nets  {}
 
-set north  [trunk_buffer clock_trunk_north  $trunk_master $port_net $port_x \
+set north  [trunk_buffer north  $trunk_master $port_net $port_x \
                          [expr {[$core yMax] / $dbu - 1.0}]]
-set centre [trunk_buffer clock_trunk_centre $trunk_master $north $centre_x $spine_mid]
+set centre [trunk_buffer centre $trunk_master $north $centre_x $spine_mid]
 
 foreach half {west east} {
-  set half_net($half) [trunk_buffer clock_trunk_$half $trunk_master $centre $half_x($half) $spine_mid]
+  set half_net($half) [trunk_buffer $half $trunk_master $centre $half_x($half) $spine_mid]
 }
 for {set column 0} {$column < 4} {incr column} {
   set half [expr {$column < 2 ? "west" : "east"}]
-  set column_net($column) [trunk_buffer clock_trunk_column_$column $trunk_master $half_net($half) \
+  set column_net($column) [trunk_buffer column_$column $trunk_master $half_net($half) \
                                         $column_x($column) $spine_mid]
 }
 
@@ -99,7 +102,7 @@ set tile 0
 foreach pin $tile_pins {
   lassign [pin_centre $pin] x y
   set y [expr {$tile < 4 ? $y - $edge_gap : $y + $edge_gap}]
-  set net [trunk_buffer clock_trunk_tile_$tile $leaf_master $column_net([expr {$tile % 4}]) $x $y]
+  set net [trunk_buffer tile_$tile $leaf_master $column_net([expr {$tile % 4}]) $x $y]
   $pin disconnect
   $pin connect $net
   incr tile
@@ -110,7 +113,7 @@ foreach pin $tile_pins {
 # ----------------------------------------------------------------------------
 # Every other load of the core clock moves to the root of the register
 # tree at the spine centre, which the tree builder grows from.
-set registers [trunk_buffer clock_trunk_registers $trunk_master $centre $centre_x $spine_mid]
+set registers [trunk_buffer registers $trunk_master $centre $centre_x $spine_mid]
 set moved 0
 foreach iterm [$port_net getITerms] {
   if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_trunk_north"} {
@@ -122,7 +125,7 @@ foreach iterm [$port_net getITerms] {
 }
 
 set_dont_touch [get_cells $::trunk_cells]
-set_dont_touch [get_nets [lrange $::trunk_cells 0 end-1]]
+set_dont_touch [get_nets [lrange $::trunk_nets 0 end-1]]
 
 puts [format "clock trunk: %d cells from (%.1f, %.1f) to 8 tile pins, %d loads on the register root, %d SRAM clocks off" \
              [llength $::trunk_cells] $port_x $port_y $moved $srams]

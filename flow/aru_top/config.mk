@@ -46,13 +46,24 @@ export SRAM_PAIR_GAP         = 10.0
 # Between each SRAM band and its tiles a band of this height is left free,
 # so that the broadcast can turn towards the tile pins above the SRAMs. With
 # the 2 um halo alone, a trial route of the placed top found 14% of the die
-# over capacity (381% at worst); with 10 um no gcell lacked free tracks.
-export PIN_ACCESS            = 10.0
+# over capacity (381% at worst). With 10 um the first global route of the
+# clock-tree database passed, but 6,900 gcell edges of the two bands were
+# over the adjusted capacity, and the route after repair failed there. The
+# router runs each broadcast bit along the band from tile to tile, and the
+# band must hold about 920 such nets (broadcast and configuration). M2, M4
+# and M6 give 64 tracks per um across the band, 48 after the router's
+# adjustment of 25%, so the band and the halo beside it need about 19 um.
+export PIN_ACCESS            = 17.0
 export FLOORPLAN_MARGIN      = 1.08
 export PRE_FLOORPLAN_TCL     = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(DESIGN_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS        = $(DESIGN_DIR)/pins.tcl
 export PDN_TCL               = $(DESIGN_DIR)/pdn.tcl
+
+# M8 and M9 straps of the widest size that the kit allows, at the spacing
+# that wide wires need
+export POWER_STRAP           = 2.0
+export POWER_STRAP_GAP       = 1.0
 
 # The TAP keeps plain flops, since no chain passes through it.
 export SCAN_EXCLUDE          = u_control.u_tap.*
@@ -68,7 +79,7 @@ export MACRO_ORIENT          = g_tile?0?.u_tile:MX g_tile?1?.u_tile:MX g_tile?2?
 
 export PIN_SIDES             = hdr_*:left dec_*:left dep_*:bottom hint_*:bottom core_clk:top core_rst_n:top \
                                ahb_*:right fab_*:right tap_*:right scan_*:right
-export PIN_LAYERS            = left:M4,M6 right:M4,M6 top:M7 bottom:M7
+export PIN_LAYERS            = left:M4,M6 right:M4,M6 top:M7 bottom:M5,M7
 export PIN_CORNER_SPACE      = 1.0
 
 # M1 carries the cells' own wiring and the rails, so signals start on M2.
@@ -122,13 +133,17 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 
-# Hold repair keeps 10 ps in hand, for the gap between the layout's
-# estimates and sign-off's extraction.
+# Repair keeps 10 ps of setup and of hold in hand, for the gap between the
+# layout's estimates and sign-off's extraction. Without the setup margin a
+# broadcast bit to the far tile missed by 9 ps on the global routes.
+export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Timing is repaired in the hook, without the flow's own rebuffering.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/detail_route.tcl
 

@@ -94,11 +94,11 @@ foreach inst [$block getInsts] {
   if {$best eq {}} {
     error "cts: no leaf buffer of the core clock for [$inst getName]"
   }
-  set name   "sram_clock_[regsub -all {[^0-9]+} [$inst getName] {}]"
+  set lane   [regsub -all {[^0-9]+} [$inst getName] {}]
   set master [$db findMaster $::env(SRAM_CLOCK_CELL)]
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$lane]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block sram_clock_$lane]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  lappend sram_buffers $name
+  lappend sram_buffers sram_clock_buffer_$lane
 }
 set_dont_touch [get_cells $sram_buffers]
 detailed_placement
@@ -133,8 +133,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The top's registers and SRAMs are to be clocked with the tiles' own
 # registers, which lie TILE_CLOCK_INSERTION behind the tile pins on
-# average. Where the two sides differ by more than half a buffer, buffers
-# are put in front of the early side at the spine centre, one at a time.
+# average. Where the two sides differ by more than the tolerance, buffers
+# are put in front of the early side at the spine centre, one at a time:
+# small ones before the register tree's root, and trunk buffers before the
+# two halves of the H, whose long wires a small one would drive slowly.
 proc mean_arrivals {} {
   set tile_sum 0.0
   set tiles    0
@@ -159,8 +161,7 @@ proc mean_arrivals {} {
   list [expr {$tile_sum / $tiles + $::env(TILE_CLOCK_INSERTION)}] [expr {$register_sum / $registers}]
 }
 
-set delay_master [$db findMaster $::env(CLOCK_DELAY_CELL)]
-set centre_net   [$block findNet clock_trunk_centre]
+set centre_net   [$block findNet clock_centre]
 lassign [centre_of [$block findInst clock_trunk_centre]] centre_x centre_y
 set delays {}
 for {set step 0} {$step < 12} {incr step} {
@@ -182,9 +183,13 @@ for {set step 0} {$step < 12} {incr step} {
   }
   set side [expr {$gap > 0 ? "registers" : "tiles"}]
   set name clock_delay_${side}_$step
-  set cell [insert_buffer -buffer_cell [$delay_master getName] -load_pins $loads \
+  set held [concat [get_cells -of_objects $loads] [get_nets clock_centre]]
+  unset_dont_touch $held
+  set master [expr {$gap > 0 ? $::env(CLOCK_DELAY_CELL) : $::env(CLOCK_TRUNK_CELL)}]
+  set cell [insert_buffer -buffer_cell $master -load_pins $loads \
                           -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
-                          -buffer_name $name -net_name $name]
+                          -buffer_name $name -net_name clock_delayed_${side}_$step]
+  set_dont_touch $held
   set_dont_touch $cell
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   lappend delays [get_full_name $cell]

@@ -5,11 +5,26 @@
 set flow_dir [file dirname $::env(DESIGN_DIR)]
 set reports  $::env(REPORTS_DIR)
 
+# ----------------------------------------------------------------------------
+# Timing repair on the global routes
+# ----------------------------------------------------------------------------
+# The flow's own repair here first rebuffers every net against the slew
+# that switching neighbours could add over the tiles, which no limit asks
+# for: it added 58,000 buffers and the route after it failed. The flow skips
+# it, and only setup and hold are repaired, on the routes themselves.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # The route stops with an error where an edge overflows its tracks. Edges
 # over the capacity that the layer adjustment leaves, with tracks still
 # free, are counted from the report of the last incremental route.
 set overflow 0
-foreach name {congestion_post_recover_power.rpt congestion_post_repair_timing.rpt congestion.rpt} {
+foreach name {congestion_post_repair_timing.rpt congestion_post_recover_power.rpt congestion.rpt} {
   if {[file exists $reports/$name]} {
     set handle [open $reports/$name]
     foreach line [split [read $handle] \n] {

@@ -7,10 +7,11 @@ set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 set core  [$block getCoreArea]
 
+# The macro placer moves each macro by less than a pitch, so that every pin
+# of the tiles and SRAMs lies on a track of its layer. Set in place by hand,
+# half of the tiles' pins and all of the SRAMs' had no access point.
 proc place_fixed {inst x y orient} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 

@@ -92,7 +92,11 @@ incr placed [place_run [lreverse $lower] left $spine_low $spine_mid]
 # South: depth updates and hints
 # ----------------------------------------------------------------------------
 # The channels enter under the merge at the middle of the spine, so their
-# pins are centred on the die and run up the middle channel.
+# pins are centred on the die and run up the middle channel. They stand one
+# track of the coarser layer apart, alternating between the layers, so that
+# all of them lie within the channel. Spread over the tiles beside it, the
+# pins were joined along the die's edge, where the first global route of the
+# clock-tree database found its tightest gcells.
 set south {}
 for {set channel 0} {$channel < [llength [bits dep_valid]]} {incr channel} {
   set south [concat $south [lane_bits dep_valid $channel 1] \
@@ -104,7 +108,9 @@ for {set channel 0} {$channel < [llength [bits hint_valid]]} {incr channel} {
                            [lane_bits hint_port $channel [expr {[llength [bits hint_port]] / [llength [bits hint_valid]]}]] \
                            [lane_bits hint_level $channel [expr {[llength [bits hint_level]] / [llength [bits hint_valid]]}]]]
 }
-set span [expr {[llength $south] * 0.256}]
+set bottom_layers [split [dict get [string map {: " "} $::env(PIN_LAYERS)] bottom] ,]
+set bottom_pitch  [tcl::mathfunc::max {*}[lmap name $bottom_layers { expr {[[$tech findLayer $name] getPitch] / $dbu} }]]
+set span [expr {[llength $south] * 2.0 * $bottom_pitch / [llength $bottom_layers]}]
 incr placed [place_run $south bottom [expr {$centre - $span / 2}] [expr {$centre + $span / 2}]]
 
 # ----------------------------------------------------------------------------

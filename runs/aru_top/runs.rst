@@ -1,0 +1,88 @@
+=============
+aru_top runs
+=============
+
+1 Layout runs
+=============
+
+The top's layout runs from placement to GDS are listed below. Each starts
+from the synthesized netlist of the RTL that stood at its commit and reads
+the routed tile. Setup is taken at SS and hold at FF, on estimated wires up
+to global route and on extracted wires at the final stage. Overflow counts
+the gcell edges over the capacity that the layer adjustment leaves, after
+the last incremental route. None of them was short of real tracks, which
+would have stopped the route. Cells leave out taps and fillers, and area is
+that of the cells alone.
+
+========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
+Commit    Stage      Cells     WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Util.   Area (um2)
+========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
+6b37190   place      45,452    +62.1     0.0                                    6.2%
+ee0a5da   cts        49,375    +5.9      0.0       +10.0                        6.7%    6,741.4
+c7408ca   place      46,013    +69.7     0.0                                    6.0%
+c7408ca   cts        49,573    +13.0     0.0       +10.0                        6.6%    6,865.2
+c7408ca   grt        51,734    -7.9      -7.9      +10.0      3,747              7.5%    7,842.0
+c7408ca   route      51,734                                             0      7.5%    7,842.0
+c7408ca   final      51,734    +56.7     0.0       +7.1                 0      7.5%    7,842.0
+82ea91a   place      45,813    +53.3     0.0                                    6.0%
+82ea91a   cts        49,234    -9.0      -149.8    +10.0                        6.4%    6,725.6
+82ea91a   grt        52,135    -18.9     -52.5     +10.1      3,685              7.5%    7,813.3
+82ea91a   route      52,135                                             0      7.5%    7,813.3
+82ea91a   final      52,135    +2.9      0.0       +7.8                 0      7.5%    7,813.3
+========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
+
+The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
+commit c7408ca on, with the wider pin-access bands. The runs of the commits
+between, which did not reach detailed routing, are in the records of the
+clock tree and the global route. Commit 82ea91a changed only the M8 and M9
+straps, whose vias moved the placement. Its misses before the final stage
+lie on the MBIST write data, one register that reaches every SRAM's 64 data
+pins across the die (-18.9 ps), and on broadcast bits to the far tiles
+(-16.5 ps), both on the router's estimates. The extracted layout meets
+them, and sign-off finds +11.0 ps.
+
+2 Sign-off runs
+===============
+
+The whole sign-off runs of the routed top are listed below, at SS for
+setup and FF for hold. The sign-off record gives the failures and their
+causes.
+
+===========  ==========  =========  ==========  =========  ====================
+Layout       Setup (ps)  Hold (ps)  Power (mW)  IR drop    Failed checks
+===========  ==========  =========  ==========  =========  ====================
+c7408ca      +59.1       +7.9       170.2       18.98%     ir, levels, record
+82ea91a      +11.0       +7.5       168.6       1.60%      levels
+===========  ==========  =========  ==========  =========  ====================
+
+Both runs had the clock trunk's net names of commit 115b967, which change
+no figure of the layout. The first run's record check failed only because
+the project's run figures had no row of the top yet, and the second run
+wrote them.
+
+3 Scan chains
+=============
+
+The top's own chains of the last layout are given below, as the placement
+stage stitched them. Wire is the sum of the distances between neighbours,
+before routing. Chains 0 to 31 run inside the tiles, four to a tile, from
+and to the top's ports. The 87 flops of the TAP are not scanned, and every
+synchronizer's two stages stand side by side in their chain. The enable
+reaches 7,577 flops, 416 clock gates and the eight tiles through a tree of
+691 repeaters in the final layout, ten deep, with 45 loads at most.
+
+=======  ========  =======  =========
+Chain    Domain    Flops    Wire (um)
+=======  ========  =======  =========
+32       core_clk  1,054    4,076
+33       core_clk  1,054    3,856
+34       core_clk  1,055    4,138
+35       core_clk  1,054    4,414
+36       core_clk  1,056    4,541
+37       core_clk  1,055    4,015
+38       core_clk  1,055    4,504
+39       fab_clk   194      832
+=======  ========  =======  =========
+
+No shift simulation of the routed top was run here. Sign-off times the
+shift mode with the enable held at 1 (setup +2.31 ns, hold +7.5 ps).
