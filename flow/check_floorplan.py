@@ -221,12 +221,58 @@ def check(layout, masters, settings, limits, faults):
           f"wires on {' '.join(sorted(layout['wires'])) or 'no layer'}")
 
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The stitch report lists each chain's flops in shift order. A chain that
+# passes through a hardened block names the block's own chain instead.
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0] == "chain":
+                continue
+            if len(words) == 3 and words[0].isdigit() and words[1].isdigit():
+                chains.setdefault(int(words[0]), []).append(words[2].replace("\\", ""))
+            elif words[0].isdigit() and ("/" in words or words[2:3] == ["tile"]):
+                continue
+            else:
+                raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+    return chains
+
+
+def check_chains(layout, chains, limit, faults):
+    scan_flops = {item["name"].replace("\\", "") for item in layout["components"]
+                  if item["master"].startswith("SDF")}
+    seen = {}
+    for chain, flops in sorted(chains.items()):
+        if len(flops) > limit:
+            faults.append(f"scan chain length: chain {chain} holds {len(flops)} flops, at most {limit}")
+        if flops and flops[-1].rsplit(".", 1)[-1].startswith("first_stage"):
+            faults.append(f"scan chain end: chain {chain} ends on the synchronizer stage {flops[-1]}")
+        for flop in flops:
+            if flop not in scan_flops:
+                faults.append(f"scan chain membership: {flop} of chain {chain} is no scan flop of the layout")
+            elif flop in seen:
+                faults.append(f"scan chain membership: {flop} lies on chains {seen[flop]} and {chain}")
+            else:
+                seen[flop] = chain
+    for flop in sorted(scan_flops - set(seen)):
+        faults.append(f"scan chain membership: scan flop {flop} lies on no chain")
+    counts = [len(flops) for flops in chains.values()]
+    print(f"{len(chains)} chains of {min(counts, default=0)} to {max(counts, default=0)} flops, "
+          f"{len(seen)} of {len(scan_flops)} scan flops")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chains")
+    parser.add_argument("--chain-limit", type=int, default=1500)
     options = parser.parse_args()
 
     settings = read_settings(options.settings)
@@ -241,6 +287,16 @@ def main():
 
     faults = []
     check(layout, masters, settings, limits, faults)
+    if options.chains:
+        try:
+            chains = read_chains(options.chains)
+        except (OSError, ValueError) as error:
+            print(f"FAIL: {error}")
+            return 1
+        if not chains:
+            print(f"FAIL: no chain in {options.chains}")
+            return 1
+        check_chains(layout, chains, options.chain_limit, faults)
     for fault in faults[:40]:
         print(f"FAIL {fault}")
     if len(faults) > 40:

@@ -8,11 +8,15 @@ ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 1620 N DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 1000 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 8 ;
     - u_table fakeram_256x64 + FIXED ( 20000 4000 ) E ;
     - u_near INVx1_ASAP7_75t_R + PLACED ( 18920 1890 ) FS ;
     - u_left BUFx2_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
     - u_right BUFx2_ASAP7_75t_R + PLACED ( 40000 1350 ) FS ;
+    - u_first SDFHx1_ASAP7_75t_R + PLACED ( 44000 1080 ) N ;
+    - u_second SDFHx1_ASAP7_75t_R + PLACED ( 46000 1080 ) N ;
+    - u_sync.first_stage SDFHx1_ASAP7_75t_R + PLACED ( 48000 1080 ) N ;
+    - u_loose SDFHx1_ASAP7_75t_R + PLACED ( 50000 1080 ) N ;
 END COMPONENTS
 PINS 3 ;
     - in_north + NET in_north + DIRECTION INPUT + USE SIGNAL
