@@ -191,27 +191,33 @@ top-signoff: top-final
 	signoff run signoff/aru_top.toml --out build/signoff/aru_top
 
 # ----------------------------------------------------------------------------
-# Floorplan check
+# Floorplan and scan check
 # ----------------------------------------------------------------------------
-CHECK := python3 flow/check_floorplan.py --lef $(TOP_LEF)
+CHECK       := python3 flow/check_floorplan.py --lef $(TOP_LEF)
+CHAIN_LIMIT := 1500
 
 .PHONY: floorplan-check floorplan-check-bad
 floorplan-check: tile-place top-place floorplan-check-bad
 	$(CHECK) --def $(call orfs_results,aru_tile)/3_place.def \
-	         --settings flow/aru_tile/config.mk --limits signoff/aru_tile.limits.toml
+	         --settings flow/aru_tile/config.mk --limits signoff/aru_tile.limits.toml \
+	         --chains $(call orfs_reports,aru_tile)/3_scan_chains.rpt --chain-limit $(CHAIN_LIMIT)
 	$(CHECK) --def $(call orfs_results,aru_top)/3_place.def \
-	         --settings flow/aru_top/config.mk --limits signoff/aru_top.limits.toml
+	         --settings flow/aru_top/config.mk --limits signoff/aru_top.limits.toml \
+	         --chains $(call orfs_reports,aru_top)/3_scan_chains.rpt --chain-limit $(CHAIN_LIMIT)
 
-# The failing case must fail, and on each of its six faults.
+# The failing case must fail, and on each of its nine faults. Its chains
+# are held to two flops.
 floorplan-check-bad:
 	@mkdir -p $(BUILD)
 	@if $(CHECK) --def tests/cases/floorplan_bad/bad.def --settings tests/cases/floorplan_bad/config.mk \
-	             --limits signoff/aru_tile.limits.toml > $(BUILD)/floorplan_bad.txt; then \
+	             --limits signoff/aru_tile.limits.toml --chains tests/cases/floorplan_bad/chains.rpt \
+	             --chain-limit 2 > $(BUILD)/floorplan_bad.txt; then \
 	   cat $(BUILD)/floorplan_bad.txt; echo "floorplan check passed a bad floorplan"; exit 1; fi
-	@for kind in utilization keep-out "pin side" "pin layer" "macro orientation" "routing layer"; do \
+	@for kind in utilization keep-out "pin side" "pin layer" "macro orientation" "routing layer" \
+	     "scan chain length" "scan chain end" "scan chain membership"; do \
 	   grep -q "^FAIL $$kind:" $(BUILD)/floorplan_bad.txt || \
 	     { cat $(BUILD)/floorplan_bad.txt; echo "floorplan check missed a fault of $$kind"; exit 1; }; done
-	@echo "floorplan check fails the bad case on all six rules, as it must"
+	@echo "floorplan check fails the bad case on all nine rules, as it must"
 
 # ----------------------------------------------------------------------------
 # Equivalence and the project's own checks
@@ -224,3 +230,17 @@ EQCHECK_TOP_DB    := $(TOP_FINAL)/aru_top.odb
 
 include tools/eqcheck.mk
 include checks/checks.mk
+include tools/checks.mk
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Each level is built to GDS and signed off in turn, the tile first because
+# the top's run reads the tile's, and then the project's own checks run on
+# both. Every step runs, and the target fails if any of them did.
+.PHONY: signoff
+signoff:
+	@status=0; for step in tile-signoff tile-picture-final top-signoff top-picture-final \
+	     checks-timing checks-sim; do \
+	   $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; done; \
+	 exit $$status
