@@ -44,6 +44,8 @@ bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mu
                                                              gatesim, structure, power,
                                                              ir, sdc, record
 9d769d8   +10.0         +8.6          9.21        0.22%      gatesim, record
+9d769d8   +10.0         +8.6          9.21        0.22%      none (SIGNOFF PASS, RTL of
+                                                             5c56cc6)
 ========  ============  ============  ==========  =========  ==========================
 
 The first run's power and drop come from a run of its own, once the

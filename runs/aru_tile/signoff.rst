@@ -21,22 +21,36 @@ takes power from the workload's playback window, and lists the 48 inputs.
 With that, the run of power and ir alone showed the static drop of 0.83%
 that the power grid record deals with.
 
-2 Last run
-==========
+2 Second run
+============
 
-The last run (layout of commit 9d769d8, recorded in the project's run
-figures) ends as follows::
+The second run (layout of commit 9d769d8, recorded in the project's run
+figures) ended OPEN on gatesim alone::
 
-  PASS  slack        30 of 30 items passed, 153 s
-  PASS  ir           2 of 2 items passed, 749 s
   OPEN  gatesim      0 of 2 items passed, 286 s
           fail synth/test=workload: fails from seed2, ones: BENCH FAIL, after: CHECK FAILED at
           5224.843 ns, core cycle 6273: table load: 256 of 512 writes did not end with OKAY
-          fail final/test=workload: fails from seed2, ones: BENCH FAIL, after: CHECK FAILED at
-          5224.843 ns, core cycle 6273: table load: 256 of 512 writes did not end with OKAY
-  N/A   record       16 figures were written to runs/signoff.csv, not compared
-  SIGNOFF OPEN aru_tile (not signed off): 25 passed; open: gatesim; not applicable: frozen,
-          macros, antenna, rebuilt, levels, goals, faults, record
+
+The gate-level workload failed from random start 2 and from all ones, on
+the synthesized netlist as on the final one, and the testbench built from
+the RTL alone failed the same check from the same starts. A table write
+never loaded the held error flag of the bus crossing, so it answered with
+the flag of the power-up state. Commit 73316c7 loads the flag for table
+writes too. The layout was not at fault and was not changed for it.
+
+3 Last run
+==========
+
+The last run reads the same layout (commit 9d769d8, unchanged since) with
+the RTL of commit 5c56cc6, and signs the tile off::
+
+  PASS  slack        30 of 30 items passed, 111 s
+  PASS  gatesim      2 of 2 items passed, 613 s
+  PASS  mutants      2 of 2 items passed, 682 s
+  PASS  ir           2 of 2 items passed, 720 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS aru_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, goals, faults
 
 Its main figures are given below.
 
@@ -53,17 +67,9 @@ Cells, cell area                26,696, 3,406 um2
 Die                             71.06 x 71.01 um
 ==============================  ================================
 
-3 Open item
-===========
-
-The gate-level workload fails from random start 2 and from all ones, on the
-synthesized netlist as on the final one. The testbench built from the RTL
-alone fails the same check from the same starts
-(``+verilator+rand+reset+2 +verilator+seed+2``, and
-``+verilator+rand+reset+1``) and passes from starts 1 and 3, so a register
-of the top that reset leaves to its start value decides the outcome of the
-table writes. It stands in the pending list. The layout is not at fault and
-was not changed for it.
-
-The mutant runs passed with seven survivors in the tile's RTL, which are
-for the testbench to take. Flat timing across the top was not run here.
+The rtl check proved 5,719 of the 6,535 compare points and matched the
+other 816 (cost registers of the lanes) over 20,000 random cycles. The DRC
+deck ran on 36 of the die's 64 windows, and 22,977 markers of 11 rules that
+stock blocks also break were not judged. The kit has no LVS deck, so LVS
+traced the GDS's metal to the cells' pins without extracting devices. Flat
+timing across the top is the project's own check and was not run here.
