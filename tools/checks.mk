@@ -219,10 +219,12 @@ POWER_LIMITS     := --idle-limit 15 --partial-limit 40
 SRAM_LIBERTY     := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 # The whole block reads the tiles' parasitics, and the top's own once the
-# routed top stands in. Until then the top's wires are left out.
+# routed top stands in. Until then the top's wires are left out. A tile
+# taken from synthesis has no parasitics: SIM_TILE_SPEF is then set empty,
+# its wires are left out too, and every figure is an estimate.
 SIM_TOP_SPEF ?= $(if $(filter $(SIM_TOP_FINAL),$(SIM_TOP_NETLIST)),$(basename $(SIM_TOP_FINAL)).spef)
 SIM_BLOCK_SPEF = $(if $(SIM_TOP_SPEF),- $(SIM_TOP_SPEF)) \
-                 $(foreach tile,0 1 2 3 4 5 6 7,g_tile[$(tile)].u_tile $(SIM_TILE_SPEF))
+                 $(if $(SIM_TILE_SPEF),$(foreach tile,0 1 2 3 4 5 6 7,g_tile[$(tile)].u_tile $(SIM_TILE_SPEF)))
 POWER_BAD        := $(PROJECT)/tests/cases/power_bad
 SRAM_BAD         := $(PROJECT)/tests/cases/sram_duty_bad
 
@@ -252,6 +254,7 @@ check-power: $(SIM_CELLS) check-power-bad
 	       "$(foreach tile,$(SIM_POWER_TILES),$(SIM_POWER)/tile$(tile)_$(workload).txt)") \
 	   || status=1; \
 	 $(if $(SIM_TOP_SPEF),,echo "  the top's wires are left out, so the block's figures are estimates";) \
+	 $(if $(SIM_TILE_SPEF),,echo "  the tiles' wires are left out, so every figure is an estimate";) \
 	 $(SIM_RUN) $(SIM_POWER)/power_ratios_block.log power_ratios_block $(SIM_SECONDS) \
 	   $(SIM_PYTHON)/power_ratios.py --level aru_top --name power_ratios_block --lookups $(SIM_POWER)/lookups.txt \
 	     $(POWER_LIMITS) $(foreach workload,workload partial idle,--result $(workload) $(SIM_POWER)/top_$(workload).txt) \
@@ -286,7 +289,7 @@ sim-power-tile:
 	     --end $(SIM_POWER)/$(SIM_WORKLOAD)_end.saif --name power_pins_tile$(SIM_TILE)_$(SIM_WORKLOAD) \
 	     --out $(SIM_POWER)/tile$(SIM_TILE)_$(SIM_WORKLOAD).saif --count $(SIM_POWER)/tile$(SIM_TILE)_$(SIM_WORKLOAD).pins
 	@FLOW_HOME=$(FLOW_HOME) POWER_MACROS= POWER_NETLISTS=$(SIM_TILE_NETLIST) POWER_TOP=aru_tile \
-	   POWER_SPEF="- $(SIM_TILE_SPEF)" POWER_PERIOD_PS=$(SIM_POWER_PERIOD) \
+	   POWER_SPEF="$(if $(SIM_TILE_SPEF),- $(SIM_TILE_SPEF))" POWER_PERIOD_PS=$(SIM_POWER_PERIOD) \
 	   POWER_SAIF=$(SIM_POWER)/tile$(SIM_TILE)_$(SIM_WORKLOAD).saif \
 	   POWER_PINS_FILE=$(SIM_POWER)/tile$(SIM_TILE)_$(SIM_WORKLOAD).pins POWER_NAME=$(SIM_WORKLOAD) \
 	   POWER_RESULT=$(SIM_POWER)/tile$(SIM_TILE)_$(SIM_WORKLOAD).txt \
