@@ -19,48 +19,38 @@ module aru_tile_load_copy
   output logic [LANES-1:0][PORT_W-1:0]     retire_port
 );
 
-  localparam int GROUP_PORTS = 8;
-  localparam int PORT_GROUPS = PORTS / GROUP_PORTS;
-
   // --------------------------------------------------------------------------
-  // Port state, one clock gate for eight ports
+  // Port state, one clock gate a port
   // --------------------------------------------------------------------------
 
-  for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_group
-    logic [GROUP_PORTS-1:0] update;
-    logic                   group_clk;
+  // Each gate opens on its own update bit alone. Ten reports a cycle name at
+  // most ten ports, while a gate over eight ports opened in most cycles.
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    localparam int LSB = PSTATE_W * port;
 
-    for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_update
-      assign update[i] = bcast[PSTATE_W * (GROUP_PORTS * group + i) + PSTATE_UPDATE_BIT];
-    end
+    logic               port_clk;
+    logic [DEPTH_W-1:0] depth;
+    logic [HINT_W-1:0]  hint;
 
     aru_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (|update || !rst_n),
+      .enable      (bcast[LSB + PSTATE_UPDATE_BIT] || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (group_clk)
+      .gated_clk   (port_clk)
     );
 
-    for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_port
-      localparam int PORT = GROUP_PORTS * group + i;
-      localparam int LSB  = PSTATE_W * PORT;
-
-      logic [DEPTH_W-1:0] depth;
-      logic [HINT_W-1:0]  hint;
-
-      always_ff @(posedge group_clk) begin
-        if (!rst_n) begin
-          depth <= '0;
-          hint  <= '0;
-        end else if (update[i]) begin
-          depth <= bcast[LSB +: DEPTH_W];
-          hint  <= bcast[LSB + PSTATE_HINT_LSB +: HINT_W];
-        end
+    always_ff @(posedge port_clk) begin
+      if (!rst_n) begin
+        depth <= '0;
+        hint  <= '0;
+      end else begin
+        depth <= bcast[LSB +: DEPTH_W];
+        hint  <= bcast[LSB + PSTATE_HINT_LSB +: HINT_W];
       end
-
-      assign port_depth[PORT] = depth;
-      assign port_hint[PORT]  = hint;
     end
+
+    assign port_depth[port] = depth;
+    assign port_hint[port]  = hint;
   end
 
   // --------------------------------------------------------------------------
