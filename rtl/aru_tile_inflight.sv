@@ -77,36 +77,35 @@ module aru_tile_inflight
   end
 
   // --------------------------------------------------------------------------
-  // Counts, one clock gate for eight ports
+  // Counts, one clock gate a port
   // --------------------------------------------------------------------------
 
   for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_group
-    logic touched;
-    logic group_clk;
-
-    always_comb begin
-      touched = 1'b0;
-      for (int s = 0; s < ADDERS; s++) begin
-        touched = touched || add_group[s][group];
-      end
-      for (int n = 0; n < LANES; n++) begin
-        touched = touched || retire_group[n][group];
-      end
-    end
-
-    aru_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (touched || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (group_clk)
-    );
-
     for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_port
       localparam int PORT = GROUP_PORTS * group + i;
 
+      logic                  touched;
+      logic                  port_clk;
       logic [TALLY_W-1:0]    added;
       logic [TALLY_W-1:0]    retired;
       logic [INFLIGHT_W-1:0] held;
+
+      always_comb begin
+        touched = 1'b0;
+        for (int s = 0; s < ADDERS; s++) begin
+          touched = touched || (add_group[s][group] && add_member[s][i]);
+        end
+        for (int n = 0; n < LANES; n++) begin
+          touched = touched || (retire_group[n][group] && retire_member[n][i]);
+        end
+      end
+
+      aru_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (touched || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+      );
 
       always_comb begin
         added = '0;
@@ -123,7 +122,7 @@ module aru_tile_inflight
       end
 
       // counts wrap and are never cleared but by reset
-      always_ff @(posedge group_clk) begin
+      always_ff @(posedge port_clk) begin
         if (!rst_n) begin
           held <= '0;
         end else begin
