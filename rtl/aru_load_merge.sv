@@ -24,8 +24,6 @@ module aru_load_merge
 
   localparam int HALF_W      = PORT_W / 2;
   localparam int HALF_CODES  = 1 << HALF_W;
-  localparam int GROUP_PORTS = HALF_CODES;
-  localparam int PORT_GROUPS = PORTS / GROUP_PORTS;
   localparam int REPORT_W    = 2 * HALF_CODES;
   localparam int PAYLOAD_W   = BSLOT_W - 1;
 
@@ -165,47 +163,34 @@ module aru_load_merge
   end
 
   // ==========================================================================
-  // Port state, gated in groups of eight ports
+  // Port state, one clock gate a port
   // ==========================================================================
-  // The group clock also runs in reset, because the state must clear to 0.
-  for (genvar g = 0; g < PORT_GROUPS; g++) begin : g_state_group
-    logic [DEP_CHANNELS-1:0]              depth_names_group;
-    logic [HINT_CHANNELS-1:0]             hint_names_group;
-    logic                                 group_load;
-    logic                                 group_clk;
-    logic [GROUP_PORTS-1:0][DEPTH_W-1:0]  depth_q;
-    logic [GROUP_PORTS-1:0][HINT_W-1:0]   hint_q;
-
-    // the high half of a port number is its group of eight
-    for (genvar c = 0; c < DEP_CHANNELS; c++) begin : g_depth_channel
-      assign depth_names_group[c] = depth_valid_q[c] & depth_port_high_q[c][g];
-    end
-
-    for (genvar h = 0; h < HINT_CHANNELS; h++) begin : g_hint_channel
-      assign hint_names_group[h] = hint_valid_q[h] & hint_port_high_q[h][g];
-    end
-
-    assign group_load = (|depth_names_group) | (|hint_names_group) | !core_rst_n;
+  // A port clocks only when a channel names it. The clock also runs in
+  // reset, because the state must clear to 0.
+  for (genvar p = 0; p < PORTS; p++) begin : g_state_port
+    logic               port_clk;
+    logic [DEPTH_W-1:0] depth_q;
+    logic [HINT_W-1:0]  hint_q;
 
     aru_clock_gate u_clock_gate (
       .clk         (core_clk),
-      .enable      (group_load),
+      .enable      (depth_hit[p] | hint_hit[p] | !core_rst_n),
       .test_enable (scan_en),
-      .gated_clk   (group_clk)
+      .gated_clk   (port_clk)
     );
 
-    always_ff @(posedge group_clk) begin
+    always_ff @(posedge port_clk) begin
       if (!core_rst_n) begin
         depth_q <= '0;
         hint_q  <= '0;
       end else begin
-        depth_q <= depth_next[g*GROUP_PORTS +: GROUP_PORTS];
-        hint_q  <= hint_next[g*GROUP_PORTS +: GROUP_PORTS];
+        depth_q <= depth_next[p];
+        hint_q  <= hint_next[p];
       end
     end
 
-    assign depth_state[g*GROUP_PORTS +: GROUP_PORTS] = depth_q;
-    assign hint_state[g*GROUP_PORTS +: GROUP_PORTS]  = hint_q;
+    assign depth_state[p] = depth_q;
+    assign hint_state[p]  = hint_q;
   end
 
   always_ff @(posedge core_clk) begin
