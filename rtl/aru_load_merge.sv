@@ -127,14 +127,17 @@ module aru_load_merge
     logic [HINT_LEVELS:0][HINT_CHANNELS-1:0][HINT_W-1:0]  hint_tree_value;
 
     // leaves
+    // A leaf passes its value only on a hit. Every report reaches all 64
+    // trees, and a zero leaf keeps the trees and compares of the other
+    // ports still.
     for (genvar c = 0; c < DEP_CHANNELS; c++) begin : g_depth_leaf
       assign depth_tree_hit[0][c]   = depth_valid_q[c] & depth_port_high_q[c][p / HALF_CODES] & depth_port_low_q[c][p % HALF_CODES];
-      assign depth_tree_value[0][c] = depth_saturated[c];
+      assign depth_tree_value[0][c] = depth_tree_hit[0][c] ? depth_saturated[c] : '0;
     end
 
     for (genvar h = 0; h < HINT_CHANNELS; h++) begin : g_hint_leaf
       assign hint_tree_hit[0][h]   = hint_valid_q[h] & hint_port_high_q[h][p / HALF_CODES] & hint_port_low_q[h][p % HALF_CODES];
-      assign hint_tree_value[0][h] = hint_level_q[h];
+      assign hint_tree_value[0][h] = hint_tree_hit[0][h] ? hint_level_q[h] : '0;
     end
 
     // upper channel over lower
