@@ -150,6 +150,26 @@ unless the Bighornet-ARU specification is named.
        delay registers of the top are gated the same way.
      - power of the three workloads from netlist activity at SS, with the
        share that does not depend on headers reported
+   * - B4
+     - The load copy, the in-flight counts and the state of the top were
+       gated in groups of eight ports. Ten reports a cycle name at most ten
+       of the 64 ports, yet a group gate opened in about three cycles of
+       four. The routed tiles with the synthesized top drew 41.32 mW at
+       partial load against 84.79 mW at full load, 48.7% against the limit
+       of 40%.
+     - serious
+     - Each port of the load copy has a clock gate of its own, enabled by
+       its update bit. Each in-flight count has one enabled by the decisions
+       that name its port, and each port of the top's state one enabled by
+       the channels that name it. A report enters only the merge tree of the
+       port that it names. The share of full-load power that does not depend
+       on headers fell from 30.5% to 21.3% for the block.
+     - ``power_ratios_tile`` and ``power_ratios_block`` on the synthesized
+       tile and top of commit 192ea68, wires left out. Partial load fell
+       from 46.4% to 39.0% of full load for tile 0 and from 47.8% to 40.9%
+       for the block, and idle rose from 10.7% to 11.9%. The block still
+       misses by 0.9 points, mostly through the valid bits of the top's
+       retire line, which are clocked in every cycle.
    * - S1
      - The candidate pick ignored the valid bits. With only slot 0 valid in
        the minimal class, a hash could pick slots 1 and 3, and a detoured
@@ -209,5 +229,6 @@ simulation from reset is a short simulation script of the project's, and the
 placed timing of the tile and the global route of the top are runs of the
 flow. Sign-off timing in mode ``shift``, the power of the three workloads and
 the netlist simulation of MBIST and the TAP belong to the later full pass.
-This table records no results. The run records of the project give the
-outcome of each run as it is made.
+This table records no results, apart from the figures of B4, which the
+power check gave on synthesized netlists. The run records of the project
+give the outcome of each run as it is made.
