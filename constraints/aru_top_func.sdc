@@ -68,7 +68,11 @@ set_input_delay  {*}$core_outside -min 0.0   [get_ports core_rst_n]
 # The scan enable stays free here, so that shift paths are timed and
 # repaired at the core period. The tester's registers sit at the east edge,
 # so a tenth of the period outside leaves the rest for the wire to the far
-# tiles. Chain 39 belongs to the fabric domain.
+# tiles. Chain 39 belongs to the fabric domain. The tester launches scan_en
+# against core_clk alone, so the enables of chain 39 take it under the
+# crossing bound like any other path from core_clk to fab_clk. A second
+# delay from fab_clk would time it into the core registers as a crossing
+# as well, which no tester drives.
 set scan_outside [expr {0.1 * $core_period}]
 set_input_delay  {*}$core_outside -max $scan_outside [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0.0           [get_ports {scan_en scan_in[*]}]
@@ -76,8 +80,8 @@ set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0           [get_ports {scan_out[*]}]
 
 set fab_scan_outside [expr {0.1 * $fab_period}]
-set_input_delay  {*}$fab_outside -max $fab_scan_outside [get_ports {scan_en scan_in[39]}] -add_delay
-set_input_delay  {*}$fab_outside -min 0.0               [get_ports {scan_en scan_in[39]}] -add_delay
+set_input_delay  {*}$fab_outside -max $fab_scan_outside [get_ports {scan_in[39]}] -add_delay
+set_input_delay  {*}$fab_outside -min 0.0               [get_ports {scan_in[39]}] -add_delay
 set_output_delay {*}$fab_outside -max $fab_scan_outside [get_ports {scan_out[39]}] -add_delay
 set_output_delay {*}$fab_outside -min 0.0               [get_ports {scan_out[39]}] -add_delay
 

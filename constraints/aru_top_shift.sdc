@@ -68,8 +68,8 @@ set_input_delay  {*}$fab_outside -max $outside $fab_inputs
 set_input_delay  {*}$fab_outside -min 0.0      $fab_inputs
 set_output_delay {*}$fab_outside -max $outside $fab_outputs
 set_output_delay {*}$fab_outside -min 0.0      $fab_outputs
-set_input_delay  {*}$fab_outside -max $outside [get_ports {scan_en scan_in[39]}] -add_delay
-set_input_delay  {*}$fab_outside -min 0.0      [get_ports {scan_en scan_in[39]}] -add_delay
+set_input_delay  {*}$fab_outside -max $outside [get_ports {scan_in[39]}] -add_delay
+set_input_delay  {*}$fab_outside -min 0.0      [get_ports {scan_in[39]}] -add_delay
 set_output_delay {*}$fab_outside -max $outside [get_ports {scan_out[39]}] -add_delay
 set_output_delay {*}$fab_outside -min 0.0      [get_ports {scan_out[39]}] -add_delay
 
