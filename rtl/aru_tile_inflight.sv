@@ -77,10 +77,32 @@ module aru_tile_inflight
   end
 
   // --------------------------------------------------------------------------
-  // Counts, one clock gate a port
+  // Counts, a clock gate a port behind one for eight ports
   // --------------------------------------------------------------------------
 
+  // The port gates take their clock from their group's gate, so that a port
+  // gate is clocked only in cycles that touch its group.
   for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_group
+    logic group_touched;
+    logic group_clk;
+
+    always_comb begin
+      group_touched = 1'b0;
+      for (int s = 0; s < ADDERS; s++) begin
+        group_touched = group_touched || add_group[s][group];
+      end
+      for (int n = 0; n < LANES; n++) begin
+        group_touched = group_touched || retire_group[n][group];
+      end
+    end
+
+    aru_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (group_touched || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
     for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_port
       localparam int PORT = GROUP_PORTS * group + i;
 
@@ -101,7 +123,7 @@ module aru_tile_inflight
       end
 
       aru_clock_gate u_gate (
-        .clk         (core_clk),
+        .clk         (group_clk),
         .enable      (touched || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (port_clk)

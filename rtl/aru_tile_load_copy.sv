@@ -20,37 +20,59 @@ module aru_tile_load_copy
 );
 
   // --------------------------------------------------------------------------
-  // Port state, one clock gate a port
+  // Port state, a clock gate a port behind one for eight ports
   // --------------------------------------------------------------------------
 
-  // Each gate opens on its own update bit alone. Ten reports a cycle name at
-  // most ten ports, while a gate over eight ports opened in most cycles.
-  for (genvar port = 0; port < PORTS; port++) begin : g_port
-    localparam int LSB = PSTATE_W * port;
+  // Each port gate opens on its own update bit, since ten reports a cycle
+  // name at most ten ports. It takes its clock from a gate over its group
+  // of eight, so that in cycles without an update to the group no port gate
+  // is clocked either.
+  localparam int GROUP_PORTS = 8;
+  localparam int PORT_GROUPS = PORTS / GROUP_PORTS;
 
-    logic               port_clk;
-    logic [DEPTH_W-1:0] depth;
-    logic [HINT_W-1:0]  hint;
+  for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_group
+    logic [GROUP_PORTS-1:0] update;
+    logic                   group_clk;
+
+    for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_update
+      assign update[i] = bcast[PSTATE_W * (GROUP_PORTS * group + i) + PSTATE_UPDATE_BIT];
+    end
 
     aru_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (bcast[LSB + PSTATE_UPDATE_BIT] || !rst_n),
+      .enable      (|update || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (port_clk)
+      .gated_clk   (group_clk)
     );
 
-    always_ff @(posedge port_clk) begin
-      if (!rst_n) begin
-        depth <= '0;
-        hint  <= '0;
-      end else begin
-        depth <= bcast[LSB +: DEPTH_W];
-        hint  <= bcast[LSB + PSTATE_HINT_LSB +: HINT_W];
-      end
-    end
+    for (genvar i = 0; i < GROUP_PORTS; i++) begin : g_port
+      localparam int PORT = GROUP_PORTS * group + i;
+      localparam int LSB  = PSTATE_W * PORT;
 
-    assign port_depth[port] = depth;
-    assign port_hint[port]  = hint;
+      logic               port_clk;
+      logic [DEPTH_W-1:0] depth;
+      logic [HINT_W-1:0]  hint;
+
+      aru_clock_gate u_gate (
+        .clk         (group_clk),
+        .enable      (update[i] || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+      );
+
+      always_ff @(posedge port_clk) begin
+        if (!rst_n) begin
+          depth <= '0;
+          hint  <= '0;
+        end else begin
+          depth <= bcast[LSB +: DEPTH_W];
+          hint  <= bcast[LSB + PSTATE_HINT_LSB +: HINT_W];
+        end
+      end
+
+      assign port_depth[PORT] = depth;
+      assign port_hint[PORT]  = hint;
+    end
   end
 
   // --------------------------------------------------------------------------
