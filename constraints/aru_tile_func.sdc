@@ -56,9 +56,14 @@ set_input_delay  {*}$outside -min 0.0       [get_ports core_rst_n]
 
 # Scan
 # The scan enable stays free here, so shift paths are timed and repaired at
-# the core period. Chains and enable cross the spine like the data, so they
-# take the same share.
-set_input_delay  {*}$outside -max $external [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0.0       [get_ports {scan_en scan_in[*]}]
+# the core period. The chains cross the spine like the data, so they take
+# the same share. The enable runs from the block's east edge on the top's
+# own buffer tree, which flat timing of the routed top met with 205 ps to
+# spare at 65%, while inside the tile it reaches every scan flop and 177
+# clock gates. It takes 45% outside.
+set_input_delay  {*}$outside -max $external [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0       [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -max [expr {0.45 * $core_period}] [get_ports scan_en]
+set_input_delay  {*}$outside -min 0.0                          [get_ports scan_en]
 set_output_delay {*}$outside -max $external [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0       [get_ports {scan_out[*]}]
