@@ -19,12 +19,18 @@ module aru_tile_load_copy
   output logic [LANES-1:0][PORT_W-1:0]     retire_port
 );
 
-  localparam int GROUP_PORTS = 8;
-  localparam int PORT_GROUPS = PORTS / GROUP_PORTS;
+  // --------------------------------------------------------------------------
+  // Port state, a clock gate a port behind one for four ports
+  // --------------------------------------------------------------------------
 
-  // --------------------------------------------------------------------------
-  // Port state, one clock gate for eight ports
-  // --------------------------------------------------------------------------
+  // Each port gate opens on its own update bit, since ten reports a cycle
+  // name at most ten ports. It takes its clock from a gate over its group,
+  // so that in cycles without an update to the group no port gate is
+  // clocked either. The group gates sit early in the tree and take their
+  // enables straight from the broadcast pins, so a group holds four ports,
+  // whose update bits need one gate less than eight.
+  localparam int GROUP_PORTS = 4;
+  localparam int PORT_GROUPS = PORTS / GROUP_PORTS;
 
   for (genvar group = 0; group < PORT_GROUPS; group++) begin : g_group
     logic [GROUP_PORTS-1:0] update;
@@ -45,14 +51,22 @@ module aru_tile_load_copy
       localparam int PORT = GROUP_PORTS * group + i;
       localparam int LSB  = PSTATE_W * PORT;
 
+      logic               port_clk;
       logic [DEPTH_W-1:0] depth;
       logic [HINT_W-1:0]  hint;
 
-      always_ff @(posedge group_clk) begin
+      aru_clock_gate u_gate (
+        .clk         (group_clk),
+        .enable      (update[i] || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+      );
+
+      always_ff @(posedge port_clk) begin
         if (!rst_n) begin
           depth <= '0;
           hint  <= '0;
-        end else if (update[i]) begin
+        end else begin
           depth <= bcast[LSB +: DEPTH_W];
           hint  <= bcast[LSB + PSTATE_HINT_LSB +: HINT_W];
         end
