@@ -55,7 +55,15 @@ model = ["sim/fakeram_256x64.sv"]
 # ----------------------------------------------------------------------------
 # The top owns 65% of every path that crosses a tile pin, in both modes. The
 # spine's repeaters drive the inputs, and each output runs to a register of
-# the top.
+# the top. The scan enable is the exception: the top's own buffer tree
+# brings it to the tile pins in under half the period (flat timing of the
+# routed top met 65% with 205 ps to spare), and inside the tile it reaches
+# every scan flop and clock gate, so the top owns 45% of it.
+[[timing.port]]
+name       = "scan_en"
+input_pct  = [0.0, 45.0]
+driver     = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name       = "*"
 input_pct  = [0.0, 65.0]
