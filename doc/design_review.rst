@@ -5,13 +5,14 @@ Bighornet-ARU design review
 1 Method
 ========
 
-The architecture was reviewed before design work by reviewers who had no part
-in it and were given only the requirements and the plan. Each reviewer worked
-concrete cases through the plan step by step and reported a fault only when a
-failing case showed it. The findings are grouped by ordinary operation (O),
-limits, errors and mode changes (L) and budgets (B). A second review, made in
-the same way, found five more cases (S1 to S5). All five held for the plan as
-written, and their fixes stand in the Bighornet-ARU interface specification.
+The architecture was reviewed before design work against the requirements
+and the plan alone. Each case was worked through the plan step by step, and
+a fault was reported only when a failing case showed it. The findings are
+grouped by ordinary operation (O), limits, errors and mode changes (L) and
+budgets (B). Five more cases (S1 to S5) were found later in the same way.
+All five held for the plan as written, and their fixes stand in the
+Bighornet-ARU interface specification. B4 was found by the power check on
+the routed layouts.
 
 A finding is serious where the case breaks the function or a target as
 planned, and moderate where the fault is confined to one rule, mode, setting
@@ -151,25 +152,21 @@ unless the Bighornet-ARU specification is named.
      - power of the three workloads from netlist activity at SS, with the
        share that does not depend on headers reported
    * - B4
-     - The load copy, the in-flight counts and the state of the top were
-       gated in groups of eight ports. Ten reports a cycle name at most ten
-       of the 64 ports, yet a group gate opened in about three cycles of
-       four. The routed tiles with the synthesized top drew 41.32 mW at
-       partial load against 84.79 mW at full load, 48.7% against the limit
-       of 40%.
+     - The load copy and the in-flight counts of a tile were gated in groups
+       of eight ports. Ten reports a cycle name at most ten of the 64 ports,
+       yet a group gate opened in about three cycles of four. The routed
+       block drew 50.4% of its full-load power at partial load and 15.1% at
+       idle, against the limits of 40% and 15%.
      - serious
-     - Each port of the load copy has a clock gate of its own, enabled by
-       its update bit. Each in-flight count has one enabled by the decisions
-       that name its port, and each port of the top's state one enabled by
-       the channels that name it. A report enters only the merge tree of the
-       port that it names. The share of full-load power that does not depend
-       on headers fell from 30.5% to 21.3% for the block.
-     - ``power_ratios_tile`` and ``power_ratios_block`` on the synthesized
-       tile and top of commit 192ea68, wires left out. Partial load fell
-       from 46.4% to 39.0% of full load for tile 0 and from 47.8% to 40.9%
-       for the block, and idle rose from 10.7% to 11.9%. The block still
-       misses by 0.9 points, mostly through the valid bits of the top's
-       retire line, which are clocked in every cycle.
+     - Each port of the load copy has a clock gate enabled by its update
+       bit, behind a gate over four ports, and each in-flight count one
+       enabled by the decisions that name its port, behind a gate over eight
+       ports. Each port of the top's state has a gate enabled by the channels
+       that name it, and a report enters only the merge tree of its port.
+       The trials are listed in section 4.
+     - ``power_ratios_tile`` and ``power_ratios_block`` on the routed
+       layouts of commit 6f2997e: partial load 44.2% (tile 0) and 47.9%
+       (block), idle 15.3% and 17.2%. Both limits are still missed.
    * - S1
      - The candidate pick ignored the valid bits. With only slot 0 valid in
        the minimal class, a hash could pick slots 1 and 3, and a detoured
@@ -225,10 +222,76 @@ unless the Bighornet-ARU specification is named.
 =====================
 
 The bench runs named above belong to the project's testbench. The four-state
-simulation from reset is a short simulation script of the project's, and the
-placed timing of the tile and the global route of the top are runs of the
-flow. Sign-off timing in mode ``shift``, the power of the three workloads and
-the netlist simulation of MBIST and the TAP belong to the later full pass.
-This table records no results, apart from the figures of B4, which the
-power check gave on synthesized netlists. The run records of the project
-give the outcome of each run as it is made.
+simulation from reset, the power check and the netlist simulations of MBIST
+and the TAP are checks of the project's, and the placed timing of the tile
+and the global route of the top are runs of the flow. The run records of the
+project give the outcome of each run.
+
+4 Clock gating trials
+=====================
+
+The gating of B4 was tried in the steps below. Every figure comes from the
+power check (``power_ratios_tile`` and ``power_ratios_block``) on routed and
+extracted layouts of both levels at SS, with the commit of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - Commit
+     - Load copy and in-flight counts of a tile
+     - Tile partial
+     - Tile idle
+     - Block partial
+     - Block idle
+   * - 82ea91a
+     - one gate for eight ports, update muxes (the top's state in groups
+       of eight too, gated a port from 1281c57 on)
+     - 47.8%
+     - 12.9%
+     - 50.4%
+     - 15.1%
+   * - 88b3325
+     - one gate a port, on the root clock
+     - 44.0%
+     - 17.6%
+     - 47.1%
+     - 17.8%
+   * - eec7537
+     - port gates behind gates over eight ports, both
+     - 42.6%
+     - 12.1%
+     - 46.5%
+     - 14.7%
+   * - 4bcc6f2
+     - load copy as in the first row, counts as in the third
+     - 46.2%
+     - 14.1%
+     - 49.2%
+     - 16.6%
+   * - 6f2997e
+     - load copy behind gates over four ports, counts behind gates over
+       eight
+     - 44.2%
+     - 15.3%
+     - 47.9%
+     - 17.2%
+
+With a gate a port on the root clock the 128 gates' clock pins toggle in
+every cycle, and the tile's idle clock power rose from 0.35 to 0.78 mW.
+Behind group gates they are clocked only in cycles that touch their group.
+The layout of eec7537 gave the lowest figures, but its group gates take
+their enables, an OR of eight update bits, straight from the broadcast pins
+early in the tile's tree, and missed setup by 9.8 ps once scan_en had its
+own budget (commit 5eeee12). Groups of four meet
+it (+17.1 ps at sign-off). Between two layouts of the same RTL the clock
+tree alone moved the block's power by up to 1 mW, about one point of the
+ratios, so the last two rows differ by less than that margin.
+
+The top was laid out again with each row. The top's
+own cells and wires take about 38 mW of the block's 112 mW at full load and
+8 mW at idle: its clock tree, the repeaters of the broadcast's port state,
+which the reports keep busy at the full rate in the partial workload, and
+leakage (7.6 mW for the block at idle) do not scale with headers. Gating
+the valid bits of the top's retire line was tried on a separate branch and
+saved less than the clock tree moved between layouts.

@@ -26,6 +26,11 @@ bdf4ea2   final      27,128      +10.9     0.0       +9.5                  0    
 9d769d8   grt        26,696      +2.6      0.0       +10.3      34                71.8%   3,406.0
 9d769d8   route      26,696                                                0     71.8%   3,406.0
 9d769d8   final      26,696      +3.0      0.0       +10.1                 0     71.8%   3,406.0
+6f2997e   place      25,155      +38.3     0.0                                   66.9%
+6f2997e   cts        27,023      +10.8     0.0       +10.0                       70.7%   3,481.2
+6f2997e   grt        27,200      +8.9      0.0       +10.3      50               71.3%   3,509.7
+6f2997e   route      27,200                                               0      71.3%   3,509.7
+6f2997e   final      27,200      +13.6     0.0       +8.9                 0      71.3%   3,509.7
 ========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
 
 The cell count of a placed run leaves out taps and fillers. Commit 9d769d8
@@ -46,6 +51,7 @@ bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mu
 9d769d8   +10.0         +8.6          9.21        0.22%      gatesim, record
 9d769d8   +10.0         +8.6          9.21        0.22%      none (SIGNOFF PASS, RTL of
                                                              5c56cc6)
+6f2997e   +17.1         +8.1          9.01        0.21%      none (SIGNOFF PASS)
 ========  ============  ============  ==========  =========  ==========================
 
 The first run's power and drop come from a run of its own, once the

@@ -38,38 +38,52 @@ never loaded the held error flag of the bus crossing, so it answered with
 the flag of the power-up state. Commit 73316c7 loads the flag for table
 writes too. The layout was not at fault and was not changed for it.
 
-3 Last run
+3 Third run
+===========
+
+The third run read the same layout (commit 9d769d8) with the RTL of commit
+5c56cc6 and signed the tile off (SIGNOFF PASS, 27 checks): setup +10.0 ps
+at SS, hold +8.6 ps at FF, 9.21 mW, drop 0.22%.
+
+4 Last run
 ==========
 
-The last run reads the same layout (commit 9d769d8, unchanged since) with
-the RTL of commit 5c56cc6, and signs the tile off::
+The last run reads the layout of commit 6f2997e, whose RTL gates each port
+of the load copy and each in-flight count behind a group gate, and whose
+constraints give scan_en 45% of the period outside. It ran with
+``--record``, since the cell count, area, wire and power moved, and signs
+the tile off::
 
-  PASS  slack        30 of 30 items passed, 111 s
-  PASS  gatesim      2 of 2 items passed, 613 s
-  PASS  mutants      2 of 2 items passed, 682 s
-  PASS  ir           2 of 2 items passed, 720 s
-  PASS  record       18 of 18 items passed, 0 s
-  SIGNOFF PASS aru_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
-          levels, goals, faults
+  PASS  slack        30 of 30 items passed, 106 s
+  PASS  gatesim      2 of 2 items passed, 609 s
+  PASS  mutants      2 of 2 items passed, 697 s
+  PASS  ir           2 of 2 items passed, 749 s
+  PASS  sdc          20 of 20 items passed, 828 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS aru_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, goals, faults, record
 
 Its main figures are given below.
 
-==============================  ================================
+==============================  ==========================================
 Figure                          Value
-==============================  ================================
-Setup slack, SS                 +10.0 ps (scan_en to an SE pin)
-Hold slack, FF                  +8.6 ps
-Clock arrival, SS (mean)        155 ps, skew 21.6 ps
-Port register skew, SS          11.1 ps (at most 41.7)
-Power, full-load window         9.21 mW
-Static drop                     0.22% (1.37 mV, at most 0.6%)
-Cells, cell area                26,696, 3,406 um2
-Die                             71.06 x 71.01 um
-==============================  ================================
+==============================  ==========================================
+Setup slack, SS                 +17.1 ps (bcast[519] to a load-copy gate)
+Hold slack, FF                  +8.1 ps
+Setup slack, SS, shift mode     +3.23 ns
+Clock arrival, SS (mean)        194 ps, skew 18.0 ps
+Port register skew, SS          10.9 ps (at most 41.7)
+Clock slew at the registers     30.2 ps at TT (at most 60)
+Power, full-load window         9.01 mW
+Static drop                     0.20% on VDD, 0.21% on VSS (at most 0.6%)
+Cells, cell area                27,200, 3,510 um2
+Synthesized cells               23,360
+Die                             72.31 x 72.36 um
+==============================  ==========================================
 
-The rtl check proved 5,719 of the 6,535 compare points and matched the
-other 816 (cost registers of the lanes) over 20,000 random cycles. The DRC
-deck ran on 36 of the die's 64 windows, and 22,977 markers of 11 rules that
-stock blocks also break were not judged. The kit has no LVS deck, so LVS
-traced the GDS's metal to the cells' pins without extracting devices. Flat
-timing across the top is the project's own check and was not run here.
+The rtl check proved most compare points and matched the rest over random
+cycles. The DRC deck ran on a sample of the die's windows, and markers of
+rules that stock blocks also break were not judged. The kit has no LVS
+deck, so LVS traced the GDS's metal to the cells' pins without extracting
+devices. Flat timing across the top is the project's own check and was not
+run here.
