@@ -19,16 +19,16 @@ aru_top,bench_decisions_per_cycle,16
 aru_top,bench_latency_cycles,7
 aru_top,bench_playback_end_ns,5892
 aru_top,bench_playback_start_ns,4643
-aru_top,cell_area_um2,7813.33
-aru_top,core_area_um2,104806
-aru_top,die_area_um2,106210
-aru_top,excepted_endpoints,16942
+aru_top,cell_area_um2,7793.67
+aru_top,core_area_um2,107310
+aru_top,die_area_um2,108730
+aru_top,excepted_endpoints,1340
 aru_top,exceptions,17
-aru_top,hold_slack_ns,0.007525
+aru_top,hold_slack_ns,0.006639
 aru_top,max_delays_ns,10.8333
 aru_top,period_ns,0.8333
-aru_top,power_mw,168.617
-aru_top,setup_slack_ns,0.010971
-aru_top,synth_cells,27105
-aru_top,timed_endpoints,58825
-aru_top,wire_length_um,1.60031e+06
+aru_top,power_mw,165.486
+aru_top,setup_slack_ns,0.031883
+aru_top,synth_cells,27473
+aru_top,timed_endpoints,58993
+aru_top,wire_length_um,1.61686e+06

@@ -29,6 +29,11 @@ c7408ca   final      51,734    +56.7     0.0       +7.1                 0      7
 82ea91a   grt        52,135    -18.9     -52.5     +10.1      3,685              7.5%    7,813.3
 82ea91a   route      52,135                                             0      7.5%    7,813.3
 82ea91a   final      52,135    +2.9      0.0       +7.8                 0      7.5%    7,813.3
+6f2997e   place      46,786    +36.6     0.0                                    5.9%
+6f2997e   cts        49,997    +24.3     0.0       +10.0                        6.3%    6,760.3
+6f2997e   grt        52,387    -25.0     -25.0     +10.0      4,346              7.3%    7,793.7
+6f2997e   route      52,387                                             0      7.3%    7,793.7
+6f2997e   final      52,387    +26.5     0.0       +6.8                 0      7.3%    7,793.7
 ========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
 
 The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
@@ -53,6 +58,8 @@ Layout       Setup (ps)  Hold (ps)  Power (mW)  IR drop    Failed checks
 ===========  ==========  =========  ==========  =========  ====================
 c7408ca      +59.1       +7.9       170.2       18.98%     ir, levels, record
 82ea91a      +11.0       +7.5       168.6       1.60%      levels
+82ea91a      +11.0       +7.5       168.6       1.60%      levels (stale pending row)
+6f2997e      +31.9       +6.6       165.5       1.64%      none (SIGNOFF PASS)
 ===========  ==========  =========  ==========  =========  ====================
 
 Both runs had the clock trunk's net names of commit 115b967, which change

@@ -2,35 +2,44 @@
 
 Bighornet-ARU is the adaptive routing unit of a 64-port dragonfly switch, built in ASAP7 for 1.2 GHz at SS (0.63 V, 100 C). Each of its 16 lanes takes one 32-bit routing header a cycle, reads the destination group's entry from its own copy of the routing table, costs two minimal and two non-minimal candidate ports against queue depth, congestion hints and decisions still in flight, and returns an output port, a path class and a virtual channel seven cycles later. The block has two levels: eight identical hardened tiles (`aru_tile`, two lanes each, with their own copy of the load of all 64 ports) and a top (`aru_top`) with the 16 table SRAMs, the load merge and its 896-bit broadcast, an AHB-Lite slave, MBIST and a test access port. `LANES_PER_TILE` is 2.
 
-![aru_tile, routed](runs/aru_tile/aru_tile_final.png)
+![aru_top, routed](runs/aru_top/aru_top_final.png)
 
-The picture shows the routed tile's power grid (commit 9d769d8).
+The picture shows the routed top without its M8 and M9 power straps, with the eight tiles above and below the spine (layout of commit 6f2997e). The top's global-route congestion map is `runs/aru_top/aru_top_congestion.png` and the routed tile is `runs/aru_tile/aru_tile_final.png`.
 
 ## Status
 
-The design is not signed off. Each figure below names its run and the commit of the netlist it came from.
+Both levels are routed to GDS and signed off by the sign-off command: `aru_tile` and `aru_top` each end SIGNOFF PASS on the layout of commit 6f2997e (RTL of 62a1a0d). Two targets that the command does not judge are missed: the idle and partial-load power ratios. Every figure below comes from that layout, with the run that made it.
+
+RTL freeze: the RTL is frozen at commit 62a1a0d. A later change to `rtl/` needs a reason from a report, a design review finding or a failing test, named in its commit message.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decisions a cycle, full load | at least 16 | 16.0 | bench `workload`, RTL, 8dbb1de |
-| Header to decision | at most 10 cycles | 7 | bench `workload`, RTL, 8dbb1de |
-| Setup at SS, tile | met | +10.0 ps (func) | tile sign-off, 9d769d8 |
-| Hold at FF, tile | met | +8.6 ps | tile sign-off, 9d769d8 |
-| Setup at SS, top | met | +5.9 ps after the clock tree, on estimated wires | top clock tree stage, 24b8114 |
-| Hold at FF, top | met | +10.0 ps after the clock tree, on estimated wires; not yet routed | top clock tree stage, 24b8114 |
-| SLVT share, both levels | at most 28% | 20.1% (placed top, routed tile) | own check `slvt-share`, 578f05b |
-| Clock insertion, port to any flop or SRAM | at most 650 ps | 406.7 ps (trial tree on the placed top, estimate); the designed tree gives 221 ps to the tile pins and 392 to 419 ps to the SRAMs | own check `clock-insertion`, 578f05b; top clock tree stage, 24b8114 |
-| Idle and partial power over full load | at most 15% and 40% | idle 12.7%, partial 48.7% (miss), synthesized top with the eight routed tiles | own check `power_ratios_block`, a8bf1c1 |
-| SRAM enables only on lookup cycles | always | met: 23,680, 5,912 and 0 lookups, each with its enable and no other | own check `sram_enable_duty`, synthesized top, 784a309 |
-| Static IR drop, tile | at most 0.6% | 0.22% | tile sign-off, 9d769d8 |
-| Static IR drop, top | at most 1.8% | not yet measured | |
-| Cells | about 290,000 placed | 26,696 a tile after routing (9d769d8), 49,375 at the top after its clock tree (24b8114): 262,943 | layout runs |
+| Decisions a cycle, full load | at least 16 | 16 | bench `workload`, in both sign-off runs |
+| Header to decision | at most 10 cycles | 7 | bench `workload`, in both sign-off runs |
+| Setup at SS, tile | met | +17.1 ps (shift mode +3.23 ns) | tile sign-off |
+| Hold at FF, tile | met | +8.1 ps | tile sign-off |
+| Setup at SS, top | met | +31.9 ps (shift mode +2.25 ns) | top sign-off |
+| Hold at FF, top | met | +6.6 ps | top sign-off |
+| Flat setup and hold, both levels, SS and FF, both modes | met | setup +19.7 ps (SS, func), hold +8.1 ps (FF) | own check `flat-timing` |
+| SLVT share, both levels | at most 28% | 22.9% of 269,987 cells | own check `slvt-share` |
+| Clock insertion, port to any flop or SRAM | at most 650 ps | 436.1 ps; 249.9 ps to a tile pin (380), 184.2 ps inside a tile (220) | own check `clock-insertion` |
+| Idle power over full load, standard cells | at most 15% | 17.2% for the block, 15.3% for a tile (miss) | own check `power_ratios_block`, `power_ratios_tile` |
+| Partial-load power over full load | at most 40% | 47.9% for the block, 44.2% for a tile (miss) | own check `power_ratios_block`, `power_ratios_tile` |
+| SRAM enables only on lookup cycles | always | met: 23,680, 5,912 and 0 lookups, each with its enable and no other | own check `sram_enable_duty` |
+| Static IR drop, tile | at most 0.6% | 0.20% VDD, 0.21% VSS | tile sign-off |
+| Static IR drop, top | at most 1.8% | 1.62% VDD, 1.64% VSS | top sign-off |
+| Static IR drop, both levels | at most 3% at 1.25 times full load | 1.82% VDD, 1.86% VSS at full load (limit 2.4%) | own check `ir-map` |
+| MBIST and TAP on the final netlists | pass | pass from an unknown start and three random starts | own check `mbist_tap_netlist` |
+| Every chain shifts | pass | 40 chains, 24,913 flops, every bit intact | own check `scan_shift_top` |
+| Cells | about 290,000 placed | 269,987 (8 x 27,200 a tile, 52,387 at the top) | layout runs |
+| Power, full-load window | | 165.5 mW (top with macros), 9.01 mW a tile | both sign-off runs |
+| Die | | 327.4 x 332.1 um, 108,730 um2; tile 72.31 x 72.36 um at 71.3% | layout runs |
 
-The synthesized tile has 22,413 cells (2,167 flops), the synthesized top 27,128 of its own (7,664 flops). Two lanes a tile give the 16 lanes and 16 SRAMs of the specification; one lane gave 13,800 cells a tile and three 33,600 in trial synthesis, with three lanes missing T3 timing.
+The synthesized tile has 23,360 cells (2,167 flops), the synthesized top 27,473 of its own (7,664 flops). The run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures.
 
-Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (11 runs pass on the RTL in Verilator and in the four-state simulator; mutants pass at both levels, 26 of 30 at the top), constraints by level and mode, both levels through placement at 833 ps, the tile through scan, clock tree, routing and GDS, equivalence of the tile's routed and the top's placed netlists with the RTL, and the scan shift of the tile's four chains. The tile's last whole sign-off (layout of 9d769d8) ended OPEN on gatesim alone, which the RTL fix of 73316c7 mends (`signoff --only gatesim` then passes); the whole run was not repeated.
+Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels (frozen), the testbench (11 runs, mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top with bump feed points, routing, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, equivalence of each level's last netlist with the RTL, and CI through detailed routing.
 
-Open: partial-load power is 48.7% of full load against 40%, because the load copies and their clock keep most of their power while depth and hint reports arrive every cycle; the top's routing, GDS and whole sign-off (its scan chains and clock trunk are built); flat timing, clock insertion and IR maps on the routed top; the scan shift, MBIST and TAP simulations of the final top netlist; coverage in CI; RTL freeze. Every open item stands in `signoff/pending` with its figure and cause.
+Open: the idle and partial-load power ratios miss (block 17.2% and 47.9%, tile 15.3% and 44.2%). Per-port clock gating of the tile's load copy and in-flight counts took partial load from 50.4% to 47.9% but the tile's root clock, the top's clock tree, the broadcast's repeaters and leakage do not scale with headers; the trials are in section 4 of `doc/design_review.rst`. Each open item stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
@@ -50,13 +59,14 @@ Open: partial-load power is 48.7% of full load against 40%, because the load cop
 
 ## Building and testing
 
-The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the four tools named in `tools/README.rst`.
+The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the four tools named in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the bench and mutants under the sign-off command at both levels, the layout of both levels at full size, the early sign-off, the floorplan, stage and equivalence checks |
-| `make tile-final` | the tile from RTL to GDS and its routed views |
-| `make top-place` | the top through placement |
+| `bash .ci/run` | the test command: model tests, the bench, coverage and mutants under the sign-off command at both levels, the layout of both levels at full size through detailed routing with the stage checks and sign-off's layout and constraint checks, the floorplan and scan chain check and the equivalence proofs |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the top, the pictures and every own check |
+| `make tile-final`, `make top-final` | each level from RTL to GDS and its routed views |
+| `make checks-timing`, `make checks-sim` | the own checks: flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP and power |
 | `make -f tb/bench.mk bench` | every bench run in Verilator |
 | `make eqcheck-tile`, `make eqcheck-top` | equivalence of each level's last netlist with the RTL |
 
