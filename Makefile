@@ -191,6 +191,35 @@ top-signoff: top-final
 	signoff run signoff/aru_top.toml --out build/signoff/aru_top
 
 # ----------------------------------------------------------------------------
+# Cell counts of the routed levels
+# ----------------------------------------------------------------------------
+# The counts take each cell's function from the SS libraries and each
+# macro's clock pins from its own view.
+NLDM       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+COUNT_LIBS := $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+REPORTS    := $(PROJECT)/build/reports
+
+define count_cells
+	@echo "cell counts of $(1)"
+	@COUNT_LEFS="$(2)" COUNT_LIBS="$(COUNT_LIBS) $(3)" COUNT_DEF=$(4) \
+	  COUNT_REPORT=$(REPORTS)/cell_counts_$(1).rpt \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/count_cells.tcl \
+	  > $(REPORTS)/cell_counts_$(1).log 2>&1 || { tail -n 5 $(REPORTS)/cell_counts_$(1).log; exit 1; }
+endef
+
+.PHONY: cell-counts
+cell-counts: tile-final top-final
+	@mkdir -p $(REPORTS)
+	$(call count_cells,aru_tile,$(CELL_LEF),,$(TILE_FINAL)/aru_tile.def)
+	$(call count_cells,aru_top,$(TOP_LEF),$(TOP_MACROS),$(TOP_FINAL)/aru_top.def)
+	cat $(REPORTS)/cell_counts_aru_tile.rpt $(REPORTS)/cell_counts_aru_top.rpt > $(REPORTS)/cell_counts.rpt
+	@grep -h '^PASS' $(REPORTS)/cell_counts_aru_tile.log $(REPORTS)/cell_counts_aru_top.log
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 CHECK       := python3 flow/check_floorplan.py --lef $(TOP_LEF)
