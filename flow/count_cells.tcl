@@ -419,6 +419,26 @@ if {[llength $tiles] > 0} {
   puts $report ""
 }
 
+# Broadcast repeaters that also load the merge or other logic
+if {[llength $tiles] > 0} {
+  array set shared_kinds {}
+  foreach inst [array names kind] {
+    if {$kind($inst) ne "broadcast"} {
+      continue
+    }
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal] && $kind([$iterm getInst]) ni {broadcast hold macro}} {
+        incr shared_kinds($kind([$iterm getInst]))
+      }
+    }
+  }
+  puts $report "Loads of broadcast repeaters outside the broadcast chains"
+  foreach key [lsort [array names shared_kinds]] {
+    puts $report [format "  %-29s %9d" $key $shared_kinds($key)]
+  }
+  puts $report ""
+}
+
 puts $report "Hold-buffer sinks"
 foreach end [lsort [array names hold_ends]] {
   puts $report [format "  %-29s %9d" $end $hold_ends($end)]
