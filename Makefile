@@ -99,8 +99,20 @@ tile-abstract-final: tile-final
 	$(call corner_view,aru_tile,flow/write_routed_views.tcl,TC,$(TILE_FINAL)/aru_tile_TC.lib,$(TILE_ROUTED),VIEWS_DIR=$(TILE_FINAL))
 	$(call corner_view,aru_tile,flow/write_routed_views.tcl,BC,$(TILE_FINAL)/aru_tile_BC.lib,$(TILE_ROUTED),VIEWS_DIR=$(TILE_FINAL))
 
+# The picture shows the north-west corner of the pin edge at 20 nm a pixel,
+# without supplies, taps and fill. An 8-bit palette keeps it small enough to
+# commit.
+tile-picture-final: PICTURE_RESOLUTION := 0.02
 tile-picture-final: tile-final
-	$(call picture,aru_tile,$(TILE_FINAL)/aru_tile.def,aru_tile_final.png,,M2-M6,$(CELL_LEF))
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEF)" PICTURE_DEF=$(TILE_FINAL)/aru_tile.def \
+	  PICTURE_FILE=$(BUILD)/pictures/aru_tile_final_full.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(OPENROAD) -gui -no_init -threads $(THREADS) flow/aru_tile/layout_picture.tcl \
+	  > $(BUILD)/pictures/aru_tile_final.png.log 2>&1
+	@test -s $(BUILD)/pictures/aru_tile_final_full.png || { cat $(BUILD)/pictures/aru_tile_final.png.log; exit 1; }
+	klayout -zz -rd source=$(BUILD)/pictures/aru_tile_final_full.png \
+	  -rd target=$(BUILD)/pictures/aru_tile_final.png -r flow/palette_picture.py
+	@echo "picture $(BUILD)/pictures/aru_tile_final.png"
 
 # Sign-off takes 10 to 20 minutes and much memory: run nothing large beside it.
 tile-signoff: tile-final

@@ -57,3 +57,14 @@ bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mu
 The first run's power and drop come from a run of its own, once the
 configuration let the testbench build. The records of the clock tree, the
 power grid and sign-off give the causes and fixes.
+
+3 Picture
+=========
+
+The picture ``aru_tile_final.png`` (``make tile-picture-final``) shows the
+north-west corner of the routed tile of commit d8b74d9, whose layout is
+unchanged since 6f2997e, over 19.2 x 12.8 um at 20 nm a pixel with the pin
+edge at the top. Cells are drawn light grey by their M1 shapes, the signal
+wires translucent (M2 red, M3 green, M4 blue, M5 magenta, M6 cyan) and the
+M3 and M5 signal pins yellow, while the supply rails and straps, taps, fill,
+decaps and vias are left out.
