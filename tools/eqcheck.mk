@@ -11,10 +11,10 @@ EQCHECK_PROVE    = python3 $(PROJECT)/tools/eqcheck/prove.py --eqcheck $(EQCHECK
                      --constant scan_en=0 --remove-port scan_out
 
 # Last layout stage of each level, as a make target and its database
-EQCHECK_TILE_FLOW ?= tile-place
-EQCHECK_TILE_DB   ?= $(call orfs_results,aru_tile)/3_place.odb
-EQCHECK_TOP_FLOW  ?= top-place
-EQCHECK_TOP_DB    ?= $(call orfs_results,aru_top)/3_place.odb
+EQUIVALENCE_TILE_FLOW ?= tile-place
+EQUIVALENCE_TILE_DB   ?= $(call orfs_results,aru_tile)/3_place.odb
+EQUIVALENCE_TOP_FLOW  ?= top-place
+EQUIVALENCE_TOP_DB    ?= $(call orfs_results,aru_top)/3_place.odb
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -80,27 +80,27 @@ endef
 # ----------------------------------------------------------------------------
 # An x of the reference may take any value. The lane's reads now stay inside
 # their arrays, so none is left for the netlist to choose.
-EQCHECK_TILE_X   ?= free
-EQCHECK_TILE      = $(EQCHECK_PROVE) --work $(EQCHECK_BUILD)/aru_tile --top aru_tile \
-                      --liberty $(EQCHECK_CELL_LIBS) --clock core_clk --golden-x $(EQCHECK_TILE_X)
-EQCHECK_TILE_BAD  = $(EQCHECK_BUILD)/aru_tile/bad/aru_tile.v
+EQUIVALENCE_TILE_X ?= free
+EQCHECK_TILE        = $(EQCHECK_PROVE) --work $(EQCHECK_BUILD)/aru_tile --top aru_tile \
+                        --liberty $(EQCHECK_CELL_LIBS) --clock core_clk --golden-x $(EQUIVALENCE_TILE_X)
+EQCHECK_TILE_BAD    = $(EQCHECK_BUILD)/aru_tile/bad/aru_tile.v
 
-.PHONY: eqcheck-tile eqcheck-tile-bad eqcheck-tile-reference
-eqcheck-tile-reference: tile-synth
+.PHONY: equivalence-tile equivalence-tile-bad equivalence-tile-reference
+equivalence-tile-reference: tile-synth
 	$(call eqcheck_reference,aru_tile,$(EQCHECK_CELL_LIBS),$(TILE_RTL),)
 	$(call eqcheck_stages,aru_tile,$(TILE_SDC),,$(TILE_RTL))
 
 # The copy with one gate changed must fail, and as a difference.
-eqcheck-tile-bad: eqcheck-tile-reference
+equivalence-tile-bad: equivalence-tile-reference
 	@mkdir -p $(dir $(EQCHECK_TILE_BAD))
 	@sed -f tools/eqcheck/bad_gate.sed $(BUILD)/aru_tile/synth/aru_tile.v > $(EQCHECK_TILE_BAD)
 	@diff $(BUILD)/aru_tile/synth/aru_tile.v $(EQCHECK_TILE_BAD) | grep "^[<>]" || \
 	  { echo "eqcheck aru_tile bad: the sed line matched no gate"; exit 1; }
 	@$(EQCHECK_TILE) --job bad --netlist $(EQCHECK_TILE_BAD) --expect different
 
-eqcheck-tile: $(EQCHECK_TILE_FLOW) eqcheck-tile-bad
+equivalence-tile: $(EQUIVALENCE_TILE_FLOW) equivalence-tile-bad
 	@$(EQCHECK_TILE) --job synth --netlist $(BUILD)/aru_tile/synth/aru_tile.v
-	$(call eqcheck_export,aru_tile,$(EQCHECK_TILE_DB))
+	$(call eqcheck_export,aru_tile,$(EQUIVALENCE_TILE_DB))
 	@$(EQCHECK_TILE) --job layout --netlist $(EQCHECK_BUILD)/aru_tile/layout/aru_tile.v
 
 # ----------------------------------------------------------------------------
@@ -111,18 +111,18 @@ eqcheck-tile: $(EQCHECK_TILE_FLOW) eqcheck-tile-bad
 # whose netlists name the tile by its Liberty view, which the reference
 # cannot share. With three clocks the control rule is off, so glitches and
 # clock-domain crossings are left unchecked here.
-EQCHECK_TOP_X       ?= free
+EQUIVALENCE_TOP_X   ?= free
 EQCHECK_TOP          = $(EQCHECK_PROVE) --work $(EQCHECK_BUILD)/aru_top --top aru_top \
                          --liberty $(EQCHECK_CELL_LIBS) $(EQCHECK_SRAM_LIB) \
-                         --clock core_clk fab_clk tap_tck --control-rule off --golden-x $(EQCHECK_TOP_X)
+                         --clock core_clk fab_clk tap_tck --control-rule off --golden-x $(EQUIVALENCE_TOP_X)
 EQCHECK_TOP_SOURCES  = $(TOP_RTL) $(filter-out $(TOP_RTL),$(TILE_RTL))
 
-.PHONY: eqcheck-top eqcheck-top-reference
-eqcheck-top-reference: top-synth
+.PHONY: equivalence-top equivalence-top-reference
+equivalence-top-reference: top-synth
 	@if [ -z "$(strip $(TOP_RTL))" ]; then echo "eqcheck aru_top: no TOP_RTL"; exit 1; fi
 	$(call eqcheck_reference,aru_top,$(EQCHECK_CELL_LIBS) $(EQCHECK_SRAM_LIB),$(EQCHECK_TOP_SOURCES),aru_tile)
 
-eqcheck-top: $(EQCHECK_TOP_FLOW) eqcheck-top-reference
+equivalence-top: $(EQUIVALENCE_TOP_FLOW) equivalence-top-reference
 	@$(EQCHECK_TOP) --job synth --netlist $(BUILD)/aru_top/synth/aru_top.v
-	$(call eqcheck_export,aru_top,$(EQCHECK_TOP_DB))
+	$(call eqcheck_export,aru_top,$(EQUIVALENCE_TOP_DB))
 	@$(EQCHECK_TOP) --job layout --netlist $(EQCHECK_BUILD)/aru_top/layout/aru_top.v
