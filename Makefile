@@ -264,10 +264,10 @@ floorplan-check-bad:
 # Equivalence and the project's own checks
 # ----------------------------------------------------------------------------
 # Each level is proved at its last layout stage.
-EQCHECK_TILE_FLOW := tile-final
-EQCHECK_TILE_DB   := $(TILE_FINAL)/aru_tile.odb
-EQCHECK_TOP_FLOW  := top-final
-EQCHECK_TOP_DB    := $(TOP_FINAL)/aru_top.odb
+EQUIVALENCE_TILE_FLOW := tile-final
+EQUIVALENCE_TILE_DB   := $(TILE_FINAL)/aru_tile.odb
+EQUIVALENCE_TOP_FLOW  := top-final
+EQUIVALENCE_TOP_DB    := $(TOP_FINAL)/aru_top.odb
 
 include tools/eqcheck.mk
 include checks/checks.mk

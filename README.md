@@ -68,6 +68,6 @@ The project needs the installed `signoff` command (the sign-off; only SIGNOFF PA
 | `make tile-final`, `make top-final` | each level from RTL to GDS and its routed views |
 | `make checks-timing`, `make checks-sim` | the own checks: flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP and power |
 | `make -f tb/bench.mk bench` | every bench run in Verilator |
-| `make eqcheck-tile`, `make eqcheck-top` | equivalence of each level's last netlist with the RTL |
+| `make equivalence-tile`, `make equivalence-top` | equivalence of each level's last netlist with the RTL |
 
 `build/` holds every output and is never committed.
