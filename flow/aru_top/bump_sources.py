@@ -35,6 +35,37 @@ def die_and_straps(path, layer):
     return die, straps
 
 
+def feed_points(def_file, pitch, pad, layer):
+    """The bumps as (net, x, y) and each net's feed points as (x, y)."""
+    die, straps = die_and_straps(def_file, layer)
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    columns = int(width // pitch)
+    rows = int(height // pitch)
+    first_x = die[0] + (width - (columns - 1) * pitch) / 2
+    first_y = die[1] + (height - (rows - 1) * pitch) / 2
+    reach = pad / 2
+
+    bumps = []
+    points = {"VDD": [], "VSS": []}
+    for column in range(columns):
+        x = first_x + column * pitch
+        for row in range(rows):
+            y = first_y + row * pitch
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            bumps.append((net, x, y))
+            under = [(centre, width) for centre, width in straps[net]
+                     if abs(centre - x) + width / 2 <= reach]
+            if not under:
+                sys.exit(f"bump_sources: no {layer} strap of {net} under the bump at ({x:.1f}, {y:.1f})")
+            for centre, width in under:
+                across = (0.0,) if width < 4.0 else (-width / 2 + 1.0, 0.0, width / 2 - 1.0)
+                for step in across:
+                    for offset in (-reach + 2.0, 0.0, reach - 2.0):
+                        points[net].append((centre + step, y + offset))
+    return die, bumps, points
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -43,31 +74,7 @@ def main():
     parser.add_argument("--layer", default="M9")
     options = parser.parse_args()
 
-    die, straps = die_and_straps(options.def_file, options.layer)
-    width = die[2] - die[0]
-    height = die[3] - die[1]
-    columns = int(width // options.pitch)
-    rows = int(height // options.pitch)
-    first_x = die[0] + (width - (columns - 1) * options.pitch) / 2
-    first_y = die[1] + (height - (rows - 1) * options.pitch) / 2
-    reach = options.pad / 2
-
-    points = {"VDD": [], "VSS": []}
-    for column in range(columns):
-        x = first_x + column * options.pitch
-        for row in range(rows):
-            y = first_y + row * options.pitch
-            net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            under = [(centre, width) for centre, width in straps[net]
-                     if abs(centre - x) + width / 2 <= reach]
-            if not under:
-                sys.exit(f"bump_sources: no {options.layer} strap of {net} under the bump at ({x:.1f}, {y:.1f})")
-            for centre, width in under:
-                across = (0.0,) if width < 4.0 else (-width / 2 + 1.0, 0.0, width / 2 - 1.0)
-                for step in across:
-                    for offset in (-reach + 2.0, 0.0, reach - 2.0):
-                        points[net].append((centre + step, y + offset))
-
+    _, _, points = feed_points(options.def_file, options.pitch, options.pad, options.layer)
     for net in ("VDD", "VSS"):
         entries = ", ".join(f'["{options.layer}", {x:.3f}, {y:.3f}]' for x, y in points[net])
         print(f"sources.{net} = [{entries}]")
