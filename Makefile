@@ -274,6 +274,46 @@ include checks/checks.mk
 include tools/checks.mk
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+include tools/handoff.mk
+
+HANDOFF_BAD       := $(BUILD)/handoff_bad
+HANDOFF_GDS_CHECK := python3 flow/handoff.py gds --top-cell aru_top --tile $(TILE_FINAL)/aru_tile.gds \
+                       --tile-cell aru_tile --count 8
+
+# The merge check must pass a top of eight whole tiles and fail each faulty
+# copy for its own fault. The manifest must refuse a missing and an
+# unlisted file, and the settings a variable that the layout never sets.
+.PHONY: handoff-check-bad
+handoff-check-bad: tile-final
+	@rm -rf $(HANDOFF_BAD)
+	@python3 tests/cases/handoff_bad/make_cases.py --tile $(TILE_FINAL)/aru_tile.gds --out $(HANDOFF_BAD)
+	@$(HANDOFF_GDS_CHECK) --top $(HANDOFF_BAD)/good.gds
+	@for case in "few:places aru_tile 7 times" "renamed:holds no cell aru_tile" "hollow:in its shapes by layer"; do \
+	   if $(HANDOFF_GDS_CHECK) --top $(HANDOFF_BAD)/$${case%%:*}.gds > $(HANDOFF_BAD)/$${case%%:*}.txt 2>&1; then \
+	     echo "hand-off check passed the faulty top $${case%%:*}.gds"; exit 1; fi; \
+	   grep -q "$${case#*:}" $(HANDOFF_BAD)/$${case%%:*}.txt || \
+	     { cat $(HANDOFF_BAD)/$${case%%:*}.txt; echo "hand-off check missed the fault of $${case%%:*}.gds"; exit 1; }; \
+	 done
+	@mkdir -p $(HANDOFF_BAD)/folder
+	@echo listed > $(HANDOFF_BAD)/folder/listed.txt
+	@echo unlisted > $(HANDOFF_BAD)/folder/unlisted.txt
+	@echo "0 of 0" > $(HANDOFF_BAD)/feed_points_off.txt
+	@! python3 flow/handoff.py manifest --folder $(HANDOFF_BAD)/folder --design bad --commit none \
+	     --feed-summary $(HANDOFF_BAD)/feed_points_off.txt --row "listed.txt|bad|none" \
+	     > $(HANDOFF_BAD)/unlisted.txt 2>&1 && grep -q "not in the manifest" $(HANDOFF_BAD)/unlisted.txt
+	@rm $(HANDOFF_BAD)/folder/unlisted.txt
+	@! python3 flow/handoff.py manifest --folder $(HANDOFF_BAD)/folder --design bad --commit none \
+	     --feed-summary $(HANDOFF_BAD)/feed_points_off.txt --row "listed.txt|bad|none" --row "missing.txt|bad|none" \
+	     > $(HANDOFF_BAD)/missing.txt 2>&1 && grep -q "missing or empty" $(HANDOFF_BAD)/missing.txt
+	@echo 'add_pdn_stripe -width $$::env(UNSET_STRAP)' > $(HANDOFF_BAD)/pdn.tcl
+	@! python3 flow/handoff.py settings --script $(HANDOFF_BAD)/pdn.tcl --config flow/aru_top/config.mk \
+	     --out $(HANDOFF_BAD)/settings.txt > $(HANDOFF_BAD)/settings.log 2>&1 && \
+	   grep -q "does not set" $(HANDOFF_BAD)/settings.log
+	@echo "hand-off checks fail every bad case, as they must"
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Each level is built to GDS and signed off in turn, the tile first because

@@ -53,7 +53,7 @@ Open: the idle and partial-load power ratios miss (block 17.2% and 47.9%, tile 1
 | `flow/` | layout settings and hook scripts of both levels, the floorplan and stage checks |
 | `checks/` | the project's own checks across the hierarchy and on the netlists |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface specification, integration notes, design review |
+| `doc/` | specification, interface specification, integration notes, design review, hand-off note |
 | `runs/` | the run table and records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; its README gives their versions and which tool runs each step |
 
@@ -69,5 +69,6 @@ The project needs the installed `signoff` command (the sign-off; only SIGNOFF PA
 | `make checks-timing`, `make checks-sim` | the own checks: flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP and power |
 | `make -f tb/bench.mk bench` | every bench run in Verilator |
 | `make equivalence-tile`, `make equivalence-top` | equivalence of each level's last netlist with the RTL |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with its `MANIFEST` (`doc/handoff.rst`) |
 
 `build/` holds every output and is never committed.
