@@ -23,6 +23,9 @@ ASAP7 at 1.2 GHz, built as eight hardened decision tiles and a top level with
        MBIST, scan and the hand-off views
    * - `Bighornet-ARU design review <design_review.html>`_
      - the faults found in the plan, with their fixes and covering tests
+   * - `Bighornet-ARU hand-off note <handoff.html>`_
+     - final figures, pins, clocks, budgets, power, resets and scan for
+       integration, the hand-off views and the open risks
 
 Each document builds to an HTML page of the same name, and the links above
 hold when the pages stand in one folder.

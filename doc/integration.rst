@@ -257,8 +257,9 @@ faster than in that mode.
 8 Hand-off views
 ================
 
-The Makefile builds the views below from a clean checkout. The SRAM views are
-those of the kit (``fakeram_256x64`` under ``$FLOW_HOME/platforms/asap7``),
+The Makefile builds the views below from a clean checkout (``make
+handoff``), and the Bighornet-ARU hand-off note (section 4) lists their files
+and the manifest. The SRAM views are those of the kit (``fakeram_256x64`` under ``$FLOW_HOME/platforms/asap7``),
 which the project refers to and does not copy.
 
 .. list-table::
@@ -277,17 +278,19 @@ which the project refers to and does not copy.
        for the tile) and the power pins
    * - Liberty
      - ``aru_top``, ``aru_tile``
-     - timing views at SS and FF for both modes
+     - timing views at SS, TT and FF, from the functional constraints
    * - Netlist
      - ``aru_top``, ``aru_tile``
-     - Verilog after routing, with the scan chains stitched
+     - Verilog after routing, with the scan chains stitched, without and
+       with the physical cells
    * - SPEF
      - ``aru_top``, ``aru_tile``
-     - extracted parasitics at each corner
+     - extracted parasitics, one file for every corner, since the kit has
+       one set of extraction rules
    * - SDC
      - ``aru_top``, ``aru_tile``
-     - constraints of modes ``func`` and ``shift``, with the port budgets of
-       section 3
+     - constraints of modes ``func`` and ``shift`` at each corner, with the
+       port budgets of section 3
 
 The SRAM has a typical timing view only. The SRAM arcs in the timing views of
 the block are derated from it (Bighornet-ARU specification, section 3), and

@@ -1,0 +1,463 @@
+===========================
+Bighornet-ARU hand-off note
+===========================
+
+1 Block
+=======
+
+Bighornet-ARU is handed over as one hardened block, ``aru_top``, of 327.4 x
+332.1 um in ASAP7. It contains eight placements of the hardened tile
+``aru_tile`` (72.31 x 72.36 um), which stand in two rows around a spine, and
+16 table SRAMs (``fakeram_256x64``) in two bands of the spine. Signals are
+routed on M1 to M7, and M8 and M9 carry power only. Both levels end SIGNOFF
+PASS in the sign-off command on the layout of commit 6f2997e (RTL frozen at
+commit 62a1a0d). Two targets that the project measures itself are missed,
+the idle and partial-load power ratios (section 5).
+
+The ports, registers and cycle rules are defined in the Bighornet-ARU
+interface specification, and the hook-up of clocks, resets, software, MBIST
+and scan in the Bighornet-ARU integration notes. This note gives the final
+figures, what integration needs from the layout, and the open risks.
+
+2 Final figures
+===============
+
+The figures of the signed-off layout are listed below. Each row names the
+run that measured it and the commit of the layout that it ran on. The
+project's own checks are named by the key under which ``signoff/pending``
+lists a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 30 16 10
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+     - Layout
+   * - Setup slack at SS, tile
+     - met
+     - +17.1 ps (shift mode +3.23 ns)
+     - tile sign-off
+     - 6f2997e
+   * - Hold slack at FF, tile
+     - met
+     - +8.1 ps
+     - tile sign-off
+     - 6f2997e
+   * - Setup slack at SS, top
+     - met
+     - +31.9 ps (shift mode +2.25 ns)
+     - top sign-off
+     - 6f2997e
+   * - Hold slack at FF, top
+     - met
+     - +6.6 ps
+     - top sign-off
+     - 6f2997e
+   * - Flat timing across both levels, SS and FF, both modes
+     - met
+     - setup +19.7 ps (SS, func), hold +8.1 ps (FF)
+     - ``flat_timing``
+     - 6f2997e
+   * - Clock insertion, ``core_clk`` port to any flop or SRAM
+     - 650 ps
+     - 436.1 ps, of which 249.9 ps to a tile pin and 184.2 ps inside a tile
+     - ``clock_insertion``
+     - 6f2997e
+   * - SLVT share of all cells
+     - 28%
+     - 22.9% of 269,987 cells
+     - ``slvt_share``
+     - 6f2997e
+   * - Idle over full-load standard-cell power
+     - 15%
+     - 17.2% for the block, 15.3% for a tile (missed)
+     - ``power_ratios_block``, ``power_ratios_tile``
+     - 6f2997e
+   * - Partial over full-load standard-cell power
+     - 40%
+     - 47.9% for the block, 44.2% for a tile (missed)
+     - ``power_ratios_block``, ``power_ratios_tile``
+     - 6f2997e
+   * - SRAM enables only on lookup cycles
+     - always
+     - met in all three workloads
+     - ``sram_enable_duty``
+     - 6f2997e
+   * - Static drop at full load, tile
+     - 0.6%
+     - 0.20% VDD, 0.21% VSS
+     - tile sign-off
+     - 6f2997e
+   * - Static drop at full load, top
+     - 1.8%
+     - 1.62% VDD, 1.64% VSS
+     - top sign-off
+     - 6f2997e
+   * - Static drop at full load, both levels
+     - 2.4%
+     - 1.82% VDD, 1.86% VSS
+     - ``ir_map_VDD``, ``ir_map_VSS``
+     - 6f2997e
+   * - MBIST and TAP on the final netlists
+     - pass
+     - pass from an unknown start and three random starts
+     - ``mbist_tap_netlist``
+     - 6f2997e
+   * - Scan shift through every chain
+     - pass
+     - 40 chains, 24,913 flops, every bit intact
+     - ``scan_shift_top``
+     - 6f2997e
+   * - Power of the full-load window
+     -
+     - 165.5 mW for the top with its macros, 9.01 mW a tile
+     - both sign-off runs
+     - 6f2997e
+   * - Placed cells
+     -
+     - 269,987 (27,200 a tile, 52,387 at the top)
+     - layout runs
+     - 6f2997e
+
+The tile sign-off is the last run of the aru_tile sign-off record (section
+4) and the top sign-off the signed-off run of the aru_top sign-off record
+(section 3). The static drop limits are the levels' shares of the
+specification's 3% at 1.25 times full-load power (section 3.4).
+
+3 Integration
+=============
+
+3.1 Pins
+--------
+
+Every signal pin of the block lies on the edge of its interface, on the
+layers listed below. Each input is registered at its port and each output
+comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Edge
+     - Layers
+     - Ports and order
+   * - west
+     - M4, M6
+     - ``hdr_*`` and ``dec_*``, lane by lane within the spine: lanes 0 to 7
+       in the upper half from the top down, lanes 8 to 15 in the lower half,
+       each lane's header, valid, ready, decision and valid together
+   * - south
+     - M5, M7
+     - ``dep_*`` and ``hint_*``, channel by channel, centred on the die
+       under the middle channel
+   * - north
+     - M7
+     - ``core_rst_n`` and ``core_clk`` at the middle of the edge
+   * - east
+     - M4, M6
+     - AHB-Lite, ``fab_clk``, ``fab_rst_n``, TAP and scan, within the spine
+   * - top face
+     - M9
+     - ``VDD`` and ``VSS``, as the M9 straps (section 3.4)
+
+The pins of one run alternate between the edge's layers, each on a track of
+its layer. The block's LEF gives every pin shape. No chip signal may be
+routed over the block, because M8 and M9 are filled with its straps.
+
+3.2 Clocks
+----------
+
+The clock ports and their arrival at the block's registers at SS are listed
+below. The chip should clock the registers that talk to the block so that
+they see the edge at about the block's mean register arrival, because the
+port budgets of section 3.3 count from that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 22 34
+
+   * - Clock
+     - Edge
+     - Period, func and shift
+     - Mean register arrival
+     - Insertion, port to any sink
+   * - ``core_clk``
+     - north
+     - 833.3 ps and 10 ns
+     - 360 ps (top sign-off)
+     - 436.1 ps to any flop or SRAM, tiles included (limit 650 ps)
+   * - ``fab_clk``
+     - east
+     - 2.5 ns and 10 ns
+     - 132 ps (top sign-off)
+     - 136.9 ps (latency report of the top's SS view)
+   * - ``tap_tck``
+     - east
+     - 20 ns and 10 ns
+     - not measured
+     - 168.2 ps, and 179.2 ps for the falling edge (latency report of the
+       top's SS view)
+
+The latency reports were written with the top's views by the hand-off run
+of commit c0420f9, whose layout inputs are those of commit 6f2997e. The three clocks are asynchronous to each
+other, and every crossing lies inside the block.
+
+The Liberty views count their port arcs from the clock edge at the clock
+ports of their own level, that is at the tile's ``core_clk`` pin for the
+tile and at the block's three clock ports for the top. Each view is written
+with the level's clock tree propagated and with no latency at the port, so
+the level's own insertion lies inside its arcs. The tile's tree takes 141.6
+to 187.6 ps at SS behind its pin. Integration must therefore time the block
+with its clocks propagated up to the block's clock ports and add no latency
+for the inside, as the top's constraints and the layout time the tiles.
+
+3.3 Port budgets
+----------------
+
+The delays that the chip may use outside the block are listed below, in the
+functional mode and in scan shift. Each is counted from the clock edge at
+the block's mean register arrival. The header, decision, depth, hint and
+AHB-Lite budgets are the specification's, the others the project's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 21 21
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+   * - ``hdr_valid``, ``hdr_data``, ``core_rst_n`` in
+     - core_clk
+     - 375 ps
+     - 5 ns
+   * - ``hdr_ready``, ``dec_valid``, ``dec_data`` out
+     - core_clk
+     - 415 ps
+     - 5 ns
+   * - ``dep_*``, ``hint_*`` in
+     - core_clk
+     - 335 ps
+     - 5 ns
+   * - ``ahb_*`` and ``fab_rst_n`` in, ``ahb_*`` out
+     - fab_clk
+     - 1.25 ns
+     - 5 ns
+   * - ``tap_tms``, ``tap_tdi``, ``tap_trst_n`` in
+     - tap_tck
+     - 10 ns
+     - 5 ns
+   * - ``tap_tdo`` out
+     - tap_tck
+     - 5 ns
+     - 2.5 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - core_clk, and fab_clk for chain 39
+     - 83.3 ps, and 250 ps against fab_clk
+     - 5 ns
+
+The constraint files in the hand-off state these budgets with the
+reference pin of each clock resolved at each corner (section 4).
+
+3.4 Power
+---------
+
+The block is fed from a bump array over its whole outline. The bumps stand
+on a 50 um grid centred on the die, 6 by 6, with VDD where the column and
+row numbers add up to an even number and VSS elsewhere, each with a 20 um
+pad. M8 and M9 are filled with 2 um straps 1 um apart, VDD and VSS
+alternating, so each rail holds a third of each layer and every pad lands on
+three straps of its rail. M7 straps of 0.544 um, a pair every 10.8 um, cross
+the whole die and join the tiles' M6 straps. The power grid scripts of both
+levels and the settings that they read come with the hand-off.
+
+The static drop is shared between the levels as below. The shares add up to
+2.4% at full-load power, which is the specification's 3% at 1.25 times that
+power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Share
+     - Measured at full load
+   * - ``aru_top``, bumps to the tile pins and cells
+     - 1.8%
+     - 1.62% VDD, 1.64% VSS
+   * - ``aru_tile``, M6 pins to cells
+     - 0.6%
+     - 0.20% VDD, 0.21% VSS
+   * - Both, added on the drop maps
+     - 2.4%
+     - 1.82% VDD, 1.86% VSS
+
+The top's drop was solved with each rail fed at three points along each of
+its M9 straps under each of its pads. A chip grid that feeds the block
+elsewhere, or with fewer bumps, must be analysed again.
+
+3.5 Resets, scan and TAP
+------------------------
+
+Each reset is active low, synchronous to its own clock and has no
+synchronizer, so the chip must drive it from a register of that clock. The
+minimum lengths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum
+     - What it must cover
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - the three-stage reset tree to the tiles and the three ``fab_clk``
+       edges that the fabric side needs to see the reset
+   * - ``fab_rst_n``
+     - 4 ``fab_clk`` cycles
+     - the fall of the request and of the acknowledge through both
+       synchronizers
+   * - ``tap_trst_n``
+     - 2 ``tap_tck`` cycles
+     - the TAP's Test-Logic-Reset and the clearing of the MBIST request
+
+The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
+Chains 0 to 31 lie in the tiles (four a tile), 32 to 38 in the top's core
+domain and 39 in its fabric domain. The longest holds 1,057 flops, and the
+chain reports of the hand-off give each chain's length and its first and
+last flop. In shift ``scan_en`` is 1 and all three clocks run at 100 MHz,
+and in functional operation ``scan_en`` must be 0. The TAP is not on a
+chain. It reads IDCODE 0x1A4B1001 and starts MBIST and reads its result as
+the integration notes give (section 6).
+
+4 Hand-off views
+================
+
+``make handoff`` builds the views below into ``build/handoff`` from the
+routed layouts, and builds the layouts first where they are missing. It
+writes ``build/handoff/MANIFEST``, which names for each file the make
+target and the script that made it, and its sha256. None of the views is
+committed. The folders are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Folder
+     - Files
+     - Content
+   * - ``gds``
+     - ``aru_top.gds``, ``aru_tile.gds``
+     - the layouts, the top with the tile's cell merged in and placed eight
+       times, which the target checks against the tile's own GDS
+   * - ``lef``
+     - ``aru_top.lef``, ``aru_tile.lef``
+     - abstracts with every pin, the power pins on M9 (top) and M6 (tile),
+       and each used layer blocked over the die
+   * - ``lib``
+     - ``aru_top_CORNER.lib``, ``aru_tile_CORNER.lib``, latency reports
+     - timing views at WC, TC and BC, which are SS (0.63 V, 100 C), TT (0.70
+       V, 25 C) and FF (0.77 V, 0 C), one corner a session, from the
+       functional constraints without driving cells
+   * - ``netlist``
+     - ``aru_top.v``, ``aru_tile.v``, and each ``_physical.v``
+     - routed netlists with the scan chains stitched, without and with the
+       fill, tap and decap cells
+   * - ``spef``
+     - ``aru_top.spef``, ``aru_tile.spef``
+     - extracted parasitics, one file a level for all three corners
+   * - ``sdc``
+     - ``LEVEL_MODE_CORNER.sdc``, and in ``sdc/source`` the files that they
+       were read from
+     - constraints of ``func`` and ``shift`` at each corner, and the
+       committed constraint files with the reasons of their exceptions
+   * - ``power``
+     - ``aru_top_pdn.tcl``, ``aru_tile_pdn.tcl``, ``aru_top_pdn_settings.txt``,
+       ``aru_top_bumps.txt``, ``aru_top_feed_points.txt``
+     - power grid scripts, the strap settings that the top's script reads,
+       the bump array of the present die, and the feed points of the top's
+       static drop in sign-off
+   * - ``scan``
+     - ``aru_top_chains.rpt``, ``aru_tile_chains.rpt``
+     - the scan chains of each level
+
+The kit has one set of extraction rules, so one SPEF of each level serves
+every corner, as it does in sign-off. The SPEF is extracted from the final
+DEF with the kit's rules and the platform's via resistances, as sign-off
+extracts it, and the tile's equals the file that the tile's sign-off timed.
+Each SDC is a sign-off constraint file of its mode, read on the routed and
+extracted layout with that corner's libraries. The port budgets count from
+the register nearest the mean clock arrival, which differs between corners,
+so each file names its corner's reference pin and needs no helper script.
+Where two registers lie equally near the mean, a file can name another one
+than sign-off did. At SS the tile's mean arrival was 194.01 ps here and
+194.03 ps in sign-off, and the two registers differ by 0.02 ps. The SRAM's
+views are the kit's and are not copied.
+
+5 Open risks
+============
+
+The risks below remain open at hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Risk
+     - State
+   * - SRAM model
+     - The table SRAM has a typical timing view only. Its arcs are derated
+       by 10% each way at every corner, and its power is what its Liberty
+       states, so the SRAM paths, the block's power and the static drop are
+       estimates.
+   * - LVS
+     - The kit has no LVS deck. Sign-off held each cell's layout to its
+       library's and traced the metal and vias of the GDS to every pin,
+       supplies and wells included, without extracting devices. The top's
+       run took the tiles from their own run and did not look inside them.
+   * - DRC
+     - The kit has no sign-off DRC deck. Sign-off ran the flow's deck on 36
+       windows of 10 um or a fifth of the die's windows, whichever is more,
+       and did not judge markers of rules that stock blocks also break. The
+       rest of the die is unchecked.
+   * - Power ratios
+     - ``power_ratios_block``: idle 17.2% and partial load 47.9% of full
+       load (111.63, 53.43 and 19.25 mW), against 15% and 40%.
+       ``power_ratios_tiles``: idle 15.4% and partial 44.6% for all eight
+       tiles. ``power_ratios_tile``: idle 15.3% and partial 44.2% for tile
+       0. The top's clock tree, the broadcast's repeaters and leakage do
+       not scale with headers.
+   * - Global-route estimate
+     - ``flow_aru_top_5_1_grt_setup_wns_ps_WC``: -25.0 ps on global-route
+       estimates along the broadcast to tile 7. The routed and extracted
+       top meets +26.5 ps at its final stage and +31.9 ps in sign-off.
+   * - Feed points of the static drop
+     - The 324 feed points in the top's sign-off configuration were written
+       from the final DEF of an earlier die (322.4 x 329.4 um, layout of
+       commit 82ea91a). The die has since grown to 327.4 x 332.1 um, which
+       moves the bump array 2.5 um east and 1.35 um north. On the present
+       die the bump rule therefore gives none of the points that sign-off
+       used, and 18 VDD points lie just outside their pads. The top's drop
+       figures of section 2 rest on the old points. The hand-off gives both
+       the points that sign-off used and the bump array of the present die,
+       and the MANIFEST counts the difference.
+   * - Liberty views
+     - The views of both levels are timed on the layout tool's own
+       extraction, which gives the tile 9% more wire capacitance than
+       sign-off's. On that extraction the tile's final stage reports +13.6
+       ps of setup at SS and +8.9 ps of hold at FF, against +17.1 and +8.1
+       ps in sign-off, and the top's +26.5 and +6.8 ps against +31.9 and
+       +6.6 ps. Hold read from the views can thus be about 1 ps better than
+       sign-off's, and flat timing on sign-off's parasitics stays the
+       reference. The top's views also leave out its exceptions between
+       clocks.
+   * - Not checked
+     - Antenna rules (the kit has none), current density (no limits in the
+       kit), metal fill and density (the GDS has no metal fill), the shift
+       mode in equivalence (``scan_en`` is held at 0 there), and glitches
+       and crossings in the top's equivalence proof, which are left to the
+       crossing check of sign-off.
