@@ -105,7 +105,6 @@ handoff-constraints: handoff-parasitics
 # Views: file in the hand-off, its source, make target, script
 # ----------------------------------------------------------------------------
 FLOW_GDS_MERGE := $$FLOW_HOME/util/def2stream.py
-FLOW_FINAL     := $$FLOW_HOME/scripts/final_report.tcl
 
 HANDOFF_COPIES := \
   gds/aru_tile.gds|$(TILE_FINAL)/aru_tile.gds|tile-final|$(FLOW_GDS_MERGE) \
