@@ -376,11 +376,11 @@ committed. The folders are listed below.
      - constraints of ``func`` and ``shift`` at each corner, and the
        committed constraint files with the reasons of their exceptions
    * - ``power``
-     - ``aru_top_pdn.tcl``, ``aru_tile_pdn.tcl``, ``aru_top_pdn_settings.txt``,
-       ``aru_top_bumps.txt``, ``aru_top_feed_points.txt``
-     - power grid scripts, the strap settings that the top's script reads,
-       the bump array of the present die, and the feed points of the top's
-       static drop in sign-off
+     - ``LEVEL_pdn.tcl``, ``LEVEL_pdn_settings.txt``, ``aru_top_bumps.txt``,
+       ``aru_top_feed_points.txt``
+     - power grid scripts and the layout settings that they read (the top's
+       strap width and gap), the bump array of the present die, and the feed
+       points of the top's static drop in sign-off
    * - ``scan``
      - ``aru_top_chains.rpt``, ``aru_tile_chains.rpt``
      - the scan chains of each level

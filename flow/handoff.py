@@ -112,9 +112,11 @@ def settings(options):
             fail(f"{options.script} reads {name}, which {options.config} does not set")
         lines.append(f"{name} = {match.group(1)}")
     with open(options.out, "w") as handle:
-        handle.write(f"# Settings that {os.path.basename(options.script)} reads, "
-                     f"from {options.config}\n")
-        handle.write("\n".join(lines) + ("\n" if lines else ""))
+        if lines:
+            handle.write(f"# Settings that {os.path.basename(options.script)} reads, from {options.config}\n")
+            handle.write("\n".join(lines) + "\n")
+        else:
+            handle.write(f"# {os.path.basename(options.script)} reads no setting of {options.config}\n")
     print(f"handoff: {len(lines)} settings of {options.script}")
 
 
