@@ -129,6 +129,7 @@ handoff_sdc_rows = $(foreach mode,$(call handoff_modes,$(1)),$(foreach corner,$(
   sdc/source/$(notdir $(file))|$(file)|handoff|$(file))))
 
 HANDOFF_WRITTEN := \
+  power/aru_tile_pdn_settings.txt|handoff|flow/handoff.py \
   power/aru_top_pdn_settings.txt|handoff|flow/handoff.py \
   power/aru_top_bumps.txt|handoff|flow/handoff.py \
   power/aru_top_feed_points.txt|handoff|flow/handoff.py
@@ -149,10 +150,8 @@ handoff: tile-final tile-abstract-final top-final top-abstract-final handoff-net
 	   cp $(call copy_source,$(row)) $(HANDOFF)/$(call copy_file,$(row)) || exit 1;)
 	$(HANDOFF_PY) gds --top $(HANDOFF)/gds/aru_top.gds --top-cell aru_top \
 	  --tile $(HANDOFF)/gds/aru_tile.gds --tile-cell aru_tile --count 8
-	$(HANDOFF_PY) settings --script flow/aru_top/pdn.tcl --config flow/aru_top/config.mk \
-	  --out $(HANDOFF)/power/aru_top_pdn_settings.txt
-	@test -z "$$(grep -o '$$::env([A-Z_]*)' flow/aru_tile/pdn.tcl)" || \
-	  { echo "handoff: flow/aru_tile/pdn.tcl reads settings that the hand-off leaves out"; exit 1; }
+	$(foreach level,tile top,$(HANDOFF_PY) settings --script flow/aru_$(level)/pdn.tcl \
+	  --config flow/aru_$(level)/config.mk --out $(HANDOFF)/power/aru_$(level)_pdn_settings.txt$(newline))
 	$(HANDOFF_PY) bumps --config signoff/aru_top.toml --def $(TOP_FINAL)/aru_top.def \
 	  --bumps $(HANDOFF)/power/aru_top_bumps.txt --points $(HANDOFF)/power/aru_top_feed_points.txt \
 	  --summary $(HANDOFF_WORK)/feed_points_off.txt
