@@ -284,9 +284,10 @@ HANDOFF_GDS_CHECK := python3 flow/handoff.py gds --top-cell aru_top --tile $(TIL
 
 # The merge check must pass a top of eight whole tiles and fail each faulty
 # copy for its own fault. The manifest must refuse a missing and an
-# unlisted file, and the settings a variable that the layout never sets.
+# unlisted file, the settings a variable that the layout never sets, and
+# the feed-point check the points written for an earlier, smaller die.
 .PHONY: handoff-check-bad
-handoff-check-bad: tile-final
+handoff-check-bad: tile-final top-final
 	@rm -rf $(HANDOFF_BAD)
 	@python3 tests/cases/handoff_bad/make_cases.py --tile $(TILE_FINAL)/aru_tile.gds --out $(HANDOFF_BAD)
 	@$(HANDOFF_GDS_CHECK) --top $(HANDOFF_BAD)/good.gds
@@ -311,6 +312,10 @@ handoff-check-bad: tile-final
 	@! python3 flow/handoff.py settings --script $(HANDOFF_BAD)/pdn.tcl --config flow/aru_top/config.mk \
 	     --out $(HANDOFF_BAD)/settings.txt > $(HANDOFF_BAD)/settings.log 2>&1 && \
 	   grep -q "does not set" $(HANDOFF_BAD)/settings.log
+	@! python3 flow/handoff.py bumps --config tests/cases/handoff_bad/stale_sources.toml \
+	     --def $(TOP_FINAL)/aru_top.def --bumps $(HANDOFF_BAD)/bumps.txt --points $(HANDOFF_BAD)/points.txt \
+	     --summary $(HANDOFF_BAD)/stale.txt > $(HANDOFF_BAD)/stale.log 2>&1 && \
+	   grep -q "fed at points off the present bumps" $(HANDOFF_BAD)/stale.log
 	@echo "hand-off checks fail every bad case, as they must"
 
 # ----------------------------------------------------------------------------

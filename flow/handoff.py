@@ -160,6 +160,8 @@ def bumps(options):
     print(f"handoff: {len(grid)} bumps; feed points: {summary}")
     with open(options.summary, "w") as handle:
         handle.write(summary + "\n")
+    if differ or outside:
+        fail(f"the static drop of {options.config} was fed at points off the present bumps: {summary}")
 
 
 # ----------------------------------------------------------------------------

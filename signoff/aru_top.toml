@@ -34,116 +34,116 @@ workload = "test=workload"
 from_ns  = "playback_start_ns"
 to_ns    = "playback_end_ns"
 sources.VDD = [
-  ["M9", 32.080, 31.700], ["M9", 32.080, 39.700], ["M9", 32.080, 47.700],
-  ["M9", 38.080, 31.700], ["M9", 38.080, 39.700], ["M9", 38.080, 47.700],
-  ["M9", 44.080, 31.700], ["M9", 44.080, 39.700], ["M9", 44.080, 47.700],
-  ["M9", 32.080, 131.700], ["M9", 32.080, 139.700], ["M9", 32.080, 147.700],
-  ["M9", 38.080, 131.700], ["M9", 38.080, 139.700], ["M9", 38.080, 147.700],
-  ["M9", 44.080, 131.700], ["M9", 44.080, 139.700], ["M9", 44.080, 147.700],
-  ["M9", 32.080, 231.700], ["M9", 32.080, 239.700], ["M9", 32.080, 247.700],
-  ["M9", 38.080, 231.700], ["M9", 38.080, 239.700], ["M9", 38.080, 247.700],
-  ["M9", 44.080, 231.700], ["M9", 44.080, 239.700], ["M9", 44.080, 247.700],
-  ["M9", 80.080, 81.700], ["M9", 80.080, 89.700], ["M9", 80.080, 97.700],
-  ["M9", 86.080, 81.700], ["M9", 86.080, 89.700], ["M9", 86.080, 97.700],
-  ["M9", 92.080, 81.700], ["M9", 92.080, 89.700], ["M9", 92.080, 97.700],
-  ["M9", 80.080, 181.700], ["M9", 80.080, 189.700], ["M9", 80.080, 197.700],
-  ["M9", 86.080, 181.700], ["M9", 86.080, 189.700], ["M9", 86.080, 197.700],
-  ["M9", 92.080, 181.700], ["M9", 92.080, 189.700], ["M9", 92.080, 197.700],
-  ["M9", 80.080, 281.700], ["M9", 80.080, 289.700], ["M9", 80.080, 297.700],
-  ["M9", 86.080, 281.700], ["M9", 86.080, 289.700], ["M9", 86.080, 297.700],
-  ["M9", 92.080, 281.700], ["M9", 92.080, 289.700], ["M9", 92.080, 297.700],
-  ["M9", 128.080, 31.700], ["M9", 128.080, 39.700], ["M9", 128.080, 47.700],
-  ["M9", 134.080, 31.700], ["M9", 134.080, 39.700], ["M9", 134.080, 47.700],
-  ["M9", 140.080, 31.700], ["M9", 140.080, 39.700], ["M9", 140.080, 47.700],
-  ["M9", 128.080, 131.700], ["M9", 128.080, 139.700], ["M9", 128.080, 147.700],
-  ["M9", 134.080, 131.700], ["M9", 134.080, 139.700], ["M9", 134.080, 147.700],
-  ["M9", 140.080, 131.700], ["M9", 140.080, 139.700], ["M9", 140.080, 147.700],
-  ["M9", 128.080, 231.700], ["M9", 128.080, 239.700], ["M9", 128.080, 247.700],
-  ["M9", 134.080, 231.700], ["M9", 134.080, 239.700], ["M9", 134.080, 247.700],
-  ["M9", 140.080, 231.700], ["M9", 140.080, 239.700], ["M9", 140.080, 247.700],
-  ["M9", 182.080, 81.700], ["M9", 182.080, 89.700], ["M9", 182.080, 97.700],
-  ["M9", 188.080, 81.700], ["M9", 188.080, 89.700], ["M9", 188.080, 97.700],
-  ["M9", 194.080, 81.700], ["M9", 194.080, 89.700], ["M9", 194.080, 97.700],
-  ["M9", 182.080, 181.700], ["M9", 182.080, 189.700], ["M9", 182.080, 197.700],
-  ["M9", 188.080, 181.700], ["M9", 188.080, 189.700], ["M9", 188.080, 197.700],
-  ["M9", 194.080, 181.700], ["M9", 194.080, 189.700], ["M9", 194.080, 197.700],
-  ["M9", 182.080, 281.700], ["M9", 182.080, 289.700], ["M9", 182.080, 297.700],
-  ["M9", 188.080, 281.700], ["M9", 188.080, 289.700], ["M9", 188.080, 297.700],
-  ["M9", 194.080, 281.700], ["M9", 194.080, 289.700], ["M9", 194.080, 297.700],
-  ["M9", 230.080, 31.700], ["M9", 230.080, 39.700], ["M9", 230.080, 47.700],
-  ["M9", 236.080, 31.700], ["M9", 236.080, 39.700], ["M9", 236.080, 47.700],
-  ["M9", 242.080, 31.700], ["M9", 242.080, 39.700], ["M9", 242.080, 47.700],
-  ["M9", 230.080, 131.700], ["M9", 230.080, 139.700], ["M9", 230.080, 147.700],
-  ["M9", 236.080, 131.700], ["M9", 236.080, 139.700], ["M9", 236.080, 147.700],
-  ["M9", 242.080, 131.700], ["M9", 242.080, 139.700], ["M9", 242.080, 147.700],
-  ["M9", 230.080, 231.700], ["M9", 230.080, 239.700], ["M9", 230.080, 247.700],
-  ["M9", 236.080, 231.700], ["M9", 236.080, 239.700], ["M9", 236.080, 247.700],
-  ["M9", 242.080, 231.700], ["M9", 242.080, 239.700], ["M9", 242.080, 247.700],
-  ["M9", 278.080, 81.700], ["M9", 278.080, 89.700], ["M9", 278.080, 97.700],
-  ["M9", 284.080, 81.700], ["M9", 284.080, 89.700], ["M9", 284.080, 97.700],
-  ["M9", 290.080, 81.700], ["M9", 290.080, 89.700], ["M9", 290.080, 97.700],
-  ["M9", 278.080, 181.700], ["M9", 278.080, 189.700], ["M9", 278.080, 197.700],
-  ["M9", 284.080, 181.700], ["M9", 284.080, 189.700], ["M9", 284.080, 197.700],
-  ["M9", 290.080, 181.700], ["M9", 290.080, 189.700], ["M9", 290.080, 197.700],
-  ["M9", 278.080, 281.700], ["M9", 278.080, 289.700], ["M9", 278.080, 297.700],
-  ["M9", 284.080, 281.700], ["M9", 284.080, 289.700], ["M9", 284.080, 297.700],
-  ["M9", 290.080, 281.700], ["M9", 290.080, 289.700], ["M9", 290.080, 297.700]
+  ["M9", 32.080, 33.050], ["M9", 32.080, 41.050], ["M9", 32.080, 49.050],
+  ["M9", 38.080, 33.050], ["M9", 38.080, 41.050], ["M9", 38.080, 49.050],
+  ["M9", 44.080, 33.050], ["M9", 44.080, 41.050], ["M9", 44.080, 49.050],
+  ["M9", 32.080, 133.050], ["M9", 32.080, 141.050], ["M9", 32.080, 149.050],
+  ["M9", 38.080, 133.050], ["M9", 38.080, 141.050], ["M9", 38.080, 149.050],
+  ["M9", 44.080, 133.050], ["M9", 44.080, 141.050], ["M9", 44.080, 149.050],
+  ["M9", 32.080, 233.050], ["M9", 32.080, 241.050], ["M9", 32.080, 249.050],
+  ["M9", 38.080, 233.050], ["M9", 38.080, 241.050], ["M9", 38.080, 249.050],
+  ["M9", 44.080, 233.050], ["M9", 44.080, 241.050], ["M9", 44.080, 249.050],
+  ["M9", 80.080, 83.050], ["M9", 80.080, 91.050], ["M9", 80.080, 99.050],
+  ["M9", 86.080, 83.050], ["M9", 86.080, 91.050], ["M9", 86.080, 99.050],
+  ["M9", 92.080, 83.050], ["M9", 92.080, 91.050], ["M9", 92.080, 99.050],
+  ["M9", 80.080, 183.050], ["M9", 80.080, 191.050], ["M9", 80.080, 199.050],
+  ["M9", 86.080, 183.050], ["M9", 86.080, 191.050], ["M9", 86.080, 199.050],
+  ["M9", 92.080, 183.050], ["M9", 92.080, 191.050], ["M9", 92.080, 199.050],
+  ["M9", 80.080, 283.050], ["M9", 80.080, 291.050], ["M9", 80.080, 299.050],
+  ["M9", 86.080, 283.050], ["M9", 86.080, 291.050], ["M9", 86.080, 299.050],
+  ["M9", 92.080, 283.050], ["M9", 92.080, 291.050], ["M9", 92.080, 299.050],
+  ["M9", 134.080, 33.050], ["M9", 134.080, 41.050], ["M9", 134.080, 49.050],
+  ["M9", 140.080, 33.050], ["M9", 140.080, 41.050], ["M9", 140.080, 49.050],
+  ["M9", 146.080, 33.050], ["M9", 146.080, 41.050], ["M9", 146.080, 49.050],
+  ["M9", 134.080, 133.050], ["M9", 134.080, 141.050], ["M9", 134.080, 149.050],
+  ["M9", 140.080, 133.050], ["M9", 140.080, 141.050], ["M9", 140.080, 149.050],
+  ["M9", 146.080, 133.050], ["M9", 146.080, 141.050], ["M9", 146.080, 149.050],
+  ["M9", 134.080, 233.050], ["M9", 134.080, 241.050], ["M9", 134.080, 249.050],
+  ["M9", 140.080, 233.050], ["M9", 140.080, 241.050], ["M9", 140.080, 249.050],
+  ["M9", 146.080, 233.050], ["M9", 146.080, 241.050], ["M9", 146.080, 249.050],
+  ["M9", 182.080, 83.050], ["M9", 182.080, 91.050], ["M9", 182.080, 99.050],
+  ["M9", 188.080, 83.050], ["M9", 188.080, 91.050], ["M9", 188.080, 99.050],
+  ["M9", 194.080, 83.050], ["M9", 194.080, 91.050], ["M9", 194.080, 99.050],
+  ["M9", 182.080, 183.050], ["M9", 182.080, 191.050], ["M9", 182.080, 199.050],
+  ["M9", 188.080, 183.050], ["M9", 188.080, 191.050], ["M9", 188.080, 199.050],
+  ["M9", 194.080, 183.050], ["M9", 194.080, 191.050], ["M9", 194.080, 199.050],
+  ["M9", 182.080, 283.050], ["M9", 182.080, 291.050], ["M9", 182.080, 299.050],
+  ["M9", 188.080, 283.050], ["M9", 188.080, 291.050], ["M9", 188.080, 299.050],
+  ["M9", 194.080, 283.050], ["M9", 194.080, 291.050], ["M9", 194.080, 299.050],
+  ["M9", 230.080, 33.050], ["M9", 230.080, 41.050], ["M9", 230.080, 49.050],
+  ["M9", 236.080, 33.050], ["M9", 236.080, 41.050], ["M9", 236.080, 49.050],
+  ["M9", 242.080, 33.050], ["M9", 242.080, 41.050], ["M9", 242.080, 49.050],
+  ["M9", 230.080, 133.050], ["M9", 230.080, 141.050], ["M9", 230.080, 149.050],
+  ["M9", 236.080, 133.050], ["M9", 236.080, 141.050], ["M9", 236.080, 149.050],
+  ["M9", 242.080, 133.050], ["M9", 242.080, 141.050], ["M9", 242.080, 149.050],
+  ["M9", 230.080, 233.050], ["M9", 230.080, 241.050], ["M9", 230.080, 249.050],
+  ["M9", 236.080, 233.050], ["M9", 236.080, 241.050], ["M9", 236.080, 249.050],
+  ["M9", 242.080, 233.050], ["M9", 242.080, 241.050], ["M9", 242.080, 249.050],
+  ["M9", 284.080, 83.050], ["M9", 284.080, 91.050], ["M9", 284.080, 99.050],
+  ["M9", 290.080, 83.050], ["M9", 290.080, 91.050], ["M9", 290.080, 99.050],
+  ["M9", 296.080, 83.050], ["M9", 296.080, 91.050], ["M9", 296.080, 99.050],
+  ["M9", 284.080, 183.050], ["M9", 284.080, 191.050], ["M9", 284.080, 199.050],
+  ["M9", 290.080, 183.050], ["M9", 290.080, 191.050], ["M9", 290.080, 199.050],
+  ["M9", 296.080, 183.050], ["M9", 296.080, 191.050], ["M9", 296.080, 199.050],
+  ["M9", 284.080, 283.050], ["M9", 284.080, 291.050], ["M9", 284.080, 299.050],
+  ["M9", 290.080, 283.050], ["M9", 290.080, 291.050], ["M9", 290.080, 299.050],
+  ["M9", 296.080, 283.050], ["M9", 296.080, 291.050], ["M9", 296.080, 299.050],
 ]
 sources.VSS = [
-  ["M9", 29.080, 81.700], ["M9", 29.080, 89.700], ["M9", 29.080, 97.700],
-  ["M9", 35.080, 81.700], ["M9", 35.080, 89.700], ["M9", 35.080, 97.700],
-  ["M9", 41.080, 81.700], ["M9", 41.080, 89.700], ["M9", 41.080, 97.700],
-  ["M9", 29.080, 181.700], ["M9", 29.080, 189.700], ["M9", 29.080, 197.700],
-  ["M9", 35.080, 181.700], ["M9", 35.080, 189.700], ["M9", 35.080, 197.700],
-  ["M9", 41.080, 181.700], ["M9", 41.080, 189.700], ["M9", 41.080, 197.700],
-  ["M9", 29.080, 281.700], ["M9", 29.080, 289.700], ["M9", 29.080, 297.700],
-  ["M9", 35.080, 281.700], ["M9", 35.080, 289.700], ["M9", 35.080, 297.700],
-  ["M9", 41.080, 281.700], ["M9", 41.080, 289.700], ["M9", 41.080, 297.700],
-  ["M9", 83.080, 31.700], ["M9", 83.080, 39.700], ["M9", 83.080, 47.700],
-  ["M9", 89.080, 31.700], ["M9", 89.080, 39.700], ["M9", 89.080, 47.700],
-  ["M9", 95.080, 31.700], ["M9", 95.080, 39.700], ["M9", 95.080, 47.700],
-  ["M9", 83.080, 131.700], ["M9", 83.080, 139.700], ["M9", 83.080, 147.700],
-  ["M9", 89.080, 131.700], ["M9", 89.080, 139.700], ["M9", 89.080, 147.700],
-  ["M9", 95.080, 131.700], ["M9", 95.080, 139.700], ["M9", 95.080, 147.700],
-  ["M9", 83.080, 231.700], ["M9", 83.080, 239.700], ["M9", 83.080, 247.700],
-  ["M9", 89.080, 231.700], ["M9", 89.080, 239.700], ["M9", 89.080, 247.700],
-  ["M9", 95.080, 231.700], ["M9", 95.080, 239.700], ["M9", 95.080, 247.700],
-  ["M9", 131.080, 81.700], ["M9", 131.080, 89.700], ["M9", 131.080, 97.700],
-  ["M9", 137.080, 81.700], ["M9", 137.080, 89.700], ["M9", 137.080, 97.700],
-  ["M9", 143.080, 81.700], ["M9", 143.080, 89.700], ["M9", 143.080, 97.700],
-  ["M9", 131.080, 181.700], ["M9", 131.080, 189.700], ["M9", 131.080, 197.700],
-  ["M9", 137.080, 181.700], ["M9", 137.080, 189.700], ["M9", 137.080, 197.700],
-  ["M9", 143.080, 181.700], ["M9", 143.080, 189.700], ["M9", 143.080, 197.700],
-  ["M9", 131.080, 281.700], ["M9", 131.080, 289.700], ["M9", 131.080, 297.700],
-  ["M9", 137.080, 281.700], ["M9", 137.080, 289.700], ["M9", 137.080, 297.700],
-  ["M9", 143.080, 281.700], ["M9", 143.080, 289.700], ["M9", 143.080, 297.700],
-  ["M9", 179.080, 31.700], ["M9", 179.080, 39.700], ["M9", 179.080, 47.700],
-  ["M9", 185.080, 31.700], ["M9", 185.080, 39.700], ["M9", 185.080, 47.700],
-  ["M9", 191.080, 31.700], ["M9", 191.080, 39.700], ["M9", 191.080, 47.700],
-  ["M9", 179.080, 131.700], ["M9", 179.080, 139.700], ["M9", 179.080, 147.700],
-  ["M9", 185.080, 131.700], ["M9", 185.080, 139.700], ["M9", 185.080, 147.700],
-  ["M9", 191.080, 131.700], ["M9", 191.080, 139.700], ["M9", 191.080, 147.700],
-  ["M9", 179.080, 231.700], ["M9", 179.080, 239.700], ["M9", 179.080, 247.700],
-  ["M9", 185.080, 231.700], ["M9", 185.080, 239.700], ["M9", 185.080, 247.700],
-  ["M9", 191.080, 231.700], ["M9", 191.080, 239.700], ["M9", 191.080, 247.700],
-  ["M9", 233.080, 81.700], ["M9", 233.080, 89.700], ["M9", 233.080, 97.700],
-  ["M9", 239.080, 81.700], ["M9", 239.080, 89.700], ["M9", 239.080, 97.700],
-  ["M9", 245.080, 81.700], ["M9", 245.080, 89.700], ["M9", 245.080, 97.700],
-  ["M9", 233.080, 181.700], ["M9", 233.080, 189.700], ["M9", 233.080, 197.700],
-  ["M9", 239.080, 181.700], ["M9", 239.080, 189.700], ["M9", 239.080, 197.700],
-  ["M9", 245.080, 181.700], ["M9", 245.080, 189.700], ["M9", 245.080, 197.700],
-  ["M9", 233.080, 281.700], ["M9", 233.080, 289.700], ["M9", 233.080, 297.700],
-  ["M9", 239.080, 281.700], ["M9", 239.080, 289.700], ["M9", 239.080, 297.700],
-  ["M9", 245.080, 281.700], ["M9", 245.080, 289.700], ["M9", 245.080, 297.700],
-  ["M9", 281.080, 31.700], ["M9", 281.080, 39.700], ["M9", 281.080, 47.700],
-  ["M9", 287.080, 31.700], ["M9", 287.080, 39.700], ["M9", 287.080, 47.700],
-  ["M9", 293.080, 31.700], ["M9", 293.080, 39.700], ["M9", 293.080, 47.700],
-  ["M9", 281.080, 131.700], ["M9", 281.080, 139.700], ["M9", 281.080, 147.700],
-  ["M9", 287.080, 131.700], ["M9", 287.080, 139.700], ["M9", 287.080, 147.700],
-  ["M9", 293.080, 131.700], ["M9", 293.080, 139.700], ["M9", 293.080, 147.700],
-  ["M9", 281.080, 231.700], ["M9", 281.080, 239.700], ["M9", 281.080, 247.700],
-  ["M9", 287.080, 231.700], ["M9", 287.080, 239.700], ["M9", 287.080, 247.700],
-  ["M9", 293.080, 231.700], ["M9", 293.080, 239.700], ["M9", 293.080, 247.700]
+  ["M9", 35.080, 83.050], ["M9", 35.080, 91.050], ["M9", 35.080, 99.050],
+  ["M9", 41.080, 83.050], ["M9", 41.080, 91.050], ["M9", 41.080, 99.050],
+  ["M9", 47.080, 83.050], ["M9", 47.080, 91.050], ["M9", 47.080, 99.050],
+  ["M9", 35.080, 183.050], ["M9", 35.080, 191.050], ["M9", 35.080, 199.050],
+  ["M9", 41.080, 183.050], ["M9", 41.080, 191.050], ["M9", 41.080, 199.050],
+  ["M9", 47.080, 183.050], ["M9", 47.080, 191.050], ["M9", 47.080, 199.050],
+  ["M9", 35.080, 283.050], ["M9", 35.080, 291.050], ["M9", 35.080, 299.050],
+  ["M9", 41.080, 283.050], ["M9", 41.080, 291.050], ["M9", 41.080, 299.050],
+  ["M9", 47.080, 283.050], ["M9", 47.080, 291.050], ["M9", 47.080, 299.050],
+  ["M9", 83.080, 33.050], ["M9", 83.080, 41.050], ["M9", 83.080, 49.050],
+  ["M9", 89.080, 33.050], ["M9", 89.080, 41.050], ["M9", 89.080, 49.050],
+  ["M9", 95.080, 33.050], ["M9", 95.080, 41.050], ["M9", 95.080, 49.050],
+  ["M9", 83.080, 133.050], ["M9", 83.080, 141.050], ["M9", 83.080, 149.050],
+  ["M9", 89.080, 133.050], ["M9", 89.080, 141.050], ["M9", 89.080, 149.050],
+  ["M9", 95.080, 133.050], ["M9", 95.080, 141.050], ["M9", 95.080, 149.050],
+  ["M9", 83.080, 233.050], ["M9", 83.080, 241.050], ["M9", 83.080, 249.050],
+  ["M9", 89.080, 233.050], ["M9", 89.080, 241.050], ["M9", 89.080, 249.050],
+  ["M9", 95.080, 233.050], ["M9", 95.080, 241.050], ["M9", 95.080, 249.050],
+  ["M9", 131.080, 83.050], ["M9", 131.080, 91.050], ["M9", 131.080, 99.050],
+  ["M9", 137.080, 83.050], ["M9", 137.080, 91.050], ["M9", 137.080, 99.050],
+  ["M9", 143.080, 83.050], ["M9", 143.080, 91.050], ["M9", 143.080, 99.050],
+  ["M9", 131.080, 183.050], ["M9", 131.080, 191.050], ["M9", 131.080, 199.050],
+  ["M9", 137.080, 183.050], ["M9", 137.080, 191.050], ["M9", 137.080, 199.050],
+  ["M9", 143.080, 183.050], ["M9", 143.080, 191.050], ["M9", 143.080, 199.050],
+  ["M9", 131.080, 283.050], ["M9", 131.080, 291.050], ["M9", 131.080, 299.050],
+  ["M9", 137.080, 283.050], ["M9", 137.080, 291.050], ["M9", 137.080, 299.050],
+  ["M9", 143.080, 283.050], ["M9", 143.080, 291.050], ["M9", 143.080, 299.050],
+  ["M9", 185.080, 33.050], ["M9", 185.080, 41.050], ["M9", 185.080, 49.050],
+  ["M9", 191.080, 33.050], ["M9", 191.080, 41.050], ["M9", 191.080, 49.050],
+  ["M9", 197.080, 33.050], ["M9", 197.080, 41.050], ["M9", 197.080, 49.050],
+  ["M9", 185.080, 133.050], ["M9", 185.080, 141.050], ["M9", 185.080, 149.050],
+  ["M9", 191.080, 133.050], ["M9", 191.080, 141.050], ["M9", 191.080, 149.050],
+  ["M9", 197.080, 133.050], ["M9", 197.080, 141.050], ["M9", 197.080, 149.050],
+  ["M9", 185.080, 233.050], ["M9", 185.080, 241.050], ["M9", 185.080, 249.050],
+  ["M9", 191.080, 233.050], ["M9", 191.080, 241.050], ["M9", 191.080, 249.050],
+  ["M9", 197.080, 233.050], ["M9", 197.080, 241.050], ["M9", 197.080, 249.050],
+  ["M9", 233.080, 83.050], ["M9", 233.080, 91.050], ["M9", 233.080, 99.050],
+  ["M9", 239.080, 83.050], ["M9", 239.080, 91.050], ["M9", 239.080, 99.050],
+  ["M9", 245.080, 83.050], ["M9", 245.080, 91.050], ["M9", 245.080, 99.050],
+  ["M9", 233.080, 183.050], ["M9", 233.080, 191.050], ["M9", 233.080, 199.050],
+  ["M9", 239.080, 183.050], ["M9", 239.080, 191.050], ["M9", 239.080, 199.050],
+  ["M9", 245.080, 183.050], ["M9", 245.080, 191.050], ["M9", 245.080, 199.050],
+  ["M9", 233.080, 283.050], ["M9", 233.080, 291.050], ["M9", 233.080, 299.050],
+  ["M9", 239.080, 283.050], ["M9", 239.080, 291.050], ["M9", 239.080, 299.050],
+  ["M9", 245.080, 283.050], ["M9", 245.080, 291.050], ["M9", 245.080, 299.050],
+  ["M9", 281.080, 33.050], ["M9", 281.080, 41.050], ["M9", 281.080, 49.050],
+  ["M9", 287.080, 33.050], ["M9", 287.080, 41.050], ["M9", 287.080, 49.050],
+  ["M9", 293.080, 33.050], ["M9", 293.080, 41.050], ["M9", 293.080, 49.050],
+  ["M9", 281.080, 133.050], ["M9", 281.080, 141.050], ["M9", 281.080, 149.050],
+  ["M9", 287.080, 133.050], ["M9", 287.080, 141.050], ["M9", 287.080, 149.050],
+  ["M9", 293.080, 133.050], ["M9", 293.080, 141.050], ["M9", 293.080, 149.050],
+  ["M9", 281.080, 233.050], ["M9", 281.080, 241.050], ["M9", 281.080, 249.050],
+  ["M9", 287.080, 233.050], ["M9", 287.080, 241.050], ["M9", 287.080, 249.050],
+  ["M9", 293.080, 233.050], ["M9", 293.080, 241.050], ["M9", 293.080, 249.050],
 ]
 
 # ----------------------------------------------------------------------------
