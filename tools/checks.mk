@@ -345,3 +345,67 @@ endef
 checks-sim:
 	@status=0; for check in check-scan-tile check-scan-top check-fourstate check-fourstate-top check-mbist \
 	     check-power; do $(SIM_MAKE) $$check || status=1; done; exit $$status
+
+# ============================================================================
+# Power breakdown by unit and by group
+# ============================================================================
+# Reads the window activity and results of check-power and never makes
+# them, because that check fails on its ratios. Each run repeats the
+# check's own power run and writes the power of every leaf cell.
+POWER_BREAKDOWN     := $(SIM_CHECKS)/power_breakdown
+POWER_BREAKDOWN_CMD := make power-breakdown
+
+# scope file name, netlists, top module, SPEF pairs, macros
+define power_instances
+	@FLOW_HOME=$(FLOW_HOME) POWER_MACROS="$(5)" POWER_NETLISTS="$(2)" POWER_TOP=$(3) \
+	   POWER_SPEF="$(4)" POWER_PERIOD_PS=$(SIM_POWER_PERIOD) POWER_SAIF=$(SIM_POWER)/$(1).saif \
+	   POWER_PINS_FILE=$(SIM_POWER)/$(1).pins POWER_NAME=$(SIM_WORKLOAD) \
+	   POWER_RESULT=$(POWER_BREAKDOWN)/$(1).txt POWER_INSTANCES=$(POWER_BREAKDOWN)/$(1).instances \
+	   timeout $(SIM_SECONDS) $(LAYPNR) -threads $(SIM_THREADS) -exit $(PROJECT)/checks/power_instances.tcl \
+	     > $(POWER_BREAKDOWN)/$(1).log 2>&1 && \
+	   test -s $(POWER_BREAKDOWN)/$(1).instances || \
+	   { tail -5 $(POWER_BREAKDOWN)/$(1).log; echo "FAIL power_breakdown: see $(POWER_BREAKDOWN)/$(1).log"; exit 1; }
+endef
+
+POWER_BREAKDOWN_INPUTS := $(SIM_POWER)/lookups.txt \
+  $(foreach workload,workload partial idle,$(foreach scope,top $(addprefix tile,$(SIM_POWER_TILES)),\
+    $(addprefix $(SIM_POWER)/$(scope)_$(workload),.saif .pins .txt)))
+
+.PHONY: power-breakdown sim-power-instances-tile sim-power-instances-top
+power-breakdown:
+	@for file in $(POWER_BREAKDOWN_INPUTS); do test -s $$file || \
+	   { echo "FAIL power_breakdown: no $$file, which make check-power writes"; exit 1; }; done
+	$(call sim_source,$(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST) $(SIM_TILE_SPEF) $(SIM_TOP_SPEF),power_breakdown)
+	@mkdir -p $(POWER_BREAKDOWN)
+	@for workload in workload partial idle; do \
+	   $(SIM_MAKE) sim-power-instances-top SIM_WORKLOAD=$$workload || exit 1; \
+	   for tile in $(SIM_POWER_TILES); do \
+	     $(SIM_MAKE) sim-power-instances-tile SIM_TILE=$$tile SIM_WORKLOAD=$$workload || exit 1; done; done
+	@$(SIM_MAKE) power-breakdown-bad
+	@$(SIM_RUN) $(POWER_BREAKDOWN)/power_breakdown.log power_breakdown $(SIM_SECONDS) \
+	   $(call power_breakdown_tables,$(POWER_BREAKDOWN))
+	@echo "  tables in $(POWER_BREAKDOWN)/tables.rst"
+
+# folder of the per-cell power files and of the tables
+power_breakdown_tables = $(SIM_PYTHON)/power_breakdown.py --top-netlist $(SIM_TOP_NETLIST) \
+  --tile-netlist $(SIM_TILE_NETLIST) --cells $(SIM_RVT) $(SIM_SRAM) --power $(SIM_POWER) --instances $(1) \
+  --tiles $(SIM_POWER_TILES) --out $(1)/tables.rst --csv $(1)/rows.csv --command "$(POWER_BREAKDOWN_CMD)"
+
+# The full-load block run without its clock buffers must fail the sums.
+.PHONY: power-breakdown-bad
+power-breakdown-bad:
+	@mkdir -p $(SIM_CHECKS)/bad/power_breakdown
+	@for file in $(POWER_BREAKDOWN)/*.instances; do ln -sfn $$file $(SIM_CHECKS)/bad/power_breakdown/; done
+	@rm -f $(SIM_CHECKS)/bad/power_breakdown/top_workload.instances
+	@grep -v -E '(^|/)clkbuf_' $(POWER_BREAKDOWN)/top_workload.instances \
+	   > $(SIM_CHECKS)/bad/power_breakdown/top_workload.instances
+	@! cmp -s $(SIM_CHECKS)/bad/power_breakdown/top_workload.instances $(POWER_BREAKDOWN)/top_workload.instances || \
+	   { echo "the clock buffer cut no longer applies to $(POWER_BREAKDOWN)/top_workload.instances"; exit 1; }
+	$(call sim_expect_failure,$(call power_breakdown_tables,$(SIM_CHECKS)/bad/power_breakdown),\
+	  power_breakdown_cut,power_breakdown)
+
+sim-power-instances-tile:
+	$(call power_instances,tile$(SIM_TILE)_$(SIM_WORKLOAD),$(SIM_TILE_NETLIST),aru_tile,$(if $(SIM_TILE_SPEF),- $(SIM_TILE_SPEF)),)
+
+sim-power-instances-top:
+	$(call power_instances,top_$(SIM_WORKLOAD),$(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST),aru_top,$(SIM_BLOCK_SPEF),$(SRAM_LIBERTY))
