@@ -538,14 +538,16 @@ def format_rows(first, rows, order, cells, rate, block_full, sum_row=True, count
                 + f" {1000.0 * h:>9.3f} {100.0 * h / block_full:>6.1f}%")
 
     missing = [row for row in rows if row not in order]
+    # an empty unassigned row is still listed
     for row in list(order) + missing:
-        if row not in rows:
+        if row not in rows and not row.endswith("unassigned"):
             continue
+        values = rows.get(row, dict.fromkeys(WORKLOADS, 0.0))
         for workload in WORKLOADS:
-            sums[workload] += rows[row][workload]
+            sums[workload] += values[workload]
         if counted is None or row in counted:
-            count += len(cells[row])
-        lines.append(line(row, len(cells[row]), rows[row]))
+            count += len(cells.get(row, ()))
+        lines.append(line(row, len(cells.get(row, ())), values))
     if sum_row:
         lines.append(line("sum of the rows", count, sums))
     lines += [rule, ""]
