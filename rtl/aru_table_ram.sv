@@ -6,7 +6,6 @@ module aru_table_ram
   import aru_pkg::*;
 (
   input  logic               core_clk,
-  input  logic               scan_en,
 
   // lookup from the lane's H1 register
   input  logic               lookup_valid,
@@ -32,7 +31,6 @@ module aru_table_ram
   logic               ram_ce;
   logic               ram_we;
   logic [GROUP_W-1:0] ram_addr;
-  logic               ram_clk;
 
   // MBIST, then a table access, then a lookup. The register block never
   // drives table_ce while a lookup of the same lane is pending.
@@ -40,21 +38,12 @@ module aru_table_ram
   assign ram_we    = mbist_active ? mbist_we    : (table_ce & table_we);
   assign ram_addr  = mbist_active ? mbist_addr  : (table_ce ? table_addr : lookup_group);
 
-  // The SRAM is clocked only in the cycles that it is enabled. ce_in stays
-  // on the enable as well, so the SRAM holds its output either way.
-  aru_clock_gate u_clock_gate (
-    .clk         (core_clk),
-    .enable      (ram_ce),
-    .test_enable (scan_en),
-    .gated_clk   (ram_clk)
-  );
-
   fakeram_256x64 u_ram (
     .rd_out  (rdata),
     .addr_in (ram_addr),
     .we_in   (ram_we),
     .wd_in   (write_data),
-    .clk     (ram_clk),
+    .clk     (core_clk),
     .ce_in   (ram_ce)
   );
 

@@ -148,7 +148,6 @@ module aru_top
 
     aru_table_ram u_table_ram (
       .core_clk     (core_clk),
-      .scan_en      (scan_en),
       .lookup_valid (lookup_valid[n]),
       .lookup_group (lookup_group[n*GROUP_W +: GROUP_W]),
       .table_ce     (table_ce[n]),

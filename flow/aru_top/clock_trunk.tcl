@@ -33,28 +33,17 @@ proc trunk_buffer {name master input x y} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock gates
+# SRAM clocks
 # ----------------------------------------------------------------------------
-# Each SRAM is clocked through a clock gate of its own, which the tree
-# builder would put on a tree of its own, far from the registers around the
-# SRAM. The gates' clock pins are taken off here and hung on the register
-# tree once it is built.
+# The tree builder puts macros on a tree of their own, which clocks the
+# SRAMs far from the registers around them. Their clock pins are taken off
+# here and hung on the register tree once it is built.
 set srams 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-    continue
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    [$inst findITerm clk] disconnect
+    incr srams
   }
-  set gate NULL
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gate [$iterm getInst]
-    }
-  }
-  if {$gate eq "NULL"} {
-    error "clock trunk: no clock gate drives the clock pin of [$inst getName]"
-  }
-  [$gate findITerm CLK] disconnect
-  incr srams
 }
 
 # ----------------------------------------------------------------------------
@@ -138,5 +127,5 @@ foreach iterm [$port_net getITerms] {
 set_dont_touch [get_cells $::trunk_cells]
 set_dont_touch [get_nets [lrange $::trunk_nets 0 end-1]]
 
-puts [format "clock trunk: %d cells from (%.1f, %.1f) to 8 tile pins, %d loads on the register root, %d SRAM clock gates off" \
+puts [format "clock trunk: %d cells from (%.1f, %.1f) to 8 tile pins, %d loads on the register root, %d SRAM clocks off" \
              [llength $::trunk_cells] $port_x $port_y $moved $srams]

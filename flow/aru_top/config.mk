@@ -110,6 +110,7 @@ export TNS_END_PERCENT        = 100
 # builder through CTS_TOOL_ARGS.
 export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_L
 export CLOCK_TILE_CELL        = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_CELL        = BUFx12f_ASAP7_75t_L
 export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 10
@@ -119,12 +120,6 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                                 $(CTS_TOOL_ARGS)
-
-# Each SRAM's clock gate drives its clock pin (25 fF) and a few microns of
-# wire alone. The x5 size gives a 54 ps edge delay and 70 ps slew there at
-# SS, with 48 ps of setup on its enable. The DC sizes are faster but need
-# about 85 ps of setup.
-export SRAM_CLOCK_GATE_CELL   = ICGx5_ASAP7_75t_L
 
 # Mean arrival at the tile's registers behind its clock pin at SS (ps), from
 # the tile's routed timing. The register tree is balanced against it, to

@@ -47,13 +47,13 @@ proc clock_source {net {through_gates 1}} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock gates on the register tree
+# SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM's clock gate is hung beside the nearest leaf buffer of the core
-# clock's register tree, fed from that leaf's own input, so that the SRAM is
-# clocked with the registers of the leaf. Only leaves ahead of every other
-# clock gate serve. The gate takes the size that drives the SRAM's clock pin
-# and stands in the gap of the SRAM pair, in front of that pin.
+# Each SRAM takes a buffer beside the nearest leaf buffer of the core
+# clock's register tree, fed from that leaf's own input, so that it is
+# clocked with the registers of the leaf. Only leaves ahead of every clock
+# gate serve, since the SRAM's clock is never gated. The buffer stands in
+# the gap of the SRAM pair, in front of the clock pin.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_trunk* [$inst getName]]} {
@@ -74,8 +74,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set gate_master [$db findMaster $::env(SRAM_CLOCK_GATE_CELL)]
-set sram_gates  0
+set sram_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
     continue
@@ -95,38 +94,28 @@ foreach inst [$block getInsts] {
   if {$best eq {}} {
     error "cts: no leaf buffer of the core clock for [$inst getName]"
   }
-
-  set net  [$pin getNet]
-  set gate NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gate [$iterm getInst]
-    }
-  }
-  if {$gate eq "NULL" || [[$gate findITerm CLK] getNet] ne "NULL"} {
-    error "cts: no free clock gate in front of [$inst getName]"
-  }
-  if {![$gate swapMaster $gate_master]} {
-    error "cts: [$gate getName] does not take the size $::env(SRAM_CLOCK_GATE_CELL)"
-  }
-  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  set lane   [regsub -all {[^0-9]+} [$inst getName] {}]
+  set master [$db findMaster $::env(SRAM_CLOCK_CELL)]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$lane]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block sram_clock_$lane]
   $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
 
   # In front of the pin, outside the halo, on the side that faces the gap
   set box    [$inst getBBox]
   set offset [expr {round(($::env(MACRO_KEEPOUT) + 1.0) * $dbu)}]
   if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set x [expr {[$box xMin] - $offset - [$gate_master getWidth]}]
+    set x [expr {[$box xMin] - $offset - [$master getWidth]}]
   } else {
     set x [expr {[$box xMax] + $offset}]
   }
-  $gate setLocation $x [expr {$pin_y - [$gate_master getHeight] / 2}]
-  $gate setPlacementStatus PLACED
-  $gate setDoNotTouch 1
-  incr sram_gates
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers sram_clock_buffer_$lane
 }
-puts "cts: $sram_gates SRAM clock gates on the register tree"
-
+set_dont_touch [get_cells $sram_buffers]
 detailed_placement
 
 # ----------------------------------------------------------------------------

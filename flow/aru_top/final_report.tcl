@@ -29,14 +29,5 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
               > $reports/6_final_electrical.rpt
 
-# Enables of the SRAMs' clock gates, each against the gate's own setup
-set sram_enables [get_pins *u_table_ram.u_clock_gate.u_icg/ENA]
-report_checks -path_delay max -to $sram_enables -group_path_count 16 -endpoint_path_count 1 \
-              -format end -digits 1 > $reports/6_final_sram_gates.rpt
-report_checks -path_delay min -to $sram_enables -group_path_count 16 -endpoint_path_count 1 \
-              -format end -digits 1 >> $reports/6_final_sram_gates.rpt
-report_checks -path_delay max -to $sram_enables -fields {slew cap fanout} -digits 1 \
-              >> $reports/6_final_sram_gates.rpt
-
 set ::summary_stage 6_final
 source $flow_dir/stage_summary.tcl
