@@ -19,10 +19,10 @@ workload.
 2 Change
 ========
 
-Commit bf0ac19 puts an ``aru_clock_gate`` in ``aru_table_ram`` in front of
+Commit a41cdf9 puts an ``aru_clock_gate`` in ``aru_table_ram`` in front of
 the SRAM's clock, enabled by ``ram_ce`` and with ``scan_en`` as its test
 enable. ``ce_in`` still takes ``ram_ce``, so the SRAM enable check reads the
-same pin. Commit 0b88800 adapts the top's clock hooks. The trunk hook takes
+same pin. Commit ad11206 adapts the top's clock hooks. The trunk hook takes
 the gate's clock pin off before the tree is built, as it took the SRAM's
 pin before. After the tree the gate is fed from the input of the nearest
 leaf buffer ahead of every other clock gate, resized to ICGx5_ASAP7_75t_L
@@ -62,21 +62,20 @@ idle        290          8           282
 ========
 
 The stage summaries of the top are given below as worst slack in ps,
-before (commit 6f2997e) and after (commit 0b88800, ``make top-final
+before (commit 6f2997e) and after (commit ad11206, ``make top-final
 THREADS=4`` with the tile's layout unchanged). Setup and hold are taken at
 SS and FF, on estimated wires up to global route and on the flow's
 extraction at the final stage.
 
-=======  ======  ======  ======  ======  ======  ======  ======  ======
-\        Setup SS        Setup FF        Hold SS         Hold FF
--------  --------------  --------------  --------------  --------------
-Stage    before  after   before  after   before  after   before  after
-=======  ======  ======  ======  ======  ======  ======  ======  ======
-place    +36.6   +51.6
-cts      +24.3   +14.5   +192.3  +184.9  +25.7   +20.1   +10.0   +10.0
-grt      -25.0   -7.2    +145.4  +116.0  +17.4   +20.5   +10.0   +10.0
-final    +26.5   +41.9   +191.0  +171.7  +18.7   +7.3    +6.8    +0.8
-=======  ======  ======  ======  ======  ======  ======  ======  ======
+=======  =========  ========  =========  ========  =========  ========  =========  ========
+Stage    Setup SS   Setup SS  Setup FF   Setup FF  Hold SS    Hold SS   Hold FF    Hold FF
+         before     after     before     after     before     after     before     after
+=======  =========  ========  =========  ========  =========  ========  =========  ========
+place    +36.6      +51.6
+cts      +24.3      +14.5     +192.3     +184.9    +25.7      +20.1     +10.0      +10.0
+grt      -25.0      -7.2      +145.4     +116.0    +17.4      +20.5     +10.0      +10.0
+final    +26.5      +41.9     +191.0     +171.7    +18.7      +7.3      +6.8       +0.8
+=======  =========  ========  =========  ========  =========  ========  =========  ========
 
 The global route misses on estimated wires: a decision register to
 ``dec_data[214]`` (-7.2 ps) and a new slot of the merge to tile 4
@@ -120,18 +119,17 @@ flat_timing hold, FF func       +8.9           +0.8
 
 The power figures of ``make check-power`` are given below in mW at SS.
 Before is the baseline of d8b74d9 with the layout of 6f2997e, and after is
-commit 0b88800. The top's own part is the block less the eight tiles.
+commit ad11206. The top's own part is the block less the eight tiles.
 
-==============  ======  ======  ======  ======  ======  ======
-\               Full load       Partial         Idle
---------------  --------------  --------------  --------------
-Level           before  after   before  after   before  after
-==============  ======  ======  ======  ======  ======  ======
-block           111.63  111.30  53.43   52.81   19.25   18.79
-tile 0          9.11    9.11    4.03    4.03    1.40    1.40
-all tiles       72.84   72.84   32.51   32.51   11.24   11.31
-top's own part  38.79   38.45   20.92   20.31   8.01    7.48
-==============  ======  ======  ======  ======  ======  ======
+==============  =========  ========  ========  ========  =========  ========
+Level           Full       Full      Partial   Partial   Idle       Idle
+                before     after     before    after     before     after
+==============  =========  ========  ========  ========  =========  ========
+block           111.63     111.30    53.43     52.81     19.25      18.79
+tile 0          9.11       9.11      4.03      4.03      1.40       1.40
+all tiles       72.84      72.84     32.51     32.51     11.24      11.31
+top's own part  38.79      38.45     20.92     20.31     8.01       7.48
+==============  =========  ========  ========  ========  =========  ========
 
 The block's ratios are now 16.9% at idle and 47.5% at partial load, and
 the tiles' 15.5% and 44.6%, so every ratio still misses::
@@ -166,3 +164,14 @@ The following was not run or not settled here:
   0.07 mW (tiles 1 and 2 by 0.03 mW each). The cause was not traced.
 * No test fails on a gate held open, since the SRAM then behaves the same.
   Only the power figures show it.
+
+7 Decision
+==========
+
+The change is not kept. It takes 0.3 and 0.4 points off the idle and
+partial-load ratios, and the gates clock the SRAMs 20 to 77 ps after the
+tiles' registers, which left 0.8 ps of hold at FF in flat timing. Commit
+04665f4 returns each SRAM to its dedicated clock buffer. The SRAMs' own
+clock power, which the ratios leave out, would fall from 53.7 to 2.1 mW at
+idle with the gates, by the SRAM's typical view, so the change remains a
+candidate once the SRAM clock can be balanced against the tiles.
