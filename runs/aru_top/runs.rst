@@ -34,11 +34,11 @@ c7408ca   final      51,734    +56.7     0.0       +7.1                 0      7
 6f2997e   grt        52,387    -25.0     -25.0     +10.0      4,346              7.3%    7,793.7
 6f2997e   route      52,387                                             0      7.3%    7,793.7
 6f2997e   final      52,387    +26.5     0.0       +6.8                 0      7.3%    7,793.7
-0b88800   place      46,227    +51.6     0.0                                    5.9%
-0b88800   cts        49,720    +14.5     0.0       +10.0                        6.3%    6,737.0
-0b88800   grt        52,074    -7.2      -13.9     +10.0      1,746              7.2%    7,762.3
-0b88800   route      52,074                                             0      7.2%    7,762.3
-0b88800   final      52,074    +41.9     0.0       +0.8                 0      7.2%    7,762.3
+ad11206   place      46,227    +51.6     0.0                                    5.9%
+ad11206   cts        49,720    +14.5     0.0       +10.0                        6.3%    6,737.0
+ad11206   grt        52,074    -7.2      -13.9     +10.0      1,746              7.2%    7,762.3
+ad11206   route      52,074                                             0      7.2%    7,762.3
+ad11206   final      52,074    +41.9     0.0       +0.8                 0      7.2%    7,762.3
 ========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
 
 The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
@@ -49,7 +49,7 @@ straps, whose vias moved the placement. Its misses before the final stage
 lie on the MBIST write data, one register that reaches every SRAM's 64 data
 pins across the die (-18.9 ps), and on broadcast bits to the far tiles
 (-16.5 ps), both on the router's estimates. The extracted layout meets
-them, and sign-off finds +11.0 ps. Commit 0b88800 clocks each SRAM through a
+them, and sign-off finds +11.0 ps. Commit ad11206 clocks each SRAM through a
 clock gate on its chip enable, as the record of the SRAM clock gates gives,
 and its final hold of +0.8 ps lies on a scan path of the merge.
 
