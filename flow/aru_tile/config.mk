@@ -63,12 +63,16 @@ export TNS_END_PERCENT        = 100
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# A tree of large LVT buffers, sized on the M5 estimate, for the tile's
-# 220 ps from the core_clk pin to any flop at SS. The skew bound (ps)
-# reaches the tree builder through CTS_TOOL_ARGS.
-export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# A tree of LVT buffers, sized on the M5 estimate, for the tile's 220 ps
+# from the core_clk pin to any flop at SS. The small sizes serve the
+# balancing delays and the clusters span the gates' spacing, since with
+# large cells alone and 10 um clusters most buffers ahead of the gates drove
+# two or three sinks. The skew bound (ps) reaches the tree builder through
+# CTS_TOOL_ARGS.
+export CTS_BUF_LIST           = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
-export CTS_CLUSTER_DIAMETER   = 10
+export CTS_CLUSTER_DIAMETER   = 25
 export CTS_MAX_SKEW           = 20
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list "$(CTS_BUF_LIST)" \

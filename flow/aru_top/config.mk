@@ -105,15 +105,17 @@ export TNS_END_PERCENT        = 100
 # ----------------------------------------------------------------------------
 # The core clock reaches the tiles by a trunk of its own, and the tree
 # builder grows the register tree from the trunk's root at the spine
-# centre, and the fabric and TAP trees from their ports. Large LVT buffers
-# are sized on the M5 estimate. The skew bound (ps) reaches the tree
-# builder through CTS_TOOL_ARGS.
+# centre, and the fabric and TAP trees from their ports. LVT buffers are
+# sized on the M5 estimate, with small sizes for the balancing delays and
+# clusters as wide as the gates' spacing, as in the tile. The skew bound
+# (ps) reaches the tree builder through CTS_TOOL_ARGS.
 export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_L
 export CLOCK_TILE_CELL        = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_CELL        = BUFx12f_ASAP7_75t_L
-export CTS_BUF_LIST           = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
-export CTS_CLUSTER_DIAMETER   = 10
+export CTS_CLUSTER_DIAMETER   = 25
 export CTS_MAX_SKEW           = 30
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list "$(CTS_BUF_LIST)" \
