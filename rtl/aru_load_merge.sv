@@ -196,12 +196,34 @@ module aru_load_merge
     assign hint_state[p]  = hint_q;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      update_q <= '0;
-    end else begin
-      update_q <= changed;
+  // The update bits of eight ports share a gate, which opens while one of
+  // them is set or a channel names one of the ports. The names are known
+  // well ahead of the compare that gives changed, at the end of the merge.
+  localparam int UPDATE_PORTS  = 8;
+  localparam int UPDATE_GROUPS = PORTS / UPDATE_PORTS;
+
+  for (genvar group = 0; group < UPDATE_GROUPS; group++) begin : g_update
+    localparam int LSB = UPDATE_PORTS * group;
+
+    logic                    update_clk;
+    logic [UPDATE_PORTS-1:0] flags;
+
+    aru_clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (|depth_hit[LSB +: UPDATE_PORTS] | |hint_hit[LSB +: UPDATE_PORTS] | |flags | !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
+      if (!core_rst_n) begin
+        flags <= '0;
+      end else begin
+        flags <= changed[LSB +: UPDATE_PORTS];
+      end
     end
+
+    assign update_q[LSB +: UPDATE_PORTS] = flags;
   end
 
   // ==========================================================================
@@ -220,11 +242,29 @@ module aru_load_merge
     assign payload[n][PORT_W-1:0]      = decision_data[n*DEC_W + DEC_PORT_LSB +: PORT_W];
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      line_valid <= '0;
-    end else begin
-      line_valid <= {line_valid[RETIRE_DELAY-1:0], routed};
+  // Each lane's valid bits share a gate, which opens while the lane has a
+  // decision in its line or a new one arrives.
+  for (genvar n = 0; n < LANES; n++) begin : g_line
+    logic                  line_clk;
+    logic [RETIRE_DELAY:0] valid;
+
+    aru_clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (routed[n] | |valid | !core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      if (!core_rst_n) begin
+        valid <= '0;
+      end else begin
+        valid <= {valid[RETIRE_DELAY-1:0], routed[n]};
+      end
+    end
+
+    for (genvar k = 0; k <= RETIRE_DELAY; k++) begin : g_stage
+      assign line_valid[k][n] = valid[k];
     end
   end
 
