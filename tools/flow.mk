@@ -151,17 +151,34 @@ define detail_route
 endef
 
 # ----------------------------------------------------------------------------
-# Final database, DEF, netlist and GDS: level, settings and hooks
+# Leakage recovery on the routed database: level, script and settings
 # ----------------------------------------------------------------------------
-# The GDS is merged by KLayout, as the flow does. The files are then copied
-# under final/ by their level's name.
-define finish
-	@$(STAGE) --name $(1)-final --stamp $(BUILD)/$(1)/stamps/final \
+define leakage_recovery
+	@$(STAGE) --name $(1)-leakage --stamp $(BUILD)/$(1)/stamps/leakage \
 	  --inputs $(call orfs_results,$(1))/5_route.odb $(call orfs_results,$(1))/5_route.sdc \
 	           $(2) tools/flow.mk \
 	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/5_4_leakage.odb -- \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/leakage_recovery.tcl RUN_LOG_NAME_STEM=5_4_leakage
+	@sed -n '1,22p' $(call orfs_reports,$(1))/5_4_leakage.rpt
+endef
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist and GDS: level, settings and hooks
+# ----------------------------------------------------------------------------
+# Neither level uses metal fill, so the swapped database takes the place of
+# the fill stage's output, with the routed constraints, and the flow runs
+# from its final report. The GDS is merged by KLayout, as the flow does. The
+# files are then copied under final/ by their level's name.
+define finish
+	@$(STAGE) --name $(1)-final --stamp $(BUILD)/$(1)/stamps/final \
+	  --inputs $(call orfs_results,$(1))/5_4_leakage.odb $(call orfs_results,$(1))/5_route.sdc \
+	           $(2) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
 	  --outputs $(foreach kind,odb def v gds,$(BUILD)/$(1)/final/$(1).$(kind)) -- \
-	  sh -c '$(call orfs,$(1)) do-finish do-gds && mkdir -p $(BUILD)/$(1)/final && \
+	  sh -c 'cp $(call orfs_results,$(1))/5_4_leakage.odb $(call orfs_results,$(1))/6_1_fill.odb && \
+	         cp $(call orfs_results,$(1))/5_route.sdc $(call orfs_results,$(1))/6_1_fill.sdc && \
+	         $(call orfs,$(1)) do-6_final.sdc do-6_report do-gds && mkdir -p $(BUILD)/$(1)/final && \
 	         for kind in odb def v gds spef; do \
 	           cp $(call orfs_results,$(1))/6_final.$$kind $(BUILD)/$(1)/final/$(1).$$kind || exit 1; done'
 	@cat $(call orfs_reports,$(1))/6_final_summary.rpt
