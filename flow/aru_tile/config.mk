@@ -102,6 +102,20 @@ export POST_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/detail_route.tcl
 export FILL_CELLS             = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+# After routing, a cell moves to a higher threshold voltage only where every
+# path through it keeps the setup margin (ps) above the present worst setup
+# slack at SS, and the hold margin above the worst hold slack at FF. The
+# setup margin covers the gap between the stage's extraction and sign-off's,
+# and the hold margin the 4 to 6 ps by which flat timing of the top reads
+# the tile's hold worse than the tile alone.
+# Swaps go in batches of LEAKAGE_BATCH cells.
+export LEAKAGE_SETUP_MARGIN   = 10
+export LEAKAGE_HOLD_MARGIN    = 6
+export LEAKAGE_BATCH          = 1000
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 export POST_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_report.tcl
