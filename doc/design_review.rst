@@ -12,7 +12,9 @@ grouped by ordinary operation (O), limits, errors and mode changes (L) and
 budgets (B). Five more cases (S1 to S5) were found later in the same way.
 All five held for the plan as written, and their fixes stand in the
 Bighornet-ARU interface specification. B4 was found by the power check on
-the routed layouts.
+the routed layouts. C1 to C3 come from the review of clock gates in front
+of the SRAMs, and C4 to C7 from the review of gates on the valid and update
+bits, each made on the requirements and the changed plan alone.
 
 A finding is serious where the case breaks the function or a target as
 planned, and moderate where the fault is confined to one rule, mode, setting
@@ -167,6 +169,69 @@ unless the Bighornet-ARU specification is named.
      - ``power_ratios_tile`` and ``power_ratios_block`` on the routed
        layouts of commit 6f2997e: partial load 44.2% (tile 0) and 47.9%
        (block), idle 15.3% and 17.2%. Both limits are still missed.
+   * - C1
+     - A clock gate in place of the SRAM's dedicated clock buffer drives the
+       SRAM's 25 fF clock pin. At SS an ICGx1 gives 180 to 216 ps and a slew
+       of 357 to 427 ps there, over the pin's 227 ps limit.
+     - moderate
+     - The gate is sized to ICGx5 in the clock tree hook and stands in front
+       of the pin, where the buffer stood. The trial was not kept (section
+       4).
+     - run record of the SRAM clock gates: sign-off's slew limits were not
+       run on that layout; the flow's repair reported none
+   * - C2
+     - The gate adds its delay to the SRAM's clock, so an SRAM hung where its
+       buffer was arrives later than the tiles' registers and its input hold
+       grows by the difference.
+     - moderate
+     - None in the trial: the SRAMs clocked 20 to 77 ps after the tiles'
+       registers and flat timing kept 0.8 ps of hold at FF. This is why the
+       trial was not kept.
+     - own checks ``clock-insertion`` (452.0 ps) and ``flat-timing`` on the
+       trial's layout
+   * - C3
+     - The SRAM gates' saving is small against the ratios: 16 clock nets of
+       about 30 fF switch about 0.23 mW at idle.
+     - moderate
+     - Measured before the change was kept or dropped: 0.46 mW at idle and
+       0.62 mW at partial load for the block, 0.3 and 0.4 points.
+     - ``power_ratios_block`` on the trial's layout
+   * - C4
+     - Gating the tile's configuration pin register on a compare of its 17
+       pins with the register puts an XOR and a 17-input OR ahead of a gate
+       whose clock runs about 90 ps ahead of its flops, inside the tile's
+       35% of the period.
+     - serious
+     - The configuration and strap registers stay on the root clock. In the
+       trial that gated them, the configuration gate's enable was the tile's
+       worst path (+12.7 ps at the final stage).
+     - tile's final stage timing of the trial, ``6_final_timing.rpt``
+   * - C5
+     - The slot valid gates of the load copy took the slots' seen bits, in
+       which the tile's own slots are masked, so an AND stood between the
+       broadcast pins and the group OR of each gate.
+     - moderate
+     - The enables take the valid bits at the pins before the mask. A gate
+       may then open on an own slot, whose bit loads 0.
+     - sign-off timing of the tile at SS; bench runs ``workload``,
+       ``hotport`` and ``pick`` for the in-flight counts
+   * - C6
+     - The top's update-bit gates took the merge's changed flags, the last
+       signals of the merge, into a group OR ahead of a gate.
+     - moderate
+     - The enables take the channels' hits of the group's ports, a superset
+       known ahead of the compare. An update bit then loads 0 where a report
+       repeats the current value.
+     - sign-off timing of the top at SS; bench run ``workload`` and the
+       reference model's cases of repeated reports
+   * - C7
+     - Gating the valid and update bits alone saves little: a gate's clock pin
+       is about 2 fF against 0.45 fF for a flop, so 62 flops behind 12 gates
+       save about 31 uW a tile, and about 0.46 mW for the block.
+     - moderate
+     - Judged on routed layouts with and without the gating (section 4), the
+       tree's own settings first.
+     - ``power_ratios_block`` and ``power_ratios_tile`` on both layouts
    * - S1
      - The candidate pick ignored the valid bits. With only slot 0 valid in
        the minimal class, a hash could pick slots 1 and 3, and a detoured
