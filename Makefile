@@ -119,8 +119,12 @@ tile-picture-final: tile-final
 	@echo "picture $(BUILD)/pictures/aru_tile_final.png"
 
 # Sign-off takes 10 to 20 minutes and much memory: run nothing large beside it.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv,
+# which a release run does.
+SIGNOFF_FLAGS ?=
+
 tile-signoff: tile-final
-	signoff run signoff/aru_tile.toml --out build/signoff/aru_tile
+	signoff run signoff/aru_tile.toml --out build/signoff/aru_tile $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # aru_top
@@ -209,7 +213,7 @@ top-early: top-place
 # A whole run takes most of the machine's memory: run nothing large beside
 # it, and never two at once.
 top-signoff: top-final
-	signoff run signoff/aru_top.toml --out build/signoff/aru_top
+	signoff run signoff/aru_top.toml --out build/signoff/aru_top $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Cell counts of the routed levels
