@@ -211,10 +211,11 @@ unless the Bighornet-ARU specification is named.
        which the tile's own slots are masked, so an AND stood between the
        broadcast pins and the group OR of each gate.
      - moderate
-     - The enables take the valid bits at the pins before the mask. A gate
-       may then open on an own slot, whose bit loads 0.
-     - sign-off timing of the tile at SS; bench runs ``workload``,
-       ``hotport`` and ``pick`` for the in-flight counts
+     - The enables took the valid bits at the pins before the mask. The
+       tile's gates on valid bits were then taken out again, since they
+       raised the tile's power (C7).
+     - tile's final stage timing and ``power_ratios_tile`` of the trial
+       (section 4)
    * - C6
      - The top's update-bit gates took the merge's changed flags, the last
        signals of the merge, into a group OR ahead of a gate.
@@ -230,7 +231,10 @@ unless the Bighornet-ARU specification is named.
        save about 31 uW a tile, and about 0.46 mW for the block.
      - moderate
      - Judged on routed layouts with and without the gating (section 4), the
-       tree's own settings first.
+       tree's own settings first. At the top, 336 flops behind 24 gates took
+       1.05 mW off the idle power. In the tile the gates raised it from 1.19
+       to 1.28 mW and setup fell from +18.7 to +10.8 ps, so the tile's gates
+       were taken out again.
      - ``power_ratios_block`` and ``power_ratios_tile`` on both layouts
    * - S1
      - The candidate pick ignored the valid bits. With only slot 0 valid in

@@ -102,23 +102,6 @@ module aru_tile_lane
   end
 
   // ==========================================================================
-  // Valid bits of T2 to T4
-  // ==========================================================================
-
-  // The valid bits behind T1 can change only while one of them, or T1's,
-  // is set, so they share a gate that is closed while the lane is empty.
-  logic valid_clk;
-  logic t2_valid;
-  logic t3_valid;
-
-  aru_clock_gate u_valid_gate (
-    .clk         (core_clk),
-    .enable      (t1_valid || t2_valid || t3_valid || dec_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (valid_clk)
-  );
-
-  // ==========================================================================
   // T2: candidate pick and gather
   // ==========================================================================
 
@@ -154,6 +137,7 @@ module aru_tile_lane
   end
 
   // stage register
+  logic                                  t2_valid;
   logic [CANDIDATES-1:0]                 t2_found;
   logic [CANDIDATES-1:0][PORT_W-1:0]     t2_port;
   logic [CANDIDATES-1:0][COST_W-1:0]     t2_cost;
@@ -164,7 +148,7 @@ module aru_tile_lane
   logic [TAG_W-1:0]                      t2_tag;
   logic                                  t2_clk;
 
-  always_ff @(posedge valid_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       t2_valid <= 1'b0;
     end else begin
@@ -246,6 +230,7 @@ module aru_tile_lane
   end
 
   // stage register
+  logic                                             t3_valid;
   logic [CANDIDATES-1:0][PORT_W-1:0]                t3_port;
   logic [CANDIDATES-1:0][K_VALUES-1:0][VALUE_W-1:0] t3_value;
   logic [CLASSES-1:0]                               t3_found;
@@ -255,7 +240,7 @@ module aru_tile_lane
   logic [TAG_W-1:0]                                 t3_tag;
   logic                                             t3_clk;
 
-  always_ff @(posedge valid_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       t3_valid <= 1'b0;
     end else begin
@@ -332,7 +317,7 @@ module aru_tile_lane
   // decision register
   logic t4_clk;
 
-  always_ff @(posedge valid_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       dec_valid  <= 1'b0;
       dec_routed <= 1'b0;

@@ -125,60 +125,15 @@ module aru_tile_load_copy
     assign retire_port[n] = retire_held;
   end
 
-  // The valid bits of four slots share a gate, which opens while one of
-  // them is set or a valid bit of the group arrives at the pins. The
-  // enable takes the pins before the own slots are masked, so that it is
-  // as short as those of the port groups. It may then open on an own slot,
-  // whose flag loads 0.
-  localparam int GROUP_SLOTS = 4;
-  localparam int SLOT_GROUPS = LANES / GROUP_SLOTS;
-
-  for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_valid
-    localparam int LSB = GROUP_SLOTS * group;
-
-    logic [GROUP_SLOTS-1:0] new_arriving;
-
-    for (genvar i = 0; i < GROUP_SLOTS; i++) begin : g_pin
-      assign new_arriving[i] = bcast[BCAST_NEW_LSB + BSLOT_W * (LSB + i) + BSLOT_VALID_BIT];
+  // valid bits load every cycle
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      new_valid    <= '0;
+      retire_valid <= '0;
+    end else begin
+      new_valid    <= new_seen;
+      retire_valid <= retire_seen;
     end
-
-    logic                   new_flag_clk;
-    logic                   retire_flag_clk;
-    logic [GROUP_SLOTS-1:0] new_flags;
-    logic [GROUP_SLOTS-1:0] retire_flags;
-
-    aru_clock_gate u_new_flag_gate (
-      .clk         (core_clk),
-      .enable      (|new_arriving || |new_flags || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (new_flag_clk)
-    );
-
-    aru_clock_gate u_retire_flag_gate (
-      .clk         (core_clk),
-      .enable      (|retire_seen[LSB +: GROUP_SLOTS] || |retire_flags || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (retire_flag_clk)
-    );
-
-    always_ff @(posedge new_flag_clk) begin
-      if (!rst_n) begin
-        new_flags <= '0;
-      end else begin
-        new_flags <= new_seen[LSB +: GROUP_SLOTS];
-      end
-    end
-
-    always_ff @(posedge retire_flag_clk) begin
-      if (!rst_n) begin
-        retire_flags <= '0;
-      end else begin
-        retire_flags <= retire_seen[LSB +: GROUP_SLOTS];
-      end
-    end
-
-    assign new_valid[LSB +: GROUP_SLOTS]    = new_flags;
-    assign retire_valid[LSB +: GROUP_SLOTS] = retire_flags;
   end
 
 endmodule
