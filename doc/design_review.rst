@@ -364,3 +364,58 @@ which the reports keep busy at the full rate in the partial workload, and
 leakage (7.6 mW for the block at idle) do not scale with headers. Gating
 the valid bits of the top's retire line was tried on a separate branch and
 saved less than the clock tree moved between layouts.
+
+5 Power closure trials
+======================
+
+The power breakdown of the layout of 6f2997e (record of the power
+breakdown) gave the power that does not follow the headers as 34.1 mW of
+the block's 111.6 mW at full load. Its largest parts were the tiles' load
+copies (5.9 mW), their in-flight counts (4.8 mW, 2.7 of it leakage), the
+top's register tree ahead of the gates (4.1 mW), the tiles' trees ahead of
+their gates (4.0 mW) and the broadcast's port-state repeaters (3.6 mW). The
+trials aimed at these are listed below, each on routed and extracted
+layouts of both levels, with the figures of ``power_ratios_block`` and
+``power_ratios_tile``. Each row but the first starts from the row that it
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 34 11 11 11 11
+
+   * - Commit
+     - From
+     - Change
+     - Tile partial
+     - Tile idle
+     - Block partial
+     - Block idle
+   * - 6f2997e
+     -
+     - layout before the trials
+     - 44.2%
+     - 15.3%
+     - 47.9%
+     - 17.2%
+   * - ad11206
+     - 6f2997e
+     - a clock gate in front of each SRAM, on its chip enable (not kept)
+     - 44.2%
+     - 15.3%
+     - 47.5%
+     - 16.9%
+   * - 75bc2b8
+     - 6f2997e
+     - clock trees with small buffers and 25 um clusters
+     - 43.4%
+     - 13.8%
+     - 46.8%
+     - 15.5%
+   * - e5dfac7
+     - 75bc2b8
+     - gates on the valid and update bits at both levels (the tile's not
+       kept)
+     - 44.4%
+     - 14.4%
+     - 47.4%
+     - 15.0%
