@@ -130,8 +130,10 @@ tile-signoff: tile-final
 # aru_top
 # ----------------------------------------------------------------------------
 # The tile stands in the top as a macro of its routed views, read last. The
-# tile's own targets build them where they are missing. Every stage of the
-# top takes their content as an input, so a new tile runs the top again.
+# top asks the tile's targets for them each time, since their stages are
+# stamped by content and a changed tile must never leave old views behind.
+# Every stage of the top takes their content as an input, so a new tile runs
+# the top again.
 TOP_TILE_VIEWS := $(TILE_FINAL)
 TOP_TILE_FILES := $(addprefix $(TOP_TILE_VIEWS)/aru_tile,.lef .gds _WC.lib _TC.lib _BC.lib)
 TOP_SDC        := constraints/aru_top_func.sdc
@@ -140,11 +142,8 @@ TOP_MACROS     := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(TOP
 TOP_RESULTS    := $(call orfs_results,aru_top)
 TOP_FINAL      := $(BUILD)/aru_top/final
 
-$(TOP_TILE_FILES):
-	$(MAKE) --no-print-directory tile-abstract-final
-
 .PHONY: top-synth top-floorplan top-place top-picture
-top-synth: | $(TOP_TILE_FILES)
+top-synth: tile-abstract-final
 	$(call synthesize,aru_top,$(TOP_SDC),$(TOP_MACROS),$(TOP_RTL))
 
 TOP_FLOORPLAN := flow/aru_top/config.mk flow/aru_top/floorplan.tcl flow/aru_top/post_floorplan.tcl \
