@@ -31,10 +31,22 @@ bdf4ea2   final      27,128      +10.9     0.0       +9.5                  0    
 6f2997e   grt        27,200      +8.9      0.0       +10.3      50               71.3%   3,509.7
 6f2997e   route      27,200                                               0      71.3%   3,509.7
 6f2997e   final      27,200      +13.6     0.0       +8.9                 0      71.3%   3,509.7
+38a6fad   place      25,155      +38.3     0.0                                   66.9%
+38a6fad   cts        26,899      +20.2     0.0       +10.0                       70.1%   3,451.5
+38a6fad   grt        27,050      +11.4     0.0       +10.3      48               70.6%   3,478.5
+38a6fad   route      27,050                                               0      70.6%   3,478.5
+38a6fad   leakage    27,050      +19.1     0.0       +10.1                       70.6%   3,478.5
+38a6fad   final      27,050      +18.8     0.0       +10.4                0      70.6%   3,478.5
 ========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
 
 The cell count of a placed run leaves out taps and fillers. Commit 9d769d8
 changed only the power grid, whose denser straps moved the placement.
+Commit 38a6fad is the release layout, built in a clean clone by ``make
+signoff SIGNOFF_FLAGS=--record``. Its clock tree has the smaller buffers and
+the 25 um clusters of commit 75bc2b8, and its leakage row is the stage that
+moves cells with slack to a higher threshold voltage after routing, whose
+database the final stage takes. Its placement gives the figures of 6f2997e,
+because neither change reaches that stage.
 
 2 Sign-off runs
 ===============
@@ -52,6 +64,9 @@ bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mu
 9d769d8   +10.0         +8.6          9.21        0.22%      none (SIGNOFF PASS, RTL of
                                                              5c56cc6)
 6f2997e   +17.1         +8.1          9.01        0.21%      none (SIGNOFF PASS)
+38a6fad   +22.3         +9.6          8.37        0.23%      none (SIGNOFF PASS, limits
+                                                             not compared with the
+                                                             locked copy)
 ========  ============  ============  ==========  =========  ==========================
 
 The first run's power and drop come from a run of its own, once the

@@ -45,10 +45,10 @@ The third run read the same layout (commit 9d769d8) with the RTL of commit
 5c56cc6 and signed the tile off (SIGNOFF PASS, 27 checks): setup +10.0 ps
 at SS, hold +8.6 ps at FF, 9.21 mW, drop 0.22%.
 
-4 Last run
-==========
+4 Fourth run
+============
 
-The last run reads the layout of commit 6f2997e, whose RTL gates each port
+The fourth run reads the layout of commit 6f2997e, whose RTL gates each port
 of the load copy and each in-flight count behind a group gate, and whose
 constraints give scan_en 45% of the period outside. It ran with
 ``--record``, since the cell count, area, wire and power moved, and signs
@@ -87,3 +87,71 @@ rules that stock blocks also break were not judged. The kit has no LVS
 deck, so LVS traced the GDS's metal to the cells' pins without extracting
 devices. Flat timing across the top is the project's own check and was not
 run here.
+
+5 Release run
+=============
+
+The release run builds the tile from RTL to GDS at commit 38a6fad in a
+clean clone (``make signoff SIGNOFF_FLAGS=--record``) and signs it off. The
+layout differs from that of 6f2997e in two ways. The clock tree is built
+from smaller buffers in clusters of up to 25 um (commit 75bc2b8), and a
+stage after routing moves cells with slack to a higher threshold voltage
+(commit 53c7781). The valid-bit gates of e5dfac7 are out of the tile again.
+The run ends as follows::
+
+  PASS  slack        30 of 30 items passed, 130 s
+  PASS  rtl          6 of 6 items passed, 341 s
+          note: not a full proof: 817 of 6535 compare points rest on 20000 random cycles
+  PASS  gatesim      2 of 2 items passed, 839 s
+  PASS  mutants      2 of 2 items passed, 980 s
+          note: survivor 113 (control): rtl/aru_tile_load_copy.sv:60: u_load_copy.g_group[4].update[3]
+          stuck at 1 in 'update[i] || !rst_n', in the logic of u_load_copy.g_group[4].g_port[3].u_gate.enable
+  PASS  power        3 of 3 items passed, 1131 s
+  PASS  ir           2 of 2 items passed, 1167 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS aru_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+          levels, faults, record
+
+The main figures are compared below with those of the fourth run.
+
+==============================  ====================  ====================
+Figure                          6f2997e               38a6fad
+==============================  ====================  ====================
+Setup slack, SS                 +17.1 ps              +22.3 ps
+Hold slack, FF                  +8.1 ps               +9.6 ps
+Setup slack, SS, shift mode     +3.23 ns              +3.23 ns
+Clock arrival, SS (mean)        194 ps                180 ps
+Register skew, SS               18.0 ps               12.9 ps
+Port register skew, SS          10.9 ps               8.0 ps (at most 41.7)
+Clock slew at the registers     30.2 ps at TT         29.3 ps at TT
+Power, full-load window         9.01 mW               8.37 mW
+Leakage in that power                                 0.44 mW
+Static drop, VDD and VSS        0.20%, 0.21%          0.21%, 0.23%
+Cells, cell area                27,200, 3,510 um2     27,050, 3,479 um2
+Synthesized cells               23,360                23,360
+Die                             72.31 x 72.36 um      72.31 x 72.36 um
+==============================  ====================  ====================
+
+The worst setup path still runs from the broadcast pins to a load-copy
+gate (``bcast[589]`` to the enable of ``u_load_copy.g_group[14]``), and the
+worst hold path at FF from ``bcast[348]`` to a hint flop of the load copy.
+
+The lock check did not apply, because the clean clone had no locked copy
+of the limits beside it. The limits in ``signoff/`` were therefore not
+compared with the locked ones in this run. The control mutant 113 survived
+while the check passed at 95% (19 of 20). It forces the update term in the
+enable of one port gate of the load copy to 1, and no run of the testbench
+told it apart, so it needs a better test. The DRC deck ran on 36 of the die's 64 windows and
+left 25,603 markers of ten rules that stock blocks also break unjudged,
+and LVS again traced metal to the cells' pins without extracting devices.
+
+The tile's LEF and Liberty views were not at first written from this
+layout. Make wrote them only where they were missing, and the release build
+still held those of the tile with the valid-bit gates from an earlier run.
+That LEF is 72.198 um wide against the layout's 72.306 um, and 901 of its
+1,119 pin shapes lie elsewhere than in the layout. The tile's sign-off reads
+the layout itself and is not affected, but the first top of the release was
+laid out on those views and failed LVS (top sign-off record). Commit
+bc1564c makes the top ask the tile's targets for its views every time. The
+views written again from this layout match it, in outline and in all 1,119
+pin shapes.
