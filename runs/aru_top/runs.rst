@@ -39,6 +39,18 @@ ad11206   cts        49,720    +14.5     0.0       +10.0                        
 ad11206   grt        52,074    -7.2      -13.9     +10.0      1,746              7.2%    7,762.3
 ad11206   route      52,074                                             0      7.2%    7,762.3
 ad11206   final      52,074    +41.9     0.0       +0.8                 0      7.2%    7,762.3
+38a6fad   place      46,489    +58.8     0.0                                    5.9%
+38a6fad   cts        49,846    +27.3     0.0       +10.0                        6.3%    6,728.8
+38a6fad   grt        51,901    -8.9      -24.4     +10.0      3,418              7.1%    7,575.6
+38a6fad   route      51,901                                             0      7.1%    7,575.6
+38a6fad   leakage    51,901    +5.7      0.0       +7.0                         7.1%    7,575.6
+38a6fad   final      51,901    +5.7      0.0       +7.5                 0      7.1%    7,575.6
+bc1564c   place      46,468    +59.3     0.0                                    5.9%
+bc1564c   cts        48,655    +16.0     0.0       +10.0                        6.2%    6,624.3
+bc1564c   grt        50,692    -0.0      -0.0      +10.0      1,994              7.1%    7,639.7
+bc1564c   route      50,692                                             0      7.1%    7,639.7
+bc1564c   leakage    50,692    +30.4     0.0       +4.5                         7.1%    7,639.7
+bc1564c   final      50,692    +30.4     0.0       +4.5                 0      7.1%    7,639.7
 ========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
 
 The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
@@ -52,6 +64,18 @@ pins across the die (-18.9 ps), and on broadcast bits to the far tiles
 them, and sign-off finds +11.0 ps. Commit ad11206 clocks each SRAM through a
 clock gate on its chip enable, as the record of the SRAM clock gates gives,
 and its final hold of +0.8 ps lies on a scan path of the merge.
+
+The rows of 38a6fad and bc1564c come from the release build (``make
+signoff SIGNOFF_FLAGS=--record`` in a clean clone), on the die of
+327.4 x 332.1 um. Commit 38a6fad builds the clock trees from smaller buffers
+in clusters of up to 25 um, gates the update bits and the retire lines'
+valid bits, and moves cells with slack to a higher threshold voltage after
+routing (leakage row). Its top was laid out on the tile's LEF and Liberty
+views of an earlier tile, which the build folder still held, and failed
+LVS. Commit bc1564c changes only how make asks for the tile's views, and
+its rows are the same design on the views of the tile of 38a6fad. Its
+global route misses setup by less than 0.05 ps on estimated wires, and the
+extracted layout meets it.
 
 2 Sign-off runs
 ===============
@@ -67,12 +91,23 @@ c7408ca      +59.1       +7.9       170.2       18.98%     ir, levels, record
 82ea91a      +11.0       +7.5       168.6       1.60%      levels
 82ea91a      +11.0       +7.5       168.6       1.60%      levels (stale pending row)
 6f2997e      +31.9       +6.6       165.5       1.64%      none (SIGNOFF PASS)
+38a6fad                                                    lvs, run stopped
+                                                           after macros
+bc1564c      +35.9       +5.1       156         1.51%      electrical, run
+                                                           killed after ir
 ===========  ==========  =========  ==========  =========  ====================
 
 Both runs had the clock trunk's net names of commit 115b967, which change
 no figure of the layout. The first run's record check failed only because
 the project's run figures had no row of the top yet, and the second run
 wrote them.
+
+No figures were written for the first run of 38a6fad, which was stopped
+once LVS had failed. The run of bc1564c was killed when the machine ran out
+of memory while the routing and DRC checks ran, so it wrote no report and
+gave no verdict. Its figures are taken from the timing reports and the drop
+analysis that it had finished, and its power is the total that the drop
+analysis was given.
 
 3 Scan chains
 =============

@@ -84,7 +84,80 @@ Cells, cell area                52,387, 7,794 um2
 Die                             327.4 x 332.1 um (108,730 um2)
 ==============================  ==========================================
 
-4 Left out and estimated
+4 Release runs
+==============
+
+The release build (``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone) laid the top out twice. Its layout has the clock trees of smaller
+buffers and 25 um clusters, the gates of the update bits and of the retire
+lines' valid bits, and the leakage recovery after routing. Its static drop
+is fed at the 162 points of each rail that lie on the bumps of the present
+die. The run of 6f2997e was still fed at the points of an earlier die,
+which missed the bumps by 1.35 um.
+
+The first top (commit 38a6fad) failed LVS at the tiles' pins, and the run
+was stopped there::
+
+  FAIL  lvs          5 of 7 items passed, 1492 s
+          fail shorts: 96 shorts: net10474 to net10480, net8867 to net8880, ... and 91 more
+          fail opens: 6320 of 54066 nets open: ... _08716_ (g_tile[0].u_tile/dec_data[25]
+          on M5 at 70.092 258.708 um does not reach _31900_/A) ... and 6315 more
+
+The top had taken the tile's views as order-only prerequisites, so the
+build folder kept the LEF and Liberty of the tile with the valid-bit gates
+from an earlier run while the tile itself was built again. That LEF is
+72.198 um wide against the new tile's 72.306 um. The top routed to its pin
+places and merged the new tile's GDS. Of the 1,119 pins of a tile, 220
+overlap their own shape in the new layout, 71 overlap another pin and 828
+overlap none. Commit bc1564c makes the top ask the tile's targets for its
+views every time, and the second top was laid out on views that match the
+tile in outline and in every pin.
+
+The run on the second top (commit bc1564c) was killed when the machine ran
+out of memory while the routing and DRC checks ran. It ends as follows::
+
+  FAIL  electrical   11 of 13 items passed, 668 s
+          fail slew/func/SS: 2 pins over; worst rebuffer31371/A 0.3365 ns (at most 0.32),
+          rebuffer19503/A 0.3252 ns (at most 0.32)
+          fail slew/shift/SS: 2 pins over; worst rebuffer31371/A 0.3365 ns (at most 0.32),
+          rebuffer19503/A 0.3252 ns (at most 0.32)
+  PASS  slack        36 of 36 items passed, 675 s
+  PASS  power        5 of 5 items passed, 947 s
+  PASS  lvs          7 of 7 items passed, 1156 s
+  PASS  clocks       22 of 22 items passed, 1657 s
+  PASS  ir           2 of 2 items passed, 1808 s
+  make: *** [Makefile:215: top-signoff] Killed
+
+The top is therefore not signed off by the release build. The electrical
+check failed on two repeater inputs whose slew exceeds the 0.32 ns limit at
+SS by 16.5 ps and 5.2 ps. The leakage stage's report counts two slew faults
+both before and after its swaps, so they were left by routing and repair
+and not made by the swaps. The routing, DRC, mutant, levels and goals
+checks never finished, no verdict or report was written, and the run's
+figures were not recorded. The lock check did not apply in either run,
+because the clean clone had no locked copy of the limits beside it.
+
+The main figures of the second top are compared below with those of the
+signed-off run. Setup and hold come from the sign-off's own timing reports
+and the drop from its drop analysis, since no report was written. The
+power is the total that the drop analysis was given.
+
+==============================  ====================  ==========================
+Figure                          6f2997e               bc1564c
+==============================  ====================  ==========================
+Setup slack, SS                 +31.9 ps              +35.9 ps (MBIST active flag
+                                                      to an SRAM)
+Setup slack, SS, shift mode     +2.25 ns              +2.25 ns (to ``tap_tdo``)
+Hold slack, FF                  +6.6 ps               +5.1 ps
+Slew over the limit, SS         none                  2 pins, 0.3365 ns at most
+Power, full-load window         165.5 mW              156 mW
+Static drop, VDD and VSS        1.62%, 1.64%          1.49%, 1.51% (at most 1.8%)
+Cells, cell area                52,387, 7,794 um2     50,692, 7,640 um2
+Synthesized cells               27,473                27,056
+Die                             327.4 x 332.1 um      327.4 x 332.1 um
+==============================  ====================  ==========================
+
+5 Left out and estimated
 ========================
 
 The tiles are timed by their Liberty views, so the top's slack leaves out
