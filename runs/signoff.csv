@@ -3,18 +3,18 @@ aru_tile,bench_decisions_per_cycle,16
 aru_tile,bench_latency_cycles,7
 aru_tile,bench_playback_end_ns,5892
 aru_tile,bench_playback_start_ns,4643
-aru_tile,cell_area_um2,3509.68
+aru_tile,cell_area_um2,3478.53
 aru_tile,core_area_um2,4924.25
 aru_tile,die_area_um2,5232.06
 aru_tile,excepted_endpoints,0
 aru_tile,exceptions,1
-aru_tile,hold_slack_ns,0.008114
+aru_tile,hold_slack_ns,0.009563
 aru_tile,period_ns,0.8333
-aru_tile,power_mw,9.01254
-aru_tile,setup_slack_ns,0.017098
+aru_tile,power_mw,8.36786
+aru_tile,setup_slack_ns,0.022332
 aru_tile,synth_cells,23360
 aru_tile,timed_endpoints,11490
-aru_tile,wire_length_um,164325
+aru_tile,wire_length_um,164072
 aru_top,bench_decisions_per_cycle,16
 aru_top,bench_latency_cycles,7
 aru_top,bench_playback_end_ns,5892
