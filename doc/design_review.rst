@@ -419,3 +419,29 @@ names.
      - 14.4%
      - 47.4%
      - 15.0%
+   * - bc1564c
+     - 75bc2b8
+     - the top's gates of e5dfac7 kept, and leakage recovery after routing
+       at both levels (the layout of 38a6fad, views fixed at bc1564c)
+     - 42.8%
+     - 12.8%
+     - 46.0%
+     - 13.3%
+
+The clock tree settings took the most, 2.9 mW at idle, from the trees
+ahead of the gates. Leakage recovery moved 13,745 cells of the top and
+about 6,000 of each tile to a higher threshold voltage and took the
+block's leakage at SS from 6.0 to 4.0 mW at full load (SLVT share 14.1%).
+The gates on the valid bits helped at the top and not in the tile, whose
+root they load about as much as the flops that they take off it. The SRAM
+gates saved 0.3 points and cost the SRAMs' balance against the tiles.
+
+The idle ratio now meets its limit. Partial load stays at 46.0%: the power
+that does not follow the headers is 28.6 mW, 28.0% of full load, and
+partial load meets 40% only below 20%. Most of what remains follows the
+reports, which the partial workload keeps at the full rate: the tiles'
+load copies, the merge and the broadcast's port-state repeaters. A broadcast
+that carries fewer toggles a report is a change of the interface
+specification (section 7) and was not made. The leakage recovery of the
+top raised two slews over the limit in the top's sign-off, which the
+pending list records.
