@@ -429,8 +429,8 @@ names.
      - 13.3%
 
 The clock tree settings took the most, 2.9 mW at idle, from the trees
-ahead of the gates. Leakage recovery moved 13,745 cells of the top and
-about 6,000 of each tile to a higher threshold voltage and took the
+ahead of the gates. Leakage recovery moved 14,598 cells of the top and
+5,318 of each tile to a higher threshold voltage and took the
 block's leakage at SS from 6.0 to 4.0 mW at full load (SLVT share 14.1%).
 The gates on the valid bits helped at the top and not in the tile, whose
 root they load about as much as the flops that they take off it. The SRAM
