@@ -9,10 +9,11 @@ Bighornet-ARU is handed over as one hardened block, ``aru_top``, of 327.4 x
 332.1 um in ASAP7. It contains eight placements of the hardened tile
 ``aru_tile`` (72.31 x 72.36 um), which stand in two rows around a spine, and
 16 table SRAMs (``fakeram_256x64``) in two bands of the spine. Signals are
-routed on M1 to M7, and M8 and M9 carry power only. Both levels end SIGNOFF
-PASS in the sign-off command on the layout of commit 6f2997e (RTL frozen at
-commit 62a1a0d). Two targets that the project measures itself are missed,
-the idle and partial-load power ratios (section 5).
+routed on M1 to M7, and M8 and M9 carry power only. The tile ends SIGNOFF
+PASS in the sign-off command on the layout of commit bc1564c. The top's
+sign-off of that layout failed on two slews over the limit and is open
+(section 5), so the block is not yet signed off as a whole. The partial-load
+power ratio, which the project measures itself, is missed.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
 interface specification, and the hook-up of clocks, resets, software, MBIST
@@ -38,93 +39,97 @@ lists a miss.
      - Layout
    * - Setup slack at SS, tile
      - met
-     - +17.1 ps (shift mode +3.23 ns)
+     - +22.3 ps (shift mode +3.23 ns)
      - tile sign-off
-     - 6f2997e
+     - bc1564c
    * - Hold slack at FF, tile
      - met
-     - +8.1 ps
+     - +9.6 ps
      - tile sign-off
-     - 6f2997e
+     - bc1564c
    * - Setup slack at SS, top
      - met
-     - +31.9 ps (shift mode +2.25 ns)
-     - top sign-off
-     - 6f2997e
+     - +35.9 ps
+     - top sign-off, stopped
+     - bc1564c
    * - Hold slack at FF, top
      - met
-     - +6.6 ps
+     - +5.1 ps
+     - top sign-off, stopped
+     - bc1564c
+   * - Slew at SS, top
+     - 320 ps
+     - 336.5 and 325.2 ps at two pins (missed)
      - top sign-off
-     - 6f2997e
+     - bc1564c
    * - Flat timing across both levels, SS and FF, both modes
      - met
-     - setup +19.7 ps (SS, func), hold +8.1 ps (FF)
+     - setup +20.5 ps (SS, func), hold +5.1 ps (FF)
      - ``flat_timing``
-     - 6f2997e
+     - bc1564c
    * - Clock insertion, ``core_clk`` port to any flop or SRAM
      - 650 ps
-     - 436.1 ps, of which 249.9 ps to a tile pin and 184.2 ps inside a tile
+     - 426.9 ps, of which 243.5 ps to a tile pin and 174.1 ps inside a tile
      - ``clock_insertion``
-     - 6f2997e
+     - bc1564c
    * - SLVT share of all cells
      - 28%
-     - 22.9% of 269,987 cells
+     - 14.1% of 267,092 cells
      - ``slvt_share``
-     - 6f2997e
+     - bc1564c
    * - Idle over full-load standard-cell power
      - 15%
-     - 17.2% for the block, 15.3% for a tile (missed)
+     - 13.3% for the block, 12.8% for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 6f2997e
+     - bc1564c
    * - Partial over full-load standard-cell power
      - 40%
-     - 47.9% for the block, 44.2% for a tile (missed)
+     - 46.0% for the block, 42.8% for a tile (missed)
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 6f2997e
+     - bc1564c
    * - SRAM enables only on lookup cycles
      - always
      - met in all three workloads
      - ``sram_enable_duty``
-     - 6f2997e
+     - bc1564c
    * - Static drop at full load, tile
      - 0.6%
-     - 0.20% VDD, 0.21% VSS
+     - 0.21% VDD, 0.23% VSS
      - tile sign-off
-     - 6f2997e
+     - bc1564c
    * - Static drop at full load, top
      - 1.8%
-     - 1.62% VDD, 1.64% VSS
-     - top sign-off
-     - 6f2997e
+     - 1.49% VDD, 1.51% VSS, fed at the bumps of the present die
+     - top sign-off, stopped
+     - bc1564c
    * - Static drop at full load, both levels
      - 2.4%
-     - 1.82% VDD, 1.86% VSS
+     - 1.71% VDD, 1.74% VSS
      - ``ir_map_VDD``, ``ir_map_VSS``
-     - 6f2997e
+     - bc1564c
    * - MBIST and TAP on the final netlists
      - pass
      - pass from an unknown start and three random starts
      - ``mbist_tap_netlist``
-     - 6f2997e
+     - bc1564c
    * - Scan shift through every chain
      - pass
      - 40 chains, 24,913 flops, every bit intact
      - ``scan_shift_top``
-     - 6f2997e
-   * - Power of the full-load window
+     - bc1564c
+   * - Standard-cell power, full load
      -
-     - 165.5 mW for the top with its macros, 9.01 mW a tile
-     - both sign-off runs
-     - 6f2997e
+     - 102.15 mW for the block, 8.47 mW a tile
+     - ``power_ratios_block``
+     - bc1564c
    * - Placed cells
      -
-     - 269,987 (27,200 a tile, 52,387 at the top)
+     - 267,092 (27,050 a tile, 50,692 at the top)
      - layout runs
-     - 6f2997e
+     - bc1564c
 
-The tile sign-off is the last run of the aru_tile sign-off record (section
-4) and the top sign-off the signed-off run of the aru_top sign-off record
-(section 3). The static drop limits are the levels' shares of the
+The tile sign-off and the top's stopped run are those of the release
+build, in the last sections of the aru_tile and aru_top sign-off records. The static drop limits are the levels' shares of the
 specification's 3% at 1.25 times full-load power (section 3.4).
 
 3 Integration
@@ -202,8 +207,9 @@ port budgets of section 3.3 count from that mean.
        top's SS view)
 
 The latency reports were written with the top's views by the hand-off run
-of commit c0420f9, whose layout inputs are those of commit 6f2997e. The three clocks are asynchronous to each
-other, and every crossing lies inside the block.
+of commit c0420f9, whose layout inputs are those of commit 6f2997e, and
+were not written again for bc1564c. The three clocks are asynchronous to
+each other, and every crossing lies inside the block.
 
 The Liberty views count their port arcs from the clock edge at the clock
 ports of their own level, that is at the tile's ``core_clk`` pin for the
@@ -424,34 +430,32 @@ The risks below remain open at hand-off.
        windows of 10 um or a fifth of the die's windows, whichever is more,
        and did not judge markers of rules that stock blocks also break. The
        rest of the die is unchecked.
+   * - Top sign-off
+     - ``aru_top:electrical:slew/func/SS``: two slews of 336.5 and 325.2 ps
+       against 320 ps at SS, on nets whose repair buffers the leakage
+       recovery moved to a higher threshold voltage. The run was stopped for
+       memory after its drop analysis, so routing, DRC, mutants, levels and
+       goals of the top were not judged on this layout.
    * - Power ratios
-     - ``power_ratios_block``: idle 17.2% and partial load 47.9% of full
-       load (111.63, 53.43 and 19.25 mW), against 15% and 40%.
-       ``power_ratios_tiles``: idle 15.4% and partial 44.6% for all eight
-       tiles. ``power_ratios_tile``: idle 15.3% and partial 44.2% for tile
-       0. The top's clock tree, the broadcast's repeaters and leakage do
-       not scale with headers.
+     - ``power_ratios_block``: partial load 46.0% of full load (102.15,
+       46.96 and 13.55 mW), against 40%; idle meets its limit at 13.3%.
+       ``power_ratios_tiles``: partial 43.2%. ``power_ratios_tile``:
+       partial 42.8%. The reports, at the full rate in the partial workload,
+       keep the load copies, the merge and the broadcast busy.
    * - Global-route estimate
-     - ``flow_aru_top_5_1_grt_setup_wns_ps_WC``: -25.0 ps on global-route
-       estimates along the broadcast to tile 7. The routed and extracted
-       top meets +26.5 ps at its final stage and +31.9 ps in sign-off.
+     - ``flow_aru_top_5_1_grt_setup_wns_ps_WC``: -0.0 ps on global-route
+       estimates, from the MBIST controls to the SRAMs of lanes 0 and 1. The
+       routed and extracted top meets +30.4 ps at its final stage.
    * - Feed points of the static drop
-     - The 324 feed points in the top's sign-off configuration were written
-       from the final DEF of an earlier die (322.4 x 329.4 um, layout of
-       commit 82ea91a). The die has since grown to 327.4 x 332.1 um, which
-       moves the bump array 2.5 um east and 1.35 um north. On the present
-       die the bump rule therefore gives none of the points that sign-off
-       used, and 18 VDD points lie just outside their pads. The top's drop
-       figures of section 2 rest on the old points. The hand-off gives both
-       the points that sign-off used and the bump array of the present die,
-       and the MANIFEST counts the difference.
+     - Written again from the present die's final DEF (162 a rail). The
+       hand-off fails when they differ from the bump rule.
    * - Liberty views
      - The views of both levels are timed on the layout tool's own
        extraction, which gives the tile 9% more wire capacitance than
        sign-off's. On that extraction the tile's final stage reports +13.6
        ps of setup at SS and +8.9 ps of hold at FF, against +17.1 and +8.1
        ps in sign-off, and the top's +26.5 and +6.8 ps against +31.9 and
-       +6.6 ps. Hold read from the views can thus be about 1 ps better than
+       +6.6 ps (layout of 6f2997e). Hold read from the views can thus be about 1 ps better than
        sign-off's, and flat timing on sign-off's parasitics stays the
        reference. The top's views also leave out its exceptions between
        clocks.
