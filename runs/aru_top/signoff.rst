@@ -130,9 +130,11 @@ out of memory while the routing and DRC checks ran. It ends as follows::
 
 The top is therefore not signed off by the release build. The electrical
 check failed on two repeater inputs whose slew exceeds the 0.32 ns limit at
-SS by 16.5 ps and 5.2 ps. The leakage stage's report counts two slew faults
-both before and after its swaps, so they were left by routing and repair
-and not made by the swaps. The routing, DRC, mutant, levels and goals
+SS by 16.5 ps and 5.2 ps. The worse one is driven by ``rebuffer17070``,
+an SLVT buffer at the global route and an LVT one in the final layout, so
+the leakage stage's swap had a part in it. The stage's own report counts
+two slew faults both before and after its swaps on its own extraction, and
+its guard against a rising count therefore did not act. The routing, DRC, mutant, levels and goals
 checks never finished, no verdict or report was written, and the run's
 figures were not recorded. The lock check did not apply in either run,
 because the clean clone had no locked copy of the limits beside it.
