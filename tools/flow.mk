@@ -164,19 +164,32 @@ define leakage_recovery
 endef
 
 # ----------------------------------------------------------------------------
+# Slew and load repair on the routed database: level, script and settings
+# ----------------------------------------------------------------------------
+define electrical_repair
+	@$(STAGE) --name $(1)-electrical --stamp $(BUILD)/$(1)/stamps/electrical \
+	  --inputs $(call orfs_results,$(1))/5_4_leakage.odb $(call orfs_results,$(1))/5_route.sdc \
+	           $(2) tools/flow.mk \
+	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
+	  --outputs $(call orfs_results,$(1))/5_5_electrical.odb -- \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/electrical_repair.tcl RUN_LOG_NAME_STEM=5_5_electrical
+	@cat $(call orfs_reports,$(1))/5_5_electrical.rpt
+endef
+
+# ----------------------------------------------------------------------------
 # Final database, DEF, netlist and GDS: level, settings and hooks
 # ----------------------------------------------------------------------------
-# Neither level uses metal fill, so the swapped database takes the place of
+# Neither level uses metal fill, so the repaired database takes the place of
 # the fill stage's output, with the routed constraints, and the flow runs
 # from its final report. The GDS is merged by KLayout, as the flow does. The
 # files are then copied under final/ by their level's name.
 define finish
 	@$(STAGE) --name $(1)-final --stamp $(BUILD)/$(1)/stamps/final \
-	  --inputs $(call orfs_results,$(1))/5_4_leakage.odb $(call orfs_results,$(1))/5_route.sdc \
+	  --inputs $(call orfs_results,$(1))/5_5_electrical.odb $(call orfs_results,$(1))/5_route.sdc \
 	           $(2) tools/flow.mk \
 	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
 	  --outputs $(foreach kind,odb def v gds,$(BUILD)/$(1)/final/$(1).$(kind)) -- \
-	  sh -c 'cp $(call orfs_results,$(1))/5_4_leakage.odb $(call orfs_results,$(1))/6_1_fill.odb && \
+	  sh -c 'cp $(call orfs_results,$(1))/5_5_electrical.odb $(call orfs_results,$(1))/6_1_fill.odb && \
 	         cp $(call orfs_results,$(1))/5_route.sdc $(call orfs_results,$(1))/6_1_fill.sdc && \
 	         $(call orfs,$(1)) do-6_final.sdc do-6_report do-gds && mkdir -p $(BUILD)/$(1)/final && \
 	         for kind in odb def v gds spef; do \
