@@ -42,7 +42,10 @@ TILE_CTS         := flow/aru_tile/config.mk flow/aru_tile/wire_rc.tcl flow/aru_t
 TILE_GRT         := flow/aru_tile/config.mk flow/aru_tile/wire_rc.tcl flow/aru_tile/global_route.tcl \
                     flow/stage_summary.tcl
 TILE_ROUTE       := flow/aru_tile/config.mk flow/aru_tile/detail_route.tcl flow/stage_summary.tcl
-TILE_LEAKAGE     := flow/aru_tile/config.mk flow/leakage_recovery.tcl flow/stage_summary.tcl $(TILE_SDC)
+TILE_LEAKAGE     := flow/aru_tile/config.mk flow/leakage_recovery.tcl flow/limit_faults.tcl \
+                    flow/stage_summary.tcl $(TILE_SDC)
+TILE_ELECTRICAL  := flow/aru_tile/config.mk flow/electrical_repair.tcl flow/limit_faults.tcl \
+                    flow/stage_summary.tcl $(TILE_SDC)
 TILE_FINISH      := flow/aru_tile/config.mk flow/aru_tile/final_report.tcl flow/stage_summary.tcl
 TILE_RESULTS     := $(call orfs_results,aru_tile)
 TILE_FINAL       := $(BUILD)/aru_tile/final
@@ -81,7 +84,7 @@ tile-abstract: tile-place
 # ----------------------------------------------------------------------------
 # aru_tile from the clock tree to GDS
 # ----------------------------------------------------------------------------
-.PHONY: tile-cts tile-grt tile-route tile-leakage tile-final tile-abstract-final tile-picture-final tile-signoff
+.PHONY: tile-cts tile-grt tile-route tile-leakage tile-electrical tile-final tile-abstract-final tile-picture-final tile-signoff
 tile-cts: tile-place
 	$(call clock_tree,aru_tile,$(TILE_CTS))
 
@@ -94,7 +97,10 @@ tile-route: tile-grt
 tile-leakage: tile-route
 	$(call leakage_recovery,aru_tile,$(TILE_LEAKAGE))
 
-tile-final: tile-leakage
+tile-electrical: tile-leakage
+	$(call electrical_repair,aru_tile,$(TILE_ELECTRICAL))
+
+tile-final: tile-electrical
 	$(call finish,aru_tile,$(TILE_FINISH))
 
 # Routed views for the top, in final/ beside the GDS
@@ -171,11 +177,13 @@ TOP_CTS    := flow/aru_top/config.mk flow/aru_top/wire_rc.tcl flow/aru_top/clock
 TOP_GRT    := flow/aru_top/config.mk flow/aru_top/wire_rc.tcl flow/aru_top/global_route.tcl \
               flow/stage_summary.tcl $(TOP_TILE_FILES)
 TOP_ROUTE  := flow/aru_top/config.mk flow/aru_top/detail_route.tcl flow/stage_summary.tcl
-TOP_LEAKAGE := flow/aru_top/config.mk flow/leakage_recovery.tcl flow/stage_summary.tcl $(TOP_SDC) \
-               $(TOP_TILE_FILES)
+TOP_LEAKAGE := flow/aru_top/config.mk flow/leakage_recovery.tcl flow/limit_faults.tcl \
+               flow/stage_summary.tcl $(TOP_SDC) $(TOP_TILE_FILES)
+TOP_ELECTRICAL := flow/aru_top/config.mk flow/electrical_repair.tcl flow/limit_faults.tcl \
+                  flow/stage_summary.tcl $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_FINISH := flow/aru_top/config.mk flow/aru_top/final_report.tcl flow/stage_summary.tcl $(TOP_TILE_FILES)
 
-.PHONY: top-cts top-grt top-route top-leakage top-final top-picture-final top-early top-signoff
+.PHONY: top-cts top-grt top-route top-leakage top-electrical top-final top-picture-final top-early top-signoff
 top-cts: top-place
 	$(call clock_tree,aru_top,$(TOP_CTS))
 
@@ -188,7 +196,10 @@ top-route: top-grt
 top-leakage: top-route
 	$(call leakage_recovery,aru_top,$(TOP_LEAKAGE))
 
-top-final: top-leakage
+top-electrical: top-leakage
+	$(call electrical_repair,aru_top,$(TOP_ELECTRICAL))
+
+top-final: top-electrical
 	$(call finish,aru_top,$(TOP_FINISH))
 
 # The layout is drawn without the power-only layers, and the congestion map

@@ -138,6 +138,45 @@ proc near_path {delay end} {
 set setup_ends [ends_below max $setup_floor]
 set hold_ends  [ends_below min $hold_floor]
 
+# Pins over a slew or capacitance limit, with their slack. A swap may add
+# none and may make none of them worse, because a driver moved to a higher
+# threshold voltage drives its net more slowly and may have a lower limit.
+source $flow_dir/limit_faults.tcl
+
+# Instances on the net of a pin, and the drivers of its driver's inputs,
+# whose slew the driver passes on
+proc near_pin {name} {
+  set cells [dict create]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports $name]
+  }
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other is_port]} {
+        continue
+      }
+      set inst [$other instance]
+      dict set cells [get_full_name $inst] 1
+      if {[get_property $other direction] ne "output"} {
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        foreach upstream [get_nets -quiet -of_objects $input] {
+          foreach source [get_pins -quiet -of_objects $upstream -filter "direction == output"] {
+            if {![get_property $source is_port]} {
+              dict set cells [get_full_name [$source instance]] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+set limit_baseline [limit_faults]
+
 # ----------------------------------------------------------------------------
 # Candidates
 # ----------------------------------------------------------------------------
@@ -179,9 +218,24 @@ proc swap {inst cell} {
 }
 
 # Ends that fell below a threshold, or lost more than the tolerance below
-# it, each with the instances near its worst path
+# it, each with the instances near its worst path, and pins that went over
+# a limit or further over it, each with the instances near the pin
 proc regressions {} {
   set lost {}
+  dict for {key slack} [limit_faults] {
+    if {![dict exists $::limit_baseline $key] || $slack < [dict get $::limit_baseline $key] - $::tolerance} {
+      set near [near_pin [lindex $key 1]]
+      lappend lost $near
+      set swaps {}
+      foreach name $near {
+        if {[dict exists $::swapped $name]} {
+          lassign [dict get $::swapped $name] inst cell
+          lappend swaps "$name $cell -> [get_property $inst ref_name]"
+        }
+      }
+      puts $::limits_log [format "%-6d %-6s %-44s %9.1f  %s" $::batches {*}$key $slack [join $swaps ", "]]
+    }
+  }
   foreach {delay floor baseline} [list max $::setup_floor $::setup_ends min $::hold_floor $::hold_ends] {
     set regressed {}
     dict for {name entry} [ends_below $delay $floor] {
@@ -205,6 +259,12 @@ set kept    0
 set refused 0
 set batches 0
 set log [open $reports/5_4_leakage_batches.rpt w]
+set limits_log [open $reports/5_4_leakage_limits.rpt w]
+puts $limits_log "Pins over a limit before the swaps (kind, pin, slack in ps or fF)"
+dict for {key slack} $limit_baseline {
+  puts $limits_log [format "%-10s %-44s %9.1f" {*}$key $slack]
+}
+puts $limits_log "\nSwaps undone for a limit (batch, kind, pin, slack, swapped cells near it)"
 puts $log [format "%-6s %-6s %8s %8s %8s %8s %10s" pass batch tried kept "own" "ends" "slack from"]
 
 # SLVT and LVT cells try RVT first, in batches that shrink from pass to
@@ -297,6 +357,7 @@ foreach {targets size} $passes {
   }
 }
 close $log
+close $limits_log
 
 # ----------------------------------------------------------------------------
 # Result
@@ -304,9 +365,9 @@ close $log
 set after [figures]
 with_output_to_variable power_after { report_power -corner WC }
 
-foreach key {slew_faults cap_faults} {
-  if {[dict get $after $key] > [dict get $before $key]} {
-    error "leakage: $key rose from [dict get $before $key] to [dict get $after $key]"
+dict for {key slack} [limit_faults] {
+  if {![dict exists $limit_baseline $key] || $slack < [dict get $limit_baseline $key] - $tolerance} {
+    error "leakage: the swaps put $key [format %.1f $slack] over its limit"
   }
 }
 if {[dict get $after setup_wns_ps] < min($setup_floor, [dict get $before setup_wns_ps]) - $tolerance ||

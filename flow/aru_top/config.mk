@@ -167,6 +167,10 @@ export LEAKAGE_SETUP_MARGIN   = 10
 export LEAKAGE_HOLD_MARGIN    = 5
 export LEAKAGE_BATCH          = 1000
 
+# A net still over its slew or load limit after routing gets a driver on the
+# lowest threshold voltage, then a buffer of this cell half way along it.
+export ELECTRICAL_BUFFER      = BUFx4f_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
