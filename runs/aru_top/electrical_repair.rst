@@ -1,6 +1,6 @@
-==================================
+===================================
 aru_top slew guard and repair stage
-==================================
+===================================
 
 1 Cause
 =======
