@@ -51,6 +51,15 @@ bc1564c   grt        50,692    -0.0      -0.0      +10.0      1,994             
 bc1564c   route      50,692                                             0      7.1%    7,639.7
 bc1564c   leakage    50,692    +30.4     0.0       +4.5                         7.1%    7,639.7
 bc1564c   final      50,692    +30.4     0.0       +4.5                 0      7.1%    7,639.7
+ebeb998   place      46,308    +58.1     0.0                                    5.9%
+ebeb998   cts        50,028    +19.3     0.0       +10.0                        6.3%    6,803.9
+ebeb998   grt        51,830    -51.6     -194.9    +9.9       5,643              7.2%    7,741.6
+5a582a8   place      47,319    +7.1      0.0                                    6.0%
+5a582a8   cts        50,515    +28.8     0.0       +10.0                        6.4%    6,833.8
+5a582a8   grt        52,550    -14.8     -24.2     +10.0      3,826              7.1%    7,659.8
+5a582a8   route      52,550                                             0      7.1%    7,659.8
+5a582a8   leakage    52,550    +43.3     0.0       +8.0                         7.1%    7,659.8
+5a582a8   final      52,550    +40.6     0.0       +8.0                 0      7.1%    7,659.8
 ========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
 
 The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
@@ -76,6 +85,12 @@ LVS. Commit bc1564c changes only how make asks for the tile's views, and
 its rows are the same design on the views of the tile of 38a6fad. Its
 global route misses setup by less than 0.05 ps on estimated wires, and the
 extracted layout meets it.
+
+Commit ebeb998 gives each SRAM pair a copy of the MBIST registers, and commit
+5a582a8 guides the copies into the gaps of their pairs. Both were laid out
+on the release tile's views, and the record of the MBIST copies gives their
+global routes. The run of ebeb998 stopped at the global route, where
+broadcast bits missed by up to 51.6 ps.
 
 2 Sign-off runs
 ===============
