@@ -153,8 +153,8 @@ top-synth: tile-abstract-final
 	$(call synthesize,aru_top,$(TOP_SDC),$(TOP_MACROS),$(TOP_RTL))
 
 TOP_FLOORPLAN := flow/aru_top/config.mk flow/aru_top/floorplan.tcl flow/aru_top/post_floorplan.tcl \
-                 flow/scan_swap.tcl flow/aru_top/macros.tcl flow/aru_top/mbist_copies.tcl \
-                 flow/aru_top/pins.tcl flow/aru_top/pdn.tcl $(TOP_TILE_FILES)
+                 flow/scan_swap.tcl flow/aru_top/macros.tcl flow/aru_top/pins.tcl flow/aru_top/pdn.tcl \
+                 $(TOP_TILE_FILES)
 TOP_PLACE     := flow/aru_top/config.mk flow/aru_top/global_place.tcl flow/aru_top/scan_chains.tcl \
                  flow/place_ports.tcl flow/place_repair.tcl $(TOP_TILE_FILES)
 

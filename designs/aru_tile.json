@@ -38,7 +38,6 @@
       "rtl/aru_gated_register.sv",
       "rtl/aru_load_merge.sv",
       "rtl/aru_mbist.sv",
-      "rtl/aru_mbist_copy.sv",
       "rtl/aru_reset_tree.sv",
       "rtl/aru_sync.sv",
       "rtl/aru_table_ram.sv",

@@ -34,7 +34,7 @@ module aru_control
   output logic [CFG_W-1:0]            cfg,
   output logic [LANES-1:0]            lane_allow,
 
-  // table access to the SRAM wrappers, MBIST to the pair copies
+  // table access and MBIST to the SRAM wrappers
   output logic [LANES-1:0]            table_ce,
   output logic                        table_we,
   output logic [GROUP_W-1:0]          table_addr,
@@ -43,7 +43,7 @@ module aru_control
   output logic                        mbist_ce,
   output logic                        mbist_we,
   output logic [GROUP_W-1:0]          mbist_addr,
-  output logic                        mbist_data,
+  output logic [ENTRY_W-1:0]          mbist_wdata,
   input  logic [LANES*ENTRY_W-1:0]    ram_rdata,
 
   // decisions at the port registers, for the counters
@@ -174,7 +174,7 @@ module aru_control
     .mbist_ce         (mbist_ce),
     .mbist_we         (mbist_we),
     .mbist_addr       (mbist_addr),
-    .mbist_data       (mbist_data),
+    .mbist_wdata      (mbist_wdata),
     .ram_rdata        (ram_rdata)
   );
 

@@ -22,12 +22,12 @@ module aru_mbist
   input  logic                     grant,
   output logic                     busy,
 
-  // operation to the copies beside the SRAM pairs
+  // SRAM port
   output logic                     mbist_active,
   output logic                     mbist_ce,
   output logic                     mbist_we,
   output logic [GROUP_W-1:0]       mbist_addr,
-  output logic                     mbist_data,
+  output logic [ENTRY_W-1:0]       mbist_wdata,
   input  logic [LANES*ENTRY_W-1:0] ram_rdata
 );
 
@@ -42,7 +42,6 @@ module aru_mbist
     START,
     RUN,
     DRAIN,
-    FLUSH,
     RESULT,
     DONE
   } state_t;
@@ -164,10 +163,7 @@ module aru_mbist
   // Control
   // --------------------------------------------------------------------------
   // Lookups of headers accepted before the grant still use the SRAMs in
-  // START. The first operation follows in the next cycle and reaches the
-  // SRAMs one cycle later, through the MBIST copies beside the SRAM pairs.
-  // DRAIN covers the last operation at the SRAMs and FLUSH its compare. The
-  // copied flag falls one cycle after active_q, together with busy.
+  // START. The first operation follows in the next cycle.
   logic busy_q;
   logic active_q;
   logic done_q;
@@ -205,16 +201,12 @@ module aru_mbist
         end
 
         DRAIN: begin
-          state <= FLUSH;
-        end
-
-        FLUSH: begin
-          state    <= RESULT;
-          active_q <= 1'b0;
+          state <= RESULT;
         end
 
         RESULT: begin
-          busy_q <= 1'b0;
+          busy_q   <= 1'b0;
+          active_q <= 1'b0;
           if (request) begin
             state <= DONE;
           end else begin
@@ -241,10 +233,7 @@ module aru_mbist
   // Compare
   // --------------------------------------------------------------------------
   // Each word is all zeros or all ones. A compare reduces to one AND and one
-  // OR per table copy. The MBIST copies delay each read by a cycle, so it is
-  // checked two cycles after it leaves the sequence.
-  logic             copy_read;
-  logic             copy_ones;
+  // OR per copy, one cycle after the read.
   logic             check;
   logic             expect_ones;
   logic [LANES-1:0] mismatch;
@@ -253,15 +242,11 @@ module aru_mbist
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      copy_read   <= 1'b0;
-      copy_ones   <= 1'b0;
       check       <= 1'b0;
       expect_ones <= 1'b0;
     end else begin
-      copy_read   <= ce_q & ~we_q;
-      copy_ones   <= data_q;
-      check       <= copy_read;
-      expect_ones <= copy_ones;
+      check       <= ce_q & ~we_q;
+      expect_ones <= data_q;
     end
   end
 
@@ -316,6 +301,6 @@ module aru_mbist
   assign mbist_ce     = ce_q;
   assign mbist_we     = we_q;
   assign mbist_addr   = address;
-  assign mbist_data   = data_q;
+  assign mbist_wdata  = {ENTRY_W{data_q}};
 
 endmodule

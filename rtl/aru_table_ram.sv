@@ -22,7 +22,7 @@ module aru_table_ram
   input  logic               mbist_we,
   input  logic [GROUP_W-1:0] mbist_addr,
 
-  // write data of either, selected beside the SRAM pair
+  // write data of either, selected once for all SRAMs
   input  logic [ENTRY_W-1:0] write_data,
 
   output logic [ENTRY_W-1:0] rdata

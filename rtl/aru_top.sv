@@ -76,7 +76,7 @@ module aru_top
   logic                     mbist_ce;
   logic                     mbist_we;
   logic [GROUP_W-1:0]       mbist_addr;
-  logic                     mbist_data;
+  logic [ENTRY_W-1:0]       mbist_wdata;
   logic [LANES*ENTRY_W-1:0] ram_rdata;
 
   aru_control u_control (
@@ -110,43 +110,11 @@ module aru_top
     .mbist_ce      (mbist_ce),
     .mbist_we      (mbist_we),
     .mbist_addr    (mbist_addr),
-    .mbist_data    (mbist_data),
+    .mbist_wdata   (mbist_wdata),
     .ram_rdata     (ram_rdata),
     .dec_valid     (dec_valid),
     .dec_data      (dec_data)
   );
-
-  // ==========================================================================
-  // MBIST copies beside the SRAM pairs
-  // ==========================================================================
-  // Each tile's SRAMs take the MBIST operation and the write data from a
-  // register copy of their own, which the placer pulls next to them. The
-  // controller's long wires then end in flops, and only the short wires from
-  // the copy carry the hold buffers of the SRAM pins.
-  logic [TILES-1:0]         pair_active;
-  logic [TILES-1:0]         pair_ce;
-  logic [TILES-1:0]         pair_we;
-  logic [TILES*GROUP_W-1:0] pair_addr;
-  logic [TILES*ENTRY_W-1:0] pair_write_data;
-
-  for (genvar t = 0; t < TILES; t++) begin : g_sram_pair
-    aru_mbist_copy u_mbist_copy (
-      .core_clk     (core_clk),
-      .core_rst_n   (top_rst_n),
-      .scan_en      (scan_en),
-      .mbist_active (mbist_active),
-      .mbist_ce     (mbist_ce),
-      .mbist_we     (mbist_we),
-      .mbist_addr   (mbist_addr),
-      .mbist_data   (mbist_data),
-      .table_wdata  (table_wdata),
-      .active       (pair_active[t]),
-      .ce           (pair_ce[t]),
-      .we           (pair_we[t]),
-      .addr         (pair_addr[t*GROUP_W +: GROUP_W]),
-      .write_data   (pair_write_data[t*ENTRY_W +: ENTRY_W])
-    );
-  end
 
   // ==========================================================================
   // Lanes: header port, table SRAM and decision port
@@ -157,10 +125,12 @@ module aru_top
   logic [LANES*SIDE_W-1:0]  side;
   logic [LANES-1:0]         tile_dec_valid;
   logic [LANES*DEC_W-1:0]   tile_dec_data;
+  logic [ENTRY_W-1:0]       ram_write_data;
+
+  // one write-data select for all SRAMs
+  assign ram_write_data = mbist_active ? mbist_wdata : table_wdata;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
-    localparam int PAIR = n / LANES_PER_TILE;
-
     aru_front_end u_front_end (
       .core_clk        (core_clk),
       .core_rst_n      (top_rst_n),
@@ -183,11 +153,11 @@ module aru_top
       .table_ce     (table_ce[n]),
       .table_we     (table_we),
       .table_addr   (table_addr),
-      .mbist_active (pair_active[PAIR]),
-      .mbist_ce     (pair_ce[PAIR]),
-      .mbist_we     (pair_we[PAIR]),
-      .mbist_addr   (pair_addr[PAIR*GROUP_W +: GROUP_W]),
-      .write_data   (pair_write_data[PAIR*ENTRY_W +: ENTRY_W]),
+      .mbist_active (mbist_active),
+      .mbist_ce     (mbist_ce),
+      .mbist_we     (mbist_we),
+      .mbist_addr   (mbist_addr),
+      .write_data   (ram_write_data),
       .rdata        (ram_rdata[n*ENTRY_W +: ENTRY_W])
     );
 

@@ -1,7 +1,6 @@
 # ============================================================================
-# post_floorplan.tcl : scan swap, macros and MBIST copies of the top
+# post_floorplan.tcl : scan swap and macro placement of the top
 # ============================================================================
 
 source $::env(DESIGN_DIR)/../scan_swap.tcl
 source $::env(DESIGN_DIR)/macros.tcl
-source $::env(DESIGN_DIR)/mbist_copies.tcl

@@ -81,3 +81,15 @@ unknown start and three random ones, and failed the stuck SRAM bit as it
 must. The four-state run, the scan shift of all 40 chains and the
 equivalence of the synthesized and final netlists with the RTL passed.
 Sign-off itself was not run on this layout.
+
+5 Taken out
+===========
+
+The copies did not close the global route's setup: its worst slack fell
+from -0.0 ps to -14.8 ps, on header paths that the copies' address selects
+drew away from their pins. They also added a control mutant that the bench
+cannot catch (mutant 94 of the top, the reset term of the new compare
+registers), since no run has a failing SRAM. The three commits of the copies,
+their guides and their specification were therefore reverted, and the
+release keeps the single MBIST register of bc1564c. The pending row of the
+global route stays, with its cause.

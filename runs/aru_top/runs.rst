@@ -90,7 +90,8 @@ Commit ebeb998 gives each SRAM pair a copy of the MBIST registers, and commit
 5a582a8 guides the copies into the gaps of their pairs. Both were laid out
 on the release tile's views, and the record of the MBIST copies gives their
 global routes. The run of ebeb998 stopped at the global route, where
-broadcast bits missed by up to 51.6 ps.
+broadcast bits missed by up to 51.6 ps. The copies were taken out again, as
+that record says, so the layouts after them are those of bc1564c's design.
 
 2 Sign-off runs
 ===============
