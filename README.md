@@ -40,7 +40,7 @@ The routed block has 267,092 placed cells: 27,050 in each tile and 50,692 at the
 
 Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (11 runs; mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, routing, leakage recovery after routing, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the idle power ratio, equivalence of each level's last netlist with the RTL, the power breakdown, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
 
-Open: the top is not signed off at this commit. Its sign-off of the layout of bc1564c passed every check that finished (slack, LVS, clocks, constraints, power, drop, macros) and failed `electrical` on two slews of 336.5 and 325.2 ps against 320 ps, on nets whose repair buffers the leakage recovery had moved to a higher threshold voltage; the run was then stopped for memory before its routing and DRC checks. The fix is a slew margin in the leakage stage and a new layout and sign-off of the top. The partial-load ratio misses (block 46.0%, tile 42.8%): the reports keep the tiles' load copies, the merge and the broadcast at the full rate in that workload, and the trials are in section 5 of `doc/design_review.rst`. The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs. In the tile's mutant run, control mutant 113 (`rtl/aru_tile_load_copy.sv`, line 60) survived; the run passes its 95% bar, and the bench needs a test that kills it. Each open item stands in `signoff/pending` with its figure and cause. Release 1.0 is not tagged, since its `make signoff` run must end SIGNOFF PASS at both levels.
+Open: the top is not signed off at this commit. Its sign-off of the layout of bc1564c passed every check that finished (slack, LVS, clocks, constraints, power, drop, macros) and failed `electrical` on two slews of 336.5 and 325.2 ps against 320 ps, on nets whose repair buffers the leakage recovery had moved to a higher threshold voltage; the run was then stopped for memory before its routing and DRC checks. The fix is a slew margin in the leakage stage and a new layout and sign-off of the top. The partial-load ratio misses (block 46.0%, tile 42.8%): the reports keep the tiles' load copies, the merge and the broadcast at the full rate in that workload, and the trials are in section 5 of `doc/design_review.rst`. The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs. In the tile's mutant run, control mutant 113 (`rtl/aru_tile_load_copy.sv`, line 60) survives while the check passes at 95%. No input at the top's ports can reveal it, because the broadcast never changes a port's field without its update bit and the merge and the tiles leave reset in the same cycle (Block playback cases, section 4). Each open item stands in `signoff/pending` with its figure and cause. Release 1.0 is not tagged, since its `make signoff` run must end SIGNOFF PASS at both levels.
 
 ## Layout of the repository
 
