@@ -141,7 +141,8 @@ of the limits beside it. The limits in ``signoff/`` were therefore not
 compared with the locked ones in this run. The control mutant 113 survived
 while the check passed at 95% (19 of 20). It forces the update term in the
 enable of one port gate of the load copy to 1, and no run of the testbench
-told it apart, so it needs a better test. The DRC deck ran on 36 of the die's 64 windows and
+told it apart. The testbench's notes (Block playback cases, section 4)
+give the reasons why no input at the top's ports can tell it apart. The DRC deck ran on 36 of the die's 64 windows and
 left 25,603 markers of ten rules that stock blocks also break unjudged,
 and LVS again traced metal to the cells' pins without extracting devices.
 
@@ -155,3 +156,34 @@ laid out on those views and failed LVS (top sign-off record). Commit
 bc1564c makes the top ask the tile's targets for its views every time. The
 views written again from this layout match it, in outline and in all 1,119
 pin shapes.
+
+6 Release 1.0
+=============
+
+The release run of commit c981704 built the tile from RTL to GDS in a
+clean clone with the locked limits beside it and an empty ``build/``
+(``make signoff SIGNOFF_FLAGS=--record``). The tile's flow inputs differ
+from those of bc1564c only in the leakage stage's guard on slew and load
+and the repair stage after it. Neither changed the tile: no pin of its
+routed layout is over a limit, so the guard refused nothing that it had
+kept, and the repair stage found nothing to repair. The run ends as
+follows::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  electrical   13 of 13 items passed, 226 s
+  PASS  slack        30 of 30 items passed, 227 s
+  PASS  lvs          7 of 7 items passed, 280 s
+  PASS  drc          3 of 3 items passed, 999 s
+  PASS  mutants      2 of 2 items passed, 1365 s
+          note: survivor 113 (control): rtl/aru_tile_load_copy.sv:60: ...
+  PASS  power        3 of 3 items passed, 1482 s
+  PASS  ir           2 of 2 items passed, 1529 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS aru_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, faults, record
+
+Setup slack at SS is +22.3 ps, hold slack at FF +9.6 ps, the full-load
+window takes 8.37 mW, and the die is 5,232 um2 against the goal of 5,240
+um2. These equal the figures of section 5. The lock check now
+ran and passed. Control mutant 113 still survives, for the reasons given
+above.
