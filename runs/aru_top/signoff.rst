@@ -159,7 +159,64 @@ Synthesized cells               27,473                27,056
 Die                             327.4 x 332.1 um      327.4 x 332.1 um
 ==============================  ====================  ==========================
 
-5 Left out and estimated
+5 Release 1.0
+=============
+
+The release run of commit c981704 built both levels from RTL to GDS in a
+clean clone with the locked limits beside it and an empty ``build/``
+(``make signoff SIGNOFF_FLAGS=--record``). Its top differs from that of
+bc1564c only in the guard of the leakage stage and the repair stage after
+it (runs/aru_top/electrical_repair.rst), which refused the swap of
+rebuffer17070, moved load_slew37618 to SLVT and put one buffer on net17070.
+The top's sign-off took 60 minutes and ends as follows::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        16 of 16 items passed, 943 s
+  PASS  gatesim      22 of 22 items passed, 1177 s
+  PASS  electrical   13 of 13 items passed, 1221 s
+  PASS  slack        36 of 36 items passed, 1231 s
+  PASS  lvs          7 of 7 items passed, 1712 s
+  PASS  ir           2 of 2 items passed, 2516 s
+  PASS  mutants      2 of 2 items passed, 3248 s
+  PASS  routing      6 of 6 items passed, 3327 s
+  PASS  drc          3 of 3 items passed, 3604 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS aru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The machine's used memory, sampled every 10 s over the whole release run,
+peaked at 28.9 GB during this sign-off, with nothing else running.
+
+==============================  ==========================================
+Figure                          c981704
+==============================  ==========================================
+Setup slack, SS                 +35.9 ps
+Setup slack, SS, shift mode     +2.25 ns
+Hold slack, FF                  +5.1 ps
+Worst slew, SS                  287.6 ps at rebuffer19503/A (limit 320)
+Power, full-load window         156.1 mW (122.9 mW of it in macros)
+Static drop                     1.51% (at most 1.8%)
+Clock skew, register tree       43.5 ps
+Cells, cell area                50,693, 7,640 um2
+Synthesized cells               27,032
+Die                             327.4 x 332.1 um (108,730 um2, goal 108,800)
+Mutants caught                  28 of 30, control 17 of 20
+Coverage                        99.35% of lines, 99.22% of branches
+==============================  ==========================================
+
+The mutants that survived are listed below. No run of the testbench
+catches them, and the check's analysis did not show them to be without
+effect, so each needs a better test.
+
+* 16: the reset value of the fail flag synchronizer of lane 15 in the TAP
+  (``rtl/aru_sync.sv``, line 17). The testbench reads the flags only after
+  an MBIST run has passed the value through the synchronizer.
+* 25, 90, 91 and 92: terms of the clock gate enables of the tiles'
+  in-flight counts (``rtl/aru_tile_inflight.sv``, lines 118, 121 and 127),
+  stuck at 1. A gate held open clocks registers that then load their own
+  value, which no output shows, unless a count changes in that cycle.
+
+6 Left out and estimated
 ========================
 
 The tiles are timed by their Liberty views, so the top's slack leaves out
