@@ -19,16 +19,16 @@ aru_top,bench_decisions_per_cycle,16
 aru_top,bench_latency_cycles,7
 aru_top,bench_playback_end_ns,5892
 aru_top,bench_playback_start_ns,4643
-aru_top,cell_area_um2,7793.67
+aru_top,cell_area_um2,7639.85
 aru_top,core_area_um2,107310
 aru_top,die_area_um2,108730
 aru_top,excepted_endpoints,1340
 aru_top,exceptions,17
-aru_top,hold_slack_ns,0.006639
+aru_top,hold_slack_ns,0.005058
 aru_top,max_delays_ns,10.8333
 aru_top,period_ns,0.8333
-aru_top,power_mw,165.486
-aru_top,setup_slack_ns,0.031883
-aru_top,synth_cells,27473
-aru_top,timed_endpoints,58993
-aru_top,wire_length_um,1.61686e+06
+aru_top,power_mw,156.133
+aru_top,setup_slack_ns,0.03589
+aru_top,synth_cells,27032
+aru_top,timed_endpoints,59065
+aru_top,wire_length_um,1.61441e+06
