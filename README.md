@@ -4,43 +4,44 @@ Bighornet-ARU is the adaptive routing unit of a 64-port dragonfly switch, built 
 
 ![aru_top, routed](runs/aru_top/aru_top_final.png)
 
-The picture shows the routed top of commit bc1564c without its M8 and M9 power straps, with the eight tiles above and below the spine. The top's global-route congestion map is `runs/aru_top/aru_top_congestion.png`, and `runs/aru_tile/aru_tile_final.png` shows the north-west corner of the routed tile's pin edge.
+The picture shows the routed top of release 1.0 (commit c981704) without its M8 and M9 power straps, with the eight tiles above and below the spine. The top's global-route congestion map is `runs/aru_top/aru_top_congestion.png`, and `runs/aru_tile/aru_tile_final.png` shows the north-west corner of the routed tile's pin edge.
 
 ## Status
 
-Both levels are routed to GDS. `aru_tile` ends SIGNOFF PASS, run with `--record` on the layout of commit bc1564c (same as 38a6fad). `aru_top` is not signed off on that layout (see Open). Every figure below comes from that layout, built by `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with an empty `build/`: the run started at 38a6fad, found the top laid out on stale tile views (fixed in bc1564c), and its remaining steps were rerun at bc1564c in the same checkout. The partial-load power ratio, which the command does not judge, is missed.
+Release 1.0 is commit c981704, tagged `v1.0`. Both levels end SIGNOFF PASS with `--record` on its layout: `aru_tile` with 27 checks passed and `aru_top` with 29, the locked limits checked and the die-area goals met. Every figure below comes from that layout, built by `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with the locked limits beside it and an empty `build/`, and the hand-off views (`make handoff`) were built from the same build, with a `MANIFEST` that names c981704. That run exits 1 for one reason only: the project's own power check fails the partial-load ratio, which stands in `signoff/pending` as a miss. The commits after c981704 change only documents, run records, `runs/signoff.csv`, the pictures and CI.
 
-RTL freeze: the RTL was frozen at commit 62a1a0d. The changes after it are the gates on the top's update bits and retire-line valid bits (commits e5dfac7 and 38a6fad), each naming the power check's report and the power breakdown as its reason, with the design review's findings C4 to C7.
+RTL freeze: the RTL was frozen at commit 62a1a0d. The changes after it are the gates on the top's update bits and retire-line valid bits (commits e5dfac7 and 38a6fad), each naming the power check's report and the power breakdown as its reason, with the design review's findings C4 to C7. A copy of the MBIST registers beside each SRAM pair was tried and taken out again (`runs/aru_top/mbist_copies.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decisions a cycle, full load | at least 16 | 16 | bench `workload`, tile and top sign-off runs |
-| Header to decision | at most 10 cycles | 7 | bench `workload`, tile and top sign-off runs |
+| Decisions a cycle, full load | at least 16 | 16 | bench `workload`, tile and top sign-off |
+| Header to decision | at most 10 cycles | 7 | bench `workload`, tile and top sign-off |
 | Setup at SS, tile | met | +22.3 ps (shift mode +3.23 ns) | tile sign-off, SIGNOFF PASS |
 | Hold at FF, tile | met | +9.6 ps | tile sign-off, SIGNOFF PASS |
-| Setup at SS, top | met | +35.9 ps | top sign-off, stopped (see Open) |
-| Hold at FF, top | met | +5.1 ps | top sign-off, stopped (see Open) |
-| Slew, top | Liberty limit 320 ps | two pins at 336.5 and 325.2 ps (miss) | top sign-off, `electrical` |
-| Flat setup and hold, both levels, SS and FF, both modes | met | setup +20.5 ps (SS, func), hold +5.1 ps (FF) | own check `flat-timing` |
-| SLVT share, both levels | at most 28% | 14.1% of 267,092 cells | own check `slvt-share` |
+| Setup at SS, top | met | +35.9 ps (shift mode +2.25 ns) | top sign-off, SIGNOFF PASS |
+| Hold at FF, top | met | +5.1 ps | top sign-off, SIGNOFF PASS |
+| Slew, capacitance, both levels | Liberty limits (320 ps) | met; worst slew of the top 287.6 ps | tile and top sign-off, `electrical` |
+| Flat setup and hold, both levels, SS and FF, both modes | met | setup +22.4 ps (SS, func), hold +5.1 ps (FF) | own check `flat-timing` |
+| SLVT share, both levels | at most 28% | 14.1% of 267,093 cells | own check `slvt-share` |
 | Clock insertion, port to any flop or SRAM | at most 650 ps | 426.9 ps; 243.5 ps to a tile pin (380), 174.1 ps inside a tile (220) | own check `clock-insertion` |
 | Idle power over full load, standard cells | at most 15% | 13.3% for the block, 12.8% for a tile | own check `power_ratios_block`, `power_ratios_tile` |
 | Partial-load power over full load | at most 40% | 46.0% for the block, 42.8% for a tile (miss) | own check `power_ratios_block`, `power_ratios_tile` |
-| Standard-cell power, full load, block | | 102.15 mW (13.55 mW idle, 46.96 mW partial) | own check `power_ratios_block` |
+| Standard-cell power, full load, block | | 102.16 mW (13.55 mW idle, 46.96 mW partial) | own check `power_ratios_block` |
 | SRAM enables only on lookup cycles | always | met: 23,680, 5,912 and 0 lookups, each with its enable and no other | own check `sram_enable_duty` |
 | Static IR drop, tile | at most 0.6% | 0.21% VDD, 0.23% VSS | tile sign-off |
-| Static IR drop, top | at most 1.8% | 1.49% VDD, 1.51% VSS, fed at the bumps | top sign-off, `ir` |
+| Static IR drop, top | at most 1.8% | 1.51% | top sign-off, `ir` |
 | Static IR drop, both levels | at most 3% at 1.25 times full load | 1.71% VDD, 1.74% VSS at full load (limit 2.4%) | own check `ir-map` |
 | MBIST and TAP on the final netlists | pass | pass from an unknown start and three random starts | own check `mbist_tap_netlist` |
 | Every chain shifts | pass | 40 chains, 24,913 flops, every bit intact | own check `scan_shift_top` |
 | Four-state from reset | no control output unknown | pass for RTL, tile and top | own check `fourstate_*` |
-| Die | tile at most 5,240 um2, top at most 108,800 um2 | tile 72.31 x 72.36 um (5,232 um2) at 71.1%; top 327.4 x 332.1 um (108,730 um2) | tile sign-off, layout runs |
+| Mutants caught | 26 of 30, control 14 of 20 | tile 30 of 30 and 19 of 20; top 28 of 30 and 17 of 20 | tile and top sign-off, `mutants` |
+| Die | tile at most 5,240 um2, top at most 108,800 um2 | tile 72.31 x 72.36 um (5,232 um2) at 70.6%; top 327.4 x 332.1 um (108,730 um2) | tile and top sign-off, `goals` |
 
-The routed block has 267,092 placed cells: 27,050 in each tile and 50,692 at the top, against the first estimates of 32,000 and 30,000 (planned 286,000). The synthesized tile has 23,360 cells (2,167 flops). The top's layout adds its cells mostly as repeaters on the long wires of the spine, on the 896-bit broadcast and on the lanes' buses, and as hold buffers; section 1.1 of the specification gives the counts by kind (`make cell-counts`). The power breakdown of the routed block, by unit and by group, is in `runs/power_breakdown.rst`, and the run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures.
+The routed block has 267,093 placed cells: 27,050 in each tile and 50,693 at the top, against the first estimates of 32,000 and 30,000 (planned 286,000). The synthesized tile has 23,360 cells (2,167 flops). The top's layout adds its cells mostly as repeaters on the long wires of the spine, on the 896-bit broadcast and on the lanes' buses, and as hold buffers; section 1.1 of the specification gives the counts by kind (`make cell-counts`). The power breakdown of the routed block, by unit and by group, is in `runs/power_breakdown.rst`, and the run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures of release 1.0. The top's sign-off took 60 minutes, and the machine's used memory peaked at 28.9 GB during it.
 
-Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (11 runs; mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, routing, leakage recovery after routing, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the idle power ratio, equivalence of each level's last netlist with the RTL, the power breakdown, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
+Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (11 runs; mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, routing, leakage recovery after routing with a guard on every pin's slew and load, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS, release 1.0), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the idle power ratio, equivalence of each level's last netlist with the RTL, the power breakdown, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
 
-Open: the top is not signed off at this commit. Its sign-off of the layout of bc1564c passed every check that finished (slack, LVS, clocks, constraints, power, drop, macros) and failed `electrical` on two slews of 336.5 and 325.2 ps against 320 ps, on nets whose repair buffers the leakage recovery had moved to a higher threshold voltage; the run was then stopped for memory before its routing and DRC checks. The fix is a slew margin in the leakage stage and a new layout and sign-off of the top. The partial-load ratio misses (block 46.0%, tile 42.8%): the reports keep the tiles' load copies, the merge and the broadcast at the full rate in that workload, and the trials are in section 5 of `doc/design_review.rst`. The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs. In the tile's mutant run, control mutant 113 (`rtl/aru_tile_load_copy.sv`, line 60) survives while the check passes at 95%. No input at the top's ports can reveal it, because the broadcast never changes a port's field without its update bit and the merge and the tiles leave reset in the same cycle (Block playback cases, section 4). Each open item stands in `signoff/pending` with its figure and cause. Release 1.0 is not tagged, since its `make signoff` run must end SIGNOFF PASS at both levels.
+Open: the partial-load ratio misses (block 46.0%, tile 42.8%); `runs/power_breakdown.rst` gives its largest contributors and what limits it, and the trials are in section 5 of `doc/design_review.rst`. The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. In the tile's mutant run, control mutant 113 (`rtl/aru_tile_load_copy.sv`, line 60) survives while the check passes at 95%. No input at the top's ports can reveal it, because the broadcast never changes a port's field without its update bit and the merge and the tiles leave reset in the same cycle (Block playback cases, section 4). In the top's mutant run, mutants 16 (a reset value of a TAP fail-flag synchronizer) and 25, 90, 91 and 92 (clock gate enables of the tiles' in-flight counts) survive while the check passes its bars, and each needs a better test (`runs/aru_top/signoff.rst`, section 5). The top's testbench runs take about 80 to 100 s together, against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
@@ -64,8 +65,8 @@ The project needs the installed `signoff` command (the sign-off; only SIGNOFF PA
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the bench, coverage and mutants under the sign-off command at both levels, the layout of both levels at full size through leakage recovery and the final stage with the stage checks and sign-off's layout and constraint checks, the floorplan and scan chain check and the equivalence proofs |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the top, the pictures and every own check; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `bash .ci/run` | the test command: model tests, the bench, coverage and mutants under the sign-off command at both levels, the layout of both levels at full size through leakage recovery, the slew and load repair and the final stage with the stage checks and sign-off's layout and constraint checks, the floorplan and scan chain check and the equivalence proofs |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the top, the pictures and every own check; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. The release run took 141 minutes, the last 50 of them beside a CI run, and its top sign-off alone used up to 28.9 GB, so run nothing large beside that |
 | `make tile-final`, `make top-final` | each level from RTL to GDS and its routed views |
 | `make checks-timing`, `make checks-sim` | the own checks: flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP and power |
 | `make power-breakdown` | standard-cell power by unit and by group, after `make check-power` |
