@@ -9,11 +9,10 @@ Bighornet-ARU is handed over as one hardened block, ``aru_top``, of 327.4 x
 332.1 um in ASAP7. It contains eight placements of the hardened tile
 ``aru_tile`` (72.31 x 72.36 um), which stand in two rows around a spine, and
 16 table SRAMs (``fakeram_256x64``) in two bands of the spine. Signals are
-routed on M1 to M7, and M8 and M9 carry power only. The tile ends SIGNOFF
-PASS in the sign-off command on the layout of commit bc1564c. The top's
-sign-off of that layout failed on two slews over the limit and is open
-(section 5), so the block is not yet signed off as a whole. The partial-load
-power ratio, which the project measures itself, is missed.
+routed on M1 to M7, and M8 and M9 carry power only. Both levels end SIGNOFF
+PASS in the sign-off command on the layout of release 1.0 (commit c981704,
+tag ``v1.0``), and the views listed in section 4 were built from that layout.
+The partial-load power ratio, which the project measures itself, is missed.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
 interface specification, and the hook-up of clocks, resets, software, MBIST
@@ -41,95 +40,101 @@ lists a miss.
      - met
      - +22.3 ps (shift mode +3.23 ns)
      - tile sign-off
-     - bc1564c
+     - c981704
    * - Hold slack at FF, tile
      - met
      - +9.6 ps
      - tile sign-off
-     - bc1564c
+     - c981704
    * - Setup slack at SS, top
      - met
-     - +35.9 ps
-     - top sign-off, stopped
-     - bc1564c
+     - +35.9 ps (shift mode +2.25 ns)
+     - top sign-off
+     - c981704
    * - Hold slack at FF, top
      - met
      - +5.1 ps
-     - top sign-off, stopped
-     - bc1564c
-   * - Slew at SS, top
-     - 320 ps
-     - 336.5 and 325.2 ps at two pins (missed)
      - top sign-off
-     - bc1564c
+     - c981704
+   * - Slew and capacitance, both levels
+     - Liberty limits
+     - met; worst slew of the top 287.6 ps against 320 ps
+     - tile and top sign-off
+     - c981704
    * - Flat timing across both levels, SS and FF, both modes
      - met
-     - setup +20.5 ps (SS, func), hold +5.1 ps (FF)
+     - setup +22.4 ps (SS, func), hold +5.1 ps (FF)
      - ``flat_timing``
-     - bc1564c
+     - c981704
    * - Clock insertion, ``core_clk`` port to any flop or SRAM
      - 650 ps
      - 426.9 ps, of which 243.5 ps to a tile pin and 174.1 ps inside a tile
      - ``clock_insertion``
-     - bc1564c
+     - c981704
    * - SLVT share of all cells
      - 28%
-     - 14.1% of 267,092 cells
+     - 14.1% of 267,093 cells
      - ``slvt_share``
-     - bc1564c
+     - c981704
    * - Idle over full-load standard-cell power
      - 15%
      - 13.3% for the block, 12.8% for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
-     - bc1564c
+     - c981704
    * - Partial over full-load standard-cell power
      - 40%
      - 46.0% for the block, 42.8% for a tile (missed)
      - ``power_ratios_block``, ``power_ratios_tile``
-     - bc1564c
+     - c981704
    * - SRAM enables only on lookup cycles
      - always
      - met in all three workloads
      - ``sram_enable_duty``
-     - bc1564c
+     - c981704
    * - Static drop at full load, tile
      - 0.6%
      - 0.21% VDD, 0.23% VSS
      - tile sign-off
-     - bc1564c
+     - c981704
    * - Static drop at full load, top
      - 1.8%
-     - 1.49% VDD, 1.51% VSS, fed at the bumps of the present die
-     - top sign-off, stopped
-     - bc1564c
+     - 1.51%, fed at the bumps of the present die
+     - top sign-off
+     - c981704
    * - Static drop at full load, both levels
      - 2.4%
      - 1.71% VDD, 1.74% VSS
      - ``ir_map_VDD``, ``ir_map_VSS``
-     - bc1564c
+     - c981704
    * - MBIST and TAP on the final netlists
      - pass
      - pass from an unknown start and three random starts
      - ``mbist_tap_netlist``
-     - bc1564c
+     - c981704
    * - Scan shift through every chain
      - pass
      - 40 chains, 24,913 flops, every bit intact
      - ``scan_shift_top``
-     - bc1564c
+     - c981704
    * - Standard-cell power, full load
      -
-     - 102.15 mW for the block, 8.47 mW a tile
+     - 102.16 mW for the block, 8.47 mW a tile
      - ``power_ratios_block``
-     - bc1564c
+     - c981704
+   * - Die area
+     - 5,240 and 108,800 um2
+     - 5,232 um2 a tile, 108,730 um2 the top
+     - tile and top sign-off, ``goals``
+     - c981704
    * - Placed cells
      -
-     - 267,092 (27,050 a tile, 50,692 at the top)
+     - 267,093 (27,050 a tile, 50,693 at the top)
      - layout runs
-     - bc1564c
+     - c981704
 
-The tile sign-off and the top's stopped run are those of the release
-build, in the last sections of the aru_tile and aru_top sign-off records. The static drop limits are the levels' shares of the
+The sign-off runs and the own checks are those of the release run
+(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of c981704),
+given in the last sections of the aru_tile and aru_top sign-off records. The static drop limits are the levels' shares of the
 specification's 3% at 1.25 times full-load power (section 3.4).
 
 3 Integration
@@ -192,23 +197,22 @@ port budgets of section 3.3 count from that mean.
    * - ``core_clk``
      - north
      - 833.3 ps and 10 ns
-     - 360 ps (top sign-off)
-     - 436.1 ps to any flop or SRAM, tiles included (limit 650 ps)
+     - 354 ps (top sign-off)
+     - 426.9 ps to any flop or SRAM, tiles included (limit 650 ps)
    * - ``fab_clk``
      - east
      - 2.5 ns and 10 ns
-     - 132 ps (top sign-off)
-     - 136.9 ps (latency report of the top's SS view)
+     - 150 ps (top sign-off)
+     - 155.9 ps (latency report of the top's SS view)
    * - ``tap_tck``
      - east
      - 20 ns and 10 ns
-     - not measured
-     - 168.2 ps, and 179.2 ps for the falling edge (latency report of the
+     - 142 ps (top sign-off)
+     - 144.3 ps, and 157.4 ps for the falling edge (latency report of the
        top's SS view)
 
 The latency reports were written with the top's views by the hand-off run
-of commit c0420f9, whose layout inputs are those of commit 6f2997e, and
-were not written again for bc1564c. The three clocks are asynchronous to
+on the release build of c981704. The three clocks are asynchronous to
 each other, and every crossing lies inside the block.
 
 The Liberty views count their port arcs from the clock edge at the clock
@@ -430,12 +434,6 @@ The risks below remain open at hand-off.
        windows of 10 um or a fifth of the die's windows, whichever is more,
        and did not judge markers of rules that stock blocks also break. The
        rest of the die is unchecked.
-   * - Top sign-off
-     - ``aru_top:electrical:slew/func/SS``: two slews of 336.5 and 325.2 ps
-       against 320 ps at SS, on nets whose repair buffers the leakage
-       recovery moved to a higher threshold voltage. The run was stopped for
-       memory after its drop analysis, so routing, DRC, mutants, levels and
-       goals of the top were not judged on this layout.
    * - Power ratios
      - ``power_ratios_block``: partial load 46.0% of full load (102.15,
        46.96 and 13.55 mW), against 40%; idle meets its limit at 13.3%.
@@ -445,7 +443,9 @@ The risks below remain open at hand-off.
    * - Global-route estimate
      - ``flow_aru_top_5_1_grt_setup_wns_ps_WC``: -0.0 ps on global-route
        estimates, from the MBIST controls to the SRAMs of lanes 0 and 1. The
-       routed and extracted top meets +30.4 ps at its final stage.
+       routed and extracted top meets +30.3 ps at its final stage. A copy
+       of the MBIST registers beside each SRAM pair was tried and taken out
+       again (run record of the MBIST copies).
    * - Feed points of the static drop
      - Written again from the present die's final DEF (162 a rail). The
        hand-off fails when they differ from the bump rule.
