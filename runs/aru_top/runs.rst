@@ -60,6 +60,13 @@ ebeb998   grt        51,830    -51.6     -194.9    +9.9       5,643             
 5a582a8   route      52,550                                             0      7.1%    7,659.8
 5a582a8   leakage    52,550    +43.3     0.0       +8.0                         7.1%    7,659.8
 5a582a8   final      52,550    +40.6     0.0       +8.0                 0      7.1%    7,659.8
+c981704   place      46,468    +59.3     0.0                                    5.9%
+c981704   cts        48,655    +16.0     0.0       +10.0                        6.2%    6,624.3
+c981704   grt        50,692    -0.0      -0.0      +10.0      1,994              7.1%    7,639.7
+c981704   route      50,692                                             0      7.1%    7,639.7
+c981704   leakage    50,692    +30.4     0.0       +4.5                         7.1%    7,639.7
+c981704   repair     50,693    +30.3     0.0       +4.5                 0      7.1%    7,639.8
+c981704   final      50,693    +30.3     0.0       +4.5                 0      7.1%    7,639.8
 ========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
 
 The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
@@ -93,6 +100,11 @@ global routes. The run of ebeb998 stopped at the global route, where
 broadcast bits missed by up to 51.6 ps. The copies were taken out again, as
 that record says, so the layouts after them are those of bc1564c's design.
 
+The rows of c981704 come from the release run of release 1.0 in a clean
+clone. Up to the leakage stage they equal those of bc1564c. The repair stage
+(``repair``) moved one driver to SLVT and added one buffer, and its route
+left no violation (runs/aru_top/electrical_repair.rst).
+
 2 Sign-off runs
 ===============
 
@@ -111,6 +123,7 @@ c7408ca      +59.1       +7.9       170.2       18.98%     ir, levels, record
                                                            after macros
 bc1564c      +35.9       +5.1       156         1.51%      electrical, run
                                                            killed after ir
+c981704      +35.9       +5.1       156.1       1.51%      none (SIGNOFF PASS)
 ===========  ==========  =========  ==========  =========  ====================
 
 Both runs had the clock trunk's net names of commit 115b967, which change
