@@ -443,5 +443,7 @@ reports, which the partial workload keeps at the full rate: the tiles'
 load copies, the merge and the broadcast's port-state repeaters. A broadcast
 that carries fewer toggles a report is a change of the interface
 specification (section 7) and was not made. The leakage recovery of the
-top raised two slews over the limit in the top's sign-off, which the
-pending list records.
+top made one of two slews that routing had left over the limit worse. The
+stage now guards every pin's slew and load, and a repair stage after it
+closes the nets over a limit (run record of the slew guard and repair
+stage). Release 1.0 (c981704) has the power figures of bc1564c.

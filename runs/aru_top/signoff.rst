@@ -198,7 +198,7 @@ Power, full-load window         156.1 mW (122.9 mW of it in macros)
 Static drop                     1.51% (at most 1.8%)
 Clock skew, register tree       43.5 ps
 Cells, cell area                50,693, 7,640 um2
-Synthesized cells               27,032
+Synthesized cells               27,056
 Die                             327.4 x 332.1 um (108,730 um2, goal 108,800)
 Mutants caught                  28 of 30, control 17 of 20
 Coverage                        99.35% of lines, 99.22% of branches
