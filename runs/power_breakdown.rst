@@ -495,10 +495,10 @@ tiles' in-flight counts (2.65 to 2.06 mW) and the lanes' T2 stages.
 The top's gates on its retire line and update bits (kept from e5dfac7) stop
 the clock of those banks while no bit is set. They act mostly at idle. The
 merge, port state, retire line and unassigned rows, which hold these banks
-between them, fall together from 3.19 to 3.04 mW of H. The rest of the
-merge logic lost 0.43 mW, part of it to the unassigned row, and the
-port-state repeaters 0.82 mW, 0.59 mW of it leakage. The tiles' load copies, which take every
-report, are almost unchanged (5.89 to 5.77 mW).
+between them, fall together from 3.19 to 3.04 mW of H. The merge logic
+alone lost 0.43 mW, part of it to the unassigned row. The port-state
+repeaters lost 0.82 mW, 0.59 mW of it leakage. The tiles' load copies,
+which take every report, are almost unchanged (5.89 to 5.77 mW).
 
 5 Lowest H of the present architecture
 ======================================
