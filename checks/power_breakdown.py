@@ -57,8 +57,8 @@ TOP_NAMED = (
     (r"^g_lane\[\d+\]\.u_table_ram\.", "table SRAM wrappers (standard cells)"),
     (r"^g_lane\[\d+\]\.u_decision_port\.", "decision ports"),
     (r"^u_load_merge\.(g_depth_channel|g_hint_channel|depth_valid_q|hint_valid_q)", "depth and hint input registers"),
-    (r"^u_load_merge\.(g_state_port|update_q)", "port state registers"),
-    (r"^u_load_merge\.(line_valid|g_slot)", "retire line and new slots"),
+    (r"^u_load_merge\.(g_state_port|g_update|update_q)", "port state registers"),
+    (r"^u_load_merge\.(g_line|g_slot|line_valid)", "retire line and new slots"),
     (r"^u_control\.u_counters\.", "counters"),
     (r"^u_control\.u_ahb\.", "AHB-Lite slave"),
     (r"^u_control\.u_core\.", "core registers"),
@@ -355,15 +355,22 @@ def assign_units(level, units, named, outputs, box_pins, clocks, rename, tie=lam
             reach[name] = {key: value / count for key, value in total.items()} if count else {}
         return reach[start]
 
+    unassigned = {}
     for name in level.cells:
         if name in unit_of:
             continue
-        if level.kind(name) != "logic":
-            unit_of[name], rule_of[name] = "unassigned", "unassigned"
+        kind = level.kind(name)
+        if kind != "logic":
+            unassigned[name] = f"{'clock gate' if kind == 'gate' else kind} whose name matches no rule"
             continue
         shares = reach_of(name)
         if not shares:
-            unit_of[name], rule_of[name] = "unassigned", "unassigned"
+            if name in tree and tree[name][1] is not None:
+                unassigned[name] = "clock branch of a gate without a unit"
+            elif not any(True for _ in level.fanout(name)):
+                unassigned[name] = "output drives no load"
+            else:
+                unassigned[name] = "reaches no register, gate or pin with a unit"
             continue
         broadcast = sorted((unit for unit in shares if unit.startswith("broadcast repeaters")),
                            key=lambda unit: (-shares[unit], order.get(unit, len(order))))
@@ -383,6 +390,9 @@ def assign_units(level, units, named, outputs, box_pins, clocks, rename, tie=lam
         else:
             rule = "forward, tie by row order"
         unit_of[name], rule_of[name] = unit, rule
+
+    for name in unassigned:
+        unit_of[name], rule_of[name] = "unassigned", "unassigned"
 
     groups = {}
     for name in level.cells:
@@ -405,7 +415,7 @@ def assign_units(level, units, named, outputs, box_pins, clocks, rename, tie=lam
         groups[name] = group
 
     facts = {
-        "tree": tree, "gates": gates, "clocked": clocked, "stray": stray,
+        "tree": tree, "gates": gates, "clocked": clocked, "stray": stray, "unassigned": unassigned,
         "sram_drivers": {level.drivers[net][0] for net in sram_nets if net in level.drivers},
         "box_clock_drivers": {level.drivers[net][0] for net, loads in level.loads.items()
                               if any(load in level.boxes and pin == "core_clk" for load, pin in loads)
@@ -774,6 +784,25 @@ def main():
         lines.append(f"{len(unknown)} cells of the power files are not in the netlists, e.g. {unknown[0]}.")
     lines.append("")
 
+    # cells without a unit, registers and gates first
+    missed = [(level, name, level_cells.cells[name]["cell"], reason)
+              for level, level_cells in (("top", top), ("tile", tile))
+              for name, reason in sorted(assigned[level][3]["unassigned"].items(),
+                                         key=lambda item: (not item[1].endswith("matches no rule"), item[0]))]
+    if missed:
+        widths = [max(len(row[column]) for row in missed + [("Level", "Cell", "Type", "Reason")])
+                  for column in range(4)]
+        rule = " ".join("=" * width for width in widths)
+        lines += [f"The {len(missed)} cells that no rule places in a unit are listed below. A cell of the tile "
+                  "is listed once for all eight tiles.", "", rule,
+                  " ".join(f"{label:<{width}}" for label, width in zip(("Level", "Cell", "Type", "Reason"),
+                                                                          widths)).rstrip(),
+                  rule]
+        lines += [" ".join(f"{value:<{width}}" for value, width in zip(row, widths)).rstrip() for row in missed]
+        lines += [rule, ""]
+    else:
+        lines += ["Every cell of both netlists is placed in a unit by the rules above.", ""]
+
     with open(options.out, "w") as handle:
         handle.write("\n".join(lines))
     with open(options.csv, "w") as handle:
@@ -781,6 +810,10 @@ def main():
     print("\n".join(lines))
     if unknown:
         failures.append(f"{len(unknown)} cells are not in the netlists")
+    if missed:
+        level, first, _, reason = missed[0]
+        failures.append(f"{len(missed)} cells without a unit, e.g. {first} of the {level} ({reason}), "
+                        f"all listed in {options.out}")
     if failures:
         print(f"FAIL {name}: {'; '.join(failures)}")
         return 1
