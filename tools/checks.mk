@@ -386,12 +386,17 @@ power-breakdown:
 	   $(call power_breakdown_tables,$(POWER_BREAKDOWN))
 	@echo "  tables in $(POWER_BREAKDOWN)/tables.rst"
 
-# folder of the per-cell power files and of the tables
-power_breakdown_tables = $(SIM_PYTHON)/power_breakdown.py --top-netlist $(SIM_TOP_NETLIST) \
+# folder of the per-cell power files and of the tables, top netlist
+power_breakdown_tables = $(SIM_PYTHON)/power_breakdown.py --top-netlist $(or $(strip $(2)),$(SIM_TOP_NETLIST)) \
   --tile-netlist $(SIM_TILE_NETLIST) --cells $(SIM_RVT) $(SIM_SRAM) --power $(SIM_POWER) --instances $(1) \
   --tiles $(SIM_POWER_TILES) --out $(1)/tables.rst --csv $(1)/rows.csv --command "$(POWER_BREAKDOWN_CMD)"
 
-# The full-load block run without its clock buffers must fail the sums.
+# The full-load block run without its clock buffers must fail the sums. An
+# update flag renamed in the top's netlist and power files must fail and be
+# listed by name.
+POWER_BREAKDOWN_BAD := $(PROJECT)/tests/cases/power_breakdown_bad
+POWER_RENAMED       := u_load_merge.g_changed[3].flags[5]
+
 .PHONY: power-breakdown-bad
 power-breakdown-bad:
 	@mkdir -p $(SIM_CHECKS)/bad/power_breakdown
@@ -403,6 +408,17 @@ power-breakdown-bad:
 	   { echo "the clock buffer cut no longer applies to $(POWER_BREAKDOWN)/top_workload.instances"; exit 1; }
 	$(call sim_expect_failure,$(call power_breakdown_tables,$(SIM_CHECKS)/bad/power_breakdown),\
 	  power_breakdown_cut,power_breakdown)
+	@mkdir -p $(SIM_CHECKS)/bad/power_breakdown_name && rm -f $(SIM_CHECKS)/bad/power_breakdown_name/tables.rst
+	@for file in $(POWER_BREAKDOWN)/tile*.instances; do ln -sfn $$file $(SIM_CHECKS)/bad/power_breakdown_name/; done
+	@for file in $(SIM_TOP_NETLIST) $(POWER_BREAKDOWN)/top_workload.instances $(POWER_BREAKDOWN)/top_partial.instances \
+	     $(POWER_BREAKDOWN)/top_idle.instances; do \
+	   copy=$(SIM_CHECKS)/bad/power_breakdown_name/$$(basename $$file); \
+	   sed -f $(POWER_BREAKDOWN_BAD)/renamed_flag.sed $$file > $$copy || exit 1; \
+	   ! cmp -s $$copy $$file || { echo "the flag rename no longer applies to $$file"; exit 1; }; done
+	$(call sim_expect_failure,$(call power_breakdown_tables,$(SIM_CHECKS)/bad/power_breakdown_name,\
+	  $(SIM_CHECKS)/bad/power_breakdown_name/$(notdir $(SIM_TOP_NETLIST))),power_breakdown_name,power_breakdown)
+	@grep -q -F '$(POWER_RENAMED)' $(SIM_CHECKS)/bad/power_breakdown_name/tables.rst || \
+	   { echo "power_breakdown_name: $(POWER_RENAMED) is not listed in its tables"; exit 1; }
 
 sim-power-instances-tile:
 	$(call power_instances,tile$(SIM_TILE)_$(SIM_WORKLOAD),$(SIM_TILE_NETLIST),aru_tile,$(if $(SIM_TILE_SPEF),- $(SIM_TILE_SPEF)),)
