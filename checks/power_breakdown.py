@@ -520,7 +520,7 @@ def sum_runs(runs, locate, marks):
                 tables["cross"].add((unit, "leakage"), workload, leakage, key)
                 for memo, members in marks.items():
                     if (level, local) in members:
-                        part = switching if memo.startswith("switching") else total
+                        part = switching if memo.endswith(", switching") else total
                         tables["memo"].add(memo, workload, part, key)
     return tables, totals, counts
 
@@ -652,10 +652,14 @@ def main():
             driver = top.drivers.get(net, (None,))[0]
             if driver in top.cells and top.kind(driver) == "register":
                 bcast_sources.add(("top", driver))
+    line_gates = {cell for cell in top_facts["gates"] if cell.startswith("u_load_merge.g_line[")}
+    line_banks = {("top", cell) for cell in top.cells if cell.startswith("u_load_merge.g_line[")}
+    line_banks |= {("top", cell) for cell, (_, gate) in top_facts["tree"].items() if gate in line_gates}
     marks = {
         "broadcast source registers, switching": bcast_sources,
         "top clock cells that drive SRAM clock pins": {("top", cell) for cell in top_facts["sram_drivers"]},
         "top clock cells that drive tile clock pins": {("top", cell) for cell in top_facts["box_clock_drivers"]},
+        "retire-line valid bits, gates and branches": line_banks,
     }
 
     boxes = {box.replace("\\", ""): box for box in top.boxes}
