@@ -41,7 +41,7 @@ The routed block has 267,093 placed cells: 27,050 in each tile and 50,693 at the
 
 Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (11 runs; mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, routing, leakage recovery after routing with a guard on every pin's slew and load, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS, release 1.0), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the idle power ratio, equivalence of each level's last netlist with the RTL, the power breakdown, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
 
-Open: the partial-load ratio misses (block 46.0%, tile 42.8%, all eight tiles 43.2%) on the layout of release 1.0. The power that does not follow the headers is 28.6 mW, 28.0% of full load, and partial load meets 40% only below 20%. The power breakdown puts about 20.2 mW of it beyond gating: the clock trunks ahead of the gates (5.5 mW), the report path, which the partial workload keeps at the full rate (11.1 mW: load copies, merge, port-state broadcast), and leakage. Gating the rest would leave partial load at about 41% at best. Meeting the limit needs a broadcast with fewer toggles per report, or reports at a rate that follows the headers, which changes the interface specification (Power breakdown of the routed block, section 5; design review, section 5). The breakdown leaves 1,675 cells of the top's gated retire-line and update bits (1.05 mW of that power) unassigned, since its naming rule does not match them. The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. In the tile's mutant run, control mutant 113 (`rtl/aru_tile_load_copy.sv`, line 60) survives while the check passes at 95%. No input at the top's ports can reveal it, because the broadcast never changes a port's field without its update bit and the merge and the tiles leave reset in the same cycle (Block playback cases, section 4). In the top's mutant run, mutants 16 (a reset value of a TAP fail-flag synchronizer) and 25, 90, 91 and 92 (clock gate enables of the tiles' in-flight counts) survive while the check passes its bars, and each needs a better test (`runs/aru_top/signoff.rst`, section 5). The top's testbench runs take about 80 to 100 s together, against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
+Open: the partial-load ratio misses (block 46.0%, tile 42.8%, all eight tiles 43.2%) on the layout of release 1.0. The power that does not follow the headers is 28.6 mW, 28.0% of full load, and partial load meets 40% only below 20%. The power breakdown puts about 20.4 mW of it beyond gating: the clock trunks ahead of the gates (5.5 mW), the report path, which the partial workload keeps at the full rate (11.3 mW: load copies, merge, port-state broadcast), and leakage. Gating the rest would leave partial load at about 41% at best. The top's remaining levers (clock trunk, port-state repeaters, SRAM clock drivers, retire-line valid banks) hold 6.4 mW if removed whole, and a cut of 3 to 4 mW would give about 44%. Meeting the limit needs a broadcast with fewer toggles per report, or reports at a rate that follows the headers, which changes the interface specification (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. In the tile's mutant run, control mutant 113 (`rtl/aru_tile_load_copy.sv`, line 60) survives while the check passes at 95%. No input at the top's ports can reveal it, because the broadcast never changes a port's field without its update bit and the merge and the tiles leave reset in the same cycle (Block playback cases, section 4). In the top's mutant run, mutants 16 (a reset value of a TAP fail-flag synchronizer) and 25, 90, 91 and 92 (clock gate enables of the tiles' in-flight counts) survive while the check passes its bars, and each needs a better test (`runs/aru_top/signoff.rst`, section 5). The top's testbench runs take about 80 to 100 s together, against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
