@@ -21,13 +21,26 @@ module fakeram_256x64 (
   assign write_maybe   = (ce_in !== 1'b0) && (we_in !== 1'b0) && !write_sure;
 
   // --------------------------------------------------------------------------
+  // Injected fault
+  // --------------------------------------------------------------------------
+  // +fakeram_stuck_bit=N holds bit N of every word read at 1 in every copy.
+  // It stands for a failing SRAM in the testbench's MBIST fault run.
+  logic [63:0] stuck_mask;
+
+  initial begin
+    int stuck_bit;
+    stuck_mask = '0;
+    if ($value$plusargs("fakeram_stuck_bit=%d", stuck_bit)) stuck_mask[stuck_bit] = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Read port
   // --------------------------------------------------------------------------
   // A write edge also reads, and rd_out then gives the word as it was before
   // the write. The output holds while the SRAM is deselected.
   always_ff @(posedge clk) begin
     if (ce_in === 1'b1) begin
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] | stuck_mask;
     end else if (ce_in !== 1'b0) begin
       rd_out <= 'x;
     end
