@@ -84,7 +84,8 @@
       "+test=core_reset",
       "+test=mbist",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=mbist_fault +fakeram_stuck_bit=37"
     ]
   },
   "spec": "doc/spec.rst",

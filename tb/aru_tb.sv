@@ -191,6 +191,7 @@ module aru_tb;
       "fab_reset":    test_fab_reset();
       "core_reset":   test_core_reset();
       "mbist":        test_mbist();
+      "mbist_fault":  test_mbist_fault();
       "resets":       test_resets();
       "registers":    test_registers();
       default:        report_fail($sformatf("unknown test %s", test_name));

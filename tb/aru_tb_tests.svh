@@ -991,6 +991,49 @@ task automatic test_mbist();
 endtask
 
 // ----------------------------------------------------------------------------
+// mbist_fault
+// ----------------------------------------------------------------------------
+// The SRAM model holds one bit of every word read at 1 in all 16 copies, so a
+// run must fail on every SRAM. The fail mask then outlasts a test reset and
+// clears with a core reset.
+task automatic test_mbist_fault();
+  logic [19:0] status;
+  logic        previous;
+  int          stuck_bit;
+
+  if (!$value$plusargs("fakeram_stuck_bit=%d", stuck_bit) || stuck_bit < 0 || stuck_bit > 63) begin
+    report_fail("run mbist_fault needs +fakeram_stuck_bit=N with N from 0 to 63");
+    return;
+  end
+  note($sformatf("SRAM read data bit %0d stuck at 1 in every copy", stuck_bit));
+
+  // all resets, no run yet
+  power_up();
+  tap_status(status);
+  `ARU_CHECK(status === 20'h0, ("MBIST_STATUS %h after all resets and before any run, expected 0", status))
+
+  // a run on the faulty copies
+  tap_request(1'b1, previous);
+  mbist_wait_done(status);
+  `ARU_CHECK(status === 20'hFFFF2, ("MBIST_STATUS %h at the end of a run with a stuck bit in every copy, expected %h",
+                                   status, 20'hFFFF2))
+  tap_status(status);
+  `ARU_CHECK(status === 20'hFFFF2, ("MBIST_STATUS %h read again while done, expected %h", status, 20'hFFFF2))
+
+  // tap_trst_n clears the request and done but keeps the result
+  tap_trst_pulse();
+  tap_status(status);
+  `ARU_CHECK(status === 20'hFFFF0, ("MBIST_STATUS %h after tap_trst_n that followed a failed run, expected %h", status,
+                                   20'hFFFF0))
+
+  // a core reset clears the fail mask
+  core_reset_pulse();
+  wait_core_running();
+  tap_status(status);
+  `ARU_CHECK(status === 20'h0, ("MBIST_STATUS %h after a core reset that followed a failed run, expected 0", status))
+endtask
+
+// ----------------------------------------------------------------------------
 // resets
 // ----------------------------------------------------------------------------
 task automatic core_registers_cleared(input string when);

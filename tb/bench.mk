@@ -5,7 +5,11 @@
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 3
 BENCH_PERIOD ?= 0.8333
-BENCH_TESTS  := workload partial idle hotport pick table_access fab_reset core_reset mbist resets registers
+BENCH_TESTS  := workload partial idle hotport pick table_access fab_reset core_reset mbist resets registers \
+                mbist_fault
+
+# The fault run needs the SRAM model's stuck bit.
+BENCH_ARGS_mbist_fault := +fakeram_stuck_bit=37
 
 BENCH_RTL    := rtl/aru_pkg.sv $(filter-out rtl/aru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := sim/fakeram_256x64.sv sim/ICGx1_ASAP7_75t_R.sv
@@ -29,7 +33,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_INC)
 # A run passes on a last line of BENCH PASS, read above the simulator's own
 # closing report, with no BENCH FAIL anywhere in its log.
 define bench_run
-$(BENCH_BIN) +test=$(1) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
+$(BENCH_BIN) +test=$(1) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
 last=$$(grep -v '^- ' $(BENCH_DIR)/$(1).log | tail -n 1); \
 printf '%-14s %s\n' $(1) "$$last"; \
 if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$(1).log; then failed=$$((failed + 1)); fi;
