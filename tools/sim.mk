@@ -24,7 +24,7 @@ $(POPPY_FILES): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_INC) tools/sim.
 # passes on exit 0 and a last line of BENCH PASS, with no BENCH FAIL.
 define poppy_run
 poppy sim -f $(POPPY_FILES) --top aru_tb --seed $(POPPY_SEED) --threads 1 --build-threads $(BENCH_JOBS) \
-  --cache $(POPPY_DIR)/cache +test=$(1) +period_ns=$(BENCH_PERIOD) > $(POPPY_DIR)/$(1).log 2>&1; \
+  --cache $(POPPY_DIR)/cache +test=$(1) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(POPPY_DIR)/$(1).log 2>&1; \
 code=$$?; \
 last=$$(grep -v '^- ' $(POPPY_DIR)/$(1).log | tail -n 1); \
 printf '%-14s %s (exit %s)\n' $(1) "$$last" $$code; \
