@@ -608,8 +608,7 @@ given below. Any other code selects BYPASS.
      - 1 bit
 
 ``tap_tdo`` is 0 outside the Shift-IR and Shift-DR states, since the block
-has no three-state outputs. ``fail_mask`` reads 0 until the first run
-completes after a test reset.
+has no three-state outputs.
 
 10.2 MBIST handshake
 --------------------
@@ -619,6 +618,11 @@ and all-one data. A run is requested by setting the MBIST request to 1 and
 ends when ``done`` reads 1. ``pass`` and ``fail_mask`` are valid while
 ``done`` is 1. The request is then set to 0, which clears ``done``; a new run
 needs the request to rise again.
+
+Bit n of ``fail_mask`` is set during a run when the SRAM of lane n returns a
+wrong word, and it holds until the next run starts or a core reset clears it.
+A test reset leaves it unchanged. After a core reset, and before any run,
+every bit of ``fail_mask`` reads 0.
 
 The core starts a run only on a request that it has seen low since its last
 reset. A request that is already high when a core reset ends, because TCK is
