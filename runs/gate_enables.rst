@@ -1,0 +1,121 @@
+===============================
+Clock gate enables of the tiles
+===============================
+
+1 Cause
+=======
+
+In the top's release run of c981704, mutants 25, 90, 91 and 92 survived,
+and so did mutant 113 in the tile's run. Each one holds a clock gate enable
+of the tile's in-flight counts or load copy at 1, or opens it in extra
+cycles. A gate that opens too often clocks registers that load their own
+value, so no port of the block shows it. The power figures depend on the
+gates opening exactly as the specification's table of clock gates gives
+(section 10), which no check compared.
+
+2 Check
+=======
+
+Commit 64f2d39 adds ``gate_enables`` (notes of the netlist simulation
+checks, section 7). A monitor bound into each tile compares the enables of
+its 152 gates of the load copy and the counts with the cycles computed from
+the tile's pins, in every cycle. ``make -f tb/bench.mk bench-gates`` builds
+the RTL bench with it and runs ``workload``, ``partial``, ``idle``,
+``hotport`` and ``core_reset``. ``bench-gates-bad`` applies seven edits to
+a copy of the RTL in one build and passes only if the check fails on
+exactly the gates that they touch.
+
+3 Results
+=========
+
+Both targets were run on 64f2d39 with ``BENCH_JOBS=4``. ``bench-gates``
+took 8 min 8 s and ``bench-gates-bad`` 8 min 19 s, of which the build took
+about 7 min each and the five runs, in parallel, under a minute. The runs
+of ``bench-gates`` are listed below, with the cycles and gate-cycles of all
+eight tiles::
+
+  run          bench       tiles   cycles  gate-cycles mismatches
+  workload     BENCH PASS      8   103672   15,758,144          0
+  partial      BENCH PASS      8    56752    8,626,304          0
+  idle         BENCH PASS      8    56752    8,626,304          0
+  hotport      BENCH PASS      8    53584    8,144,768          0
+  core_reset   BENCH PASS      8   110576   16,807,552          0
+  PASS gate_enables: 57,963,072 gate-cycles in 5 runs and 8 tiles, no mismatch,
+  every expectation exercised in every tile
+
+The gate-cycles of each cause, summed over the five runs, are given below
+for tile 0 and as the lowest of the eight tiles. The load copy counts are
+the same in every tile, since every tile receives the same broadcast.
+
+=====================================================  ==========  ===========
+Cause                                                  Tile 0      Lowest tile
+=====================================================  ==========  ===========
+Load copy port gate open on its update bit             32,433      32,433
+Load copy port gate open in reset                      33,856      33,856
+Load copy port gate shut under an open group gate      72,011      72,011
+Load copy group gate open on an update bit             26,111      26,111
+Load copy group gate open in reset                     8,464       8,464
+Load copy group gate shut                              728,097     728,097
+Count port gate open on a decision of the tile         6,130       6,126
+Count port gate open on a new slot                     34,944      34,870
+Count port gate open on a retire slot                  38,316      38,316
+Count port gate open in reset                          33,856      33,856
+Count port gate shut under an open group gate          155,557     155,557
+Count group gate open on a decision of the tile        5,620       5,620
+Count group gate open on a new slot                    20,904      20,860
+Count group gate open on a retire slot                 21,404      21,404
+Count group gate open in reset                         4,232       4,232
+Count group gate shut                                  348,944     348,887
+=====================================================  ==========  ===========
+
+4 Bad enables
+=============
+
+Every run of the bad build still ends with BENCH PASS, so the testbench
+alone sees none of the seven edits. The check fails on each of them, and on
+no other gate. The table below gives the first core cycle of each wrong
+gate in the runs that caught it. Cycle 46 is the first cycle after the
+reset that starts every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Gate
+     - First wrong cycle
+   * - mutant 25 of the top
+     - ``g_tile[2]``, counts, ``g_group[1].g_port[7]``
+     - 46 in every run
+   * - mutant 90 of the top
+     - ``g_tile[0]``, counts, ``g_group[7].g_port[3]``
+     - 5,612 workload, 5,735 partial, 6,415 hotport, 5,697 core_reset
+   * - mutant 91 of the top
+     - ``g_tile[1]``, counts, ``g_group[7].g_port[5]``
+     - 5,645 workload, 5,614 partial, 6,129 core_reset
+   * - mutant 92 of the top
+     - ``g_tile[6]``, counts, ``g_group[6].g_port[1]``
+     - 46 in every run
+   * - mutant 113 of the tile
+     - every tile, load copy, ``g_group[4].g_port[3]``
+     - 46 in every run
+   * - load copy group gate on the next group's updates
+     - ``g_tile[5]``, load copy, ``g_group[9]``
+     - 5,588 workload, 5,578 partial, 5,581 idle, 5,576 hotport, 13,326 core_reset
+   * - count group gate shut in reset
+     - ``g_tile[3]``, counts, ``g_group[0]``
+     - 1 in every run
+
+Mutants 90 and 91 need retire slots, so ``idle`` does not catch them.
+Mutant 91 also needs a decision on one of ports 56 to 63, and ``hotport``
+makes none.
+
+5 Not checked
+=============
+
+The sign-off's own mutant check was not run. Its bench (``tb/aru_tb.sv``)
+does not include the monitor, so that check still counts mutants 25, 90,
+91, 92 and 113 as survivors. The gates' test enable is not compared, since
+``scan_en`` is 0 in every run, and the netlists are not checked. The
+top-level bench of the sign-off (``signoff run signoff/aru_top.toml --only
+design,bench``) was run on the sources of 64f2d39 and still passes (design
+14 of 14 and bench 16 of 16 items, 512 s, with 90 s of runs).
