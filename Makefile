@@ -346,10 +346,20 @@ handoff-check-bad: tile-final top-final
 # ----------------------------------------------------------------------------
 # Each level is built to GDS and signed off in turn, the tile first because
 # the top's run reads the tile's, and then the project's own checks run on
-# both. Every step runs, and the target fails if any of them did.
-.PHONY: signoff
+# both. The clock gate check of the RTL needs no layout and runs beside them,
+# with its log in build/bench/gates.log. Every step runs, and the target
+# fails if any of them did.
+.PHONY: signoff bench-gates-all
 signoff:
-	@status=0; for step in tile-signoff tile-picture-final top-signoff top-picture-final \
+	@mkdir -p build/bench; \
+	 $(MAKE) --no-print-directory bench-gates-all > build/bench/gates.log 2>&1 & gates=$$!; \
+	 status=0; for step in tile-signoff tile-picture-final top-signoff top-picture-final \
 	     checks-timing checks-sim; do \
 	   $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; done; \
+	 if wait $$gates; then tail -n 2 build/bench/gates.log; \
+	 else tail -n 20 build/bench/gates.log; status=1; echo "signoff: bench-gates-all failed"; fi; \
 	 exit $$status
+
+bench-gates-all:
+	$(MAKE) -f tb/bench.mk bench-gates
+	$(MAKE) -f tb/bench.mk bench-gates-bad
