@@ -1,0 +1,86 @@
+===========================
+Continuous integration time
+===========================
+
+1 Runs
+======
+
+CI (``.ci/run``) was run alone on clean clones of main with an empty
+``build/``, on the developers' machine of 15 cores and 48 GiB. Its steps and
+their times are given below. The layout steps run one after another, and
+every other step runs in the background beside them.
+
+======================================  ==============  ==============
+Step                                    25c36a4         0fce7ad
+======================================  ==============  ==============
+Packages and vectors                    0.5 min         0.4 min
+Tile to its final stage, views          6.0 min         5.3 min
+Top to its final stage                  17.3 min        19.6 min
+Top's routed checks, after the top      29.5 min        34.0 min
+Tile's routed checks, after the tile    30.9 min        32.0 min
+Bench, coverage and mutants, top        22.9 min        23.5 min
+Whole run                               53.4 min        59.3 min
+Peak used memory, 10 s samples          not sampled     38.0 GB
+======================================  ==============  ==============
+
+In the run of 0fce7ad a bench build of another worktree shared the machine
+for its first 30 minutes, and the peak of 38.0 GB fell in that time
+(17:45, the start of the top's layout beside the tile's routed checks and
+the mutant proofs of both levels). That run passed 17 of 17 steps.
+
+2 Critical path
+===============
+
+The top's layout starts only from the tile's final views, and the top's
+routed checks start only from the top's final stage, so the run cannot end
+before about 24 minutes plus the time of those checks. The checks of
+constraints (``sdc``, ``constrained`` and ``exceptions``) set that time. They
+extract the top once, run six timing sessions (two modes at three corners),
+and then audit the constraints of each mode in a session of one thread.
+The stages of that chain in the run of 0fce7ad are listed below.
+
+=======================================  ==========
+Stage                                    Time
+=======================================  ==========
+Layout read and written                  0.8 min
+Extraction, SS                           2.0 min
+Six timing sessions, four at a time      10.4 min
+Audit of the func mode                   20.5 min
+Audit of the shift mode                  18.3 min
+=======================================  ==========
+
+3 Split of the routed checks
+============================
+
+The top's routed checks were run on the release build of c981704 in two
+groups side by side, each with its own output folder: the constraint checks
+with ``-j 8`` and again with ``-j 12``, and the placement, grid, macro and
+routing checks with ``-j 4``. Simulations of other worktrees shared the
+machine during both. The results are given below.
+
+==========================================  ==========  ==========
+Group                                       -j 8        -j 12
+==========================================  ==========  ==========
+Constraint checks                           31.0 min    29.3 min
+Placement, grid, macros and routing         17.0 min    not run
+Timing sessions at once                     4           4
+Audit of the func mode                      18.4 min    17.4 min
+==========================================  ==========  ==========
+
+The constraint checks alone took as long as all seven checks together in
+CI, because their timing sessions start four at a time whatever the core
+count, and each mode's audit runs on one thread. Splitting the routed checks
+therefore shortens CI by less than the spread between runs, and
+``.ci/run`` keeps them in one run.
+
+4 Not met
+=========
+
+CI takes about 53 to 59 minutes, against the 35 minutes that were sought.
+Reaching 35 minutes would need the top's constraint checks to end within
+about 11 minutes of the top's final stage. That needs either fewer or
+shorter constraint audits, which depends on the sign-off command and the
+top's constraints, or a top that reaches its final stage sooner, which
+changes the flow's settings. Neither was changed. Every check that CI ran
+before still runs, and the clock gate enable check and its bad enables were
+added in the background.
