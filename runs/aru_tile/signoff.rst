@@ -187,3 +187,29 @@ window takes 8.37 mW, and the die is 5,232 um2 against the goal of 5,240
 um2. These equal the figures of section 5. The lock check now
 ran and passed. Control mutant 113 still survives, for the reasons given
 above.
+
+7 Release 1.0.1
+===============
+
+The release run of commit 62acf79 built the tile again from RTL to GDS in a
+clean clone with the locked limits beside it and an empty ``build/``. No
+RTL, constraint or flow setting changed after c981704, and the tile's
+synthesized netlist, cell count and figures equal those of section 6. The
+testbench gained the run ``mbist_fault``. The run ends as follows::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        30 of 30 items passed, 200 s
+  PASS  drc          3 of 3 items passed, 766 s
+  PASS  bench        4 of 4 items passed, 786 s
+  PASS  mutants      2 of 2 items passed, 1116 s
+  PASS  power        3 of 3 items passed, 1224 s
+  PASS  clocks       10 of 10 items passed, 1375 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS aru_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, faults, record
+
+Setup slack at SS is +22.3 ps, hold slack at FF +9.6 ps, the full-load
+window takes 8.37 mW and the die is 5,232 um2. Control mutant 113 still
+survives in the draw of this check, whose testbench cannot read a gate
+enable. The project's clock gate enable check fails on it
+(runs/gate_enables.rst).

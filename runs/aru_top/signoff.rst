@@ -198,7 +198,7 @@ Power, full-load window         156.1 mW (122.9 mW of it in macros)
 Static drop                     1.51% (at most 1.8%)
 Clock skew, register tree       43.5 ps
 Cells, cell area                50,693, 7,640 um2
-Synthesized cells               27,056
+Synthesized cells               27,032
 Die                             327.4 x 332.1 um (108,730 um2, goal 108,800)
 Mutants caught                  28 of 30, control 17 of 20
 Coverage                        99.35% of lines, 99.22% of branches
@@ -208,15 +208,67 @@ The mutants that survived are listed below. No run of the testbench
 catches them, and the check's analysis did not show them to be without
 effect, so each needs a better test.
 
-* 16: the reset value of the fail flag synchronizer of lane 15 in the TAP
-  (``rtl/aru_sync.sv``, line 17). The testbench reads the flags only after
-  an MBIST run has passed the value through the synchronizer.
+* 16: the fail flag synchronizer of lane 15 in the TAP
+  (``rtl/aru_sync.sv``, line 17). The description names the reset value,
+  but the mutated netlist holds the synchronizer's output at 0 in every
+  cycle. No run of release 1.0 set a fail flag, so none could see it.
+  Release 1.0.1 adds the run ``mbist_fault`` (section 6).
 * 25, 90, 91 and 92: terms of the clock gate enables of the tiles'
   in-flight counts (``rtl/aru_tile_inflight.sv``, lines 118, 121 and 127),
   stuck at 1. A gate held open clocks registers that then load their own
   value, which no output shows, unless a count changes in that cycle.
 
-6 Left out and estimated
+6 Release 1.0.1
+===============
+
+The release run of commit 62acf79 built both levels again from RTL to GDS
+in a clean clone with the locked limits beside it and an empty ``build/``.
+No RTL, constraint or flow setting changed after c981704. The testbench
+gained the run ``mbist_fault``, in which the SRAM model holds one read bit
+at 1 in every copy, so that MBIST must set all 16 fail flags. The top's
+sign-off took 43 minutes and ends as follows::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  coverage     3 of 3 items passed, 746 s
+  PASS  bench        17 of 17 items passed, 775 s
+  PASS  electrical   13 of 13 items passed, 938 s
+  PASS  slack        36 of 36 items passed, 950 s
+  PASS  gatesim      24 of 24 items passed, 961 s
+  PASS  ir           2 of 2 items passed, 1853 s
+  PASS  mutants      2 of 2 items passed, 2270 s
+  PASS  drc          3 of 3 items passed, 2557 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS aru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The machine's used memory, sampled every 10 s, peaked at 34.2 GB during
+this sign-off, with nothing else running.
+
+==============================  ====================  ====================
+Figure                          c981704               62acf79
+==============================  ====================  ====================
+Setup slack, SS                 +35.9 ps              +35.9 ps
+Hold slack, FF                  +5.1 ps               +5.1 ps
+Worst slew, SS                  287.6 ps              287.6 ps
+Power, full-load window         156.1 mW              156.1 mW
+Static drop                     1.51%                 1.51%
+Cells, cell area                50,693, 7,640 um2     50,693, 7,640 um2
+Synthesized cells               27,032                27,032
+Mutants caught                  28 of 30, 17 of 20    29 of 30, 17 of 20
+Coverage                        99.35%, 99.22%        99.35%, 99.22%
+Bench runs, time together       11, 80 to 100 s       12, 76 s
+==============================  ====================  ====================
+
+Section 5 first gave 27,056 synthesized cells for c981704, the count of
+bc1564c. The release run's ``runs/signoff.csv`` and both rebuilds from a
+clean checkout give 27,032, and section 5 now gives that figure.
+
+Mutant 16 is now caught by ``mbist_fault``. Mutants 25, 90, 91 and 92
+still survive in this check's draw. The project's clock gate enable check
+fails on each of them (runs/gate_enables.rst), but it reads the gate
+enables by hierarchical name, which the testbench of this check must not
+do.
+
+7 Left out and estimated
 ========================
 
 The tiles are timed by their Liberty views, so the top's slack leaves out
