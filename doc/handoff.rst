@@ -10,8 +10,11 @@ Bighornet-ARU is handed over as one hardened block, ``aru_top``, of 327.4 x
 ``aru_tile`` (72.31 x 72.36 um), which stand in two rows around a spine, and
 16 table SRAMs (``fakeram_256x64``) in two bands of the spine. Signals are
 routed on M1 to M7, and M8 and M9 carry power only. Both levels end SIGNOFF
-PASS in the sign-off command on the layout of release 1.0 (commit c981704,
-tag ``v1.0``), and the views listed in section 4 were built from that layout.
+PASS in the sign-off command on the layout of release 1.0.1 (tag
+``v1.0.1``), rebuilt by the release run of commit 62acf79, and the views
+listed in section 4 were built from that layout. Release 1.0.1 changes no
+RTL, constraint or flow setting, so the layout is that of release 1.0
+(commit c981704, tag ``v1.0``).
 The partial-load power ratio, which the project measures itself, is missed.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
@@ -40,100 +43,100 @@ lists a miss.
      - met
      - +22.3 ps (shift mode +3.23 ns)
      - tile sign-off
-     - c981704
+     - 62acf79
    * - Hold slack at FF, tile
      - met
      - +9.6 ps
      - tile sign-off
-     - c981704
+     - 62acf79
    * - Setup slack at SS, top
      - met
      - +35.9 ps (shift mode +2.25 ns)
      - top sign-off
-     - c981704
+     - 62acf79
    * - Hold slack at FF, top
      - met
      - +5.1 ps
      - top sign-off
-     - c981704
+     - 62acf79
    * - Slew and capacitance, both levels
      - Liberty limits
      - met; worst slew of the top 287.6 ps against 320 ps
      - tile and top sign-off
-     - c981704
+     - 62acf79
    * - Flat timing across both levels, SS and FF, both modes
      - met
      - setup +22.4 ps (SS, func), hold +5.1 ps (FF)
      - ``flat_timing``
-     - c981704
+     - 62acf79
    * - Clock insertion, ``core_clk`` port to any flop or SRAM
      - 650 ps
      - 426.9 ps, of which 243.5 ps to a tile pin and 174.1 ps inside a tile
      - ``clock_insertion``
-     - c981704
+     - 62acf79
    * - SLVT share of all cells
      - 28%
      - 14.1% of 267,093 cells
      - ``slvt_share``
-     - c981704
+     - 62acf79
    * - Idle over full-load standard-cell power
      - 15%
      - 13.3% for the block, 12.8% for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
-     - c981704
+     - 62acf79
    * - Partial over full-load standard-cell power
      - 40%
      - 46.0% for the block, 42.8% for a tile (missed)
      - ``power_ratios_block``, ``power_ratios_tile``
-     - c981704
+     - 62acf79
    * - SRAM enables only on lookup cycles
      - always
      - met in all three workloads
      - ``sram_enable_duty``
-     - c981704
+     - 62acf79
    * - Static drop at full load, tile
      - 0.6%
      - 0.21% VDD, 0.23% VSS
      - tile sign-off
-     - c981704
+     - 62acf79
    * - Static drop at full load, top
      - 1.8%
      - 1.51%, fed at the bumps of the present die
      - top sign-off
-     - c981704
+     - 62acf79
    * - Static drop at full load, both levels
      - 2.4%
      - 1.71% VDD, 1.74% VSS
      - ``ir_map_VDD``, ``ir_map_VSS``
-     - c981704
+     - 62acf79
    * - MBIST and TAP on the final netlists
      - pass
      - pass from an unknown start and three random starts
      - ``mbist_tap_netlist``
-     - c981704
+     - 62acf79
    * - Scan shift through every chain
      - pass
      - 40 chains, 24,913 flops, every bit intact
      - ``scan_shift_top``
-     - c981704
+     - 62acf79
    * - Standard-cell power, full load
      -
      - 102.16 mW for the block, 8.47 mW a tile
      - ``power_ratios_block``
-     - c981704
+     - 62acf79
    * - Die area
      - 5,240 and 108,800 um2
      - 5,232 um2 a tile, 108,730 um2 the top
      - tile and top sign-off, ``goals``
-     - c981704
+     - 62acf79
    * - Placed cells
      -
      - 267,093 (27,050 a tile, 50,693 at the top)
      - layout runs
-     - c981704
+     - 62acf79
 
 The sign-off runs and the own checks are those of the release run
-(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of c981704),
+(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 62acf79),
 given in the last sections of the aru_tile and aru_top sign-off records. The static drop limits are the levels' shares of the
 specification's 3% at 1.25 times full-load power (section 3.4).
 
@@ -212,7 +215,9 @@ port budgets of section 3.3 count from that mean.
        top's SS view)
 
 The latency reports were written with the top's views by the hand-off run
-on the release build of c981704. The three clocks are asynchronous to
+on the release build of c981704. The hand-off of 62acf79 gives the same
+views, netlists and LEF files byte for byte, and its GDS and SPEF files
+differ from those of c981704 only in their dates. The three clocks are asynchronous to
 each other, and every crossing lies inside the block.
 
 The Liberty views count their port arcs from the clock edge at the clock
@@ -459,6 +464,12 @@ The risks below remain open at hand-off.
        sign-off's, and flat timing on sign-off's parasitics stays the
        reference. The top's views also leave out its exceptions between
        clocks.
+   * - Clock gate enables
+     - The sign-off's mutant draw counts five survivors, each a clock gate
+       enable of a tile's load copy or in-flight counts that opens in extra
+       cycles. They change power and no output. The project's check of the
+       gate enables catches all five on the RTL, but not on the netlists,
+       which have no hierarchy to read.
    * - Not checked
      - Antenna rules (the kit has none), current density (no limits in the
        kit), metal fill and density (the GDS has no metal fill), the shift
