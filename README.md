@@ -4,11 +4,11 @@ Bighornet-ARU is the adaptive routing unit of a 64-port dragonfly switch, built 
 
 ![aru_top, routed](runs/aru_top/aru_top_final.png)
 
-The picture shows the routed top of release 1.0 (commit c981704) without its M8 and M9 power straps, with the eight tiles above and below the spine. The top's global-route congestion map is `runs/aru_top/aru_top_congestion.png`, and `runs/aru_tile/aru_tile_final.png` shows the north-west corner of the routed tile's pin edge.
+The picture shows the routed top of release 1.0.1 (the layout of release 1.0, rebuilt at commit 62acf79) without its M8 and M9 power straps, with the eight tiles above and below the spine. The top's global-route congestion map is `runs/aru_top/aru_top_congestion.png`, and `runs/aru_tile/aru_tile_final.png` shows the north-west corner of the routed tile's pin edge.
 
 ## Status
 
-Release 1.0 is commit c981704, tagged `v1.0`. Both levels end SIGNOFF PASS with `--record` on its layout: `aru_tile` with 27 checks passed and `aru_top` with 29, the locked limits checked and the die-area goals met. Every figure below comes from that layout, built by `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with the locked limits beside it and an empty `build/`, and the hand-off views (`make handoff`) were built from the same build, with a `MANIFEST` that names c981704. That run exits 1 for one reason only: the project's own power check fails the partial-load ratio, which stands in `signoff/pending` as a miss. The commits after c981704 change only documents, run records, `runs/signoff.csv`, the pictures and CI.
+Release 1.0.1 is tagged `v1.0.1`; release 1.0 stays tagged `v1.0` on commit c981704. Release 1.0.1 changes no RTL, constraint or flow setting, so its layout is that of release 1.0. It adds a testbench run with a failing SRAM (`mbist_fault`), a check of the tiles' clock gate enables against the specification, and corrected rules of the power breakdown. Every figure below comes from the release run of commit 62acf79: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with the locked limits beside it and an empty `build/`, which took 110 minutes alone. Both levels end SIGNOFF PASS on its layout: `aru_tile` with 27 checks passed and `aru_top` with 29, the locked limits checked and the die-area goals met. The hand-off views (`make handoff`) were built from the same build, with a `MANIFEST` that names 62acf79. The run exits 1 for one reason only: the project's own power check fails the partial-load ratio, which stands in `signoff/pending` as a miss. The commits after 62acf79 change only documents, run records and CI. Its `runs/signoff.csv` and the pictures equal those of release 1.0.
 
 RTL freeze: the RTL was frozen at commit 62a1a0d. The changes after it are the gates on the top's update bits and retire-line valid bits (commits e5dfac7 and 38a6fad), each naming the power check's report and the power breakdown as its reason, with the design review's findings C4 to C7. A copy of the MBIST registers beside each SRAM pair was tried and taken out again (`runs/aru_top/mbist_copies.rst`).
 
@@ -34,14 +34,15 @@ RTL freeze: the RTL was frozen at commit 62a1a0d. The changes after it are the g
 | MBIST and TAP on the final netlists | pass | pass from an unknown start and three random starts | own check `mbist_tap_netlist` |
 | Every chain shifts | pass | 40 chains, 24,913 flops, every bit intact | own check `scan_shift_top` |
 | Four-state from reset | no control output unknown | pass for RTL, tile and top | own check `fourstate_*` |
-| Mutants caught | 26 of 30, control 14 of 20 | tile 30 of 30 and 19 of 20; top 28 of 30 and 17 of 20 | tile and top sign-off, `mutants` |
+| Mutants caught | 26 of 30, control 14 of 20 | tile 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | tile and top sign-off, `mutants` |
+| Clock gates of the load copies and in-flight counts open exactly as specified | always | met in 57,963,072 gate-cycles of 5 runs and 8 tiles; the 7 bad enables, among them the 5 surviving mutants, fail it | own check `gate_enables` (RTL) |
 | Die | tile at most 5,240 um2, top at most 108,800 um2 | tile 72.31 x 72.36 um (5,232 um2) at 70.6%; top 327.4 x 332.1 um (108,730 um2) | tile and top sign-off, `goals` |
 
-The routed block has 267,093 placed cells: 27,050 in each tile and 50,693 at the top, against the first estimates of 32,000 and 30,000 (planned 286,000). The synthesized tile has 23,360 cells (2,167 flops). The top's layout adds its cells mostly as repeaters on the long wires of the spine, on the 896-bit broadcast and on the lanes' buses, and as hold buffers; section 1.1 of the specification gives the counts by kind (`make cell-counts`). The power breakdown of the routed block, by unit and by group, is in `runs/power_breakdown.rst`, and the run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures of release 1.0. The top's sign-off took 60 minutes, and the machine's used memory peaked at 28.9 GB during it.
+The routed block has 267,093 placed cells: 27,050 in each tile and 50,693 at the top, against the first estimates of 32,000 and 30,000 (planned 286,000). The synthesized tile has 23,360 cells (2,167 flops). The top's layout adds its cells mostly as repeaters on the long wires of the spine, on the 896-bit broadcast and on the lanes' buses, and as hold buffers; section 1.1 of the specification gives the counts by kind (`make cell-counts`). The power breakdown of the routed block, by unit and by group, is in `runs/power_breakdown.rst`, and the run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures of release 1.0.1. The top's sign-off took 43 minutes, and the machine's used memory, sampled every 10 s, peaked at 34.2 GB during it.
 
-Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (11 runs; mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, routing, leakage recovery after routing with a guard on every pin's slew and load, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS, release 1.0), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the idle power ratio, equivalence of each level's last netlist with the RTL, the power breakdown, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
+Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (12 runs, among them an MBIST run on SRAMs with a stuck bit; mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, routing, leakage recovery after routing with a guard on every pin's slew and load, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS, release 1.0.1), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the clock gate enables of the tiles, the idle power ratio, equivalence of each level's last netlist with the RTL, the power breakdown with every cell in a unit, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
 
-Open: the partial-load ratio misses (block 46.0%, tile 42.8%, all eight tiles 43.2%) on the layout of release 1.0. The power that does not follow the headers is 28.6 mW, 28.0% of full load, and partial load meets 40% only below 20%. The power breakdown puts about 20.4 mW of it beyond gating: the clock trunks ahead of the gates (5.5 mW), the report path, which the partial workload keeps at the full rate (11.3 mW: load copies, merge, port-state broadcast), and leakage. Gating the rest would leave partial load at about 41% at best. The top's remaining levers (clock trunk, port-state repeaters, SRAM clock drivers, retire-line valid banks) hold 6.4 mW if removed whole, and a cut of 3 to 4 mW would give about 44%. Meeting the limit needs a broadcast with fewer toggles per report, or reports at a rate that follows the headers, which changes the interface specification (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. In the tile's mutant run, control mutant 113 (`rtl/aru_tile_load_copy.sv`, line 60) survives while the check passes at 95%. No input at the top's ports can reveal it, because the broadcast never changes a port's field without its update bit and the merge and the tiles leave reset in the same cycle (Block playback cases, section 4). In the top's mutant run, mutants 16 (a reset value of a TAP fail-flag synchronizer) and 25, 90, 91 and 92 (clock gate enables of the tiles' in-flight counts) survive while the check passes its bars, and each needs a better test (`runs/aru_top/signoff.rst`, section 5). The top's testbench runs take about 80 to 100 s together, against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
+Open: the partial-load ratio misses (block 46.0%, tile 42.8%, all eight tiles 43.2%) on the layout of releases 1.0 and 1.0.1. The power that does not follow the headers is 28.6 mW, 28.0% of full load, and partial load meets 40% only below 20%. The power breakdown puts about 20.4 mW of it beyond gating: the clock trunks ahead of the gates (5.5 mW), the report path, which the partial workload keeps at the full rate (11.3 mW: load copies, merge, port-state broadcast), and leakage. Gating the rest would leave partial load at about 41% at best. The top's remaining levers (clock trunk, port-state repeaters, SRAM clock drivers, retire-line valid banks) hold 6.4 mW if removed whole, and a cut of 3 to 4 mW would give about 44%. Meeting the limit needs a broadcast with fewer toggles per report, or reports at a rate that follows the headers, which changes the interface specification (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. The sign-off's mutant draw still counts five survivors: 113 of the tile and 25, 90, 91 and 92 of the top, each a clock gate enable of a tile's load copy or in-flight counts that opens in extra cycles. No input at the top's ports can reveal them, since a gate that opens too often clocks registers that load their own value (Block playback cases, sections 4 and 5). The project's own check `gate_enables` fails on each of them (`runs/gate_enables.rst`), but it reads the enables by hierarchical name, and the sign-off's testbench must not reach inside the design, so the sign-off cannot use it. Mutant 16 of the top is caught by the new run `mbist_fault`. In that check's bad build, a count group gate held shut in reset, which keeps its counts across a core reset, still left every testbench run passing, so the testbench does not look for stale in-flight counts after a core reset; only `gate_enables` sees it. The fault run sets the same bit in all 16 SRAMs, so it does not show that a failure sets only its own lane's flag. CI takes about 53 to 59 minutes alone, against the 35 minutes sought: its tail is the top's constraint checks, whose audits run on one thread each for 15 to 20 minutes after the top's final stage (`runs/ci_time.rst`). The top's testbench runs take about 76 to 100 s together, against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
@@ -65,13 +66,14 @@ The project needs the installed `signoff` command (the sign-off; only SIGNOFF PA
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, the bench, coverage and mutants under the sign-off command at both levels, the layout of both levels at full size through leakage recovery, the slew and load repair and the final stage with the stage checks and sign-off's layout and constraint checks, the floorplan and scan chain check and the equivalence proofs |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the top, the pictures and every own check; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. The release run took 141 minutes, the last 50 of them beside a CI run, and its top sign-off alone used up to 28.9 GB, so run nothing large beside that |
+| `bash .ci/run` | the test command: model tests, the bench, coverage and mutants under the sign-off command at both levels, the clock gate enable check and its bad enables, the layout of both levels at full size through leakage recovery, the slew and load repair and the final stage with the stage checks and sign-off's layout and constraint checks, the floorplan and scan chain check and the equivalence proofs |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the top, the pictures and every own check; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. It also runs the clock gate enable check beside them. The release run took 110 minutes alone, and its top sign-off used up to 34.2 GB of the machine, so run nothing large beside that |
 | `make tile-final`, `make top-final` | each level from RTL to GDS and its routed views |
 | `make checks-timing`, `make checks-sim` | the own checks: flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP and power |
 | `make power-breakdown` | standard-cell power by unit and by group, after `make check-power` |
 | `make cell-counts` | placed cells of both levels by kind |
 | `make -f tb/bench.mk bench` | every bench run in Verilator |
+| `make -f tb/bench.mk bench-gates`, `bench-gates-bad` | the clock gate enable check on the RTL, and on a copy with seven bad enables, where it must fail |
 | `make equivalence-tile`, `make equivalence-top` | equivalence of each level's last netlist with the RTL |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with its `MANIFEST` (`doc/handoff.rst`) |
 
