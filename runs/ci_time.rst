@@ -10,18 +10,26 @@ CI (``.ci/run``) was run alone on clean clones of main with an empty
 their times are given below. The layout steps run one after another, and
 every other step runs in the background beside them.
 
-======================================  ==============  ==============
-Step                                    25c36a4         0fce7ad
-======================================  ==============  ==============
-Packages and vectors                    0.5 min         0.4 min
-Tile to its final stage, views          6.0 min         5.3 min
-Top to its final stage                  17.3 min        19.6 min
-Top's routed checks, after the top      29.5 min        34.0 min
-Tile's routed checks, after the tile    30.9 min        32.0 min
-Bench, coverage and mutants, top        22.9 min        23.5 min
-Whole run                               53.4 min        59.3 min
-Peak used memory, 10 s samples          not sampled     38.0 GB
-======================================  ==============  ==============
+======================================  ===========  ==========  ==========
+Step                                    25c36a4      0fce7ad     5647657
+======================================  ===========  ==========  ==========
+Packages and vectors                    0.5 min      0.4 min     0.3 min
+Tile to its final stage, views          6.0 min      5.3 min     4.1 min
+Top to its final stage                  17.3 min     19.6 min    11.6 min
+Top's routed checks, after the top      29.5 min     34.0 min    37.4 min
+Tile's routed checks, after the tile    30.9 min     32.0 min    32.6 min
+Bench, coverage and mutants, top        22.9 min     23.5 min    23.8 min
+Whole run                               53.4 min     59.3 min    53.5 min
+Peak used memory, 10 s samples          not sampled  38.0 GB     39.2 GB
+======================================  ===========  ==========  ==========
+
+From 5647657 on, the bench, mutant and clock gate runs start once the top's
+layout has ended. The top's layout then took 11.6 minutes instead of 17 to
+20, but the runs moved beside the top's routed checks and slowed those by
+about as much, so the whole run stayed at 53.5 minutes. That run was alone
+on the machine, passed 19 of 19 steps, and peaked at 39.2 GB of used
+memory (21:01, with the top's routed checks, both levels' mutant runs and
+the two clock gate builds side by side), against the machine's 48 GiB.
 
 In the run of 0fce7ad a bench build of another worktree shared the machine
 for its first 30 minutes, and the peak of 38.0 GB fell in that time
@@ -77,6 +85,7 @@ therefore shortens CI by less than the spread between runs, and
 =========
 
 CI takes about 53 to 59 minutes, against the 35 minutes that were sought.
+Its last run, alone, took 53.5 minutes.
 Reaching 35 minutes would need the top's constraint checks to end within
 about 11 minutes of the top's final stage. That needs either fewer or
 shorter constraint audits, which depends on the sign-off command and the
