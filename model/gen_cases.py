@@ -223,7 +223,9 @@ TABLE_SEED = 0x5A17
 
 
 def load_case(seed, length, header_one_in, report_one_in, idle_tail,
-              weights_seed=None):
+              weights_seed=None, reports_from=0):
+    # Reports start in cycle reports_from; before it, every port's depth and
+    # hint stay at their reset value of 0.
     table = random_table(random.Random(TABLE_SEED))
     weights = random_weights(random.Random(weights_seed or TABLE_SEED))
     rng = random.Random(seed)
@@ -233,7 +235,8 @@ def load_case(seed, length, header_one_in, report_one_in, idle_tail,
             if header_one_in and rng.randrange(header_one_in) == 0:
                 schedule.header(cycle, lane,
                                 header_word(rng, rng.randrange(model.GROUPS)))
-        schedule.random_reports(cycle, rng, report_one_in)
+        if cycle >= reports_from:
+            schedule.random_reports(cycle, rng, report_one_in)
     schedule.fill_idle("hold")
     return table, weights, schedule.cycles
 
@@ -255,9 +258,13 @@ def case_idle():
 
 def case_after_reset():
     # Same table as the load cases, because a core reset keeps the table,
-    # but other weights, because it clears them.
+    # but other weights, because it clears them. The first 100 cycles carry
+    # no report, so every candidate's cost is its in-flight count and its
+    # own recent decisions alone: a count or a load copy value kept through
+    # the reset changes the picks there.
     return load_case(seed=106, length=200, header_one_in=1,
-                     report_one_in=1, idle_tail=20, weights_seed=0x7E5E)
+                     report_one_in=1, idle_tail=20, weights_seed=0x7E5E,
+                     reports_from=100)
 
 
 # -----------------------------------------------------------------------------

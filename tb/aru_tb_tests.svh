@@ -766,6 +766,87 @@ task automatic test_core_reset();
   hdr_valid = 16'h0;
   core_step(DECISION_LATENCY + 4);
   drive_mode = DRIVE_QUIET;
+
+  core_reset_held_counts();
+endtask
+
+// A core reset that no slot touches must still clear the in-flight counts.
+// Every lane sends HELD_HEADERS headers to an entry with one port, one port
+// in each group of eight, so each tile counts 2 * HELD_HEADERS decisions in
+// flight on each of those ports. The reset starts HELD_RESET_AT cycles after
+// the first header: after the last new slot has passed the tiles' pins and
+// before the retire line gives back the first, so no slot names those ports
+// while the reset lasts and only the reset itself can clear their counts.
+// After it each tile's lanes probe every held port against a port at a
+// depth of HELD_DEPTH: a count kept through the reset in any tile turns that
+// tile's lane to the other port.
+localparam int HELD_HEADERS  = 4;
+localparam int HELD_RESET_AT = 17;
+localparam int HELD_DEPTH    = HELD_HEADERS;
+localparam int HELD_SEND     = 8'hC8;
+localparam int HELD_PROBE    = 8'hC0;
+
+task automatic core_reset_held_counts();
+  logic [5:0] held [0:7];
+  logic [5:0] other;
+  logic [7:0] entry;
+  int         k;
+
+  other = 6'd40;
+  for (int g = 0; g < 8; g++) held[g] = 6'(8 * g + (3 * g + 1) % 8);
+  lanes_drain();
+  for (int g = 0; g < 8; g++) begin
+    table_write(HELD_SEND + g, single_slot_entry(0, held[g]));
+    table_write(HELD_PROBE + g, {48'h0, 2'b10, other, 2'b10, held[g]});
+    fixed_on[HELD_PROBE + g] = 1'b1;
+    fixed_choice[HELD_PROBE + g] = {1'b0, held[g]};
+  end
+  pred_on = 1'b1;
+  drive_mode = DRIVE_MANUAL;
+  lanes_drive_idle();
+  core_step();
+
+  // held decisions, then the reset
+  for (int c = 0; c < HELD_RESET_AT; c++) begin
+    if (c < HELD_HEADERS) begin
+      for (int n = 0; n < 16; n++) begin
+        entry = 8'(HELD_SEND + n % 8);
+        hdr_data[32*n +: 32] = make_header(entry, 1'b0, 2'(n), 6'(16 * c + n), {4'h0, entry[3:0] ^ entry[7:4]}, 7'h0);
+      end
+      hdr_valid = 16'hffff;
+    end else begin
+      hdr_valid = 16'h0;
+    end
+    core_step();
+  end
+  core_rst_n = 1'b0;
+  core_step(CORE_RESET_MIN);
+  core_rst_n = 1'b1;
+  note($sformatf("core reset %0d cycles after %0d headers a lane to the held ports", HELD_RESET_AT, HELD_HEADERS));
+  wait_core_running();
+  lanes_open();
+
+  // the other port's depth, then each tile's two lanes probe two held ports a round
+  dep_valid = 8'h01;
+  dep_port[0 +: 6] = other;
+  dep_depth[0 +: 8] = 8'(HELD_DEPTH);
+  core_step();
+  lanes_drive_idle();
+  core_step(10);
+  for (int r = 0; r < 4; r++) begin
+    for (int n = 0; n < 16; n++) begin
+      k = 2 * r + n % 2;
+      entry = 8'(HELD_PROBE + k);
+      hdr_data[32*n +: 32] = make_header(entry, 1'b0, 2'(n), 6'(16 * r + n), {4'h0, entry[3:0] ^ entry[7:4]}, 7'h0);
+    end
+    hdr_valid = 16'hffff;
+    core_step();
+    hdr_valid = 16'h0;
+    core_step(10);
+  end
+  core_step(DECISION_LATENCY + 4);
+  drive_mode = DRIVE_QUIET;
+  for (int g = 0; g < 8; g++) fixed_on[HELD_PROBE + g] = 1'b0;
 endtask
 
 // ----------------------------------------------------------------------------
