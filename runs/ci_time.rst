@@ -10,18 +10,18 @@ CI (``.ci/run``) was run alone on clean clones of main with an empty
 their times are given below. The layout steps run one after another, and
 every other step runs in the background beside them.
 
-======================================  ===========  ==========  ==========
-Step                                    25c36a4      0fce7ad     5647657
-======================================  ===========  ==========  ==========
-Packages and vectors                    0.5 min      0.4 min     0.3 min
-Tile to its final stage, views          6.0 min      5.3 min     4.1 min
-Top to its final stage                  17.3 min     19.6 min    11.6 min
-Top's routed checks, after the top      29.5 min     34.0 min    37.4 min
-Tile's routed checks, after the tile    30.9 min     32.0 min    32.6 min
-Bench, coverage and mutants, top        22.9 min     23.5 min    23.8 min
-Whole run                               53.4 min     59.3 min    53.5 min
-Peak used memory, 10 s samples          not sampled  38.0 GB     39.2 GB
-======================================  ===========  ==========  ==========
+======================================  ===========  ==========  ==========  ==========
+Step                                    25c36a4      0fce7ad     5647657     720b218
+======================================  ===========  ==========  ==========  ==========
+Packages and vectors                    0.5 min      0.4 min     0.3 min     0.2 min
+Tile to its final stage, views          6.0 min      5.3 min     4.1 min     3.6 min
+Top to its final stage                  17.3 min     19.6 min    11.6 min    9.1 min
+Top's routed checks, after the top      29.5 min     34.0 min    37.4 min    32.7 min
+Tile's routed checks, after the tile    30.9 min     32.0 min    32.6 min    24.7 min
+Bench, coverage and mutants, top        22.9 min     23.5 min    23.8 min    21.4 min
+Whole run                               53.4 min     59.3 min    53.5 min    45.6 min
+Peak used memory, 10 s samples          not sampled  38.0 GB     39.2 GB     39.4 GB
+======================================  ===========  ==========  ==========  ==========
 
 From 5647657 on, the bench, mutant and clock gate runs start once the top's
 layout has ended. The top's layout then took 11.6 minutes instead of 17 to
@@ -30,6 +30,12 @@ about as much, so the whole run stayed at 53.5 minutes. That run was alone
 on the machine, passed 19 of 19 steps, and peaked at 39.2 GB of used
 memory (21:01, with the top's routed checks, both levels' mutant runs and
 the two clock gate builds side by side), against the machine's 48 GiB.
+
+The run of 720b218 (22:00 to 22:46 on 24 December) passed 19 of 19 steps
+with the same steps as 5647657. Two bench builds of the working tree, of
+about 1 GB each, shared the machine from 22:11 to 22:35, and the peak of
+39.4 GB fell in that time. Its shorter layout steps and checks are the
+spread between runs on this machine: no flow setting or check changed.
 
 In the run of 0fce7ad a bench build of another worktree shared the machine
 for its first 30 minutes, and the peak of 38.0 GB fell in that time
@@ -84,8 +90,8 @@ therefore shortens CI by less than the spread between runs, and
 4 Not met
 =========
 
-CI takes about 53 to 59 minutes, against the 35 minutes that were sought.
-Its last run, alone, took 53.5 minutes.
+CI takes about 46 to 59 minutes, against the 35 minutes that were sought.
+Its last run took 45.6 minutes.
 Reaching 35 minutes would need the top's constraint checks to end within
 about 11 minutes of the top's final stage. That needs either fewer or
 shorter constraint audits, which depends on the sign-off command and the
@@ -93,3 +99,22 @@ top's constraints, or a top that reaches its final stage sooner, which
 changes the flow's settings. Neither was changed. Every check that CI ran
 before still runs, and the clock gate enable check and its bad enables were
 added in the background.
+
+5 Disk
+======
+
+A CI run of e0b1e47 failed after 1408 s. The tile's constraint checks
+ended with ``openroad exited with 1: no output``, and the top's routed
+checks, both levels' bench runs and both clock gate builds failed too, the
+builds on ``Varu_tb__pch.h.slow.gch`` with ``Error 1``. The run's own log
+gives no cause. On the developers' machine the disk then had 8.6 GB free,
+since release and CI builds of earlier runs filled ``/var/cache``, and a
+whole CI run writes about 10 GB under ``build/`` (the run of 720b218 took
+the disk's used space from 39 to 49 GB, 10 s samples). A full disk is
+therefore the likely cause; the failing run's disk was not seen.
+
+From 720b218 on, ``.ci/run`` prints the free disk under ``build/`` at its
+start and end, and stops at once, with that reason, when under 20 GB are
+free. The check was seen to fail once: with its bound raised to 1,000 GB
+it printed ``ci: a run needs 20 GB free under build/`` and exited 1. The
+run of 720b218 started with 92 GB free and ended with 81.7 GB.
