@@ -71,8 +71,9 @@ Count group gate shut                                  348,944     348,887
 4 Bad enables
 =============
 
-Every run of the bad build still ends with BENCH PASS, so the testbench
-alone sees none of the seven edits. The check fails on each of them, and on
+On 64f2d39 every run of the bad build still ended with BENCH PASS, so the
+testbench alone saw none of the seven edits; from 731c340 on, ``core_reset``
+fails on the count group gate shut in reset (section 6). The check fails on each of them, and on
 no other gate. The table below gives the first core cycle of each wrong
 gate in the runs that caught it. Cycle 46 is the first cycle after the
 reset that starts every run.
@@ -119,3 +120,64 @@ does not include the monitor, so that check still counts mutants 25, 90,
 top-level bench of the sign-off (``signoff run signoff/aru_top.toml --only
 design,bench``) was run on the sources of 64f2d39 and still passes (design
 14 of 14 and bench 16 of 16 items, 512 s, with 90 s of runs).
+
+6 Held counts after a core reset
+================================
+
+The bad build showed that a count group gate held shut in reset, which
+keeps that group's counts through a core reset, passed every run of the
+testbench. The core reset in mid-traffic of ``core_reset`` could not show
+it: in the reset's first cycle the tiles' pins still hold the last new and
+retire slots, which name almost every group, so the group gates open and
+the counts clear by that path.
+
+Commit 731c340 adds a reset that no slot touches to ``core_reset``. Every
+lane sends four headers to an entry with one port, one port in each group
+of eight (ports 1, 12, 23, 26, 37, 48, 51 and 62), so each tile counts
+eight decisions in flight on each. The reset starts 17 cycles after the
+first header, after the last new slot has passed the tiles' pins and
+before the retire line gives back the first. After it, each tile's two
+lanes probe every held port against port 40 at a depth of 4, four rounds of
+two ports: a count kept in any tile turns that tile's lane to port 40. The
+same commit makes the first 100 cycles of the ``after_reset`` case free of
+reports, so that its picks there follow the counts and load copies alone.
+
+Both targets were run on 731c340 with ``BENCH_JOBS=3`` in a clean clone,
+beside the sign-off's bench runs, and took about 9 minutes each::
+
+  run          bench       tiles   cycles  gate-cycles mismatches
+  workload     BENCH PASS      8   103672   15,758,144          0
+  partial      BENCH PASS      8    56752    8,626,304          0
+  idle         BENCH PASS      8    56752    8,626,304          0
+  hotport      BENCH PASS      8    53584    8,144,768          0
+  core_reset   BENCH PASS      8   114832   17,454,464          0
+  PASS gate_enables: 58,609,984 gate-cycles in 5 runs and 8 tiles, no mismatch,
+  every expectation exercised in every tile
+
+In the bad build, ``core_reset`` now ends with BENCH FAIL on its own check
+of the decisions, besides the monitor's lines::
+
+  CHECK FAILED at 11917.525 ns, core cycle 14307: lane 6 decision 1928, expected 1901 (port 1 class 0 vc 2 no_route 0 tag 6)
+
+Lane 6 belongs to tile 3, whose group of ports 0 to 7 kept its count of
+port 1, so the lane chose port 40 (decision ``1928``) where port 1 was due.
+``bench-gates-bad`` still fails on exactly the seven gates, and passes as
+it must. The reset that no slot touches holds one port of each group, so a
+bad reset term in the gate of a single other port would still pass it. A
+change of the port gates' reset term in the RTL's text changes it for
+every port. That edit (``touched || !rst_n`` to ``touched`` in the counts'
+port gate) was built alone, without the monitor, and ``core_reset`` failed
+with 60 lines of ``CHECK FAILED``, the first in cycle 7 of the
+``after_reset`` playback::
+
+  CHECK FAILED at 11221.137 ns, core cycle 13471: playback cycle 7 lane 0: decision 388d (port 13 class 0 vc 1 no_route 0 tag 14), the model expects 3894 (port 20 class 0 vc 1 no_route 0 tag 14)
+
+The sign-off's bench, coverage and mutants were run on 731c340 at both
+levels (``--only lock,design,bench,coverage,mutants``) and pass as before:
+the top catches 29 of 30 mutants and 17 of 20 control mutants, with 99.35%
+of lines and 99.22% of branches covered, and its 12 runs took 81 s
+together; the tile catches 30 of 30 and 19 of 20. Mutants 25, 90, 91 and
+92 of the top and 113 of the tile still survive in that draw, since each
+opens a gate in extra cycles only. The sign-off's ``gatesim`` on the top's
+synthesized and final netlists of the release layout, with 731c340's
+bench, passed 24 of 24 items in 940 s.

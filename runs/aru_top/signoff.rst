@@ -268,6 +268,13 @@ fails on each of them (runs/gate_enables.rst), but it reads the gate
 enables by hierarchical name, which the testbench of this check must not
 do.
 
+Commit 731c340, after the release, adds a core reset that no slot touches
+to the run ``core_reset`` and makes the ``after_reset`` case start without
+reports (runs/gate_enables.rst, section 6). On it, ``--only
+lock,design,bench,coverage,mutants`` passed with the figures above (29 of
+30 and 17 of 20 mutants, 99.35% and 99.22%, 12 runs in 81 s), and
+``--only gatesim`` on this layout's netlists passed 24 of 24 items.
+
 7 Left out and estimated
 ========================
 

@@ -8,7 +8,7 @@ The picture shows the routed top of release 1.0.1 (the layout of release 1.0, re
 
 ## Status
 
-Release 1.0.1 is tagged `v1.0.1`; release 1.0 stays tagged `v1.0` on commit c981704. Release 1.0.1 changes no RTL, constraint or flow setting, so its layout is that of release 1.0. It adds a testbench run with a failing SRAM (`mbist_fault`), a check of the tiles' clock gate enables against the specification, and corrected rules of the power breakdown. Every figure below comes from the release run of commit 62acf79: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with the locked limits beside it and an empty `build/`, which took 110 minutes alone. Both levels end SIGNOFF PASS on its layout: `aru_tile` with 27 checks passed and `aru_top` with 29, the locked limits checked and the die-area goals met. The hand-off views (`make handoff`) were built from the same build, with a `MANIFEST` that names 62acf79. The run exits 1 for one reason only: the project's own power check fails the partial-load ratio, which stands in `signoff/pending` as a miss. The commits after 62acf79 change only documents, run records and CI. Its `runs/signoff.csv` and the pictures equal those of release 1.0.
+Release 1.0.1 is tagged `v1.0.1`; release 1.0 stays tagged `v1.0` on commit c981704. Release 1.0.1 changes no RTL, constraint or flow setting, so its layout is that of release 1.0. It adds a testbench run with a failing SRAM (`mbist_fault`), a check of the tiles' clock gate enables against the specification, and corrected rules of the power breakdown. Every figure below comes from the release run of commit 62acf79: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with the locked limits beside it and an empty `build/`, which took 110 minutes alone. Both levels end SIGNOFF PASS on its layout: `aru_tile` with 27 checks passed and `aru_top` with 29, the locked limits checked and the die-area goals met. The hand-off views (`make handoff`) were built from the same build, with a `MANIFEST` that names 62acf79. The run exits 1 for one reason only: the project's own power check fails the partial-load ratio, which stands in `signoff/pending` as a miss. The commits after 62acf79 change documents, run records, CI and the testbench: commit 731c340 adds to the `core_reset` run a core reset that no slot touches, after which every tile must show its in-flight counts cleared, and makes the first 100 cycles of the `after_reset` case free of reports. The sign-off's bench, coverage and mutants at both levels and its gatesim of the top were run again on 731c340 with the release run's results (`runs/gate_enables.rst`, section 6). The release run's `runs/signoff.csv` and the pictures equal those of release 1.0.
 
 RTL freeze: the RTL was frozen at commit 62a1a0d. The changes after it are the gates on the top's update bits and retire-line valid bits (commits e5dfac7 and 38a6fad), each naming the power check's report and the power breakdown as its reason, with the design review's findings C4 to C7. A copy of the MBIST registers beside each SRAM pair was tried and taken out again (`runs/aru_top/mbist_copies.rst`).
 
@@ -35,14 +35,14 @@ RTL freeze: the RTL was frozen at commit 62a1a0d. The changes after it are the g
 | Every chain shifts | pass | 40 chains, 24,913 flops, every bit intact | own check `scan_shift_top` |
 | Four-state from reset | no control output unknown | pass for RTL, tile and top | own check `fourstate_*` |
 | Mutants caught | 26 of 30, control 14 of 20 | tile 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 | tile and top sign-off, `mutants` |
-| Clock gates of the load copies and in-flight counts open exactly as specified | always | met in 57,963,072 gate-cycles of 5 runs and 8 tiles; the 7 bad enables, among them the 5 surviving mutants, fail it | own check `gate_enables` (RTL) |
+| Clock gates of the load copies and in-flight counts open exactly as specified | always | met in 58,609,984 gate-cycles of 5 runs and 8 tiles (731c340); the 7 bad enables, among them the 5 surviving mutants, fail it | own check `gate_enables` (RTL) |
 | Die | tile at most 5,240 um2, top at most 108,800 um2 | tile 72.31 x 72.36 um (5,232 um2) at 70.6%; top 327.4 x 332.1 um (108,730 um2) | tile and top sign-off, `goals` |
 
 The routed block has 267,093 placed cells: 27,050 in each tile and 50,693 at the top, against the first estimates of 32,000 and 30,000 (planned 286,000). The synthesized tile has 23,360 cells (2,167 flops). The top's layout adds its cells mostly as repeaters on the long wires of the spine, on the 896-bit broadcast and on the lanes' buses, and as hold buffers; section 1.1 of the specification gives the counts by kind (`make cell-counts`). The power breakdown of the routed block, by unit and by group, is in `runs/power_breakdown.rst`, and the run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures of release 1.0.1. The top's sign-off took 43 minutes, and the machine's used memory, sampled every 10 s, peaked at 34.2 GB during it.
 
 Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (12 runs, among them an MBIST run on SRAMs with a stuck bit; mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, routing, leakage recovery after routing with a guard on every pin's slew and load, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS, release 1.0.1), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the clock gate enables of the tiles, the idle power ratio, equivalence of each level's last netlist with the RTL, the power breakdown with every cell in a unit, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
 
-Open: the partial-load ratio misses (block 46.0%, tile 42.8%, all eight tiles 43.2%) on the layout of releases 1.0 and 1.0.1. The power that does not follow the headers is 28.6 mW, 28.0% of full load, and partial load meets 40% only below 20%. The power breakdown puts about 20.4 mW of it beyond gating: the clock trunks ahead of the gates (5.5 mW), the report path, which the partial workload keeps at the full rate (11.3 mW: load copies, merge, port-state broadcast), and leakage. Gating the rest would leave partial load at about 41% at best. The top's remaining levers (clock trunk, port-state repeaters, SRAM clock drivers, retire-line valid banks) hold 6.4 mW if removed whole, and a cut of 3 to 4 mW would give about 44%. Meeting the limit needs a broadcast with fewer toggles per report, or reports at a rate that follows the headers, which changes the interface specification (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. The sign-off's mutant draw still counts five survivors: 113 of the tile and 25, 90, 91 and 92 of the top, each a clock gate enable of a tile's load copy or in-flight counts that opens in extra cycles. No input at the top's ports can reveal them, since a gate that opens too often clocks registers that load their own value (Block playback cases, sections 4 and 5). The project's own check `gate_enables` fails on each of them (`runs/gate_enables.rst`), but it reads the enables by hierarchical name, and the sign-off's testbench must not reach inside the design, so the sign-off cannot use it. Mutant 16 of the top is caught by the new run `mbist_fault`. In that check's bad build, a count group gate held shut in reset, which keeps its counts across a core reset, still left every testbench run passing, so the testbench does not look for stale in-flight counts after a core reset; only `gate_enables` sees it. The fault run sets the same bit in all 16 SRAMs, so it does not show that a failure sets only its own lane's flag. CI takes about 53 to 59 minutes alone (its last run, of 5647657, took 53.5 minutes and used 39.2 GB of memory at most), against the 35 minutes sought: its tail is the top's constraint checks, whose audits run on one thread each for 15 to 20 minutes after the top's final stage (`runs/ci_time.rst`). The top's testbench runs take about 76 to 100 s together, against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
+Open: the partial-load ratio misses (block 46.0%, tile 42.8%, all eight tiles 43.2%) on the layout of releases 1.0 and 1.0.1. The power that does not follow the headers is 28.6 mW, 28.0% of full load, and partial load meets 40% only below 20%. The power breakdown puts about 20.4 mW of it beyond gating: the clock trunks ahead of the gates (5.5 mW), the report path, which the partial workload keeps at the full rate (11.3 mW: load copies, merge, port-state broadcast), and leakage. Gating the rest would leave partial load at about 41% at best. The top's remaining levers (clock trunk, port-state repeaters, SRAM clock drivers, retire-line valid banks) hold 6.4 mW if removed whole, and a cut of 3 to 4 mW would give about 44%. Meeting the limit needs a broadcast with fewer toggles per report, or reports at a rate that follows the headers, which changes the interface specification (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. The sign-off's mutant draw still counts five survivors: 113 of the tile and 25, 90, 91 and 92 of the top, each a clock gate enable of a tile's load copy or in-flight counts that opens in extra cycles. No input at the top's ports can reveal them, since a gate that opens too often clocks registers that load their own value (Block playback cases, sections 4 and 5). The project's own check `gate_enables` fails on each of them (`runs/gate_enables.rst`), but it reads the enables by hierarchical name, and the sign-off's testbench must not reach inside the design, so the sign-off cannot use it. Mutant 16 of the top is caught by the new run `mbist_fault`. A count group gate held shut in reset, which keeps its counts across a core reset, passed every testbench run of release 1.0.1; from 731c340 on, the `core_reset` run fails on it, but its reset that no slot touches holds only one port of each group of eight. The fault run sets the same bit in all 16 SRAMs, so it does not show that a failure sets only its own lane's flag. CI takes about 46 to 59 minutes alone (its run of 720b218 took 45.6 minutes and used 39.4 GB of memory at most; it stops at once when under 20 GB of disk are free, since a CI run of e0b1e47 failed, most likely on a full disk), against the 35 minutes sought: its tail is the top's constraint checks, whose audits run on one thread each for 15 to 20 minutes after the top's final stage (`runs/ci_time.rst`). The top's testbench runs take about 76 to 100 s together (81 s on 731c340), against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
