@@ -10,18 +10,18 @@ CI (``.ci/run``) was run alone on clean clones of main with an empty
 their times are given below. The layout steps run one after another, and
 every other step runs in the background beside them.
 
-======================================  ===========  ==========  ==========  ==========
-Step                                    25c36a4      0fce7ad     5647657     720b218
-======================================  ===========  ==========  ==========  ==========
-Packages and vectors                    0.5 min      0.4 min     0.3 min     0.2 min
-Tile to its final stage, views          6.0 min      5.3 min     4.1 min     3.6 min
-Top to its final stage                  17.3 min     19.6 min    11.6 min    9.1 min
-Top's routed checks, after the top      29.5 min     34.0 min    37.4 min    32.7 min
-Tile's routed checks, after the tile    30.9 min     32.0 min    32.6 min    24.7 min
-Bench, coverage and mutants, top        22.9 min     23.5 min    23.8 min    21.4 min
-Whole run                               53.4 min     59.3 min    53.5 min    45.6 min
-Peak used memory, 10 s samples          not sampled  38.0 GB     39.2 GB     39.4 GB
-======================================  ===========  ==========  ==========  ==========
+======================================  ===========  ==========  ==========  ==========  ==========
+Step                                    25c36a4      0fce7ad     5647657     720b218     10b7987
+======================================  ===========  ==========  ==========  ==========  ==========
+Packages and vectors                    0.5 min      0.4 min     0.3 min     0.2 min     0.3 min
+Tile to its final stage, views          6.0 min      5.3 min     4.1 min     3.6 min     3.7 min
+Top to its final stage                  17.3 min     19.6 min    11.6 min    9.1 min     10.6 min
+Top's routed checks, after the top      29.5 min     34.0 min    37.4 min    32.7 min    35.2 min
+Tile's routed checks, after the tile    30.9 min     32.0 min    32.6 min    24.7 min    29.8 min
+Bench, coverage and mutants, top        22.9 min     23.5 min    23.8 min    21.4 min    23.8 min
+Whole run                               53.4 min     59.3 min    53.5 min    45.6 min    49.8 min
+Peak used memory, 10 s samples          not sampled  38.0 GB     39.2 GB     39.4 GB     37.5 GB
+======================================  ===========  ==========  ==========  ==========  ==========
 
 From 5647657 on, the bench, mutant and clock gate runs start once the top's
 layout has ended. The top's layout then took 11.6 minutes instead of 17 to
@@ -36,6 +36,10 @@ with the same steps as 5647657. Two bench builds of the working tree, of
 about 1 GB each, shared the machine from 22:11 to 22:35, and the peak of
 39.4 GB fell in that time. Its shorter layout steps and checks are the
 spread between runs on this machine: no flow setting or check changed.
+
+The run of 10b7987 (23:15 to 00:05), alone on the machine, passed 19 of
+19 steps; its ``core_reset`` runs hold the new reset that no slot touches.
+It took the disk's used space from 42 to 51 GB.
 
 In the run of 0fce7ad a bench build of another worktree shared the machine
 for its first 30 minutes, and the peak of 38.0 GB fell in that time
@@ -91,7 +95,7 @@ therefore shortens CI by less than the spread between runs, and
 =========
 
 CI takes about 46 to 59 minutes, against the 35 minutes that were sought.
-Its last run took 45.6 minutes.
+Its last run, of 10b7987, took 49.8 minutes.
 Reaching 35 minutes would need the top's constraint checks to end within
 about 11 minutes of the top's final stage. That needs either fewer or
 shorter constraint audits, which depends on the sign-off command and the

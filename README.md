@@ -42,7 +42,7 @@ The routed block has 267,093 placed cells: 27,050 in each tile and 50,693 at the
 
 Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (12 runs, among them an MBIST run on SRAMs with a stuck bit; mutants and coverage pass at both levels), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, routing, leakage recovery after routing with a guard on every pin's slew and load, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, the whole sign-off of both levels in both modes (SIGNOFF PASS, release 1.0.1), flat timing, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the clock gate enables of the tiles, the idle power ratio, equivalence of each level's last netlist with the RTL, the power breakdown with every cell in a unit, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
 
-Open: the partial-load ratio misses (block 46.0%, tile 42.8%, all eight tiles 43.2%) on the layout of releases 1.0 and 1.0.1. The power that does not follow the headers is 28.6 mW, 28.0% of full load, and partial load meets 40% only below 20%. The power breakdown puts about 20.4 mW of it beyond gating: the clock trunks ahead of the gates (5.5 mW), the report path, which the partial workload keeps at the full rate (11.3 mW: load copies, merge, port-state broadcast), and leakage. Gating the rest would leave partial load at about 41% at best. The top's remaining levers (clock trunk, port-state repeaters, SRAM clock drivers, retire-line valid banks) hold 6.4 mW if removed whole, and a cut of 3 to 4 mW would give about 44%. Meeting the limit needs a broadcast with fewer toggles per report, or reports at a rate that follows the headers, which changes the interface specification (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. The sign-off's mutant draw still counts five survivors: 113 of the tile and 25, 90, 91 and 92 of the top, each a clock gate enable of a tile's load copy or in-flight counts that opens in extra cycles. No input at the top's ports can reveal them, since a gate that opens too often clocks registers that load their own value (Block playback cases, sections 4 and 5). The project's own check `gate_enables` fails on each of them (`runs/gate_enables.rst`), but it reads the enables by hierarchical name, and the sign-off's testbench must not reach inside the design, so the sign-off cannot use it. Mutant 16 of the top is caught by the new run `mbist_fault`. A count group gate held shut in reset, which keeps its counts across a core reset, passed every testbench run of release 1.0.1; from 731c340 on, the `core_reset` run fails on it, but its reset that no slot touches holds only one port of each group of eight. The fault run sets the same bit in all 16 SRAMs, so it does not show that a failure sets only its own lane's flag. CI takes about 46 to 59 minutes alone (its run of 720b218 took 45.6 minutes and used 39.4 GB of memory at most; it stops at once when under 20 GB of disk are free, since a CI run of e0b1e47 failed, most likely on a full disk), against the 35 minutes sought: its tail is the top's constraint checks, whose audits run on one thread each for 15 to 20 minutes after the top's final stage (`runs/ci_time.rst`). The top's testbench runs take about 76 to 100 s together (81 s on 731c340), against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
+Open: the partial-load ratio misses (block 46.0%, tile 42.8%, all eight tiles 43.2%) on the layout of releases 1.0 and 1.0.1. The power that does not follow the headers is 28.6 mW, 28.0% of full load, and partial load meets 40% only below 20%. The power breakdown puts about 20.4 mW of it beyond gating: the clock trunks ahead of the gates (5.5 mW), the report path, which the partial workload keeps at the full rate (11.3 mW: load copies, merge, port-state broadcast), and leakage. Gating the rest would leave partial load at about 41% at best. The top's remaining levers (clock trunk, port-state repeaters, SRAM clock drivers, retire-line valid banks) hold 6.4 mW if removed whole, and a cut of 3 to 4 mW would give about 44%. Meeting the limit needs a broadcast with fewer toggles per report, or reports at a rate that follows the headers, which changes the interface specification (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -0.0 ps on the MBIST controls to the SRAMs; the routed and extracted top meets setup. The sign-off's mutant draw still counts five survivors: 113 of the tile and 25, 90, 91 and 92 of the top, each a clock gate enable of a tile's load copy or in-flight counts that opens in extra cycles. No input at the top's ports can reveal them, since a gate that opens too often clocks registers that load their own value (Block playback cases, sections 4 and 5). The project's own check `gate_enables` fails on each of them (`runs/gate_enables.rst`), but it reads the enables by hierarchical name, and the sign-off's testbench must not reach inside the design, so the sign-off cannot use it. Mutant 16 of the top is caught by the new run `mbist_fault`. A count group gate held shut in reset, which keeps its counts across a core reset, passed every testbench run of release 1.0.1; from 731c340 on, the `core_reset` run fails on it, but its reset that no slot touches holds only one port of each group of eight. The fault run sets the same bit in all 16 SRAMs, so it does not show that a failure sets only its own lane's flag. CI takes about 46 to 59 minutes alone (its runs of 720b218 and 10b7987 took 45.6 and 49.8 minutes and used up to 39.4 GB of memory; it stops at once when under 20 GB of disk are free, since a CI run of e0b1e47 failed, most likely on a full disk), against the 35 minutes sought: its tail is the top's constraint checks, whose audits run on one thread each for 15 to 20 minutes after the top's final stage (`runs/ci_time.rst`). The top's testbench runs take about 76 to 100 s together (81 s on 731c340), against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
