@@ -34,7 +34,8 @@ CELL_LEF   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_
 # ----------------------------------------------------------------------------
 TILE_SDC         := constraints/aru_tile_func.sdc
 TILE_FLOORPLAN   := flow/aru_tile/config.mk flow/aru_tile/floorplan.tcl flow/scan_swap.tcl \
-                    flow/aru_tile/pins.tcl flow/aru_tile/pdn.tcl flow/aru_tile/wire_rc.tcl
+                    flow/aru_tile/pins.tcl flow/aru_tile/pdn.tcl flow/aru_tile/wire_rc.tcl \
+                    flow/spares.tcl
 TILE_PLACE       := flow/aru_tile/config.mk flow/aru_tile/wire_rc.tcl flow/aru_tile/global_place.tcl \
                     flow/place_ports.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 TILE_CTS         := flow/aru_tile/config.mk flow/aru_tile/wire_rc.tcl flow/aru_tile/clock_gates.tcl \
@@ -56,7 +57,7 @@ TILE_ROUTED      := $(TILE_FINAL)/aru_tile.odb $(TILE_FINAL)/aru_tile.spef
 # registers', so the tile's layout never sizes a gate into them.
 tile-%: LAYOUT_DONT_USE := $(LAYOUT_DONT_USE) ICGx*DC_ASAP7*
 
-.PHONY: tile-synth tile-floorplan tile-place tile-picture
+.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-picture-spares
 tile-synth:
 	$(call synthesize,aru_tile,$(TILE_SDC),,$(TILE_RTL))
 
@@ -124,6 +125,18 @@ tile-picture-final: tile-final
 	  -rd target=$(BUILD)/pictures/aru_tile_final.png -r flow/palette_picture.py
 	@echo "picture $(BUILD)/pictures/aru_tile_final.png"
 
+# The whole routed tile at 0.1 um a pixel, wires faint and spares marked
+tile-picture-spares: tile-final
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEF)" PICTURE_DEF=$(TILE_FINAL)/aru_tile.def \
+	  PICTURE_FILE=$(BUILD)/pictures/aru_tile_spares_full.png PICTURE_RESOLUTION=0.1 \
+	  $(OPENROAD) -gui -no_init -threads $(THREADS) flow/aru_tile/spare_picture.tcl \
+	  > $(BUILD)/pictures/aru_tile_spares.png.log 2>&1
+	@test -s $(BUILD)/pictures/aru_tile_spares_full.png || { cat $(BUILD)/pictures/aru_tile_spares.png.log; exit 1; }
+	klayout -zz -rd source=$(BUILD)/pictures/aru_tile_spares_full.png \
+	  -rd target=$(BUILD)/pictures/aru_tile_spares.png -r flow/palette_picture.py
+	@echo "picture $(BUILD)/pictures/aru_tile_spares.png"
+
 # Sign-off takes 10 to 20 minutes and much memory: run nothing large beside it.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv,
 # which a release run does.
@@ -154,6 +167,7 @@ top-synth: tile-abstract-final
 
 TOP_FLOORPLAN := flow/aru_top/config.mk flow/aru_top/floorplan.tcl flow/aru_top/post_floorplan.tcl \
                  flow/scan_swap.tcl flow/aru_top/macros.tcl flow/aru_top/pins.tcl flow/aru_top/pdn.tcl \
+                 flow/spares.tcl \
                  $(TOP_TILE_FILES)
 TOP_PLACE     := flow/aru_top/config.mk flow/aru_top/global_place.tcl flow/aru_top/scan_chains.tcl \
                  flow/place_ports.tcl flow/place_repair.tcl $(TOP_TILE_FILES)
@@ -269,7 +283,7 @@ floorplan-check: tile-place top-place floorplan-check-bad
 	         --settings flow/aru_top/config.mk --limits signoff/aru_top.limits.toml \
 	         --chains $(call orfs_reports,aru_top)/3_scan_chains.rpt --chain-limit $(CHAIN_LIMIT)
 
-# The failing case must fail, and on each of its nine faults. Its chains
+# The failing case must fail, and on each of its ten faults. Its chains
 # are held to two flops.
 floorplan-check-bad:
 	@mkdir -p $(BUILD)
@@ -278,10 +292,10 @@ floorplan-check-bad:
 	             --chain-limit 2 > $(BUILD)/floorplan_bad.txt; then \
 	   cat $(BUILD)/floorplan_bad.txt; echo "floorplan check passed a bad floorplan"; exit 1; fi
 	@for kind in utilization keep-out "pin side" "pin layer" "macro orientation" "routing layer" \
-	     "scan chain length" "scan chain end" "scan chain membership"; do \
+	     "scan chain length" "scan chain end" "scan chain membership" "spare site"; do \
 	   grep -q "^FAIL $$kind:" $(BUILD)/floorplan_bad.txt || \
 	     { cat $(BUILD)/floorplan_bad.txt; echo "floorplan check missed a fault of $$kind"; exit 1; }; done
-	@echo "floorplan check fails the bad case on all nine rules, as it must"
+	@echo "floorplan check fails the bad case on all ten rules, as it must"
 
 # ----------------------------------------------------------------------------
 # Equivalence and the project's own checks
@@ -353,7 +367,7 @@ handoff-check-bad: tile-final top-final
 signoff:
 	@mkdir -p build/bench; \
 	 $(MAKE) --no-print-directory bench-gates-all > build/bench/gates.log 2>&1 & gates=$$!; \
-	 status=0; for step in tile-signoff tile-picture-final top-signoff top-picture-final \
+	 status=0; for step in tile-signoff tile-picture-final tile-picture-spares top-signoff top-picture-final \
 	     checks-timing checks-sim; do \
 	   $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; done; \
 	 if wait $$gates; then tail -n 2 build/bench/gates.log; \

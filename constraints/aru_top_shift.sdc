@@ -92,3 +92,17 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tap_tck]
+
+# ----------------------------------------------------------------------------
+# Spare clock gate
+# ----------------------------------------------------------------------------
+# The timer takes the spare clock gate's tied-low enable to shut it and
+# ignores its test enable, so it would leave the spare flops unclocked in
+# every mode and the scan paths through them untimed. The enable is set to
+# 1 here, so those flops are timed as clocked in every mode. In function the
+# gate is in fact shut, so this adds paths and removes none. The gate exists
+# once the layout has placed the spares.
+set spare_enable [get_pins -quiet spare_clock_icg0/ENA]
+if {[llength $spare_enable]} {
+  set_case_analysis 1 $spare_enable
+}

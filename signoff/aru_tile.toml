@@ -24,11 +24,17 @@ sdc  = ["constraints/aru_tile_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The spare clock gate is compared open. Shut, as it is in function, its
+# spare flops would hold an unknown start with no partner in the
+# synthesized netlist, which the comparison cannot decide. Open, they load
+# their tied-low data and are proved constant. They feed only scan inputs,
+# which the spare report checks, and the project's own equivalence proves
+# the layout netlist with the gate shut.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "spare_clock_icg0/ENA" = 1 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and spare cells are placed before global placement"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -44,6 +44,11 @@ export PIN_LAYERS            = top:M3,M5
 export PIN_CORNER_SPACE      = 1.0
 export PDN_TCL               = $(DESIGN_DIR)/pdn.tcl
 
+# Spare clusters: a grid of columns and rows over the core, placed before
+# global placement
+export POST_PDN_TCL          = $(DESIGN_DIR)/../spares.tcl
+export SPARE_GRID            = 5 5
+
 # M1 carries the cells' own wiring and the rails, so signals start on M2.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6

@@ -60,6 +60,12 @@ export POST_FLOORPLAN_TCL    = $(DESIGN_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS        = $(DESIGN_DIR)/pins.tcl
 export PDN_TCL               = $(DESIGN_DIR)/pdn.tcl
 
+# Spare clusters: rows and pitch (um) along the logic strip, and one in the
+# gap of each pair of these SRAMs, placed before global placement
+export POST_PDN_TCL          = $(DESIGN_DIR)/../spares.tcl
+export SPARE_STRIP           = 2 30
+export SPARE_SRAM            = fakeram_256x64
+
 # M8 and M9 straps of the widest size that the kit allows, at the spacing
 # that wide wires need
 export POWER_STRAP           = 2.0
