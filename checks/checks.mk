@@ -153,3 +153,48 @@ checks-timing-bad: $(CHECKS_VENV)/installed
 	    --liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib' \
 	    --limit $(IR_LIMIT_PCT) --load $(IR_LOAD) --pictures $(CHECKS_BAD)/ir,ir_map,\
 	  ir_map_VDD ir_map_VSS)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each level's final database against its plan: clusters, and the largest
+# distance (um) from a register to the nearest cluster. At the top the limit
+# holds in the logic strip and the SRAM gaps.
+SPARES_BUILD    := $(PROJECT)/build/checks_spares
+SPARES_BAD      := $(SPARES_BUILD)/bad
+SPARE_TILE_DB   ?= $(PROJECT)/build/flow/aru_tile/final/aru_tile.odb
+SPARE_TOP_DB    ?= $(PROJECT)/build/flow/aru_top/final/aru_top.odb
+SPARE_TILE_PLAN := SPARE_CLUSTERS=25 SPARE_LIMIT=15
+SPARE_TOP_PLAN  := SPARE_CLUSTERS=30 SPARE_LIMIT=30 SPARE_SRAM=fakeram_256x64
+
+# One level: level, database, plan, folder, further settings
+spare_session = $(call timing_session,checks/spare_report.tcl,PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \
+                  SPARE_CHECK=spare_report_$(1) SPARE_DB=$(2) SPARE_REPORT=$(4)/aru_$(1).rpt $(3) $(5))
+spare_report  = $(RUN_CHECK) $(4)/aru_$(1).log spare_report_$(1) $(CHECK_SECONDS) $(call spare_session,$(1),$(2),$(3),$(4))
+
+.PHONY: spare-report spare-report-bad
+spare-report spare-report-bad: CHECK_THREADS := 1
+
+spare-report:
+	@rm -f $(SPARES_BUILD)/aru_tile.rpt $(SPARES_BUILD)/aru_top.rpt
+	@status=0; \
+	 $(call spare_report,tile,$(SPARE_TILE_DB),$(SPARE_TILE_PLAN),$(SPARES_BUILD)) || status=1; \
+	 $(call spare_report,top,$(SPARE_TOP_DB),$(SPARE_TOP_PLAN),$(SPARES_BUILD)) || status=1; \
+	 exit $$status
+
+# A copy of the tile in which spare_12_nand0 drives the nearest functional
+# input must fail the gates rule on that gate.
+spare-report-bad:
+	@rm -rf $(SPARES_BAD)
+	@mkdir -p $(SPARES_BAD)
+	@$(call spare_session,tile,$(SPARE_TILE_DB),$(SPARE_TILE_PLAN),$(SPARES_BAD), \
+	   SPARE_MISWIRE=spare_12_nand0 SPARE_COPY=$(SPARES_BAD)/aru_tile.odb) > $(SPARES_BAD)/copy.log 2>&1 || \
+	   { grep -E '^(FAIL|Error)' $(SPARES_BAD)/copy.log; echo "FAIL spare_report_bad: no copy, see $(SPARES_BAD)/copy.log"; exit 1; }
+	@grep '^bad copy' $(SPARES_BAD)/copy.log
+	@if $(call spare_report,tile,$(SPARES_BAD)/aru_tile.odb,$(SPARE_TILE_PLAN),$(SPARES_BAD)) > $(SPARES_BAD)/tile.txt; then \
+	   cat $(SPARES_BAD)/tile.txt; echo "spare_report passed a bad input"; exit 1; fi
+	@grep -q '^FAIL spare_report_tile_gates:' $(SPARES_BAD)/tile.txt && \
+	 grep -q '^    spare_12_nand0 output Y drives ' $(SPARES_BAD)/aru_tile.rpt || \
+	   { cat $(SPARES_BAD)/tile.txt; echo "spare_report missed spare_12_nand0 on a functional net"; exit 1; }
+	@cat $(SPARES_BAD)/tile.txt
+	@echo "spare_report fails its bad case, as it must"

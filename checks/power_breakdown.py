@@ -50,6 +50,7 @@ TOP_UNITS = (
     "reset tree and tile straps",
     "scan chains and enable",
     "core clock trunk",
+    "spare cells",
 )
 
 TOP_NAMED = (
@@ -65,6 +66,7 @@ TOP_NAMED = (
     (r"^u_control\.u_mbist\.", "MBIST"),
     (r"^u_control\.u_tap\.", "TAP"),
     (r"^u_reset_tree\.", "reset tree and tile straps"),
+    (r"^spare_", "spare cells"),
 )
 
 # Logic that reaches the port state registers is the merge.
@@ -98,13 +100,14 @@ def lane_units():
 
 TILE_UNITS = ("pin registers", "weights", "load copy", "in-flight counts") + lane_units() + (
     "both lanes T2, shared logic", "both lanes T3, shared logic", "scan chains and enable",
-    "clock tree, ungated")
+    "clock tree, ungated", "spare cells")
 
 TILE_NAMED = (
     (r"^(rst_n|tile_id_q)", "pin registers"),
     (r"^u_weights\.", "weights"),
     (r"^u_load_copy\.", "load copy"),
     (r"^u_inflight\.", "in-flight counts"),
+    (r"^spare_", "spare cells"),
 ) + tuple(
     (rf"^g_lane\[{lane}\]\.u_lane\.(t{stage}_|u_t{stage}_gate)", f"lane {lane} T{stage}")
     for lane in (0, 1) for stage in (1, 2, 3)

@@ -226,6 +226,81 @@ def check(layout, masters, settings, limits, faults):
 # ----------------------------------------------------------------------------
 # The stitch report lists each chain's flops in shift order. A chain that
 # passes through a hardened block names the block's own chain instead.
+def planned_spare_sites(layout, masters, settings, core):
+    """Sites of the spare clusters, as the layout script plans them."""
+    sites = []
+    if "SPARE_GRID" in settings:
+        columns, rows = (int(value) for value in settings["SPARE_GRID"].split())
+        pitch_x = (core[2] - core[0]) / columns
+        pitch_y = (core[3] - core[1]) / rows
+        sites = [(core[0] + (column + 0.5) * pitch_x, core[1] + (row + 0.5) * pitch_y)
+                 for row in range(rows) for column in range(columns)]
+    if "SPARE_STRIP" in settings:
+        strip_rows, strip_pitch = settings["SPARE_STRIP"].split()
+        srams = []
+        for item in layout["components"]:
+            if item["master"] == settings.get("SPARE_SRAM") and item["origin"]:
+                width, height = masters[item["master"]]["size"]
+                x, y = item["origin"]
+                srams.append((x, y, x + width, y + height))
+        middle = (core[1] + core[3]) / 2.0
+        low = max([core[1]] + [sram[3] for sram in srams if sram[3] <= middle])
+        high = min([core[3]] + [sram[1] for sram in srams if sram[3] > middle])
+        columns = round((core[2] - core[0]) / float(strip_pitch))
+        pitch_x = (core[2] - core[0]) / columns
+        pitch_y = (high - low) / int(strip_rows)
+        sites = [(core[0] + (column + 0.5) * pitch_x, low + (row + 0.5) * pitch_y)
+                 for row in range(int(strip_rows)) for column in range(columns)]
+        for sram in srams:
+            for other in srams:
+                if other[1] == sram[1] and other[0] > sram[2] and other[0] - sram[2] < sram[2] - sram[0]:
+                    sites.append(((sram[2] + other[0]) / 2.0, (sram[1] + sram[3]) / 2.0))
+    return sites
+
+
+def check_spares(layout, masters, settings, core, faults):
+    sites = planned_spare_sites(layout, masters, settings, core)
+    if not sites:
+        return
+    clusters = {}
+    for item in layout["components"]:
+        found = re.match(r"spare_(\d+)_([a-z]+)\d+$", item["name"])
+        if found:
+            clusters.setdefault(int(found.group(1)), []).append(item)
+    if len(clusters) < len(sites):
+        faults.append(f"spare site: {len(clusters)} spare clusters against {len(sites)} planned")
+
+    # A cluster takes the free stretch of row nearest its site, which lies
+    # within a cluster's length unless taps or macros crowd it.
+    tolerance = float(settings.get("SPARE_TOLERANCE", "6.0"))
+    worst = 0.0
+    taken = {}
+    for number, items in sorted(clusters.items()):
+        for item in items:
+            if item["status"] != "FIXED" and not item["master"].startswith(("SDF", "ICG")):
+                faults.append(f"spare site: {item['name']} is {item['status'].lower()}, not fixed")
+        placed = [item for item in items if item["origin"]]
+        if len(placed) != len(items) or not placed:
+            faults.append(f"spare site: cluster {number} has unplaced cells")
+            continue
+        x_low = min(item["origin"][0] for item in placed)
+        x_high = max(item["origin"][0] + masters[item["master"]]["size"][0] for item in placed)
+        y_low = min(item["origin"][1] for item in placed)
+        y_high = max(item["origin"][1] + masters[item["master"]]["size"][1] for item in placed)
+        centre = ((x_low + x_high) / 2.0, (y_low + y_high) / 2.0)
+        distance, site = min((abs(centre[0] - x) + abs(centre[1] - y), (x, y)) for x, y in sites)
+        worst = max(worst, distance)
+        if distance > tolerance:
+            faults.append(f"spare site: cluster {number} lies {distance:.1f} um from the nearest planned "
+                          f"site ({site[0]:.1f}, {site[1]:.1f}), at most {tolerance:.1f}")
+        elif site in taken:
+            faults.append(f"spare site: clusters {taken[site]} and {number} share the site "
+                          f"({site[0]:.1f}, {site[1]:.1f})")
+        else:
+            taken[site] = number
+    print(f"{len(clusters)} spare clusters of {len(sites)} planned, at most {worst:.1f} um from their sites")
+
+
 def read_chains(path):
     chains = {}
     with open(path) as handle:
@@ -287,6 +362,10 @@ def main():
 
     faults = []
     check(layout, masters, settings, limits, faults)
+    spans = [(x, y, x + length, y + masters[site]["size"][1]) for site, x, y, length in layout["rows"]]
+    core = [min(span[0] for span in spans), min(span[1] for span in spans),
+            max(span[2] for span in spans), max(span[3] for span in spans)]
+    check_spares(layout, masters, settings, core, faults)
     if options.chains:
         try:
             chains = read_chains(options.chains)
