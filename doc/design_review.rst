@@ -14,7 +14,9 @@ All five held for the plan as written, and their fixes stand in the
 Bighornet-ARU interface specification. B4 was found by the power check on
 the routed layouts. C1 to C3 come from the review of clock gates in front
 of the SRAMs, and C4 to C7 from the review of gates on the valid and update
-bits, each made on the requirements and the changed plan alone.
+bits, each made on the requirements and the changed plan alone. The
+review of the spare cells and the first change planned to use them stands
+in section 6, with ids of its own.
 
 A finding is serious where the case breaks the function or a target as
 planned, and moderate where the fault is confined to one rule, mode, setting
@@ -447,3 +449,79 @@ top made one of two slews that routing had left over the limit worse. The
 stage now guards every pin's slew and load, and a repair stage after it
 closes the nets over a limit (run record of the slew guard and repair
 stage). Release 1.0 (c981704) has the power figures of bc1564c.
+
+6 Review of the spare cells
+===========================
+
+The spare cells of release 1.1 (specification, section 14) and the first
+change planned to use them were reviewed on the requirements, the plan and
+the released project's RTL, flow scripts and documents. The planned change
+is in the tile's choice (interface specification, section 4.4): a header
+with vc 3 is treated as a detour header, since a non-minimal hop would
+otherwise reuse its channel. The review worked the spares and the change
+through the flow and the sign-off's frozen, equivalence and levels rules.
+The ids of this section are its own, and differ from the S cases of
+section 2. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - Lane 5 gets a header with vc 3 whose non-minimal value wins, and the
+       changed tile decides minimal. The top's sign-off configuration still
+       names the unchanged lane RTL and the release tile's views, so its
+       testbench simulates the old choice, and the levels check refuses a
+       tile run made on the changed copy.
+     - serious
+     - Both levels get a sign-off configuration of their own for the change.
+       It names the changed copy's RTL and testbench, points the tile macro
+       at the changed tile's views and report, includes the same limits and
+       has a ``[frozen]`` table against release 1.1, in which the top keeps
+       its whole layout.
+     - the release 1.2 run: both configurations end SIGNOFF PASS, with a
+       bench case of vc 3 headers whose non-minimal value wins (open until
+       that release)
+   * - S2
+     - A 4 x 4 grid at 18 um leaves the points midway between four clusters
+       18 um from every cluster centre, so registers there lie about 16 um
+       from the nearest spare gate against the planned 15 um. A cluster
+       takes 1.3 um2, not 2.
+     - moderate
+     - A 5 x 5 grid at about 14 um pitch, 350 cells a tile.
+     - the spare report's largest register distance in the release 1.1 run
+   * - S3
+     - The top has 8 SRAM pairs, so 8 gaps and not 16, and its logic strip
+       is about 59 um high, so a 30 um pitch gives 22 strip clusters and
+       not 36.
+     - moderate
+     - About 30 clusters and 420 cells at the top.
+     - the spare report's counts by level and kind in the release 1.1 run
+   * - S4
+     - A change's detailed routing moves neighbouring wires and clock
+       trunks, and ``[frozen]`` clock_tree compares cells, places and sinks,
+       not wires. A few picoseconds on a tile's trunk can fail the kept top's
+       hold (+5.1 ps) or the tile's 6 ps reserve for flat timing.
+     - moderate
+     - Only the changed nets are routed. Every other net is held as special
+       wiring in a scratch session read from the DEF, and the changed nets'
+       wiring is spliced into the changed database. Flat timing of the kept
+       top with the changed tile is a release gate.
+     - the release 1.2 run: the count of nets routed again, and flat timing
+       of both levels at SS and FF (open until that release)
+   * - S5
+     - A ``dont_touch`` spare clock gate stops the tree builder, as a
+       ``dont_touch`` flip-flop does. A change that ties its enable high
+       leaves the flip-flops behind it untimed in the layout's timer, so
+       their misses appear only at sign-off.
+     - moderate
+     - The spare clock gate is not ``dont_touch``, and a change drives its
+       enable from a live net, never from a tie-high cell.
+     - the release 1.1 run (the tree is built through the spare clock gate
+       and sign-off's clocks check passes), and in release 1.2 the change's
+       own timing report, in which every spare flip-flop taken is timed
