@@ -368,7 +368,7 @@ signoff:
 	@mkdir -p build/bench; \
 	 $(MAKE) --no-print-directory bench-gates-all > build/bench/gates.log 2>&1 & gates=$$!; \
 	 status=0; for step in tile-signoff tile-picture-final tile-picture-spares top-signoff top-picture-final \
-	     checks-timing checks-sim; do \
+	     checks-timing checks-sim spare-report spare-report-bad; do \
 	   $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; done; \
 	 if wait $$gates; then tail -n 2 build/bench/gates.log; \
 	 else tail -n 20 build/bench/gates.log; status=1; echo "signoff: bench-gates-all failed"; fi; \
