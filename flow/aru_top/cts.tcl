@@ -115,6 +115,26 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   lappend sram_buffers sram_clock_buffer_$lane
 }
+
+# The tree builder sized each leaf's driver for that leaf alone, and the
+# SRAM buffers then load it with their pins and, where no leaf stands near
+# a pair, up to 90 um of wire. A slow driver there made the leaf's own
+# registers 50 ps late against the mean at SS, so it takes the SRAM clock
+# cell.
+set tap_master [$db findMaster $::env(SRAM_CLOCK_CELL)]
+set upsized 0
+foreach name $sram_buffers {
+  foreach iterm [[[[$block findInst $name] findITerm A] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$driver isDoNotTouch] && [string match BUF* [[$driver getMaster] getName]]
+        && [[$driver getMaster] getWidth] < [$tap_master getWidth]} {
+      $driver swapMaster $tap_master
+      incr upsized
+    }
+  }
+}
+puts "cts: $upsized drivers of SRAM clock taps sized up"
+
 set_dont_touch [get_cells $sram_buffers]
 detailed_placement
 
