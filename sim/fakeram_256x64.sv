@@ -23,14 +23,35 @@ module fakeram_256x64 (
   // --------------------------------------------------------------------------
   // Injected fault
   // --------------------------------------------------------------------------
-  // +fakeram_stuck_bit=N holds bit N of every word read at 1 in every copy.
-  // It stands for a failing SRAM in the testbench's MBIST fault run.
+  // +fakeram_stuck_bit=N holds bit N of every word read at 1 in the SRAMs of
+  // the lanes set in STUCK_LANES, one lane of each tile with lane 15 among
+  // them. They stand for failing SRAMs in the testbench's MBIST fault run,
+  // which must then find exactly their fail flags set. Each copy takes its
+  // lane from its instance path, which names it in the RTL and in the
+  // netlists alike.
+  localparam logic [15:0] STUCK_LANES = 16'hA666;
+
   logic [63:0] stuck_mask;
 
   initial begin
-    int stuck_bit;
+    string path;
+    int    lane;
+    int    stuck_bit;
     stuck_mask = '0;
-    if ($value$plusargs("fakeram_stuck_bit=%d", stuck_bit)) stuck_mask[stuck_bit] = 1'b1;
+    if ($value$plusargs("fakeram_stuck_bit=%d", stuck_bit)) begin
+      path = $sformatf("%m");
+      lane = -1;
+      for (int i = path.len() - 7; i >= 0; i--) begin
+        if (lane < 0 && path.substr(i, i + 6) == "g_lane[") begin
+          if ($sscanf(path.substr(i + 7, path.len() - 1), "%d", lane) != 1) lane = -1;
+        end
+      end
+      if (lane < 0 || lane > 15) begin
+        $error("fakeram_256x64: no lane number in the instance path %s", path);
+      end else if (STUCK_LANES[lane]) begin
+        stuck_mask[stuck_bit] = 1'b1;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -771,47 +771,66 @@ task automatic test_core_reset();
 endtask
 
 // A core reset that no slot touches must still clear the in-flight counts.
-// Every lane sends HELD_HEADERS headers to an entry with one port, one port
-// in each group of eight, so each tile counts 2 * HELD_HEADERS decisions in
-// flight on each of those ports. The reset starts HELD_RESET_AT cycles after
-// the first header: after the last new slot has passed the tiles' pins and
-// before the retire line gives back the first, so no slot names those ports
-// while the reset lasts and only the reset itself can clear their counts.
-// After it each tile's lanes probe every held port against a port at a
-// depth of HELD_DEPTH: a count kept through the reset in any tile turns that
-// tile's lane to the other port.
-localparam int HELD_HEADERS  = 4;
-localparam int HELD_RESET_AT = 17;
-localparam int HELD_DEPTH    = HELD_HEADERS;
-localparam int HELD_SEND     = 8'hC8;
-localparam int HELD_PROBE    = 8'hC0;
+// Entry HELD_BASE+p holds port p in its minimal slot and port p+2 (mod 64) in
+// its non-minimal one. Before the reset the 16 lanes send HELD_HEADERS detour
+// headers each, one to each entry, and a detour header takes the minimal
+// slot, so every tile counts one decision in flight on each of the 64 ports.
+// The reset starts HELD_RESET_AT cycles after the first header: after the
+// last new slot has passed the tiles' pins and before the retire line gives
+// back the first, so no slot names a port while the reset lasts and only the
+// reset itself can clear the counts.
+// After it the weights are W_min = 8 and W_nonmin = 1 with no offset, and in
+// round r lane l of every tile probes port 2r+l against port 2r+l+2, which no
+// lane has chosen within the last 18 cycles. The minimal port wins only while
+// 8 times its cost is at most the other's, so a count of 1 kept through the
+// reset in any tile turns that tile's lane to the other port. That lane then
+// probes the other port in the next round with its own decision on it, so its
+// later rounds fail as well.
+localparam int          HELD_HEADERS  = 4;
+localparam int          HELD_RESET_AT = 17;
+localparam int          HELD_BASE     = 8'hC0;
+localparam logic [31:0] HELD_WEIGHTS  = 32'h0000_0007;
+
+function automatic logic [63:0] held_entry(input int p);
+  return single_slot_entry(0, 6'(p)) | single_slot_entry(4, 6'((p + 2) % 64));
+endfunction
 
 task automatic core_reset_held_counts();
-  logic [5:0] held [0:7];
-  logic [5:0] other;
-  logic [7:0] entry;
-  int         k;
+  logic [63:0] value;
+  logic [7:0]  entry;
+  int          errors;
 
-  other = 6'd40;
-  for (int g = 0; g < 8; g++) held[g] = 6'(8 * g + (3 * g + 1) % 8);
+  // the 64 entries, written while table_ready is 0
   lanes_drain();
-  for (int g = 0; g < 8; g++) begin
-    table_write(HELD_SEND + g, single_slot_entry(0, held[g]));
-    table_write(HELD_PROBE + g, {48'h0, 2'b10, other, 2'b10, held[g]});
-    fixed_on[HELD_PROBE + g] = 1'b1;
-    fixed_choice[HELD_PROBE + g] = {1'b0, held[g]};
+  reg_write(REG_CONTROL, 32'h0);
+  xf_clear();
+  for (int p = 0; p < 64; p++) begin
+    value = held_entry(p);
+    xf_add(table_lo(HELD_BASE + p), 1'b1, value[31:0]);
+    xf_add(table_hi(HELD_BASE + p), 1'b1, value[63:32]);
   end
+  ahb_exec();
+  errors = 0;
+  for (int i = 0; i < xf_count; i++)
+    if (xf_resp[i] != RESP_OKAY) errors++;
+  `ARU_CHECK(errors == 0, ("held-count entries: %0d of %0d writes did not end with OKAY", errors, xf_count))
+  for (int p = 0; p < 64; p++) begin
+    pred_table[HELD_BASE + p] = held_entry(p);
+    fixed_on[HELD_BASE + p] = 1'b1;
+    fixed_choice[HELD_BASE + p] = {1'b0, 6'(p)};
+  end
+  lanes_open();
   pred_on = 1'b1;
   drive_mode = DRIVE_MANUAL;
   lanes_drive_idle();
   core_step();
 
-  // held decisions, then the reset
+  // held decisions, one on each port, then the reset
   for (int c = 0; c < HELD_RESET_AT; c++) begin
     if (c < HELD_HEADERS) begin
       for (int n = 0; n < 16; n++) begin
-        entry = 8'(HELD_SEND + n % 8);
-        hdr_data[32*n +: 32] = make_header(entry, 1'b0, 2'(n), 6'(16 * c + n), {4'h0, entry[3:0] ^ entry[7:4]}, 7'h0);
+        entry = 8'(HELD_BASE + 16 * c + n);
+        hdr_data[32*n +: 32] = make_header(entry, 1'b1, 2'(n), 6'(16 * c + n), {4'h0, entry[3:0] ^ entry[7:4]}, 7'h0);
       end
       hdr_valid = 16'hffff;
     end else begin
@@ -822,31 +841,24 @@ task automatic core_reset_held_counts();
   core_rst_n = 1'b0;
   core_step(CORE_RESET_MIN);
   core_rst_n = 1'b1;
-  note($sformatf("core reset %0d cycles after %0d headers a lane to the held ports", HELD_RESET_AT, HELD_HEADERS));
+  note($sformatf("core reset %0d cycles after %0d headers a lane, one on each port", HELD_RESET_AT, HELD_HEADERS));
   wait_core_running();
+  reg_write(REG_WEIGHTS, HELD_WEIGHTS);
   lanes_open();
 
-  // the other port's depth, then each tile's two lanes probe two held ports a round
-  dep_valid = 8'h01;
-  dep_port[0 +: 6] = other;
-  dep_depth[0 +: 8] = 8'(HELD_DEPTH);
-  core_step();
-  lanes_drive_idle();
-  core_step(10);
-  for (int r = 0; r < 4; r++) begin
+  // each tile's two lanes probe two ports a round, every port once
+  for (int r = 0; r < 32; r++) begin
     for (int n = 0; n < 16; n++) begin
-      k = 2 * r + n % 2;
-      entry = 8'(HELD_PROBE + k);
-      hdr_data[32*n +: 32] = make_header(entry, 1'b0, 2'(n), 6'(16 * r + n), {4'h0, entry[3:0] ^ entry[7:4]}, 7'h0);
+      entry = 8'(HELD_BASE + 2 * r + n % 2);
+      hdr_data[32*n +: 32] = make_header(entry, 1'b0, 2'(n), 6'(2 * r + n), {4'h0, entry[3:0] ^ entry[7:4]}, 7'h0);
     end
     hdr_valid = 16'hffff;
     core_step();
-    hdr_valid = 16'h0;
-    core_step(10);
   end
+  lanes_drive_idle();
   core_step(DECISION_LATENCY + 4);
   drive_mode = DRIVE_QUIET;
-  for (int g = 0; g < 8; g++) fixed_on[HELD_PROBE + g] = 1'b0;
+  for (int p = 0; p < 64; p++) fixed_on[HELD_BASE + p] = 1'b0;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1074,11 +1086,16 @@ endtask
 // ----------------------------------------------------------------------------
 // mbist_fault
 // ----------------------------------------------------------------------------
-// The SRAM model holds one bit of every word read at 1 in all 16 copies, so a
-// run must fail on every SRAM. The fail mask then outlasts a test reset and
-// clears with a core reset.
+// The SRAM model holds one bit of every word read at 1 in one lane of each
+// tile, lane 15 among them. Table reads of every copy show which lanes carry
+// it, and a run must set the fail flags of exactly those lanes. The fail
+// mask then outlasts a test reset and clears with a core reset.
 task automatic test_mbist_fault();
   logic [19:0] status;
+  logic [19:0] expected;
+  logic [15:0] stuck_lanes;
+  logic [63:0] seen;
+  logic [7:0]  entry;
   logic        previous;
   int          stuck_bit;
 
@@ -1086,26 +1103,45 @@ task automatic test_mbist_fault();
     report_fail("run mbist_fault needs +fakeram_stuck_bit=N with N from 0 to 63");
     return;
   end
-  note($sformatf("SRAM read data bit %0d stuck at 1 in every copy", stuck_bit));
 
   // all resets, no run yet
   power_up();
   tap_status(status);
   `ARU_CHECK(status === 20'h0, ("MBIST_STATUS %h after all resets and before any run, expected 0", status))
 
+  // the copies that read the stuck bit
+  entry = 8'h5B;
+  table_write(entry, 64'h0);
+  for (int lane = 0; lane < 16; lane++) begin
+    table_read(lane, entry, seen);
+    `ARU_CHECK(seen === 64'h0 || seen === 64'h1 << stuck_bit,
+               ("entry %0d of copy %0d reads %h after a write of 0, expected 0 or bit %0d alone", entry, lane, seen,
+                stuck_bit))
+    stuck_lanes[lane] = seen[stuck_bit] === 1'b1;
+  end
+  note($sformatf("SRAM read data bit %0d stuck at 1 in the copies of lanes %h", stuck_bit, stuck_lanes));
+  for (int t = 0; t < 8; t++)
+    `ARU_CHECK(stuck_lanes[2*t] != stuck_lanes[2*t+1],
+               ("tile %0d has the stuck bit in %s of its lanes, the run needs exactly one", t,
+                choose(stuck_lanes[2*t], "both", "neither")))
+  `ARU_CHECK(stuck_lanes[15], ("lane 15 reads no stuck bit, the run needs it among the failing lanes"))
+
   // a run on the faulty copies
+  expected = {stuck_lanes, 4'h2};
   tap_request(1'b1, previous);
   mbist_wait_done(status);
-  `ARU_CHECK(status === 20'hFFFF2, ("MBIST_STATUS %h at the end of a run with a stuck bit in every copy, expected %h",
-                                   status, 20'hFFFF2))
+  `ARU_CHECK(status === expected,
+             ("MBIST_STATUS %h at the end of a run with a stuck bit in the SRAMs of lanes %h, expected %h", status,
+              stuck_lanes, expected))
   tap_status(status);
-  `ARU_CHECK(status === 20'hFFFF2, ("MBIST_STATUS %h read again while done, expected %h", status, 20'hFFFF2))
+  `ARU_CHECK(status === expected, ("MBIST_STATUS %h read again while done, expected %h", status, expected))
 
   // tap_trst_n clears the request and done but keeps the result
   tap_trst_pulse();
   tap_status(status);
-  `ARU_CHECK(status === 20'hFFFF0, ("MBIST_STATUS %h after tap_trst_n that followed a failed run, expected %h", status,
-                                   20'hFFFF0))
+  expected = {stuck_lanes, 4'h0};
+  `ARU_CHECK(status === expected, ("MBIST_STATUS %h after tap_trst_n that followed a failed run, expected %h", status,
+                                   expected))
 
   // a core reset clears the fail mask
   core_reset_pulse();
