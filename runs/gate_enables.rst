@@ -181,3 +181,55 @@ together; the tile catches 30 of 30 and 19 of 20. Mutants 25, 90, 91 and
 opens a gate in extra cycles only. The sign-off's ``gatesim`` on the top's
 synthesized and final netlists of the release layout, with 731c340's
 bench, passed 24 of 24 items in 940 s.
+
+7 Every port held, and one failing SRAM a tile
+===============================================
+
+The held reset of section 6 covered one port in each group of eight.
+Commit 33bb3d7 makes it cover all 64. Entry ``0xC0`` + p holds port p in
+its minimal slot and port p + 2 (mod 64) in its non-minimal slot, and the
+64 entries are written while ``table_ready`` is 0. Before the reset every
+lane sends four detour headers, one to each of its 64 entries over the
+16 lanes, so every tile counts one decision in flight on every port. The
+reset keeps the timing of section 6. After it, WEIGHTS is set to
+``0x00000007`` (minimal weight 8, non-minimal weight 1), and 32 rounds
+probe every port once in every tile: in round r, lane l of each tile probes
+port 2r + l against port 2r + l + 2. The minimal port wins only while 8
+times its cost is at most the other port's cost, so a count of 1 left in
+any tile turns that tile's lane. The depth report on port 40 is gone.
+
+The same commit narrows the SRAM fault of ``mbist_fault``. The model takes
+its lane from its instance path and holds the stuck bit only in lanes 1,
+2, 5, 6, 9, 10, 13 and 15, one failing and one good lane in each tile. The
+run reads entry ``0x5B`` from all 16 copies to see which lanes carry the
+bit, checks one failing lane a tile with lane 15 among them, and expects
+``MBIST_STATUS`` to hold exactly those lanes' flags.
+
+Each new check was seen to fail on a bad copy of the RTL, built alone in
+Verilator. A tile 2 whose port 9 gate lacks its reset term, a port outside
+the eight of section 6, passes the bench of 731c340 and fails the new one
+in 28 checks, the first::
+
+  CHECK FAILED at 12767.185 ns, core cycle 15327: lane 5 decision 354b, expected 3489 (port 9 class 0 vc 1 no_route 0 tag 13)
+
+A copy in which a failure in lane 15 also sets lane 14's flag passes the
+old bench and fails the new one::
+
+  CHECK FAILED at 4467.317 ns, core cycle 5363: MBIST_STATUS e6662 at the end of a run with a stuck bit in the SRAMs of lanes a666, expected a6662
+
+On 33bb3d7, ``bench-gates`` passes in 5 runs and 8 tiles with no mismatch,
+and ``bench-gates-bad`` fails on exactly the seven gates; its
+``core_reset`` run also fails through the new probes for the group gate of
+tile 3. The sign-off's bench, coverage and mutants (``--only
+lock,design,bench,coverage,mutants``) pass at both levels as before: the
+top catches 29 of 30 mutants and 17 of 20 control mutants, mutant 16 among
+them, with 99.35% of lines and 99.22% of branches covered, and its 12 runs
+took 84.3 s together; the tile catches 30 of 30 and 19 of 20. The survivors
+are those of section 6.
+
+Two weaknesses remain. No run now sets the fail flags of lanes 0, 3, 4, 7,
+8, 11, 12 and 14, so a fault confined to one of those flags would pass the
+testbench; the present mutant draw holds none. The 64 entries of the held
+reset are written while ``table_ready`` is 0, so ``core_reset`` checks the
+``hdr_ready`` cycle of 12 table accesses, against 28 before; other runs
+still check it.
