@@ -37,6 +37,12 @@ bdf4ea2   final      27,128      +10.9     0.0       +9.5                  0    
 38a6fad   route      27,050                                               0      70.6%   3,478.5
 38a6fad   leakage    27,050      +19.1     0.0       +10.1                       70.6%   3,478.5
 38a6fad   final      27,050      +18.8     0.0       +10.4                0      70.6%   3,478.5
+33bb3d7   place      25,453      +37.7     0.0                                   67.6%
+33bb3d7   cts        27,296      +16.5     0.0       +10.0                       71.0%   3,496.1
+33bb3d7   grt        27,430      +9.7      0.0       +10.0      38               71.5%   3,518.5
+33bb3d7   route      27,430                                               0      71.5%   3,518.5
+33bb3d7   leakage    27,430      +16.5     0.0       +9.6                        71.5%   3,518.5
+33bb3d7   final      27,430      +17.5     0.0       +9.6                 0      71.5%   3,518.5
 ========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
 
 The cell count of a placed run leaves out taps and fillers. Commit 9d769d8
@@ -46,7 +52,10 @@ signoff SIGNOFF_FLAGS=--record``. Its clock tree has the smaller buffers and
 the 25 um clusters of commit 75bc2b8, and its leakage row is the stage that
 moves cells with slack to a higher threshold voltage after routing, whose
 database the final stage takes. Its placement gives the figures of 6f2997e,
-because neither change reaches that stage.
+because neither change reaches that stage. Commit 33bb3d7 is the layout of
+release 1.1, with 25 spare clusters (350 cells) and the spare clock gate
+placed before global placement, built by the release run. Its cells and
+area count the spares.
 
 2 Sign-off runs
 ===============
@@ -67,6 +76,8 @@ bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mu
 38a6fad   +22.3         +9.6          8.37        0.23%      none (SIGNOFF PASS, limits
                                                              not compared with the
                                                              locked copy)
+33bb3d7   +18.3         +9.5          8.41        0.21%      none (SIGNOFF PASS, release
+                                                             1.1)
 ========  ============  ============  ==========  =========  ==========================
 
 The first run's power and drop come from a run of its own, once the

@@ -67,6 +67,13 @@ c981704   route      50,692                                             0      7
 c981704   leakage    50,692    +30.4     0.0       +4.5                         7.1%    7,639.7
 c981704   repair     50,693    +30.3     0.0       +4.5                 0      7.1%    7,639.8
 c981704   final      50,693    +30.3     0.0       +4.5                 0      7.1%    7,639.8
+33bb3d7   place      46,685    +31.5     0.0                                    5.9%
+33bb3d7   cts        49,509    +18.2     0.0       +10.0                        6.3%    6,721.6
+33bb3d7   grt        51,644    -17.2     -34.1     +10.2      2,020              7.2%    7,715.6
+33bb3d7   route      51,644                                             0      7.2%    7,715.6
+33bb3d7   leakage    51,644    +22.3     0.0       +7.8                         7.2%    7,715.6
+33bb3d7   repair     51,646    +22.3     0.0       +7.8                 0      7.2%    7,715.8
+33bb3d7   final      51,646    +12.8     0.0       +7.8                 0      7.2%    7,715.8
 ========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
 
 The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
@@ -104,6 +111,17 @@ The rows of c981704 come from the release run of release 1.0 in a clean
 clone. Up to the leakage stage they equal those of bc1564c. The repair stage
 (``repair``) moved one driver to SLVT and added one buffer, and its route
 left no violation (runs/aru_top/electrical_repair.rst).
+
+The rows of 33bb3d7 come from the release run of release 1.1 in a clean
+clone, with 30 spare clusters (420 cells) and the spare clock gate placed
+before global placement, and the drivers of the SRAM clock taps sized up
+(runs/spare_cells.rst). Its global route misses setup by 17.2 ps on
+estimated wires, on a new slot of the broadcast
+(``u_load_merge.g_slot[0].u_new.q[1]``) to tile 7, and the extracted layout
+meets it. The final row reads the flow's functional
+constraints, in which ``scan_en`` is free, and its worst path runs from
+``scan_en`` to the AHB slave's registers, which the sign-off's modes hold
+constant.
 
 2 Sign-off runs
 ===============
