@@ -10,11 +10,13 @@ Bighornet-ARU is handed over as one hardened block, ``aru_top``, of 327.4 x
 ``aru_tile`` (72.31 x 72.36 um), which stand in two rows around a spine, and
 16 table SRAMs (``fakeram_256x64``) in two bands of the spine. Signals are
 routed on M1 to M7, and M8 and M9 carry power only. Both levels end SIGNOFF
-PASS in the sign-off command on the layout of release 1.0.1 (tag
-``v1.0.1``), rebuilt by the release run of commit 62acf79, and the views
-listed in section 4 were built from that layout. Release 1.0.1 changes no
-RTL, constraint or flow setting, so the layout is that of release 1.0
-(commit c981704, tag ``v1.0``).
+PASS in the sign-off command on the layout of release 1.1 (tag ``v1.1``),
+built by the release run of commit 33bb3d7, and the views listed in section
+4 were built from that layout. Their ``MANIFEST`` names commit
+``33bb3d7-dirty``, since the release run had written its figures into
+``runs/signoff.csv`` of the same checkout before the views were built. Release 1.1 keeps the RTL, ports, pins and
+outlines of releases 1.0 and 1.0.1 and adds tied-off spare cells at both
+levels (section 3.6).
 The partial-load power ratio, which the project measures itself, is missed.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
@@ -41,102 +43,102 @@ lists a miss.
      - Layout
    * - Setup slack at SS, tile
      - met
-     - +22.3 ps (shift mode +3.23 ns)
+     - +18.3 ps (shift mode +3.23 ns)
      - tile sign-off
-     - 62acf79
+     - 33bb3d7
    * - Hold slack at FF, tile
      - met
-     - +9.6 ps
+     - +9.5 ps
      - tile sign-off
-     - 62acf79
+     - 33bb3d7
    * - Setup slack at SS, top
      - met
-     - +35.9 ps (shift mode +2.25 ns)
+     - +28.3 ps (shift mode +2.28 ns)
      - top sign-off
-     - 62acf79
+     - 33bb3d7
    * - Hold slack at FF, top
      - met
-     - +5.1 ps
+     - +7.6 ps
      - top sign-off
-     - 62acf79
+     - 33bb3d7
    * - Slew and capacitance, both levels
      - Liberty limits
-     - met; worst slew of the top 287.6 ps against 320 ps
+     - met; worst slew of the top 301.3 ps against 320 ps
      - tile and top sign-off
-     - 62acf79
+     - 33bb3d7
    * - Flat timing across both levels, SS and FF, both modes
      - met
-     - setup +22.4 ps (SS, func), hold +5.1 ps (FF)
+     - setup +3.1 ps (SS, func), hold +7.6 ps (FF)
      - ``flat_timing``
-     - 62acf79
+     - 33bb3d7
    * - Clock insertion, ``core_clk`` port to any flop or SRAM
      - 650 ps
-     - 426.9 ps, of which 243.5 ps to a tile pin and 174.1 ps inside a tile
+     - 446.0 ps, of which 236.2 ps to a tile pin and 209.9 ps inside a tile
      - ``clock_insertion``
-     - 62acf79
+     - 33bb3d7
    * - SLVT share of all cells
      - 28%
-     - 14.1% of 267,093 cells
+     - 14.1% of 271,086 cells
      - ``slvt_share``
-     - 62acf79
+     - 33bb3d7
    * - Idle over full-load standard-cell power
      - 15%
-     - 13.3% for the block, 12.8% for a tile
+     - 13.6% for the block, 13.2% for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 62acf79
+     - 33bb3d7
    * - Partial over full-load standard-cell power
      - 40%
-     - 46.0% for the block, 42.8% for a tile (missed)
+     - 46.1% for the block, 43.1% for a tile (missed)
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 62acf79
+     - 33bb3d7
    * - SRAM enables only on lookup cycles
      - always
      - met in all three workloads
      - ``sram_enable_duty``
-     - 62acf79
+     - 33bb3d7
    * - Static drop at full load, tile
      - 0.6%
-     - 0.21% VDD, 0.23% VSS
+     - 0.20% VDD, 0.21% VSS
      - tile sign-off
-     - 62acf79
+     - 33bb3d7
    * - Static drop at full load, top
      - 1.8%
-     - 1.51%, fed at the bumps of the present die
+     - 1.52%, fed at the bumps of the present die
      - top sign-off
-     - 62acf79
+     - 33bb3d7
    * - Static drop at full load, both levels
      - 2.4%
-     - 1.71% VDD, 1.74% VSS
+     - 1.69% VDD, 1.73% VSS
      - ``ir_map_VDD``, ``ir_map_VSS``
-     - 62acf79
+     - 33bb3d7
    * - MBIST and TAP on the final netlists
      - pass
      - pass from an unknown start and three random starts
      - ``mbist_tap_netlist``
-     - 62acf79
+     - 33bb3d7
    * - Scan shift through every chain
      - pass
-     - 40 chains, 24,913 flops, every bit intact
+     - 40 chains, 25,143 flops, every bit intact
      - ``scan_shift_top``
-     - 62acf79
+     - 33bb3d7
    * - Standard-cell power, full load
      -
-     - 102.16 mW for the block, 8.47 mW a tile
+     - 102.68 mW for the block, 8.51 mW a tile
      - ``power_ratios_block``
-     - 62acf79
+     - 33bb3d7
    * - Die area
      - 5,240 and 108,800 um2
      - 5,232 um2 a tile, 108,730 um2 the top
      - tile and top sign-off, ``goals``
-     - 62acf79
+     - 33bb3d7
    * - Placed cells
      -
-     - 267,093 (27,050 a tile, 50,693 at the top)
+     - 271,086 (27,430 a tile, 51,646 at the top), spares included
      - layout runs
-     - 62acf79
+     - 33bb3d7
 
 The sign-off runs and the own checks are those of the release run
-(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 62acf79),
+(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 33bb3d7),
 given in the last sections of the aru_tile and aru_top sign-off records. The static drop limits are the levels' shares of the
 specification's 3% at 1.25 times full-load power (section 3.4).
 
@@ -200,32 +202,30 @@ port budgets of section 3.3 count from that mean.
    * - ``core_clk``
      - north
      - 833.3 ps and 10 ns
-     - 354 ps (top sign-off)
-     - 426.9 ps to any flop or SRAM, tiles included (limit 650 ps)
+     - 351 ps (top sign-off)
+     - 446.0 ps to any flop or SRAM, tiles included (limit 650 ps)
    * - ``fab_clk``
      - east
      - 2.5 ns and 10 ns
-     - 150 ps (top sign-off)
-     - 155.9 ps (latency report of the top's SS view)
+     - 136 ps (top sign-off)
+     - 144.1 ps (latency report of the top's SS view)
    * - ``tap_tck``
      - east
      - 20 ns and 10 ns
-     - 142 ps (top sign-off)
-     - 144.3 ps, and 157.4 ps for the falling edge (latency report of the
+     - 137 ps (top sign-off)
+     - 143.9 ps, and 150.5 ps for the falling edge (latency report of the
        top's SS view)
 
 The latency reports were written with the top's views by the hand-off run
-on the release build of c981704. The hand-off of 62acf79 gives the same
-views, netlists and LEF files byte for byte, and its GDS and SPEF files
-differ from those of c981704 only in their dates. The three clocks are asynchronous to
-each other, and every crossing lies inside the block.
+on the release build of 33bb3d7. The three clocks are asynchronous to each
+other, and every crossing lies inside the block.
 
 The Liberty views count their port arcs from the clock edge at the clock
 ports of their own level, that is at the tile's ``core_clk`` pin for the
 tile and at the block's three clock ports for the top. Each view is written
 with the level's clock tree propagated and with no latency at the port, so
-the level's own insertion lies inside its arcs. The tile's tree takes 141.6
-to 187.6 ps at SS behind its pin. Integration must therefore time the block
+the level's own insertion lies inside its arcs. The tile's tree takes 163.7
+to 208.6 ps at SS behind its pin. Integration must therefore time the block
 with its clocks propagated up to the block's clock ports and add no latency
 for the inside, as the top's constraints and the layout time the tiles.
 
@@ -342,12 +342,47 @@ minimum lengths are listed below.
 
 The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 Chains 0 to 31 lie in the tiles (four a tile), 32 to 38 in the top's core
-domain and 39 in its fabric domain. The longest holds 1,057 flops, and the
+domain and 39 in its fabric domain. The longest holds 1,061 flops, and the
 chain reports of the hand-off give each chain's length and its first and
 last flop. In shift ``scan_en`` is 1 and all three clocks run at 100 MHz,
 and in functional operation ``scan_en`` must be 0. The TAP is not on a
 chain. It reads IDCODE 0x1A4B1001 and starts MBIST and reads its result as
 the integration notes give (section 6).
+
+3.6 Spare cells
+---------------
+
+Both levels carry tied-off spare cells for later changes on the metal and
+via layers alone (specification, section 14). They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Level
+     - Clusters
+     - Sites and names
+   * - ``aru_tile``
+     - 25
+     - a 5 x 5 grid over the core at 14.0 um pitch, in each of the eight
+       placements; every register within 12.1 um of a cluster's gates
+   * - ``aru_top``
+     - 30
+     - two rows of 11 along the logic strip at 29.6 um pitch and one in the
+       gap of each SRAM pair; every register of the strip and the gaps
+       within 27.7 um of a cluster's gates
+
+Each cluster holds two inverters, a x4 buffer, two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, an XNOR2, a scan flip-flop, a tie-low and a
+tie-high cell, named ``spare_<cluster>_<kind><n>``. Gate inputs and the
+flip-flop's data input are tied low and gate outputs are open, so the
+spares draw leakage alone. The spare flip-flops lie on the core scan chains
+and are clocked by ``spare_clock_icg0``, whose enable is tied low, so they
+shift with ``scan_en`` and stand still in function. Each level's
+constraints set that enable to 1 by case analysis, so that the timer clocks
+the spare flops in every mode (run record of the spare cells). The spare
+report (``make spare-report``) lists the spares of each level and fails on
+a spare that reads or drives a functional net.
 
 4 Hand-off views
 ================
@@ -409,8 +444,9 @@ extracted layout with that corner's libraries. The port budgets count from
 the register nearest the mean clock arrival, which differs between corners,
 so each file names its corner's reference pin and needs no helper script.
 Where two registers lie equally near the mean, a file can name another one
-than sign-off did. At SS the tile's mean arrival was 194.01 ps here and
-194.03 ps in sign-off, and the two registers differ by 0.02 ps. The SRAM's
+than sign-off did. In release 1.0 the tile's mean arrival at SS was 194.01 ps
+there and 194.03 ps in sign-off, and the two registers differed by 0.02 ps;
+this was not compared again for release 1.1. The SRAM's
 views are the kit's and are not copied.
 
 5 Open risks
@@ -440,17 +476,21 @@ The risks below remain open at hand-off.
        and did not judge markers of rules that stock blocks also break. The
        rest of the die is unchecked.
    * - Power ratios
-     - ``power_ratios_block``: partial load 46.0% of full load (102.15,
-       46.96 and 13.55 mW), against 40%; idle meets its limit at 13.3%.
-       ``power_ratios_tiles``: partial 43.2%. ``power_ratios_tile``:
-       partial 42.8%. The reports, at the full rate in the partial workload,
+     - ``power_ratios_block``: partial load 46.1% of full load (102.68,
+       47.38 and 13.95 mW), against 40%; idle meets its limit at 13.6%.
+       ``power_ratios_tiles``: partial 43.5%. ``power_ratios_tile``:
+       partial 43.1%. The reports, at the full rate in the partial workload,
        keep the load copies, the merge and the broadcast busy.
    * - Global-route estimate
-     - ``flow_aru_top_5_1_grt_setup_wns_ps_WC``: -0.0 ps on global-route
-       estimates, from the MBIST controls to the SRAMs of lanes 0 and 1. The
-       routed and extracted top meets +30.3 ps at its final stage. A copy
-       of the MBIST registers beside each SRAM pair was tried and taken out
-       again (run record of the MBIST copies).
+     - ``flow_aru_top_5_1_grt_setup_wns_ps_WC``: -17.2 ps on global-route
+       estimates, from a new slot of the broadcast to tile 7. The routed and
+       extracted top meets setup at its final stage and in sign-off.
+   * - Top setup margin
+     - +28.3 ps at SS, 7.6 ps less than in release 1.0.1, on the MBIST
+       write data to an SRAM of lane 9. One MBIST register drives the data
+       pins of all 16 SRAMs. The spare cluster in each SRAM pair's gap and
+       the stronger SRAM clock taps are the likely causes, not measured
+       apart and not fixed (run record of the spare cells, section 4).
    * - Feed points of the static drop
      - Written again from the present die's final DEF (162 a rail). The
        hand-off fails when they differ from the bump rule.

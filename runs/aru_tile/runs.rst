@@ -88,9 +88,15 @@ power grid and sign-off give the causes and fixes.
 =========
 
 The picture ``aru_tile_final.png`` (``make tile-picture-final``) shows the
-north-west corner of the routed tile of commit d8b74d9, whose layout is
-unchanged since 6f2997e, over 19.2 x 12.8 um at 20 nm a pixel with the pin
+north-west corner of the routed tile of the release run of 33bb3d7, over
+19.2 x 12.8 um at 20 nm a pixel with the pin
 edge at the top. Cells are drawn light grey by their M1 shapes, the signal
 wires translucent (M2 red, M3 green, M4 blue, M5 magenta, M6 cyan) and the
 M3 and M5 signal pins yellow, while the supply rails and straps, taps, fill,
 decaps and vias are left out.
+
+The picture ``aru_tile_spares.png`` (``make tile-picture-spares``) shows the
+whole routed tile of the same run at 0.1 um a pixel, with the pin edge at
+the top. Cells are drawn grey and the signal wires faint, and the 25 spare
+clusters and the spare clock gate (east of the lowest row but one of
+clusters) are marked green.

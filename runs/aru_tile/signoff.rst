@@ -213,3 +213,30 @@ window takes 8.37 mW and the die is 5,232 um2. Control mutant 113 still
 survives in the draw of this check, whose testbench cannot read a gate
 enable. The project's clock gate enable check fails on it
 (runs/gate_enables.rst).
+
+8 Release 1.1
+=============
+
+The release run of commit 33bb3d7 built the tile with its 25 spare
+clusters and spare clock gate in a clean clone with the locked limits
+beside it and an empty ``build/``. A first run of the spare layout, before
+the constraints set the spare clock gate's enable by case analysis, failed
+equiv and constrained on the spare flops (runs/spare_cells.rst, section 2).
+The release run ends as follows::
+
+  PASS  equiv        5 of 5 items passed
+          note: compared only with scan_en = 0, spare_clock_icg0/ENA = 1
+  PASS  slack        30 of 30 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS aru_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, faults, record
+
+Setup slack at SS is +18.3 ps, from ``bcast[599]`` to a load copy clock
+gate's enable as in release 1.0.1, hold slack at FF +9.5 ps, the full-load
+window takes 8.41 mW (8.37 mW before), the drop is 0.21%, and the die is
+5,232 um2 as before. At two corners a spare flop is the port register farthest from the mean
+clock arrival, 5.8 and 7.2 ps from it against 41.7 ps. Control mutant 113 still survives in this check's draw.
+

@@ -275,7 +275,36 @@ lock,design,bench,coverage,mutants`` passed with the figures above (29 of
 30 and 17 of 20 mutants, 99.35% and 99.22%, 12 runs in 81 s), and
 ``--only gatesim`` on this layout's netlists passed 24 of 24 items.
 
-7 Left out and estimated
+7 Release 1.1
+=============
+
+The release run of commit 33bb3d7 built the top with its 30 spare clusters
+and spare clock gate on the tile of section 8 of the tile's record, in a
+clean clone with the locked limits beside it and an empty ``build/``. A run
+of the spare layout before commit 6ea0dce failed clocks on the port skew of
+four ``table_ce_q`` registers (runs/spare_cells.rst, section 3). The release
+run ends as follows::
+
+  PASS  equiv        6 of 6 items passed, 203 s
+  PASS  slack        36 of 36 items passed, 1071 s
+  PASS  clocks       22 of 22 items passed, 2185 s
+  PASS  constrained  19 of 19 items passed, 2185 s
+  PASS  mutants      2 of 2 items passed, 2580 s
+  PASS  drc          3 of 3 items passed, 2709 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS aru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack at SS is +28.3 ps (shift mode +2.28 ns), from the MBIST write
+data to an SRAM of lane 9, and hold slack at FF +7.6 ps. The setup margin
+fell by 7.6 ps from release 1.0.1, and runs/spare_cells.rst, section 4,
+gives the path and its likely causes, which were not fixed. The port skew of
+the register tree is 30.8 ps (at most 41.7), the worst slew 301.3 ps
+(limit 320), the full-load window takes 156.6 mW (123.2 mW of it in
+macros), the drop is 1.52% and the die is 108,730 um2. Mutants 25, 90, 91
+and 92 still survive in this check's draw, and mutant 16 is caught.
+
+8 Left out and estimated
 ========================
 
 The tiles are timed by their Liberty views, so the top's slack leaves out
