@@ -41,6 +41,14 @@ The run of 10b7987 (23:15 to 00:05), alone on the machine, passed 19 of
 19 steps; its ``core_reset`` runs hold the new reset that no slot touches.
 It took the disk's used space from 42 to 51 GB.
 
+The run of 35f866b (05:44 to 06:29 on 25 December), with the spare cells
+at both levels and the two new steps of the spare report, passed 21 of 21
+steps in 45.2 minutes. It was not alone: the release run of 33bb3d7 ran its
+own checks beside it, and then its power breakdown, cell counts and
+hand-off views. The machine's used memory peaked at 40.1 GB, and the top's
+routed checks took 33.6 minutes. The disk held 88 GB free at the start and
+70 GB at the end.
+
 In the run of 0fce7ad a bench build of another worktree shared the machine
 for its first 30 minutes, and the peak of 38.0 GB fell in that time
 (17:45, the start of the top's layout beside the tile's routed checks and
