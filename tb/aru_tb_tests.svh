@@ -1088,15 +1088,57 @@ endtask
 // ----------------------------------------------------------------------------
 // The SRAM model holds one bit of every word read at 1 in one lane of each
 // tile, lane 15 among them. Table reads of every copy show which lanes carry
-// it, and a run must set the fail flags of exactly those lanes. The fail
-// mask then outlasts a test reset and clears with a core reset.
-task automatic test_mbist_fault();
-  logic [19:0] status;
-  logic [19:0] expected;
-  logic [15:0] stuck_lanes;
+// it, and a run must set the fail flags of exactly those lanes. The fault
+// then moves to the other lane of each tile for a second run, so each flag
+// is seen set while its own SRAM fails and clear while only other SRAMs
+// fail. The fail mask outlasts a test reset, and it clears at the start of
+// the next run and with a core reset.
+
+// Writes 0 to one entry and reads it from every copy.
+task automatic stuck_copies(input int stuck_bit, output logic [15:0] lanes);
   logic [63:0] seen;
   logic [7:0]  entry;
+
+  entry = 8'h5B;
+  table_write(entry, 64'h0);
+  for (int lane = 0; lane < 16; lane++) begin
+    table_read(lane, entry, seen);
+    `ARU_CHECK(seen === 64'h0 || seen === 64'h1 << stuck_bit,
+               ("entry %0d of copy %0d reads %h after a write of 0, expected 0 or bit %0d alone", entry, lane, seen,
+                stuck_bit))
+    lanes[lane] = seen[stuck_bit] === 1'b1;
+  end
+  note($sformatf("SRAM read data bit %0d stuck at 1 in the copies of lanes %h", stuck_bit, lanes));
+endtask
+
+// Runs MBIST and keeps the request high until the test reset.
+task automatic mbist_fault_run(input logic [15:0] lanes, input string which);
+  logic [19:0] status;
+  logic [19:0] expected;
   logic        previous;
+
+  expected = {lanes, 4'h2};
+  tap_request(1'b1, previous);
+  mbist_wait_done(status);
+  `ARU_CHECK(status === expected,
+             ("MBIST_STATUS %h at the end of the %s run, stuck bit in lanes %h, expected %h (flags missing %h, extra %h)",
+              status, which, lanes, expected, lanes & ~status[19:4], status[19:4] & ~lanes))
+  tap_status(status);
+  `ARU_CHECK(status === expected, ("MBIST_STATUS %h read again while done after the %s run, expected %h", status,
+                                   which, expected))
+
+  // tap_trst_n clears the request and done but keeps the result
+  tap_trst_pulse();
+  tap_status(status);
+  expected = {lanes, 4'h0};
+  `ARU_CHECK(status === expected, ("MBIST_STATUS %h after tap_trst_n that followed the %s run, expected %h", status,
+                                   which, expected))
+endtask
+
+task automatic test_mbist_fault();
+  logic [19:0] status;
+  logic [15:0] first_lanes;
+  logic [15:0] second_lanes;
   int          stuck_bit;
 
   if (!$value$plusargs("fakeram_stuck_bit=%d", stuck_bit) || stuck_bit < 0 || stuck_bit > 63) begin
@@ -1110,38 +1152,24 @@ task automatic test_mbist_fault();
   `ARU_CHECK(status === 20'h0, ("MBIST_STATUS %h after all resets and before any run, expected 0", status))
 
   // the copies that read the stuck bit
-  entry = 8'h5B;
-  table_write(entry, 64'h0);
-  for (int lane = 0; lane < 16; lane++) begin
-    table_read(lane, entry, seen);
-    `ARU_CHECK(seen === 64'h0 || seen === 64'h1 << stuck_bit,
-               ("entry %0d of copy %0d reads %h after a write of 0, expected 0 or bit %0d alone", entry, lane, seen,
-                stuck_bit))
-    stuck_lanes[lane] = seen[stuck_bit] === 1'b1;
-  end
-  note($sformatf("SRAM read data bit %0d stuck at 1 in the copies of lanes %h", stuck_bit, stuck_lanes));
+  stuck_copies(stuck_bit, first_lanes);
   for (int t = 0; t < 8; t++)
-    `ARU_CHECK(stuck_lanes[2*t] != stuck_lanes[2*t+1],
+    `ARU_CHECK(first_lanes[2*t] != first_lanes[2*t+1],
                ("tile %0d has the stuck bit in %s of its lanes, the run needs exactly one", t,
-                choose(stuck_lanes[2*t], "both", "neither")))
-  `ARU_CHECK(stuck_lanes[15], ("lane 15 reads no stuck bit, the run needs it among the failing lanes"))
+                choose(first_lanes[2*t], "both", "neither")))
+  `ARU_CHECK(first_lanes[15], ("lane 15 reads no stuck bit, the run needs it among the failing lanes"))
 
   // a run on the faulty copies
-  expected = {stuck_lanes, 4'h2};
-  tap_request(1'b1, previous);
-  mbist_wait_done(status);
-  `ARU_CHECK(status === expected,
-             ("MBIST_STATUS %h at the end of a run with a stuck bit in the SRAMs of lanes %h, expected %h", status,
-              stuck_lanes, expected))
-  tap_status(status);
-  `ARU_CHECK(status === expected, ("MBIST_STATUS %h read again while done, expected %h", status, expected))
+  mbist_fault_run(first_lanes, "first");
 
-  // tap_trst_n clears the request and done but keeps the result
-  tap_trst_pulse();
-  tap_status(status);
-  expected = {stuck_lanes, 4'h0};
-  `ARU_CHECK(status === expected, ("MBIST_STATUS %h after tap_trst_n that followed a failed run, expected %h", status,
-                                   expected))
+  // the fault moves to the other lane of each tile
+  fakeram_fault_pkg::stuck_lanes = ~first_lanes;
+  stuck_copies(stuck_bit, second_lanes);
+  `ARU_CHECK(second_lanes === ~first_lanes,
+             ("the stuck bit moved to the copies of lanes %h, expected %h", second_lanes, ~first_lanes))
+
+  // the next run clears the first run's flags and sets the others
+  mbist_fault_run(~first_lanes, "second");
 
   // a core reset clears the fail mask
   core_reset_pulse();
