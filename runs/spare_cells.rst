@@ -147,6 +147,26 @@ SRAM bands beside the pairs and in the channels between the bands and the
 tiles, up to 69.9 um from a cluster. The plan sets no limit there, and a
 change that needs a gate there would take a long wire.
 
+For the metal-only change of release 1.2 the report also reads the list of
+the spares that the change took (``SPARE_TILE_TAKEN``). It checks each taken
+gate for its site, its cell, live inputs and a loaded output, holds the
+other spares to the rules above, and counts the distances and the spares
+left in each cluster over the free spares alone. ``make
+spare-report-taken-bad`` leaves the first name off the list, and must fail
+the gates rule on that spare, with every fault of the report naming it. Both
+were tried on a test copy of this release's tile, in which ``nor0``,
+``nor1`` and ``inv0`` of cluster 24 take the vc register outputs of lane 0,
+the same three of cluster 19 those of lane 1, and each output takes a
+functional input from its driver. The changed nets of the copy are not
+routed. The report passed with the full list, and failed with a name left
+off and with a name that matches no spare::
+
+  PASS spare_report_tile_taken: 6 taken gates at their sites with their masters, inputs on live nets, outputs loaded
+  FAIL spare_report_tile_gates: 3 faults: spare_24_nor0 input A on _00057_, not spare_24_low; ...
+  FAIL spare_report_tile_taken: 1 fault: spare_24_nor7 matches no spare
+
+The changed tile of release 1.2 itself was not checked in this record.
+
 6 Power
 =======
 
