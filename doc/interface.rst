@@ -255,14 +255,50 @@ within a class the weighted order always follows the cost.
 ----------
 
 Within a class the best candidate has the lower value. On equal values the
-candidate in the lower slot number wins. The decision is then:
+candidate in the lower slot number wins. A detour header is one with
+``detour`` = 1, and from release 1.2 on also one with ``vc`` = 3, because a
+non-minimal hop would leave such a packet on the channel on which it arrived,
+which the fabric's virtual-channel order forbids. In release 1.1 and earlier
+a header on vc 3 is chosen like one on vc 0 to 2. The decision is then:
 
-1. a header with ``detour`` = 1 takes the best minimal candidate, or gets a
-   no-route decision if the minimal class has none;
+1. a detour header takes the best minimal candidate, or gets a no-route
+   decision if the minimal class has none;
 2. otherwise, with candidates in both classes, the minimal one is taken when
    ``value_min <= value_nonmin``, else the non-minimal one;
 3. otherwise the class that has a candidate is taken;
 4. an entry with no valid slot gives a no-route decision.
+
+The cases in which the two releases differ, and those next to them that do
+not, are listed below. "Non-minimal wins" means candidates in both classes
+with ``value_min > value_nonmin``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header
+     - Candidates
+     - Release 1.1 and earlier
+     - Release 1.2
+   * - ``detour`` = 0, vc 0 to 2
+     - non-minimal wins, or non-minimal alone
+     - non-minimal, vc + 1
+     - non-minimal, vc + 1
+   * - ``detour`` = 0, vc 3
+     - non-minimal wins
+     - non-minimal, vc 3
+     - best minimal, vc 3
+   * - ``detour`` = 0, vc 3
+     - non-minimal alone
+     - non-minimal, vc 3
+     - no-route, vc 3
+   * - ``detour`` = 1, any vc
+     - non-minimal wins
+     - best minimal, vc unchanged
+     - best minimal, vc unchanged
+   * - ``detour`` = 1, any vc
+     - non-minimal alone
+     - no-route, vc unchanged
+     - no-route, vc unchanged
 
 4.5 Decision format
 -------------------
@@ -284,7 +320,10 @@ The decision fields are given below.
    * - 8:7
      - ``vc``
      - output virtual channel: the header's ``vc`` for a minimal or no-route
-       decision, ``vc + 1`` (held at 3) for a non-minimal one
+       decision, ``vc + 1`` for a non-minimal one. A non-minimal decision
+       of release 1.2 always has a header on vc 0 to 2. In release 1.1 and
+       earlier a header on vc 3 can take a non-minimal hop, and its ``vc``
+       is then held at 3.
    * - 9
      - ``no_route``
      - 1 when the entry offered no usable candidate
