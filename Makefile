@@ -247,8 +247,7 @@ top-signoff: top-final
 # nets alone and writes the changed tile under aru_tile_eco/. The patched
 # RTL, model and bench are the copy that eco/eco.mk makes.
 include tools/eco.mk
-ECO_SOURCE := build/eco/src
--include eco/eco.mk
+include eco/eco.mk
 
 TILE_ECO         := $(BUILD)/aru_tile_eco
 TILE_ECO_FINAL   := $(TILE_ECO)/final
