@@ -581,13 +581,15 @@ handoff-check-bad: tile-final top-final
 # with release 1.1's digests, the ECO is applied, each level is signed off
 # in its ECO configuration, the tile first because the top's run reads the
 # tile's, and then the project's own checks run on the changed design. The
-# clock gate check of the patched RTL needs no layout and runs beside them,
-# with its log in build/bench/gates_eco.log. Every step runs, and the
+# clock gate check of the patched RTL and the patched bench on release
+# 1.1's RTL need no layout and run beside them, with their log in
+# build/bench/gates_eco.log. Every step runs, and the
 # target fails if any of them did. The base configurations are not run.
 .PHONY: signoff bench-gates-all
 signoff:
 	@mkdir -p build/bench; \
-	 $(MAKE) --no-print-directory bench-gates-eco > build/bench/gates_eco.log 2>&1 & gates=$$!; \
+	 { $(MAKE) --no-print-directory bench-gates-eco && $(MAKE) --no-print-directory eco-bench-unpatched; } \
+	   > build/bench/gates_eco.log 2>&1 & gates=$$!; \
 	 status=0; for step in base-digest tile-eco-signoff tile-eco-timing tile-eco-bad tile-picture-eco \
 	     top-eco-signoff top-eco-views checks-timing-eco checks-sim-eco spare-report-eco spare-report-bad \
 	     floorplan-check-eco equivalence-tile-eco equivalence-top-eco; do \
