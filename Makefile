@@ -454,8 +454,10 @@ floorplan-check-eco: tile-eco top-eco floorplan-check-bad
 
 # The clock gate enables of the patched RTL, in the copy
 bench-gates-eco: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench-gates BENCH_DIR=$(PROJECT)/build/eco/gates
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench-gates-bad BENCH_DIR=$(PROJECT)/build/eco/gates
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench-gates BENCH_DIR=$(PROJECT)/build/eco/gates \
+	  GATE_CHECK=$(PROJECT)/checks/gate_enables.py
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench-gates-bad BENCH_DIR=$(PROJECT)/build/eco/gates \
+	  GATE_CHECK=$(PROJECT)/checks/gate_enables.py
 
 # ----------------------------------------------------------------------------
 # Cell counts of the routed levels
