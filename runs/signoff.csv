@@ -15,6 +15,22 @@ aru_tile,setup_slack_ns,0.018311
 aru_tile,synth_cells,23360
 aru_tile,timed_endpoints,11566
 aru_tile,wire_length_um,164743
+aru_tile_eco,bench_decisions_per_cycle,16
+aru_tile_eco,bench_latency_cycles,7
+aru_tile_eco,bench_playback_end_ns,5892
+aru_tile_eco,bench_playback_start_ns,4643
+aru_tile_eco,cell_area_um2,3518.47
+aru_tile_eco,core_area_um2,4924.25
+aru_tile_eco,die_area_um2,5232.06
+aru_tile_eco,excepted_endpoints,0
+aru_tile_eco,exceptions,3
+aru_tile_eco,hold_slack_ns,0.009531
+aru_tile_eco,period_ns,0.8333
+aru_tile_eco,power_mw,8.4143
+aru_tile_eco,setup_slack_ns,0.018311
+aru_tile_eco,synth_cells,23047
+aru_tile_eco,timed_endpoints,11566
+aru_tile_eco,wire_length_um,164817
 aru_top,bench_decisions_per_cycle,16
 aru_top,bench_latency_cycles,7
 aru_top,bench_playback_end_ns,5892
@@ -32,3 +48,20 @@ aru_top,setup_slack_ns,0.028332
 aru_top,synth_cells,26937
 aru_top,timed_endpoints,59156
 aru_top,wire_length_um,1.61712e+06
+aru_top_eco,bench_decisions_per_cycle,16
+aru_top_eco,bench_latency_cycles,7
+aru_top_eco,bench_playback_end_ns,5892
+aru_top_eco,bench_playback_start_ns,4643
+aru_top_eco,cell_area_um2,7715.79
+aru_top_eco,core_area_um2,107310
+aru_top_eco,die_area_um2,108730
+aru_top_eco,excepted_endpoints,1340
+aru_top_eco,exceptions,19
+aru_top_eco,hold_slack_ns,0.007637
+aru_top_eco,max_delays_ns,10.8333
+aru_top_eco,period_ns,0.8333
+aru_top_eco,power_mw,156.462
+aru_top_eco,setup_slack_ns,0.028332
+aru_top_eco,synth_cells,26937
+aru_top_eco,timed_endpoints,59156
+aru_top_eco,wire_length_um,1.61712e+06

@@ -43,6 +43,7 @@ bdf4ea2   final      27,128      +10.9     0.0       +9.5                  0    
 33bb3d7   route      27,430                                               0      71.5%   3,518.5
 33bb3d7   leakage    27,430      +16.5     0.0       +9.6                        71.5%   3,518.5
 33bb3d7   final      27,430      +17.5     0.0       +9.6                 0      71.5%   3,518.5
+665d7f5   eco        27,430      +17.5     0.0       +9.6                 0      71.5%   3,518.5
 ========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
 
 The cell count of a placed run leaves out taps and fillers. Commit 9d769d8
@@ -55,7 +56,10 @@ database the final stage takes. Its placement gives the figures of 6f2997e,
 because neither change reaches that stage. Commit 33bb3d7 is the layout of
 release 1.1, with 25 spare clusters (350 cells) and the spare clock gate
 placed before global placement, built by the release run. Its cells and
-area count the spares.
+area count the spares. Commit 665d7f5 is release 1.2: its release run
+rebuilt the layout of 33bb3d7 exactly and made the metal-only change on it
+(``eco`` row, the final stage of the changed tile, runs/metal_change.rst).
+The router of the change left no violation on its 14 nets.
 
 2 Sign-off runs
 ===============
@@ -78,6 +82,8 @@ bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mu
                                                              locked copy)
 33bb3d7   +18.3         +9.5          8.41        0.21%      none (SIGNOFF PASS, release
                                                              1.1)
+665d7f5   +18.3         +9.5          8.41        0.21%      none (SIGNOFF PASS, release
+                                                             1.2, ECO configuration)
 ========  ============  ============  ==========  =========  ==========================
 
 The first run's power and drop come from a run of its own, once the

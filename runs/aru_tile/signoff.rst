@@ -240,3 +240,37 @@ window takes 8.41 mW (8.37 mW before), the drop is 0.21%, and the die is
 5,232 um2 as before. At two corners a spare flop is the port register farthest from the mean
 clock arrival, 5.8 and 7.2 ps from it against 41.7 ps. Control mutant 113 still survives in this check's draw.
 
+
+9 Release 1.2
+=============
+
+The release run of commit 665d7f5 rebuilt the tile of release 1.1 in a
+clean clone, made the metal-only change on it and ran the tile's ECO
+configuration (``signoff/aru_tile_eco.toml``), which names the patched
+copy's RTL and testbench and keeps the layout of release 1.1 under
+``[frozen]``. A first run of that configuration on the changed tile, while
+its description still named release 1.1's RTL and bench, failed rtl (18
+decision registers differ from the RTL), gatesim, power and ir (the
+workload's vc 3 headers decide minimal against the old model): the
+sign-off sees the change. The release run ends as follows::
+
+  PASS  slack        30 of 30 items passed, 191 s
+  PASS  frozen       7 of 7 items passed, 207 s
+  PASS  equiv        5 of 5 items passed, 234 s
+          note: compared only with scan_en = 0, spare_clock_icg0/ENA = 1
+  PASS  rtl          6 of 6 items passed, 579 s
+  PASS  mutants      2 of 2 items passed, 1184 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS aru_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt,
+          levels, faults, record
+
+The frozen check finds no change of placement, base layers, pins, pin
+order, outline, ports or clock tree, and the goals give 0 cells added,
+removed, moved and resized and 14 nets routed again (at most 14). Setup
+slack at SS is +18.3 ps and hold slack at FF +9.5 ps, as in release 1.1,
+on the same paths; the full-load window takes 8.41 mW and the drop is
+0.21%. The equivalence check compares the changed tile with the patched
+RTL's own synthesis (23,047 cells), and the testbench runs ``workload`` and
+``pick``, which holds the vc 3 case. The mutant draw of the patched RTL
+catches 30 of 30 and 20 of 20, with no survivor; three of its control
+mutants lie on the new term's use in ``routed`` and are caught by ``pick``.

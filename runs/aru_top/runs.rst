@@ -142,12 +142,23 @@ c7408ca      +59.1       +7.9       170.2       18.98%     ir, levels, record
 bc1564c      +35.9       +5.1       156         1.51%      electrical, run
                                                            killed after ir
 c981704      +35.9       +5.1       156.1       1.51%      none (SIGNOFF PASS)
+33bb3d7      +28.3       +7.6       156.6       1.52%      none (SIGNOFF PASS,
+                                                           release 1.1)
+665d7f5      +28.3       +7.6       156.5       1.52%      frozen and goals, both
+                                                           'tool:' rows (SIGNOFF
+                                                           OPEN, release 1.2, ECO
+                                                           configuration)
 ===========  ==========  =========  ==========  =========  ====================
 
 Both runs had the clock trunk's net names of commit 115b967, which change
 no figure of the layout. The first run's record check failed only because
 the project's run figures had no row of the top yet, and the second run
 wrote them.
+
+Release 1.2 (commit 665d7f5) keeps the top's layout of 33bb3d7, which its
+release run rebuilt exactly, so it has no layout row of its own. Its
+sign-off run of the ECO configuration is given in the sign-off record,
+section 8.
 
 No figures were written for the first run of 38a6fad, which was stopped
 once LVS had failed. The run of bc1564c was killed when the machine ran out

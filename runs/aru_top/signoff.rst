@@ -304,7 +304,49 @@ the register tree is 30.8 ps (at most 41.7), the worst slew 301.3 ps
 macros), the drop is 1.52% and the die is 108,730 um2. Mutants 25, 90, 91
 and 92 still survive in this check's draw, and mutant 16 is caught.
 
-8 Left out and estimated
+8 Release 1.2
+=============
+
+The release run of commit 665d7f5 ran the top's ECO configuration
+(``signoff/aru_top_eco.toml``) on the kept top: release 1.1's database, DEF,
+netlist and parasitics, with the GDS merged again from the changed tile's
+GDS and the tile macro pointed at the changed tile's views and its ECO
+sign-off report. The run ends as follows::
+
+  OPEN  frozen       0 of 1 items passed, 43 s
+          error run: frozen.start is the final layout itself [open: tool: ...]
+  PASS  equiv        6 of 6 items passed, 178 s
+  PASS  slack        36 of 36 items passed, 1128 s
+  PASS  ir           2 of 2 items passed, 2352 s
+  PASS  clocks       22 of 22 items passed, 2396 s
+  PASS  mutants      2 of 2 items passed, 3224 s
+  PASS  drc          3 of 3 items passed, 3354 s
+  PASS  levels       1 of 1 items passed, 0 s
+  OPEN  goals        3 of 6 items passed, 0 s
+  SIGNOFF OPEN aru_top_eco (not signed off): 28 passed; open: frozen, goals; not
+          applicable: antenna, rebuilt, faults, record
+
+Every check but two passed. The frozen check does not run when its start
+and the final layout are the same file, and a top that keeps its whole
+layout is exactly that; the start can't be the top's database either,
+because the sign-off cannot read the layout tool's database. The goals on
+cells added, cells moved and nets routed again are figures of that check,
+so they went unmeasured. Both stand in ``signoff/pending`` as rows whose
+reason starts with 'tool:', and ``make top-eco`` stands in: it fails unless
+the top's final DEF equals release 1.1's byte for byte, which it did. The
+levels check found the tile's ECO run PASS on the same GDS and RTL.
+
+Setup slack at SS is +28.3 ps, on the MBIST write data to an SRAM of lane 9,
+and hold slack at FF +7.6 ps, both as in release 1.1. The full-load window
+takes 156.5 mW (156.6 mW before) and the drop is 1.49% VDD and 1.52% VSS.
+The mutant draw of the patched RTL catches 29 of 30 and 17 of 20; its
+survivors 25, 90, 92 and 93 are clock gate enables of the tiles' in-flight
+counts, the gates of release 1.1's survivors 25, 90, 91 and 92 under new
+numbers, and the project's own check ``gate_enables`` fails on each of
+them (its bad enables). Control mutant 91 of this draw lies on the new
+term's use in ``routed`` and is caught.
+
+9 Left out and estimated
 ========================
 
 The tiles are timed by their Liberty views, so the top's slack leaves out
