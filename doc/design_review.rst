@@ -484,9 +484,13 @@ section 2. The findings are listed below.
        at the changed tile's views and report, includes the same limits and
        has a ``[frozen]`` table against release 1.1, in which the top keeps
        its whole layout.
-     - the release 1.2 run: both configurations end SIGNOFF PASS, with a
-       bench case of vc 3 headers whose non-minimal value wins (open until
-       that release)
+     - the release 1.2 run of 665d7f5: the tile's configuration ends
+       SIGNOFF PASS, with the bench case ``pick_vc3`` of vc 3 headers whose
+       non-minimal value wins in all 16 lanes, which fails on release 1.1's
+       RTL. The top's configuration ends SIGNOFF OPEN only on its frozen
+       check, which does not run on a layout equal to its start, and the
+       goals that it measures ('tool:' rows); its bench, gate simulation,
+       equivalence and levels checks pass on the changed tile
    * - S2
      - A 4 x 4 grid at 18 um leaves the points midway between four clusters
        18 um from every cluster centre, so registers there lie about 16 um
@@ -512,8 +516,12 @@ section 2. The findings are listed below.
        wiring in a scratch session read from the DEF, and the changed nets'
        wiring is spliced into the changed database. Flat timing of the kept
        top with the changed tile is a release gate.
-     - the release 1.2 run: the count of nets routed again, and flat timing
-       of both levels at SS and FF (open until that release)
+     - the release 1.2 run of 665d7f5: 14 nets routed again (the
+       tile's ``nets_rerouted``), every other net's wiring unchanged
+       (``flow/eco_layers.py``), tile setup and hold as in release 1.1 (+18.3
+       and +9.5 ps), and flat timing of the kept top with the changed tile
+       at SS and FF in both modes as in release 1.1 (setup +3.1 ps, hold
+       +7.6 ps)
    * - S5
      - A ``dont_touch`` spare clock gate stops the tree builder, as a
        ``dont_touch`` flip-flop does. A change that ties its enable high
@@ -523,5 +531,5 @@ section 2. The findings are listed below.
      - The spare clock gate is not ``dont_touch``, and a change drives its
        enable from a live net, never from a tie-high cell.
      - the release 1.1 run (the tree is built through the spare clock gate
-       and sign-off's clocks check passes), and in release 1.2 the change's
-       own timing report, in which every spare flip-flop taken is timed
+       and sign-off's clocks check passes); the change of release 1.2 takes
+       no spare flip-flop, and its own timing report times every new path

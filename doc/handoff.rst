@@ -9,14 +9,20 @@ Bighornet-ARU is handed over as one hardened block, ``aru_top``, of 327.4 x
 332.1 um in ASAP7. It contains eight placements of the hardened tile
 ``aru_tile`` (72.31 x 72.36 um), which stand in two rows around a spine, and
 16 table SRAMs (``fakeram_256x64``) in two bands of the spine. Signals are
-routed on M1 to M7, and M8 and M9 carry power only. Both levels end SIGNOFF
-PASS in the sign-off command on the layout of release 1.1 (tag ``v1.1``),
-built by the release run of commit 33bb3d7, and the views listed in section
-4 were built from that layout. Their ``MANIFEST`` names commit
-``33bb3d7-dirty``, since the release run had written its figures into
-``runs/signoff.csv`` of the same checkout before the views were built. Release 1.1 keeps the RTL, ports, pins and
-outlines of releases 1.0 and 1.0.1 and adds tied-off spare cells at both
-levels (section 3.6).
+routed on M1 to M7, and M8 and M9 carry power only. The layout is that of
+release 1.2 (tag ``v1.2``), built by the release run of commit 665d7f5:
+release 1.1's layout, rebuilt exactly, with the tile's first metal-only
+change, which treats a header on vc 3 as a detour header (interface
+specification, section 4.4; specification, section 15). The change took
+six spare gates of the tile and routed 14 nets again; no cell was added,
+removed, moved or resized, and the top keeps its whole layout. The tile's
+ECO configuration ends SIGNOFF PASS in the sign-off command. The top's ends
+SIGNOFF OPEN with every check passed but its frozen check and the goals
+that this check measures, which cannot run on a top whose layout equals
+its start (section 5). The views listed in section 4 were built from that
+layout, and their ``MANIFEST`` names commit 1b4984b. Release 1.2
+keeps the ports, pins and outlines of releases 1.0 to 1.1, with the
+tied-off spare cells of release 1.1 at both levels (section 3.6).
 The partial-load power ratio, which the project measures itself, is missed.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
@@ -44,102 +50,104 @@ lists a miss.
    * - Setup slack at SS, tile
      - met
      - +18.3 ps (shift mode +3.23 ns)
-     - tile sign-off
-     - 33bb3d7
+     - tile ECO sign-off
+     - 665d7f5
    * - Hold slack at FF, tile
      - met
      - +9.5 ps
-     - tile sign-off
-     - 33bb3d7
+     - tile ECO sign-off
+     - 665d7f5
    * - Setup slack at SS, top
      - met
      - +28.3 ps (shift mode +2.28 ns)
-     - top sign-off
-     - 33bb3d7
+     - top ECO sign-off
+     - 665d7f5
    * - Hold slack at FF, top
      - met
      - +7.6 ps
-     - top sign-off
-     - 33bb3d7
+     - top ECO sign-off
+     - 665d7f5
    * - Slew and capacitance, both levels
      - Liberty limits
      - met; worst slew of the top 301.3 ps against 320 ps
-     - tile and top sign-off
-     - 33bb3d7
+     - tile and top ECO sign-off
+     - 665d7f5
    * - Flat timing across both levels, SS and FF, both modes
      - met
      - setup +3.1 ps (SS, func), hold +7.6 ps (FF)
      - ``flat_timing``
-     - 33bb3d7
+     - 665d7f5
    * - Clock insertion, ``core_clk`` port to any flop or SRAM
      - 650 ps
      - 446.0 ps, of which 236.2 ps to a tile pin and 209.9 ps inside a tile
      - ``clock_insertion``
-     - 33bb3d7
+     - 665d7f5
    * - SLVT share of all cells
      - 28%
      - 14.1% of 271,086 cells
      - ``slvt_share``
-     - 33bb3d7
+     - 665d7f5
    * - Idle over full-load standard-cell power
      - 15%
      - 13.6% for the block, 13.2% for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 33bb3d7
+     - 665d7f5
    * - Partial over full-load standard-cell power
      - 40%
-     - 46.1% for the block, 43.1% for a tile (missed)
+     - 46.1% for the block, 43.0% for a tile (missed)
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 33bb3d7
+     - 665d7f5
    * - SRAM enables only on lookup cycles
      - always
      - met in all three workloads
      - ``sram_enable_duty``
-     - 33bb3d7
+     - 665d7f5
    * - Static drop at full load, tile
      - 0.6%
      - 0.20% VDD, 0.21% VSS
-     - tile sign-off
-     - 33bb3d7
+     - tile ECO sign-off
+     - 665d7f5
    * - Static drop at full load, top
      - 1.8%
-     - 1.52%, fed at the bumps of the present die
-     - top sign-off
-     - 33bb3d7
+     - 1.49% VDD, 1.52% VSS, fed at the bumps of the present die
+     - top ECO sign-off
+     - 665d7f5
    * - Static drop at full load, both levels
      - 2.4%
      - 1.69% VDD, 1.73% VSS
      - ``ir_map_VDD``, ``ir_map_VSS``
-     - 33bb3d7
+     - 665d7f5
    * - MBIST and TAP on the final netlists
      - pass
      - pass from an unknown start and three random starts
      - ``mbist_tap_netlist``
-     - 33bb3d7
+     - 665d7f5
    * - Scan shift through every chain
      - pass
      - 40 chains, 25,143 flops, every bit intact
      - ``scan_shift_top``
-     - 33bb3d7
+     - 665d7f5
    * - Standard-cell power, full load
      -
-     - 102.68 mW for the block, 8.51 mW a tile
+     - 102.54 mW for the block, 8.51 mW a tile
      - ``power_ratios_block``
-     - 33bb3d7
+     - 665d7f5
    * - Die area
      - 5,240 and 108,800 um2
      - 5,232 um2 a tile, 108,730 um2 the top
-     - tile and top sign-off, ``goals``
-     - 33bb3d7
+     - tile and top ECO sign-off, ``goals``
+     - 665d7f5
    * - Placed cells
      -
      - 271,086 (27,430 a tile, 51,646 at the top), spares included
      - layout runs
-     - 33bb3d7
+     - 665d7f5
 
 The sign-off runs and the own checks are those of the release run
-(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 33bb3d7),
-given in the last sections of the aru_tile and aru_top sign-off records. The static drop limits are the levels' shares of the
+(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 665d7f5),
+given in the release 1.2 sections of the aru_tile and aru_top sign-off
+records. The placed cells are those of release 1.1's layout, which release
+1.2 keeps. The static drop limits are the levels' shares of the
 specification's 3% at 1.25 times full-load power (section 3.4).
 
 3 Integration
@@ -217,7 +225,7 @@ port budgets of section 3.3 count from that mean.
        top's SS view)
 
 The latency reports were written with the top's views by the hand-off run
-on the release build of 33bb3d7. The three clocks are asynchronous to each
+on the release build of 665d7f5. The three clocks are asynchronous to each
 other, and every crossing lies inside the block.
 
 The Liberty views count their port arcs from the clock edge at the clock
@@ -384,6 +392,34 @@ the spare flops in every mode (run record of the spare cells). The spare
 report (``make spare-report``) lists the spares of each level and fails on
 a spare that reads or drives a functional net.
 
+The change of release 1.2 took six spares of the tile, three for each lane
+(specification, section 15). They are listed below with what their clusters
+have left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cluster
+     - Taken
+     - Left
+   * - 24
+     - ``spare_24_nor0``, ``spare_24_inv0``, ``spare_24_nor1`` (lane 0)
+     - one inverter, the buffer, two NAND2, the AOI22, OAI22, XOR2, XNOR2,
+       the flip-flop and both ties; no NOR2
+   * - 19
+     - ``spare_19_nor0``, ``spare_19_inv0``, ``spare_19_nor1`` (lane 1)
+     - as cluster 24
+   * - the other 23
+     - none
+     - every spare
+
+The list of the taken spares is ``spares_taken.txt`` beside the changed
+tile's database (``build/flow/aru_tile_eco/final``), and the spare report of
+the changed tile (``make spare-report-eco``) checks each of them for its
+site, its cell, live inputs and a loaded output, and every other spare for
+its ties. No spare of the top was taken.
+
 4 Hand-off views
 ================
 
@@ -476,10 +512,10 @@ The risks below remain open at hand-off.
        and did not judge markers of rules that stock blocks also break. The
        rest of the die is unchecked.
    * - Power ratios
-     - ``power_ratios_block``: partial load 46.1% of full load (102.68,
-       47.38 and 13.95 mW), against 40%; idle meets its limit at 13.6%.
-       ``power_ratios_tiles``: partial 43.5%. ``power_ratios_tile``:
-       partial 43.1%. The reports, at the full rate in the partial workload,
+     - ``power_ratios_block``: partial load 46.1% of full load (102.54,
+       47.23 and 13.95 mW), against 40%; idle meets its limit at 13.6%.
+       ``power_ratios_tiles``: partial 43.4%. ``power_ratios_tile``:
+       partial 43.0%. The reports, at the full rate in the partial workload,
        keep the load copies, the merge and the broadcast busy.
    * - Global-route estimate
      - ``flow_aru_top_5_1_grt_setup_wns_ps_WC``: -17.2 ps on global-route
@@ -504,11 +540,23 @@ The risks below remain open at hand-off.
        sign-off's, and flat timing on sign-off's parasitics stays the
        reference. The top's views also leave out its exceptions between
        clocks.
+   * - Kept top in sign-off
+     - The top's ECO configuration ends SIGNOFF OPEN: its frozen check
+       refuses a start that equals the final layout, which a top that keeps
+       its whole layout is, and its goals on cells added, cells moved and
+       nets routed again are figures of that check ('tool:' rows of
+       ``signoff/pending``). The build compares the top's final DEF with
+       release 1.1's byte for byte instead, and they are equal.
+   * - Metal layers of the change
+     - The change's route took lane 0's ``t3_vc[0]`` QN net, which release
+       1.1 ran up to M5, below M5, so M5 and V4 of the tile lose one
+       segment; M6 to M9 are unchanged. A mask set that had M5 frozen would
+       need that net routed again above M4.
    * - Clock gate enables
-     - The sign-off's mutant draw counts five survivors, each a clock gate
-       enable of a tile's load copy or in-flight counts that opens in extra
+     - The sign-off's mutant draw counts four survivors, each a clock gate
+       enable of a tile's in-flight counts that opens in extra
        cycles. They change power and no output. The project's check of the
-       gate enables catches all five on the RTL, but not on the netlists,
+       gate enables catches all four on the RTL, but not on the netlists,
        which have no hierarchy to read.
    * - Not checked
      - Antenna rules (the kit has none), current density (no limits in the

@@ -49,6 +49,34 @@ hand-off views. The machine's used memory peaked at 40.1 GB, and the top's
 routed checks took 33.6 minutes. The disk held 88 GB free at the start and
 70 GB at the end.
 
+The run of 8bdcb0d (11:42 to 12:35 on 25 December), with the release 1.2
+steps, passed 28 of 28 steps in 53.6 minutes. It ran beside the release
+run's own checks on the changed design and, for its first half hour, the
+patched bench build of a clean clone. The machine's used memory peaked at
+45.5 GB (12:09, with both levels' ECO mutant runs, the top's routed checks
+and the release run's power sessions side by side), so a bench build of
+that clone was stopped and started again after the peak. Its steps are
+listed below.
+
+=======================================  ==========
+Step                                     Time
+=======================================  ==========
+Tile to its final stage, views           4.2 min
+Patched copy, ECO stage of the tile      1.4 min
+Top to its final stage                   9.8 min
+Kept top with the changed tile's GDS     1.2 min
+Tile's routed checks, after the tile     31.9 min
+Top's routed checks, after the top       37.9 min
+Changed tile's equivalence               3.0 min
+Bench of release 1.1's RTL, top, tile    15.9 min, 13.7 min
+Bench, coverage, mutants, ECO top, tile  26.5 min, 17.4 min
+Whole run                                53.6 min
+=======================================  ==========
+
+The ECO steps add 2.6 minutes to the layout chain, and the mutant runs
+moved from the base configurations to the ECO ones, which keeps the
+number of runs in the background as before.
+
 In the run of 0fce7ad a bench build of another worktree shared the machine
 for its first 30 minutes, and the peak of 38.0 GB fell in that time
 (17:45, the start of the top's layout beside the tile's routed checks and
