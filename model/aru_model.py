@@ -162,8 +162,13 @@ def best_of_class(valued):
     return min(valued, key=lambda item: (item[0], item[1].slot))
 
 
+def takes_detour(header):
+    # A header on the highest channel has none left for a non-minimal hop.
+    return header.detour or header.vc == VC_MAX
+
+
 def choose(header, minimal, nonminimal):
-    if header.detour:
+    if takes_detour(header):
         chosen = best_of_class(minimal)[1] if minimal else None
     elif minimal and nonminimal:
         best_minimal = best_of_class(minimal)

@@ -186,7 +186,7 @@ module aru_tb;
       "partial":      test_play("partial", 1'b0);
       "idle":         test_play("idle", 1'b0);
       "hotport":      test_play("hotport", 1'b0);
-      "pick":         test_play("pick", 1'b0);
+      "pick":         test_pick();
       "table_access": test_table_access();
       "fab_reset":    test_fab_reset();
       "core_reset":   test_core_reset();

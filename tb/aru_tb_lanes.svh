@@ -25,7 +25,7 @@ endfunction
 // ----------------------------------------------------------------------------
 // Bench tables hold at most one valid slot an entry, so the load never
 // changes a decision. A fixed choice stands in for a probe entry whose
-// answer a test has worked out.
+// answer a test has worked out. A header on vc 3 is routed as a detour.
 logic [63:0] pred_table [0:255];
 bit          pred_on = 1'b0;
 bit          fixed_on [0:255];
@@ -58,7 +58,7 @@ function automatic logic [16:0] predict(input logic [31:0] header);
   if (valid_slots == 0) return {1'b1, make_decision(6'd0, 1'b0, vc, 1'b1, header[16:11])};
   slot = entry[8*found +: 8];
   if (found < 4) return {1'b1, make_decision(slot[5:0], 1'b0, vc, 1'b0, header[16:11])};
-  if (header[8]) return {1'b1, make_decision(6'd0, 1'b0, vc, 1'b1, header[16:11])};
+  if (header[8] || vc == 2'd3) return {1'b1, make_decision(6'd0, 1'b0, vc, 1'b1, header[16:11])};
   return {1'b1, make_decision(slot[5:0], 1'b1, vc_up, 1'b0, header[16:11])};
 endfunction
 
@@ -148,16 +148,18 @@ function automatic logic [16:0] load_predict(input logic [31:0] header, input in
   int cost [0:3];
   logic [1:0] vc;
   logic [1:0] vc_up;
+  bit detour;
   t = lane / 2;
   kind = int'(header[7:0]) - LOAD_BASE - 3 * t;
   vc = header[10:9];
   vc_up = (vc == 2'd3) ? 2'd3 : vc + 2'd1;
+  detour = header[8] || vc == 2'd3;
   if (kind < 0 || kind > 2) return 17'h0;
   for (int p = 0; p < 4; p++) cost[p] = load_depth[4*t + p] + load_cost(t, p, accepted + 5);
   case (kind)
     0:       choice = (cost[1] < cost[0]) ? 1 : 0;
-    1:       choice = header[8] ? -1 : ((cost[3] < cost[2]) ? 3 : 2);
-    default: choice = (header[8] || load_wmin * cost[0] <= load_wnonmin * cost[2] + load_offset) ? 0 : 2;
+    1:       choice = detour ? -1 : ((cost[3] < cost[2]) ? 3 : 2);
+    default: choice = (detour || load_wmin * cost[0] <= load_wnonmin * cost[2] + load_offset) ? 0 : 2;
   endcase
   if (choice < 0) return {1'b1, make_decision(6'd0, 1'b0, vc, 1'b1, header[16:11])};
   load_record(t, choice, accepted + 5);

@@ -10,6 +10,7 @@
 localparam int PLAY_MAX = 8192;
 
 string        cases_dir;
+string        case_name;
 logic [67:0]  case_table [0:255];
 logic [35:0]  case_weights [0:0];
 logic [35:0]  case_length [0:0];
@@ -23,6 +24,7 @@ task automatic case_load(input string name);
   int    bad;
   folder = {cases_dir, "/", name};
   note($sformatf("case %s", folder));
+  case_name = name;
   case_ok = 1'b0;
   case_length[0] = {4'hF, 32'h0};
   case_weights[0] = {4'hF, 32'h0};
@@ -90,21 +92,24 @@ function automatic void play_compare(input int cycle);
   logic [15:0] want_valid;
   logic [15:0] want;
   logic [15:0] seen;
+  logic [31:0] header;
   bit bad;
   k = cycle - play_first;
   if (k < 0 || k >= case_cycles) return;
   want_valid = case_expect[k][15:0];
   bad = 1'b0;
   `ARU_CHECK(dec_valid === want_valid,
-             ("playback cycle %0d: dec_valid %h, the model expects %h", k, dec_valid, want_valid))
+             ("playback of %s, cycle %0d: dec_valid %h, the model expects %h", case_name, k, dec_valid, want_valid))
   if (dec_valid !== want_valid) bad = 1'b1;
   for (int n = 0; n < 16; n++) begin
     if (want_valid[n] && dec_valid[n] === 1'b1) begin
       want = case_expect[k][16 + 16*n +: 16];
       seen = dec_data[16*n +: 16];
+      header = (k >= DECISION_LATENCY) ? case_stim[k - DECISION_LATENCY][16 + 32*n +: 32] : 32'h0;
       `ARU_CHECK(seen === want,
-                 ("playback cycle %0d lane %0d: decision %h (port %0d class %0d vc %0d no_route %0d tag %0d), the model expects %h (port %0d class %0d vc %0d no_route %0d tag %0d)",
-                  k, n, seen, seen[5:0], seen[6], seen[8:7], seen[9], seen[15:10],
+                 ("playback of %s, cycle %0d lane %0d, header group %0d detour %0d vc %0d: decision %h (port %0d class %0d vc %0d no_route %0d tag %0d), the model expects %h (port %0d class %0d vc %0d no_route %0d tag %0d)",
+                  case_name, k, n, header[7:0], header[8], header[10:9],
+                  seen, seen[5:0], seen[6], seen[8:7], seen[9], seen[15:10],
                   want, want[5:0], want[6], want[8:7], want[9], want[15:10]))
       if (seen !== want) bad = 1'b1;
     end
@@ -154,8 +159,8 @@ task automatic case_play();
   play_on = 1'b0;
   drive_mode = DRIVE_QUIET;
   if (play_mismatch_cycles > 0)
-    note($sformatf("playback: %0d cycles differ from the model, the first is cycle %0d",
-                   play_mismatch_cycles, play_first_mismatch));
+    note($sformatf("playback of %s: %0d cycles differ from the model, the first is cycle %0d",
+                   case_name, play_mismatch_cycles, play_first_mismatch));
 endtask
 
 // The window of playback, for the power runs.

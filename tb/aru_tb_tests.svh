@@ -111,6 +111,16 @@ task automatic test_play(input string name, input bit figures);
   end
 endtask
 
+// Each case starts from a bring-up of its own, because its model starts with
+// every depth and count at 0. The vc 3 case goes first, so that its failures
+// are among those printed.
+task automatic test_pick();
+  case_bring_up("pick_vc3");
+  case_play();
+  core_step(20);
+  test_play("pick", 1'b0);
+endtask
+
 // Clears every depth, hint and count by a core reset, reports small depths
 // of the probe's ports, then writes the weights and the probe's entries.
 // The depths open gaps of a few units, so a port can stay the cheaper one
@@ -294,13 +304,15 @@ task automatic probe_burst(input logic [31:0] weights, input int half);
   logic [31:0] headers [0:63];
   logic [15:0] valid [0:3];
   bit          detour;
+  logic [1:0]  vc;
   for (int p = 0; p < 64; p++) probe_report[p] = p / 32 == half;
   for (int n = 0; n < 16; n++) begin
     detour = rand_below(8) == 0;
-    headers[n] = make_header(8'(PROBE_BASE + 16 * half + n), detour, rand32()[1:0], rand32()[5:0],
+    vc = rand32()[1:0];
+    headers[n] = make_header(8'(PROBE_BASE + 16 * half + n), detour, vc, rand32()[5:0],
                              rand32()[7:0], rand32()[6:0]);
     fixed_on[PROBE_BASE + 16 * half + n] = 1'b1;
-    fixed_choice[PROBE_BASE + 16 * half + n] = probe_draw(16 * half + n, weights, detour);
+    fixed_choice[PROBE_BASE + 16 * half + n] = probe_draw(16 * half + n, weights, detour || vc == 2'd3);
   end
   probe_send_reports();
   valid[0] = 16'hffff;
@@ -312,12 +324,14 @@ task automatic probe_fixed_burst(input logic [31:0] weights, input int half);
   logic [31:0] headers [0:63];
   logic [15:0] valid [0:3];
   bit          detour;
+  logic [1:0]  vc;
   for (int n = 0; n < 16; n++) begin
     detour = n == 5;
-    headers[n] = make_header(8'(PROBE_BASE + 16 * half + n), detour, rand32()[1:0], rand32()[5:0],
+    vc = rand32()[1:0];
+    headers[n] = make_header(8'(PROBE_BASE + 16 * half + n), detour, vc, rand32()[5:0],
                              rand32()[7:0], rand32()[6:0]);
     fixed_on[PROBE_BASE + 16 * half + n] = 1'b1;
-    fixed_choice[PROBE_BASE + 16 * half + n] = probe_choice(16 * half + n, weights, detour);
+    fixed_choice[PROBE_BASE + 16 * half + n] = probe_choice(16 * half + n, weights, detour || vc == 2'd3);
   end
   probe_send_reports();
   valid[0] = 16'hffff;
@@ -330,7 +344,9 @@ endtask
 // the fourth both lanes choose between 4t and 4t+2 (kind 2), whose values
 // include all those decisions (section 6.2) and lie within a unit. With
 // first_only set, lane 2t+1 sends nothing before its choice, which is then
-// its first header since the last WEIGHTS write.
+// its first header since the last WEIGHTS write. The headers keep to vc 0 to
+// 2, because a header on vc 3 is routed as a detour and would leave the
+// fixed choices of kinds 1 and 2.
 task automatic hit_burst(input logic [31:0] weights, input bit first_only);
   logic [31:0] headers [0:63];
   logic [15:0] valid [0:3];
@@ -363,14 +379,14 @@ task automatic hit_burst(input logic [31:0] weights, input bit first_only);
         if (kind < 2) begin
           valid[c][2*t + lane] = 1'b1;
           headers[16*c + 2*t + lane] = make_header(8'(LOAD_BASE + 3 * t + kind), kind == 0 && rand32()[0],
-                                                   rand32()[1:0], rand32()[5:0], rand32()[7:0], rand32()[6:0]);
+                                                   2'(rand_below(3)), rand32()[5:0], rand32()[7:0], rand32()[6:0]);
           if (kind == 0) kmin++;
           else knon++;
         end
       end
     end
     for (int lane = 0; lane < 2; lane++)
-      headers[48 + 2*t + lane] = make_header(8'(LOAD_BASE + 3 * t + 2), 1'b0, rand32()[1:0], rand32()[5:0],
+      headers[48 + 2*t + lane] = make_header(8'(LOAD_BASE + 3 * t + 2), 1'b0, 2'(rand_below(3)), rand32()[5:0],
                                              rand32()[7:0], rand32()[6:0]);
 
     // the gaps of 8 keep kinds 0 and 1 on 4t and 4t+2 through six hits
@@ -846,11 +862,13 @@ task automatic core_reset_held_counts();
   reg_write(REG_WEIGHTS, HELD_WEIGHTS);
   lanes_open();
 
-  // each tile's two lanes probe two ports a round, every port once
+  // Each tile's two lanes probe two ports a round, every port once. A probe
+  // on vc 3 would take the minimal port whatever the counts, so the probes
+  // keep to vc 0 to 2.
   for (int r = 0; r < 32; r++) begin
     for (int n = 0; n < 16; n++) begin
       entry = 8'(HELD_BASE + 2 * r + n % 2);
-      hdr_data[32*n +: 32] = make_header(entry, 1'b0, 2'(n), 6'(2 * r + n), {4'h0, entry[3:0] ^ entry[7:4]}, 7'h0);
+      hdr_data[32*n +: 32] = make_header(entry, 1'b0, 2'(n % 3), 6'(2 * r + n), {4'h0, entry[3:0] ^ entry[7:4]}, 7'h0);
     end
     hdr_valid = 16'hffff;
     core_step();
