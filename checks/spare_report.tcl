@@ -844,7 +844,9 @@ verdict ${check}_dont_touch $faults "$kept of [llength $holders] gates and ties 
 # ----------------------------------------------------------------------------
 # The strip runs from the lower SRAMs' tops to the upper SRAMs' bottoms, and
 # a gap lies between two SRAMs on one height whose facing edges are closer
-# than the left one's width, as the spare placement finds them.
+# than the left one's width, as the spare placement finds them. The rest of
+# the core (the SRAM bands beside the pairs, the pin-access bands and the
+# tile channels) is counted as other, under the same limit.
 set core  [$block getCoreArea]
 set areas {}
 if {[info exists ::env(SPARE_SRAM)] && $::env(SPARE_SRAM) ne ""} {
@@ -880,7 +882,7 @@ if {[info exists ::env(SPARE_SRAM)] && $::env(SPARE_SRAM) ne ""} {
     }
   }
   set groups {strip gap other}
-  set limited {strip gap}
+  set limited {strip gap other}
 } else {
   lappend areas [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   set groups {core}
@@ -944,6 +946,7 @@ foreach group $groups {
   set group_worst($group) {-1 "" 0 0 ""}
 }
 
+set beyond {}
 foreach register $registers {
   lassign $register name x y
   set group [area_of $x $y]
@@ -970,6 +973,8 @@ foreach register $registers {
   set nearest_worst($choice) [expr {max($nearest_worst($choice), $best)}]
   if {$best / $dbu > $limit} {
     incr group_over($group)
+    lappend beyond [format "  %-6s %9.2f  %s at (%.2f, %.2f), cluster %s" $group [expr {$best / $dbu}] $name \
+                      [expr {$x / $dbu}] [expr {$y / $dbu}] $choice]
   }
   if {$best > [lindex $group_worst($group) 0]} {
     set group_worst($group) [list $best $name $x $y $choice]
@@ -995,6 +1000,13 @@ foreach group $groups {
   if {$group in $limited && $worst_um > $limit} {
     lappend faults [format "%d registers of the %s farther than %.1f um, largest %.2f um from %s to cluster %s" \
                       $group_over($group) $group $limit $worst_um $name $choice]
+  }
+}
+if {[llength $beyond]} {
+  say ""
+  say "Registers beyond the limit (um)"
+  foreach line $beyond {
+    say $line
   }
 }
 if {[llength $measured] == 0} {

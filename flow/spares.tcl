@@ -214,7 +214,15 @@ if {[info exists ::env(SPARE_STRIP)]} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SPARE_SRAM)} {
       set box [$inst getBBox]
-      lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pin [$iterm getBBox]
+          lappend outputs [$pin yMin] [$pin yMax]
+        }
+      }
+      set output_y [expr {([tcl::mathfunc::min {*}$outputs] + [tcl::mathfunc::max {*}$outputs]) / 2}]
+      lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $output_y]
     }
   }
   if {[llength $srams] == 0} {
@@ -244,21 +252,93 @@ if {[info exists ::env(SPARE_STRIP)]} {
     }
   }
 
-  # Pairs: SRAMs on one height whose facing edges are closer than either's width
+  # Pairs: SRAMs on one height whose facing edges are closer than either's
+  # width. The gap cluster stands level with the SRAMs' read data outputs.
+  # In the middle of the gap it took rows in front of the write data inputs,
+  # where hold repair puts the delay buffers of those pins.
   set pairs 0
   foreach sram [lsort -integer -index 0 $srams] {
-    lassign $sram x_low y_low x_high y_high
+    lassign $sram x_low y_low x_high y_high output_y
     foreach other $srams {
       lassign $other other_x_low other_y_low
       if {$other_y_low == $y_low && $other_x_low > $x_high \
             && $other_x_low - $x_high < $x_high - $x_low} {
-        add_cluster $clusters [expr {($x_high + $other_x_low) / 2.0 / $dbu}] \
-                              [expr {($y_low + $y_high) / 2.0 / $dbu}]
+        add_cluster $clusters [expr {($x_high + $other_x_low) / 2.0 / $dbu}] [expr {$output_y / $dbu}]
         incr pairs
       }
     }
   }
   puts [format "spares: strip %.1f to %.1f um, %d SRAM pairs" $strip_low $strip_high $pairs]
+
+  # Bands: a row of clusters along each pin-access band, between an SRAM
+  # band and its row of tiles, and clusters side by side in each stretch of
+  # the SRAM band that is wider than an SRAM
+  if {[info exists ::env(SPARE_BANDS)]} {
+    lassign $::env(SPARE_BANDS) band_pitch stretch_clusters
+    set blocks {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] && [$master getName] ne $::env(SPARE_SRAM)} {
+        set box [$inst getBBox]
+        lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+
+    set stretches 0
+    foreach side {lower upper} {
+      set band {}
+      foreach sram $srams {
+        if {($side eq "lower") == ([lindex $sram 3] <= $middle)} {
+          lappend band $sram
+        }
+      }
+      set band_low  [tcl::mathfunc::min {*}[lmap sram $band { lindex $sram 1 }]]
+      set band_high [tcl::mathfunc::max {*}[lmap sram $band { lindex $sram 3 }]]
+      if {$side eq "lower"} {
+        set access_low  [$core yMin]
+        set access_high $band_low
+        foreach other $blocks {
+          if {[lindex $other 3] <= $band_low} {
+            set access_low [expr {max($access_low, [lindex $other 3])}]
+          }
+        }
+      } else {
+        set access_low  $band_high
+        set access_high [$core yMax]
+        foreach other $blocks {
+          if {[lindex $other 1] >= $band_high} {
+            set access_high [expr {min($access_high, [lindex $other 1])}]
+          }
+        }
+      }
+
+      set access_y [expr {($access_low + $access_high) / 2.0 / $dbu}]
+      set columns  [expr {int(ceil(($core_x_high - $core_x_low) / $band_pitch))}]
+      set pitch_x  [expr {($core_x_high - $core_x_low) / $columns}]
+      for {set column 0} {$column < $columns} {incr column} {
+        add_cluster $clusters [expr {$core_x_low + ($column + 0.5) * $pitch_x}] $access_y
+      }
+
+      set band_y [expr {($band_low + $band_high) / 2.0 / $dbu}]
+      set edges  [list [$core xMin]]
+      foreach sram [lsort -integer -index 0 $band] {
+        lappend edges [lindex $sram 0] [lindex $sram 2]
+      }
+      lappend edges [$core xMax]
+      foreach {from to} $edges {
+        set sram_width [expr {[lindex $band 0 2] - [lindex $band 0 0]}]
+        if {$to - $from <= $sram_width} {
+          continue
+        }
+        set step [expr {($to - $from) / double($stretch_clusters) / $dbu}]
+        for {set index 0} {$index < $stretch_clusters} {incr index} {
+          add_cluster $clusters [expr {$from / $dbu + ($index + 0.5) * $step}] $band_y
+        }
+        incr stretches
+      }
+    }
+    puts "spares: $columns clusters along each pin-access band, $stretches SRAM band stretches"
+  }
 }
 
 global_connect

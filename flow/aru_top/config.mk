@@ -60,10 +60,14 @@ export POST_FLOORPLAN_TCL    = $(DESIGN_DIR)/post_floorplan.tcl
 export IO_CONSTRAINTS        = $(DESIGN_DIR)/pins.tcl
 export PDN_TCL               = $(DESIGN_DIR)/pdn.tcl
 
-# Spare clusters: rows and pitch (um) along the logic strip, and one in the
-# gap of each pair of these SRAMs, placed before global placement
+# Spare clusters: rows and pitch (um) along the logic strip, one in the gap
+# of each pair of these SRAMs, and beside the strip the pitch (um) along
+# each pin-access band and the clusters in each stretch of an SRAM band.
+# Every row of the core but the tile channels then lies within 29 um of a
+# cluster, which leaves 1 um of the 30 um reach for legal sites.
 export POST_PDN_TCL          = $(DESIGN_DIR)/../spares.tcl
 export SPARE_STRIP           = 2 30
+export SPARE_BANDS           = 45 2
 export SPARE_SRAM            = fakeram_256x64
 
 # M8 and M9 straps of the widest size that the kit allows, at the spacing
