@@ -122,6 +122,7 @@ export TNS_END_PERCENT        = 100
 export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_L
 export CLOCK_TILE_CELL        = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_CELL        = BUFx12f_ASAP7_75t_L
+export SRAM_TAP_REACH         = 60
 export CTS_BUF_LIST           = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                                 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20

@@ -47,13 +47,47 @@ proc clock_source {net {through_gates 1}} {
 }
 
 # ----------------------------------------------------------------------------
+# Constraints on the tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, which
+# the tree has only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean_arrivals {} {
+  set tile_sum 0.0
+  set tiles    0
+  foreach pin [get_pins {g_tile*/core_clk}] {
+    set tile_sum [expr {$tile_sum + [get_property $pin arrival_max_rise]}]
+    incr tiles
+  }
+  set register_sum 0.0
+  set registers    0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {[clock_source [$iterm getNet]] ne "core_clk"} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr registers
+  }
+  list [expr {$tile_sum / $tiles + $::env(TILE_CLOCK_INSERTION)}] [expr {$register_sum / $registers}]
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM takes a buffer beside the nearest leaf buffer of the core
-# clock's register tree, fed from that leaf's own input, so that it is
-# clocked with the registers of the leaf. Only leaves ahead of every clock
-# gate serve, since the SRAM's clock is never gated. The buffer stands in
-# the gap of the SRAM pair, in front of the clock pin.
+# Each SRAM takes a buffer fed from the input of a leaf buffer of the core
+# clock's register tree, so that it is clocked with the registers of that
+# leaf. Only leaves ahead of every clock gate serve, since the SRAM's clock
+# is never gated. The buffer stands in the gap of the SRAM pair, in front of
+# the clock pin.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_trunk* [$inst getName]]} {
@@ -70,9 +104,19 @@ foreach inst [$block getInsts] {
     }
   }
   if {$registers && [clock_source [[$inst findITerm A] getNet] 0] eq "core_clk"} {
-    lappend leaves [list {*}[centre_of $inst] $inst]
+    set arrival [get_property [sta::db_to_sta_pin [$inst findITerm Y]] arrival_max_rise]
+    lappend leaves [list {*}[centre_of $inst] $inst $arrival]
   }
 }
+
+# The nearest leaf clocked the SRAMs of the eastern pairs up to 50 ps after
+# the top's registers at SS, and hold repair then put chains of delay
+# buffers on the shared table write data ahead of its split to all 16
+# SRAMs, which cost the far pairs their setup. Each SRAM therefore takes
+# the leaf within SRAM_TAP_REACH whose registers are clocked nearest the
+# mean of the top's registers, and the nearest leaf where none is in reach.
+set tap_reach $::env(SRAM_TAP_REACH)
+lassign [mean_arrivals] tile_side register_side
 
 set sram_buffers {}
 foreach inst [$block getInsts] {
@@ -82,13 +126,18 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm clk]
   lassign [centre_of $pin] pin_x pin_y
   set best {}
-  set best_distance {}
+  set best_score {}
   foreach leaf $leaves {
-    lassign $leaf x y leaf_inst
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq {} || $distance < $best_distance} {
+    lassign $leaf x y leaf_inst arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$distance <= $tap_reach} {
+      set score [expr {abs($arrival - $register_side)}]
+    } else {
+      set score [expr {1e6 + $distance}]
+    }
+    if {$best eq {} || $score < $best_score} {
       set best $leaf_inst
-      set best_distance $distance
+      set best_score $score
     }
   }
   if {$best eq {}} {
@@ -137,15 +186,6 @@ puts "cts: $upsized drivers of SRAM clock taps sized up"
 
 set_dont_touch [get_cells $sram_buffers]
 detailed_placement
-
-# ----------------------------------------------------------------------------
-# Constraints on the tree
-# ----------------------------------------------------------------------------
-# Port budgets count from the mean clock arrival at the registers, which
-# the tree has only now, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_FILE)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -157,30 +197,6 @@ estimate_parasitics -placement
 # are put in front of the early side at the spine centre, one at a time:
 # small ones before the register tree's root, and trunk buffers before the
 # two halves of the H, whose long wires a small one would drive slowly.
-proc mean_arrivals {} {
-  set tile_sum 0.0
-  set tiles    0
-  foreach pin [get_pins {g_tile*/core_clk}] {
-    set tile_sum [expr {$tile_sum + [get_property $pin arrival_max_rise]}]
-    incr tiles
-  }
-  set register_sum 0.0
-  set registers    0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {[clock_source [$iterm getNet]] ne "core_clk"} {
-      continue
-    }
-    set pin [sta::db_to_sta_pin $iterm]
-    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
-    incr registers
-  }
-  list [expr {$tile_sum / $tiles + $::env(TILE_CLOCK_INSERTION)}] [expr {$register_sum / $registers}]
-}
-
 set centre_net   [$block findNet clock_centre]
 lassign [centre_of [$block findInst clock_trunk_centre]] centre_x centre_y
 set delays {}
