@@ -244,6 +244,25 @@ FF is +9.0 ps on another scan link, from
 ``u_load_merge.g_state_port[3].depth_q[0]`` to
 ``u_control.u_core.table_ce_q[14]``.
 
+Flat timing across both levels (``make flat-timing``) was run on run F's
+sign-off netlist and parasitics, with the tile's netlist and the flow's one
+extraction of the tile for both corners, so its figures are estimates. It
+gave the figures below, in ps.
+
+=========================  =============  ===============  ======
+Check                      Release 1.1    Run F (eecea0f)  Change
+=========================  =============  ===============  ======
+flat setup, SS func        +3.1           +15.0            +11.9
+flat hold, FF func         +7.6           +6.1             -1.5
+=========================  =============  ===============  ======
+
+The worst flat setup path now lies inside tile 1, in lane 0's T2 to T3
+stage, and ``scan_en`` to the AHB slave's registers no longer limits it.
+The worst flat hold path is new. It runs from ``spare_37_flop0``, a spare
+flop of the lower pin-access band at the end of chain 32, through its
+output buffer to ``scan_out[32]``. The spare clock gate's branch clocks the
+flop 59 ps before the tile register that the port's budget refers to.
+
 6 Not checked
 =============
 
@@ -252,9 +271,9 @@ The following was not run or not settled here:
 * Each trial is one placement. Trial 1 showed that a change of the tree
   alone moves the worst MBIST path by about 20 ps, so a single trial
   cannot rank changes that differ by less.
-* Sign-off was run with ``--only slack`` on runs A and F. Flat timing
-  across both levels, whose ``scan_en`` margin of release 1.1 was 3.1 ps,
-  the clock checks and the rest of sign-off were not run.
+* Sign-off was run with ``--only slack`` on runs A and F. The clock
+  checks, the early check of the placed DEF and the rest of sign-off were
+  not run.
 * The floorplan check fails on run F's spare sites, since it still plans
   30 clusters at the gap's middle height. It passes once it plans the
   band clusters and the gap clusters at the read data outputs, as the
