@@ -133,7 +133,7 @@ Trial 1 leaves the drivers of the SRAM clock taps at the tree builder's
 size. On the same placement the worst path fell by 19.6 ps, so the larger
 drivers are not the cause. Trial 2 takes the cluster out of each gap, and
 its worst path rose by 24.0 ps, on a placement that differs everywhere.
-That is no larger than the swing of trial 1, which changed the tree alone.
+That is about the swing of trial 1, which changed the tree alone.
 
 3.3 Cause
 ---------
@@ -181,8 +181,8 @@ register stood at (65.5, 252.7) um, in the north-west pin-access band
 beside tile 0, whose decision it takes. From there the broadcast bit runs
 down the west end of the die and along the lower pin-access band to tile 7,
 about 400 um of wire in three long segments. The register is also clocked
-through the slot's own gate (ICGx2, 40.8 ps), about 35 ps after the mean
-of the top's registers. The global route report of release 1.1 gives the long
+through the slot's own gate (ICGx2, 40.8 ps), about 35 ps after the mean of
+the top's registers. The global route report of release 1.1 gives the long
 segments, whose drivers stand at x = 56.5, 127.1, 181.7 and 239.0 um along
 the lower band::
 
@@ -234,13 +234,12 @@ shift     FF       setup   +2,386.1       +2,386.9         +0.8
 shift     FF       hold    +7.6           +9.0             +1.4
 ========  =======  ======  =============  ===============  ======
 
-The hold margin at SS fell by 4.0 ps in both modes. Its path is a scan link with no
-buffer, from ``g_lane[3].u_decision_port.u_data.q[0]`` to the scan input of
-``u_load_merge.g_line[1].valid[11]``, whose clock comes through the line's
-gate 48 ps after the launching register's. The chains are stitched by
-location, so the new placement made these two neighbours. Hold binds at
-FF, where the path is repaired to the 10 ps margin, and the worst hold at
-FF is +9.0 ps on another scan link, from
+The hold margin at SS fell by 4.0 ps in both modes. Its path is a scan link
+with no buffer, from ``g_lane[3].u_decision_port.u_data.q[0]`` to the scan
+input of ``u_load_merge.g_line[1].valid[11]``, whose clock comes through
+the line's gate 48 ps after the launching register's. The chains are
+stitched by location, so the new placement made these two neighbours. Hold
+binds at FF, where the worst hold is +9.0 ps, on another scan link from
 ``u_load_merge.g_state_port[3].depth_q[0]`` to
 ``u_control.u_core.table_ce_q[14]``.
 
