@@ -169,7 +169,7 @@ SPARE_TILE_DB    ?= $(PROJECT)/build/flow/aru_tile/final/aru_tile.odb
 SPARE_TILE_TAKEN ?=
 SPARE_TOP_DB     ?= $(PROJECT)/build/flow/aru_top/final/aru_top.odb
 SPARE_TILE_PLAN  := SPARE_CLUSTERS=25 SPARE_LIMIT=15
-SPARE_TOP_PLAN   := SPARE_CLUSTERS=30 SPARE_LIMIT=30 SPARE_SRAM=fakeram_256x64
+SPARE_TOP_PLAN   := SPARE_CLUSTERS=62 SPARE_LIMIT=30 SPARE_SRAM=fakeram_256x64
 
 # One level: level, database, plan, folder, further settings
 spare_session = $(call timing_session,checks/spare_report.tcl,PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import fnmatch
 import re
 import sys
@@ -32,6 +33,7 @@ def read_lef(paths):
     for path in paths:
         name = None
         skipping = False
+        output = False
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -46,6 +48,13 @@ def read_lef(paths):
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[:1] == ["SIZE"] and len(words) >= 4:
                     masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[:1] == ["PIN"]:
+                    output = False
+                elif name and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    output = True
+                elif name and output and words[:1] == ["RECT"] and len(words) >= 5:
+                    low, high = masters[name].get("outputs", (float(words[2]), float(words[4])))
+                    masters[name]["outputs"] = (min(low, float(words[2])), max(high, float(words[4])))
                 elif name and words[:2] == ["END", name]:
                     name = None
     return masters
@@ -242,7 +251,10 @@ def planned_spare_sites(layout, masters, settings, core):
             if item["master"] == settings.get("SPARE_SRAM") and item["origin"]:
                 width, height = masters[item["master"]]["size"]
                 x, y = item["origin"]
-                srams.append((x, y, x + width, y + height))
+                low, high = masters[item["master"]].get("outputs", (0.0, height))
+                if item["orient"] in ("R180", "MX"):
+                    low, high = height - high, height - low
+                srams.append((x, y, x + width, y + height, y + (low + high) / 2.0))
         middle = (core[1] + core[3]) / 2.0
         low = max([core[1]] + [sram[3] for sram in srams if sram[3] <= middle])
         high = min([core[3]] + [sram[1] for sram in srams if sram[3] > middle])
@@ -254,7 +266,40 @@ def planned_spare_sites(layout, masters, settings, core):
         for sram in srams:
             for other in srams:
                 if other[1] == sram[1] and other[0] > sram[2] and other[0] - sram[2] < sram[2] - sram[0]:
-                    sites.append(((sram[2] + other[0]) / 2.0, (sram[1] + sram[3]) / 2.0))
+                    sites.append(((sram[2] + other[0]) / 2.0, sram[4]))
+        if "SPARE_BANDS" in settings:
+            sites.extend(band_sites(layout, masters, settings, core, srams, middle))
+    return sites
+
+
+def band_sites(layout, masters, settings, core, srams, middle):
+    """Sites along the pin-access bands and in the wider stretches of the SRAM bands."""
+    band_pitch, stretch_clusters = settings["SPARE_BANDS"].split()
+    blocks = []
+    for item in layout["components"]:
+        master = masters[item["master"]]
+        if master["class"].startswith("BLOCK") and item["master"] != settings.get("SPARE_SRAM") and item["origin"]:
+            x, y = item["origin"]
+            blocks.append((x, y, x + master["size"][0], y + master["size"][1]))
+    sites = []
+    for lower in (True, False):
+        band = [sram for sram in srams if (sram[3] <= middle) == lower]
+        band_low = min(sram[1] for sram in band)
+        band_high = max(sram[3] for sram in band)
+        if lower:
+            access = (max([core[1]] + [block[3] for block in blocks if block[3] <= band_low]), band_low)
+        else:
+            access = (band_high, min([core[3]] + [block[1] for block in blocks if block[1] >= band_high]))
+        columns = math.ceil((core[2] - core[0]) / float(band_pitch))
+        pitch_x = (core[2] - core[0]) / columns
+        sites += [(core[0] + (column + 0.5) * pitch_x, sum(access) / 2.0) for column in range(columns)]
+        edges = [core[0]] + [edge for sram in sorted(band) for edge in (sram[0], sram[2])] + [core[2]]
+        for start, end in zip(edges[0::2], edges[1::2]):
+            if end - start <= band[0][2] - band[0][0]:
+                continue
+            step = (end - start) / int(stretch_clusters)
+            sites += [(start + (index + 0.5) * step, (band_low + band_high) / 2.0)
+                      for index in range(int(stretch_clusters))]
     return sites
 
 
