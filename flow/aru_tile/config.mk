@@ -90,10 +90,11 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 
-# Hold repair keeps 10 ps in hand: 6 ps for the difference of flat timing
-# across the top, and 4 ps for the gap between the layout's estimates and
-# sign-off's extraction.
-export HOLD_SLACK_MARGIN      = 10
+# Hold repair keeps 12 ps in hand: 6 ps for the difference of flat timing
+# across the top, and 6 ps for the gap between the layout's estimates and
+# sign-off's extraction. At 10 ps the routed tile of release 1.3 read 9.3 ps
+# of hold at sign-off, below release 1.1's 9.5 ps.
+export HOLD_SLACK_MARGIN      = 12
 
 # ----------------------------------------------------------------------------
 # Routing
