@@ -239,226 +239,6 @@ top-early: top-place
 top-signoff: top-final
 	signoff run signoff/aru_top.toml --out build/signoff/aru_top $(SIGNOFF_FLAGS)
 
-# ============================================================================
-# Release 1.2: metal-only change of the tile
-# ============================================================================
-# The ECO starts from the tile's final database as the frozen flow above
-# rebuilds it, wires the vc 3 detour term from spares, routes the changed
-# nets alone and writes the changed tile under aru_tile_eco/. The patched
-# RTL, model and bench are the copy that eco/eco.mk makes.
-include tools/eco.mk
-include eco/eco.mk
-
-TILE_ECO         := $(BUILD)/aru_tile_eco
-TILE_ECO_FINAL   := $(TILE_ECO)/final
-TILE_ECO_WORK    := $(TILE_ECO)/work
-TILE_ECO_RESULTS := $(BUILD)/aru_tile/orfs/results/asap7/aru_tile/eco
-TILE_ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(TILE_RTL))
-TILE_ECO_SCRIPTS := flow/aru_tile/eco.tcl flow/aru_tile/eco_route.tcl flow/aru_tile/eco_final.tcl \
-                    flow/eco_splice.py
-TILE_ECO_VIEWS   := $(addprefix $(TILE_ECO_FINAL)/aru_tile,.lef _WC.lib _TC.lib _BC.lib)
-
-# The changed nets stay below M5, so that M5 and M6 keep their masks where
-# no changed net ran on them before.
-ECO_ROUTING_LAYERS := M2-M4
-
-.PHONY: tile-eco-synth tile-eco tile-eco-views tile-eco-timing tile-picture-eco tile-eco-signoff
-tile-eco-synth: eco-source
-	$(call eco_synthesize,aru_tile,$(TILE_SDC),$(TILE_ECO)/synth,$(TILE_ECO_RTL))
-
-# Netlist change on the routed database, the scratch route of the changed
-# nets with every other net held, the splice of their wiring (checked
-# against the same splice made in the DEF), then the flow's final report
-# and GDS in a variant of its own.
-tile-eco: tile-final
-	@$(STAGE) --name aru_tile-eco --stamp $(TILE_ECO)/eco.stamp \
-	  --inputs $(TILE_FINAL)/aru_tile.odb $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_SCRIPTS) \
-	           $(TILE_FINISH) tools/eco.mk tools/flow.mk \
-	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" "$(ECO_ROUTING_LAYERS)" \
-	  --outputs $(foreach kind,odb def v gds spef,$(TILE_ECO_FINAL)/aru_tile.$(kind)) \
-	            $(TILE_ECO_FINAL)/spares_taken.txt $(TILE_ECO_FINAL)/eco_nets.txt -- \
-	  sh -c 'rm -rf $(TILE_ECO_WORK) $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_WORK) $(TILE_ECO_RESULTS) $(TILE_ECO_FINAL) && \
-	         $(call eco_session,flow/aru_tile/eco.tcl,ECO_DIR=$(TILE_ECO_WORK) ECO_START_DB=$(TILE_FINAL)/aru_tile.odb) \
-	           > $(TILE_ECO_WORK)/1_netlist.log 2>&1 && \
-	         $(call orfs,aru_tile) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/aru_tile/eco_route.tcl \
-	           RUN_LOG_NAME_STEM=eco_route ECO_DIR=$(TILE_ECO_WORK) ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) && \
-	         python3 flow/eco_splice.py --patched $(TILE_ECO_WORK)/1_netlist.def --routed $(TILE_ECO_WORK)/2_route.def \
-	           --nets $(TILE_ECO_WORK)/eco_nets.txt --out $(TILE_ECO_WORK)/3_splice.def && \
-	         $(call orfs,aru_tile) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/aru_tile/eco_final.tcl \
-	           RUN_LOG_NAME_STEM=eco_final ECO_DIR=$(TILE_ECO_WORK) ECO_RESULTS=$(TILE_ECO_RESULTS) && \
-	         cmp $(TILE_ECO_WORK)/3_splice.def $(TILE_ECO_WORK)/3_final.def && \
-	         cp $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/5_route.sdc && \
-	         cp $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/6_1_fill.sdc && \
-	         $(call orfs,aru_tile) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds && \
-	         for kind in odb def v gds spef; do \
-	           cp $(TILE_ECO_RESULTS)/6_final.$$kind $(TILE_ECO_FINAL)/aru_tile.$$kind || exit 1; done && \
-	         cp $(TILE_ECO_WORK)/eco_nets.txt $(TILE_ECO_WORK)/spares_taken.txt $(TILE_ECO_WORK)/eco_change.rpt $(TILE_ECO_FINAL)/ && \
-	         python3 flow/eco_layers.py --before $(TILE_FINAL)/aru_tile.def --after $(TILE_ECO_FINAL)/aru_tile.def \
-	           --nets $(TILE_ECO_FINAL)/eco_nets.txt --report $(TILE_ECO_FINAL)/eco_layers.rpt > /dev/null'
-	@cat $(TILE_ECO_FINAL)/eco_change.rpt $(TILE_ECO_FINAL)/eco_layers.rpt
-
-# The splice must refuse a scratch route that lacks a changed net, and the
-# layer comparison a list that leaves one out.
-TILE_ECO_BAD := $(TILE_ECO)/bad
-
-.PHONY: tile-eco-bad
-tile-eco-bad: tile-eco
-	@rm -rf $(TILE_ECO_BAD) && mkdir -p $(TILE_ECO_BAD)
-	@grep -v '^spare_24_low$$' $(TILE_ECO_FINAL)/eco_nets.txt > $(TILE_ECO_BAD)/eco_nets_short.txt
-	@! cmp -s $(TILE_ECO_BAD)/eco_nets_short.txt $(TILE_ECO_FINAL)/eco_nets.txt || \
-	   { echo "the list cut no longer applies to $(TILE_ECO_FINAL)/eco_nets.txt"; exit 1; }
-	@echo missing_net >> $(TILE_ECO_BAD)/eco_nets_missing.txt
-	@cat $(TILE_ECO_FINAL)/eco_nets.txt >> $(TILE_ECO_BAD)/eco_nets_missing.txt
-	@! python3 flow/eco_splice.py --patched $(TILE_ECO_WORK)/1_netlist.def --routed $(TILE_ECO_WORK)/2_route.def \
-	     --nets $(TILE_ECO_BAD)/eco_nets_missing.txt --out $(TILE_ECO_BAD)/splice.def > $(TILE_ECO_BAD)/splice.txt && \
-	   grep -q '^FAIL eco_splice: the scratch route holds no entry of missing_net' $(TILE_ECO_BAD)/splice.txt || \
-	   { cat $(TILE_ECO_BAD)/splice.txt; echo "eco_splice passed a route without missing_net"; exit 1; }
-	@! python3 flow/eco_layers.py --before $(TILE_FINAL)/aru_tile.def --after $(TILE_ECO_FINAL)/aru_tile.def \
-	     --nets $(TILE_ECO_BAD)/eco_nets_short.txt --report $(TILE_ECO_BAD)/layers.rpt > /dev/null && \
-	   grep -q '^FAIL eco_layers: nets outside the ECO changed: spare_24_low' $(TILE_ECO_BAD)/layers.rpt || \
-	   { cat $(TILE_ECO_BAD)/layers.rpt; echo "eco_layers passed a change outside its list"; exit 1; }
-	@echo "eco_splice and eco_layers fail their bad cases, as they must"
-
-# Routed views of the changed tile, one corner a session
-tile-eco-views: tile-eco
-	$(call eco_view,aru_tile,WC,$(TILE_ECO_FINAL)/aru_tile_WC.lib,$(TILE_ECO_FINAL),$(TILE_ECO))
-	$(call eco_view,aru_tile,TC,$(TILE_ECO_FINAL)/aru_tile_TC.lib,$(TILE_ECO_FINAL),$(TILE_ECO))
-	$(call eco_view,aru_tile,BC,$(TILE_ECO_FINAL)/aru_tile_BC.lib,$(TILE_ECO_FINAL),$(TILE_ECO))
-
-# Slack of the change's paths at SS (setup) and FF (hold), on release 1.1's
-# tile and on the changed one, each from the flow's own extraction
-ECO_TIMING = $(call orfs,aru_tile) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/aru_tile/eco_timing.tcl \
-               RUN_LOG_NAME_STEM=eco_timing_$(1) ECO_TIMING_DB=$(2)/aru_tile.odb ECO_TIMING_SPEF=$(2)/aru_tile.spef \
-               ECO_TIMING_TAKEN=$(3) ECO_TIMING_REPORT=$(TILE_ECO_FINAL)/eco_timing_$(1).tsv
-
-tile-eco-timing: tile-eco
-	@$(call ECO_TIMING,before,$(TILE_FINAL),) > $(TILE_ECO_WORK)/eco_timing_before.log 2>&1 || \
-	   { tail -n 20 $(TILE_ECO_WORK)/eco_timing_before.log; exit 1; }
-	@$(call ECO_TIMING,after,$(TILE_ECO_FINAL),$(TILE_ECO_FINAL)/spares_taken.txt) \
-	   > $(TILE_ECO_WORK)/eco_timing_after.log 2>&1 || { tail -n 20 $(TILE_ECO_WORK)/eco_timing_after.log; exit 1; }
-	@for state in before after; do echo "$$state the change"; \
-	   column -t -s "$$(printf '\t')" $(TILE_ECO_FINAL)/eco_timing_$$state.tsv; done
-
-# The changed nets (highlighted) and the taken spares, with the lane
-# registers and loads that they join, at 10 nm a pixel
-tile-picture-eco: tile-eco
-	@mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEF)" PICTURE_DEF=$(TILE_ECO_FINAL)/aru_tile.def \
-	  PICTURE_NETS=$(TILE_ECO_FINAL)/eco_nets.txt PICTURE_SPARES=$(TILE_ECO_FINAL)/spares_taken.txt \
-	  PICTURE_FILE=$(BUILD)/pictures/aru_tile_eco_full.png PICTURE_RESOLUTION=0.01 \
-	  $(OPENROAD) -gui -no_init -threads $(THREADS) flow/aru_tile/eco_picture.tcl \
-	  > $(BUILD)/pictures/aru_tile_eco.png.log 2>&1
-	@test -s $(BUILD)/pictures/aru_tile_eco_full.png || { cat $(BUILD)/pictures/aru_tile_eco.png.log; exit 1; }
-	klayout -zz -rd source=$(BUILD)/pictures/aru_tile_eco_full.png \
-	  -rd target=$(BUILD)/pictures/aru_tile_eco.png -r flow/palette_picture.py
-	@echo "picture $(BUILD)/pictures/aru_tile_eco.png"
-
-tile-eco-signoff: tile-eco-views tile-eco-synth
-	signoff run signoff/aru_tile_eco.toml --out build/signoff/aru_tile_eco $(SIGNOFF_FLAGS)
-
-# ----------------------------------------------------------------------------
-# aru_top with the changed tile
-# ----------------------------------------------------------------------------
-# The top keeps its whole layout. Its database, DEF, netlist and parasitics
-# are release 1.1's, and only the GDS is merged again, with the changed
-# tile's GDS in every tile macro.
-TOP_ECO         := $(BUILD)/aru_top_eco
-TOP_ECO_FINAL   := $(TOP_ECO)/final
-TOP_ECO_RESULTS := $(BUILD)/aru_top/orfs/results/asap7/aru_top/eco
-TOP_ECO_TILE    := TILE_VIEWS=$(TILE_ECO_FINAL)
-
-.PHONY: top-eco top-eco-views top-eco-signoff
-top-eco: top-final tile-eco-views
-	@$(STAGE) --name aru_top-eco --stamp $(TOP_ECO)/eco.stamp \
-	  --inputs $(foreach kind,odb def v spef sdc,$(TOP_RESULTS)/6_final.$(kind)) $(TILE_ECO_FINAL)/aru_tile.gds \
-	           $(TILE_ECO_VIEWS) flow/aru_top/config.mk tools/eco.mk tools/flow.mk \
-	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
-	  --outputs $(foreach kind,odb def v gds spef,$(TOP_ECO_FINAL)/aru_top.$(kind)) -- \
-	  sh -c 'rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_FINAL) \
-	           $(BUILD)/aru_top/orfs/logs/asap7/aru_top/eco $(BUILD)/aru_top/orfs/reports/asap7/aru_top/eco && \
-	         for kind in odb def v spef sdc; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO_RESULTS)/ || exit 1; done && \
-	         $(call orfs,aru_top) FLOW_VARIANT=eco $(TOP_ECO_TILE) do-gds && \
-	         for kind in odb def v gds spef; do \
-	           cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_ECO_FINAL)/aru_top.$$kind || exit 1; done'
-	@cmp -s $(TOP_FINAL)/aru_top.def $(TOP_ECO_FINAL)/aru_top.def && echo "top-eco: the DEF is release 1.1's" || \
-	   { echo "top-eco: the DEF differs from release 1.1's"; exit 1; }
-
-# Routed views of the top with the changed tile's views, for the hand-off
-top-eco-views: top-eco
-	$(foreach corner,$(HANDOFF_CORNERS),$(call eco_view,aru_top,$(corner),$(TOP_ECO_FINAL)/aru_top_$(corner).lib,$(TOP_ECO_FINAL),$(TOP_ECO),$(TOP_ECO_TILE))$(newline))
-
-top-eco-signoff: top-eco
-	signoff run signoff/aru_top_eco.toml --out build/signoff/aru_top_eco $(SIGNOFF_FLAGS)
-
-# ----------------------------------------------------------------------------
-# Release 1.1's base as rebuilt
-# ----------------------------------------------------------------------------
-# The final DEF and GDS of both levels against release 1.1's, before the
-# ECO. The copy with a wrong digest must fail.
-BASE_DIGESTS := runs/release_1.1_layout.sha256
-BASE_LAYOUTS  = aru_tile.def=$(TILE_FINAL)/aru_tile.def aru_tile.gds=$(TILE_FINAL)/aru_tile.gds \
-                aru_top.def=$(TOP_FINAL)/aru_top.def aru_top.gds=$(TOP_FINAL)/aru_top.gds
-
-.PHONY: base-digest base-digest-bad
-base-digest: tile-final top-final base-digest-bad
-	@mkdir -p $(REPORTS)
-	@python3 flow/layout_digest.py $(BASE_LAYOUTS) --check $(BASE_DIGESTS) > $(REPORTS)/base_digest.txt; \
-	 status=$$?; cat $(REPORTS)/base_digest.txt; exit $$status
-
-base-digest-bad: tile-final
-	@mkdir -p $(REPORTS)
-	@grep 'aru_tile.def$$' $(BASE_DIGESTS) | sed 's/^./0/; s/^00/11/' > $(REPORTS)/base_digest_bad.sha256
-	@! python3 flow/layout_digest.py aru_tile.def=$(TILE_FINAL)/aru_tile.def --check $(REPORTS)/base_digest_bad.sha256 \
-	     > $(REPORTS)/base_digest_bad.txt && \
-	   grep -q '^FAIL layout_digest: aru_tile.def differs' $(REPORTS)/base_digest_bad.txt || \
-	   { cat $(REPORTS)/base_digest_bad.txt; echo "layout_digest passed a wrong digest"; exit 1; }
-	@echo "layout_digest fails a wrong digest, as it must"
-
-# ----------------------------------------------------------------------------
-# The project's own checks on the changed design
-# ----------------------------------------------------------------------------
-# The checks of release 1.1, pointed at the changed tile, the kept top, the
-# patched RTL and bench and the ECO's sign-off runs.
-ECO_PATH       = $(PROJECT)/$(ECO_SOURCE)
-ECO_TIMING_SET = TILE_SIGNOFF=$(PROJECT)/build/signoff/aru_tile_eco TOP_SIGNOFF=$(PROJECT)/build/signoff/aru_top_eco \
-                 CHECKS_BUILD=$(PROJECT)/build/checks_timing_eco
-ECO_SIM_SET    = SIM_TILE_NETLIST=$(TILE_ECO_FINAL)/aru_tile.v SIM_TILE_SPEF=$(TILE_ECO_FINAL)/aru_tile.spef \
-                 SIM_TOP_FINAL=$(TOP_ECO_FINAL)/aru_top.v SIM_CHECKS=$(PROJECT)/build/checks_eco \
-                 SIM_RTL="$(subst $(PROJECT)/rtl/,$(ECO_PATH)/rtl/,$(SIM_RTL))" \
-                 SIM_TOP_RTL="$(subst $(PROJECT)/rtl/,$(ECO_PATH)/rtl/,$(SIM_TOP_RTL))" \
-                 SIM_SRAM=$(ECO_PATH)/sim/fakeram_256x64.sv SIM_BENCH=$(ECO_PATH)/tb/aru_tb.sv \
-                 SIM_BENCH_INC=$(ECO_PATH)/tb SIM_BENCH_ARGS=+cases=$(ECO_PATH)/tests/cases
-ECO_SPARE_SET  = SPARE_TILE_DB=$(TILE_ECO_FINAL)/aru_tile.odb SPARE_TILE_TAKEN=$(TILE_ECO_FINAL)/spares_taken.txt \
-                 SPARE_TOP_DB=$(TOP_ECO_FINAL)/aru_top.odb SPARES_BUILD=$(PROJECT)/build/checks_spares_eco
-
-.PHONY: checks-timing-eco checks-sim-eco spare-report-eco floorplan-check-eco bench-gates-eco
-checks-timing-eco:
-	$(MAKE) --no-print-directory checks-timing $(ECO_TIMING_SET)
-
-checks-sim-eco: tile-eco top-eco eco-source
-	$(MAKE) --no-print-directory checks-sim $(ECO_SIM_SET)
-
-spare-report-eco: tile-eco top-eco
-	@status=0; $(MAKE) --no-print-directory spare-report $(ECO_SPARE_SET) || status=1; \
-	 $(MAKE) --no-print-directory spare-report-taken-bad $(ECO_SPARE_SET) || status=1; exit $$status
-
-# The placement is release 1.1's, so the floorplan rules are read on the
-# final DEFs with release 1.1's chains.
-floorplan-check-eco: tile-eco top-eco floorplan-check-bad
-	$(CHECK) --def $(TILE_ECO_FINAL)/aru_tile.def \
-	         --settings flow/aru_tile/config.mk --limits signoff/aru_tile.limits.toml \
-	         --chains $(call orfs_reports,aru_tile)/3_scan_chains.rpt --chain-limit $(CHAIN_LIMIT)
-	$(CHECK) --def $(TOP_ECO_FINAL)/aru_top.def \
-	         --settings flow/aru_top/config.mk --limits signoff/aru_top.limits.toml \
-	         --chains $(call orfs_reports,aru_top)/3_scan_chains.rpt --chain-limit $(CHAIN_LIMIT)
-
-# The clock gate enables of the patched RTL, in the copy
-bench-gates-eco: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench-gates BENCH_DIR=$(PROJECT)/build/eco/gates \
-	  GATE_CHECK=$(PROJECT)/checks/gate_enables.py
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench-gates-bad BENCH_DIR=$(PROJECT)/build/eco/gates \
-	  GATE_CHECK=$(PROJECT)/checks/gate_enables.py
-
 # ----------------------------------------------------------------------------
 # Cell counts of the routed levels
 # ----------------------------------------------------------------------------
@@ -578,26 +358,21 @@ handoff-check-bad: tile-final top-final
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Release 1.2 is release 1.1's layout with the tile's metal-only change.
-# Both levels of release 1.1 are rebuilt by the frozen flow and compared
-# with release 1.1's digests, the ECO is applied, each level is signed off
-# in its ECO configuration, the tile first because the top's run reads the
-# tile's, and then the project's own checks run on the changed design. The
-# clock gate check of the patched RTL and the patched bench on release
-# 1.1's RTL need no layout and run beside them, with their log in
-# build/bench/gates_eco.log. Every step runs, and the
-# target fails if any of them did. The base configurations are not run.
+# Each level is built to GDS and signed off in turn, the tile first because
+# the top's run reads the tile's, and then the project's own checks, the
+# floorplan check and the equivalence proofs run on both. The clock gate
+# check of the RTL needs no layout and runs beside them, with its log in
+# build/bench/gates.log. Every step runs, and the target fails if any of
+# them did.
 .PHONY: signoff bench-gates-all
 signoff:
 	@mkdir -p build/bench; \
-	 { $(MAKE) --no-print-directory bench-gates-eco && $(MAKE) --no-print-directory eco-bench-unpatched; } \
-	   > build/bench/gates_eco.log 2>&1 & gates=$$!; \
-	 status=0; for step in base-digest tile-eco-signoff tile-eco-timing tile-eco-bad tile-picture-eco \
-	     top-eco-signoff top-eco-views checks-timing-eco checks-sim-eco spare-report-eco spare-report-bad \
-	     floorplan-check-eco equivalence-tile-eco equivalence-top-eco; do \
+	 $(MAKE) --no-print-directory bench-gates-all > build/bench/gates.log 2>&1 & gates=$$!; \
+	 status=0; for step in tile-signoff tile-picture-final tile-picture-spares top-signoff top-picture-final \
+	     checks-timing checks-sim spare-report spare-report-bad floorplan-check equivalence-tile equivalence-top; do \
 	   $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; done; \
-	 if wait $$gates; then tail -n 2 build/bench/gates_eco.log; \
-	 else tail -n 20 build/bench/gates_eco.log; status=1; echo "signoff: bench-gates-eco failed"; fi; \
+	 if wait $$gates; then tail -n 2 build/bench/gates.log; \
+	 else tail -n 20 build/bench/gates.log; status=1; echo "signoff: bench-gates-all failed"; fi; \
 	 exit $$status
 
 bench-gates-all:

@@ -77,9 +77,6 @@ GATE_BAD_DIR := $(GATE_DIR)/bad
 # builds skip optimization, and their runs take about three times as long.
 GATE_OPTIONS := -MAKEFLAGS OPT_FAST=-O0
 
-# The check's script, which a copy of the sources may lack
-GATE_CHECK ?= checks/gate_enables.py
-
 # Runs in parallel, each with its log and exit code
 define gate_runs
 	@rm -f $(foreach test,$(GATE_TESTS),$(1)/$(test).log $(1)/$(test).exit)
@@ -95,7 +92,7 @@ $(GATE_DIR)/obj/Varu_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_INC) $
 
 bench-gates: $(GATE_DIR)/obj/Varu_tb
 	$(call gate_runs,$(GATE_DIR))
-	@python3 $(GATE_CHECK) --dir $(GATE_DIR) --tests $(GATE_TESTS) > $(GATE_DIR)/verdict.txt; \
+	@python3 checks/gate_enables.py --dir $(GATE_DIR) --tests $(GATE_TESTS) > $(GATE_DIR)/verdict.txt; \
 	 status=$$?; cat $(GATE_DIR)/verdict.txt; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -132,7 +129,7 @@ $(GATE_BAD_DIR)/obj/Varu_tb: $(GATE_BAD_DIR)/rtl/edited $(BENCH_MODELS) $(BENCH_
 
 bench-gates-bad: $(GATE_BAD_DIR)/obj/Varu_tb
 	$(call gate_runs,$(GATE_BAD_DIR))
-	@if python3 $(GATE_CHECK) --dir $(GATE_BAD_DIR) --tests $(GATE_TESTS) \
+	@if python3 checks/gate_enables.py --dir $(GATE_BAD_DIR) --tests $(GATE_TESTS) \
 	      > $(GATE_BAD_DIR)/verdict.txt; then \
 	   cat $(GATE_BAD_DIR)/verdict.txt; echo "gate_enables passed the bad enables"; exit 1; fi
 	@grep ' first wrong ' $(GATE_BAD_DIR)/verdict.txt || true
