@@ -159,33 +159,26 @@ checks-timing-bad: $(CHECKS_VENV)/installed
 # ----------------------------------------------------------------------------
 # Each level's final database against its plan: clusters, and the largest
 # distance (um) from a register to the nearest cluster. At the top the limit
-# holds in the logic strip and the SRAM gaps. A tile changed on its metal
-# layers is given as SPARE_TILE_DB, with the list of the spares that the
-# change took as SPARE_TILE_TAKEN.
-SPARES_BUILD     ?= $(PROJECT)/build/checks_spares
-SPARES_BAD       := $(SPARES_BUILD)/bad
-SPARES_TAKEN_BAD := $(SPARES_BUILD)/taken_bad
-SPARE_TILE_DB    ?= $(PROJECT)/build/flow/aru_tile/final/aru_tile.odb
-SPARE_TILE_TAKEN ?=
-SPARE_TOP_DB     ?= $(PROJECT)/build/flow/aru_top/final/aru_top.odb
-SPARE_TILE_PLAN  := SPARE_CLUSTERS=25 SPARE_LIMIT=15
-SPARE_TOP_PLAN   := SPARE_CLUSTERS=30 SPARE_LIMIT=30 SPARE_SRAM=fakeram_256x64
+# holds in the logic strip and the SRAM gaps.
+SPARES_BUILD    := $(PROJECT)/build/checks_spares
+SPARES_BAD      := $(SPARES_BUILD)/bad
+SPARE_TILE_DB   ?= $(PROJECT)/build/flow/aru_tile/final/aru_tile.odb
+SPARE_TOP_DB    ?= $(PROJECT)/build/flow/aru_top/final/aru_top.odb
+SPARE_TILE_PLAN := SPARE_CLUSTERS=25 SPARE_LIMIT=15
+SPARE_TOP_PLAN  := SPARE_CLUSTERS=30 SPARE_LIMIT=30 SPARE_SRAM=fakeram_256x64
 
 # One level: level, database, plan, folder, further settings
 spare_session = $(call timing_session,checks/spare_report.tcl,PROJECT=$(PROJECT) FLOW_HOME=$(FLOW_HOME) \
-                  SPARE_CHECK=spare_report_$(1) SPARE_DB=$(2) SPARE_REPORT=$(4)/aru_$(1).rpt SPARE_TAKEN= $(3) $(5))
-spare_report  = $(RUN_CHECK) $(4)/aru_$(1).log spare_report_$(1) $(CHECK_SECONDS) \
-                  $(call spare_session,$(1),$(2),$(3),$(4),$(5))
+                  SPARE_CHECK=spare_report_$(1) SPARE_DB=$(2) SPARE_REPORT=$(4)/aru_$(1).rpt $(3) $(5))
+spare_report  = $(RUN_CHECK) $(4)/aru_$(1).log spare_report_$(1) $(CHECK_SECONDS) $(call spare_session,$(1),$(2),$(3),$(4))
 
-spare_tile_taken = SPARE_TAKEN=$(if $(SPARE_TILE_TAKEN),$(abspath $(SPARE_TILE_TAKEN)))
-
-.PHONY: spare-report spare-report-bad spare-report-taken-bad
-spare-report spare-report-bad spare-report-taken-bad: CHECK_THREADS := 1
+.PHONY: spare-report spare-report-bad
+spare-report spare-report-bad: CHECK_THREADS := 1
 
 spare-report:
 	@rm -f $(SPARES_BUILD)/aru_tile.rpt $(SPARES_BUILD)/aru_top.rpt
 	@status=0; \
-	 $(call spare_report,tile,$(SPARE_TILE_DB),$(SPARE_TILE_PLAN),$(SPARES_BUILD),$(spare_tile_taken)) || status=1; \
+	 $(call spare_report,tile,$(SPARE_TILE_DB),$(SPARE_TILE_PLAN),$(SPARES_BUILD)) || status=1; \
 	 $(call spare_report,top,$(SPARE_TOP_DB),$(SPARE_TOP_PLAN),$(SPARES_BUILD)) || status=1; \
 	 exit $$status
 
@@ -205,34 +198,3 @@ spare-report-bad:
 	   { cat $(SPARES_BAD)/tile.txt; echo "spare_report missed spare_12_nand0 on a functional net"; exit 1; }
 	@cat $(SPARES_BAD)/tile.txt
 	@echo "spare_report fails its bad case, as it must"
-
-# The changed tile with its first taken spare left off the list must fail
-# the gates rule on that spare, and every fault of the report must name it.
-spare-report-taken-bad:
-	@test -n "$(SPARE_TILE_TAKEN)" || \
-	   { echo "FAIL spare_report_taken_bad: no taken list, give SPARE_TILE_DB and SPARE_TILE_TAKEN"; exit 1; }
-	@test -f "$(SPARE_TILE_TAKEN)" || { echo "FAIL spare_report_taken_bad: no taken list $(SPARE_TILE_TAKEN)"; exit 1; }
-	@test -f "$(SPARE_TILE_DB)" || { echo "FAIL spare_report_taken_bad: no database $(SPARE_TILE_DB)"; exit 1; }
-	@rm -rf $(SPARES_TAKEN_BAD)
-	@mkdir -p $(SPARES_TAKEN_BAD)
-	@awk '{ name = $$0; gsub(/^[ \t]+|[ \t]+$$/, "", name) } \
-	      name != "" && name !~ /^#/ && !found { found = 1; print name > "$(SPARES_TAKEN_BAD)/left_off"; next } \
-	      { print }' $(SPARE_TILE_TAKEN) > $(SPARES_TAKEN_BAD)/spares_taken.txt
-	@test -s $(SPARES_TAKEN_BAD)/left_off || \
-	   { echo "FAIL spare_report_taken_bad: $(SPARE_TILE_TAKEN) names no spare"; exit 1; }
-	@echo "left off the taken list: $$(cat $(SPARES_TAKEN_BAD)/left_off)"
-	@if $(call spare_report,tile,$(SPARE_TILE_DB),$(SPARE_TILE_PLAN),$(SPARES_TAKEN_BAD), \
-	      SPARE_TAKEN=$(SPARES_TAKEN_BAD)/spares_taken.txt) > $(SPARES_TAKEN_BAD)/tile.txt; then \
-	   cat $(SPARES_TAKEN_BAD)/tile.txt; echo "spare_report passed a bad input"; exit 1; fi
-	@awk 'function close_rule() { if (rule != "" && !count) print rule "\t"; rule = "" } \
-	      /^FAIL / { close_rule(); rule = $$2; sub(/:$$/, "", rule); count = 0; next } \
-	      rule != "" && /^    / { print rule "\t" substr($$0, 5); count++; next } \
-	      { close_rule() } END { close_rule() }' $(SPARES_TAKEN_BAD)/aru_tile.rpt > $(SPARES_TAKEN_BAD)/faults.txt
-	@spare=$$(cat $(SPARES_TAKEN_BAD)/left_off); \
-	 gates=$$(awk -F '\t' -v spare="$$spare " '$$1 == "spare_report_tile_gates" && index($$2, spare) == 1' \
-	   $(SPARES_TAKEN_BAD)/faults.txt); \
-	 strays=$$(awk -F '\t' -v spare="$$spare " 'index($$2, spare) != 1' $(SPARES_TAKEN_BAD)/faults.txt); \
-	 if [ -z "$$gates" ] || [ -n "$$strays" ]; then \
-	   cat $(SPARES_TAKEN_BAD)/tile.txt; echo "spare_report missed $$spare, or failed on more than it"; exit 1; fi
-	@cat $(SPARES_TAKEN_BAD)/tile.txt
-	@echo "spare_report fails its bad taken list, as it must"

@@ -78,12 +78,6 @@ foreach {kind count cell} $plan {
 set clusters_planned $::env(SPARE_CLUSTERS)
 set limit            $::env(SPARE_LIMIT)
 
-# Cells of a cluster from left to right along its row, in the order that
-# the layout's spare script places them
-set row_order {inv0 nand0 nor0 aoi0 xor0 buf0 tielo0 tiehi0 xnor0 oai0 nor1 nand1 inv1 flop0}
-set gate_kinds {inv buf nand nor aoi oai xor xnor}
-set left_kinds [concat $gate_kinds flop]
-
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -247,65 +241,15 @@ proc signal_pins {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Taken list
-# ----------------------------------------------------------------------------
-# A change lists the spare gates that it took, one name a line. The gates
-# rule leaves them out, the taken rule checks their wiring, and the figures
-# below count the spares still free.
-set taken_list  ""
-set listed      {}
-set list_faults {}
-array set taken {}
-if {[info exists ::env(SPARE_TAKEN)] && $::env(SPARE_TAKEN) ne ""} {
-  set taken_list $::env(SPARE_TAKEN)
-  if {![file isfile $taken_list]} {
-    stop "no taken list $taken_list"
-  }
-  set handle [open $taken_list]
-  set content [read $handle]
-  close $handle
-  foreach line [split $content \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string index $name 0] eq "#"} {
-      continue
-    }
-    if {$name in $listed} {
-      lappend list_faults "$name listed twice"
-      continue
-    }
-    lappend listed $name
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![info exists member($inst)]} {
-      lappend list_faults "$name matches no spare"
-    } elseif {[kind_of $inst] ni $gate_kinds} {
-      lappend list_faults "$name is a [kind_of $inst], not a gate"
-    } else {
-      set taken($inst) 1
-    }
-  }
-  if {[llength $listed] == 0} {
-    lappend list_faults "the taken list names no spare"
-  }
-  note "taken list $taken_list, [llength $listed] names,\
-        sha256 [string range [lindex [exec sha256sum $taken_list] 0] 0 15]"
-}
-
-proc is_free {inst} {
-  return [expr {![info exists ::taken($inst)]}]
-}
-
-# ----------------------------------------------------------------------------
 # Counts
 # ----------------------------------------------------------------------------
 set faults {}
 foreach kind $kinds {
   set total_of($kind) 0
-  set taken_of($kind) 0
 }
 foreach number $numbers {
   foreach kind $kinds {
     set held($kind) 0
-    set left($number,$kind) 0
   }
   foreach inst $cluster($number) {
     set kind [kind_of $inst]
@@ -315,11 +259,6 @@ foreach number $numbers {
       incr total_of($kind)
     } else {
       lappend faults "[$inst getName] is a $master"
-    }
-    if {[is_free $inst]} {
-      incr left($number,$kind)
-    } else {
-      incr taken_of($kind)
     }
   }
   foreach kind $kinds {
@@ -337,24 +276,16 @@ foreach name $misnamed {
 
 say ""
 say "Spares by kind"
-say [format "  %-6s %-22s %8s %8s %8s %8s %8s" Kind Cell Cluster Plan Found Taken Free]
-set total       0
-set total_taken 0
+say [format "  %-6s %-22s %8s %8s %8s" Kind Cell Cluster Plan Found]
+set total 0
 foreach kind $kinds {
-  say [format "  %-6s %-22s %8d %8d %8d %8d %8d" $kind $cell_of($kind) $per_cluster($kind) \
-         [expr {$per_cluster($kind) * $clusters_planned}] $total_of($kind) $taken_of($kind) \
-         [expr {$total_of($kind) - $taken_of($kind)}]]
-  incr total       $total_of($kind)
-  incr total_taken $taken_of($kind)
+  say [format "  %-6s %-22s %8d %8d %8d" $kind $cell_of($kind) $per_cluster($kind) \
+         [expr {$per_cluster($kind) * $clusters_planned}] $total_of($kind)]
+  incr total $total_of($kind)
 }
 set cells_planned [expr {$clusters_planned * [tcl::mathop::+ {*}[lmap kind $kinds { set per_cluster($kind) }]]}]
-say [format "  %-6s %-22s %8s %8d %8d %8d %8d" all "" "" $cells_planned $total $total_taken \
-       [expr {$total - $total_taken}]]
-set counted "[llength $numbers] clusters (plan $clusters_planned), $total cells (plan $cells_planned)"
-if {$taken_list ne ""} {
-  append counted ", $total_taken taken"
-}
-verdict ${check}_counts $faults $counted
+say [format "  %-6s %-22s %8s %8d %8d" all "" "" $cells_planned $total]
+verdict ${check}_counts $faults "[llength $numbers] clusters (plan $clusters_planned), $total cells (plan $cells_planned)"
 
 # ----------------------------------------------------------------------------
 # Traces through repeaters
@@ -475,7 +406,7 @@ foreach number $numbers {
   foreach inst $cluster($number) {
     set kind [kind_of $inst]
     set name [$inst getName]
-    if {$kind eq "flop" || ![is_free $inst]} {
+    if {$kind eq "flop"} {
       continue
     }
     foreach iterm [signal_pins $inst] {
@@ -527,150 +458,14 @@ foreach number $numbers {
     }
   }
 }
-if {$outputs == 0 && $total_taken == 0} {
+if {$outputs == 0} {
   lappend faults "no spare gate"
 }
 say ""
 say "Gates and ties"
 say "  gate inputs tied to their cluster's tie-low net  $tied of $inputs"
 say "  gate outputs open                                $open of $outputs"
-set summary "$tied of $inputs gate inputs tied low, $open gate outputs open, tie nets reach their own spares alone"
-if {$taken_list ne ""} {
-  say "  gates taken, left to the taken rule              $total_taken"
-  append summary ", $total_taken taken gates left out"
-}
-verdict ${check}_gates $faults $summary
-
-# ----------------------------------------------------------------------------
-# Taken gates
-# ----------------------------------------------------------------------------
-# A taken gate must keep its site and master, so that the change stays on
-# the metal and via layers. Its site follows from the cluster's tie-low
-# cell, because the cells abut in row order and the ties are never taken.
-set offset 0
-foreach cell $row_order {
-  set offset_of($cell) $offset
-  set kind [regsub {[0-9]+$} $cell ""]
-  if {$kind ne "flop"} {
-    incr offset [[[ord::get_db] findMaster $cell_of($kind)] getWidth]
-  }
-}
-
-# A tie net is a supply net, a spare tie net or a net driven by a tie cell.
-proc is_tie {net} {
-  if {[$net getSigType] in {POWER GROUND} || [regexp {^spare_.+_(low|high)$} [$net getName]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc drivers_of {net} {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [pin_name $iterm]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend drivers "port [$bterm getName]"
-    }
-  }
-  return $drivers
-}
-
-proc first_of {names} {
-  if {[llength $names] > 4} {
-    return "[join [lrange $names 0 3] {, }] and [expr {[llength $names] - 4}] more"
-  }
-  return [join $names {, }]
-}
-
-if {$taken_list ne ""} {
-  set faults $list_faults
-  say ""
-  say "Taken gates"
-  foreach name $listed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [is_free $inst]} {
-      continue
-    }
-    lassign $member($inst) number kind
-
-    set master [[$inst getMaster] getName]
-    if {$master ne $cell_of($kind)} {
-      lappend faults "$name is a $master, not $cell_of($kind)"
-    }
-    set tie [$block findInst spare_${number}_tielo0]
-    set cell [regsub {^spare_[0-9]+_} $name ""]
-    if {$tie eq "NULL" || ![info exists offset_of($cell)]} {
-      lappend faults "$name has no site in cluster $number"
-    } else {
-      lassign [$tie getLocation] tie_x tie_y
-      set site_x [expr {$tie_x - $offset_of(tielo0) + $offset_of($cell)}]
-      lassign [$inst getLocation] x y
-      if {$x != $site_x || $y != $tie_y || [$inst getOrient] ne [$tie getOrient]} {
-        lappend faults [format "%s at (%.3f, %.3f) %s, not at its site (%.3f, %.3f) %s" $name \
-                          [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient] \
-                          [expr {$site_x / $dbu}] [expr {$tie_y / $dbu}] [$tie getOrient]]
-      }
-      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-        lappend faults "$name is [$inst getPlacementStatus], not fixed"
-      }
-    }
-
-    set wired {}
-    set output_text "no output"
-    foreach iterm [signal_pins $inst] {
-      set pin [[$iterm getMTerm] getName]
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal]} {
-        lappend wired "$pin [net_name $net]"
-        if {$net eq "NULL"} {
-          lappend faults "$name input $pin unconnected"
-        } elseif {[is_tie $net]} {
-          lappend faults "$name input $pin on the tie net [$net getName]"
-        } elseif {[llength [drivers_of $net]] == 0} {
-          lappend faults "$name input $pin on [$net getName], which nothing drives"
-        }
-        continue
-      }
-      if {$net eq "NULL"} {
-        lappend faults "$name output $pin unconnected"
-        set output_text "output $pin unconnected"
-        continue
-      }
-      set loads {}
-      foreach load [$net getITerms] {
-        if {$load ne $iterm && [$load isInputSignal]} {
-          lappend loads [pin_name $load]
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          lappend loads "port [$bterm getName]"
-        }
-      }
-      set others [lsearch -all -inline -not -exact [drivers_of $net] [pin_name $iterm]]
-      if {[llength $loads] == 0} {
-        lappend faults "$name output $pin on [$net getName] drives no load"
-      }
-      if {[llength $others]} {
-        lappend faults "$name output $pin shares [$net getName] with [first_of $others]"
-      }
-      set output_text "output $pin [$net getName] to [llength $loads] [expr {[llength $loads] == 1 ? "load" : "loads"}]\
-                       ([first_of $loads])"
-    }
-    note "$name, cluster $number, inputs [join $wired {, }], $output_text"
-  }
-  verdict ${check}_taken $faults \
-    "$total_taken taken gates at their sites with their masters, inputs on live nets, outputs loaded"
-}
+verdict ${check}_gates $faults "$tied of $inputs gate inputs tied low, $open gate outputs open, tie nets reach their own spares alone"
 
 # ----------------------------------------------------------------------------
 # Flops
@@ -811,7 +606,7 @@ set firm    0
 set holders {}
 foreach number $numbers {
   foreach inst $cluster($number) {
-    if {[kind_of $inst] ne "flop" && [is_free $inst]} {
+    if {[kind_of $inst] ne "flop"} {
       lappend holders $inst
       if {[$inst getPlacementStatus] eq "FIRM"} {
         incr firm
@@ -904,8 +699,7 @@ proc area_of {x y} {
 # Distance from each register to the nearest cluster
 # ----------------------------------------------------------------------------
 # The distance runs from the register's centre to the nearest box of a
-# cluster's free gates and flop, the ties left out. A cluster's position is
-# the lower left corner of all its gates and flop.
+# cluster's gates and flop, the ties left out.
 proc away {x y box} {
   lassign $box x_low y_low x_high y_high
   expr {max(0, $x_low - $x, $x - $x_high) + max(0, $y_low - $y, $y - $y_high)}
@@ -914,29 +708,22 @@ proc away {x y box} {
 set measured {}
 foreach number $numbers {
   set boxes($number) {}
-  set sites {}
   foreach inst $cluster($number) {
     if {[kind_of $inst] ni {tielo tiehi}} {
       set box [$inst getBBox]
-      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      lappend sites $corners
-      if {[is_free $inst]} {
-        lappend boxes($number) $corners
-      }
+      lappend boxes($number) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set nearest_count($number) 0
-  set nearest_worst($number) 0
-  if {[llength $sites] == 0} {
+  if {[llength $boxes($number)] == 0} {
     continue
   }
-  set bounds($number) [list [tcl::mathfunc::min {*}[lmap box $sites { lindex $box 0 }]] \
-                            [tcl::mathfunc::min {*}[lmap box $sites { lindex $box 1 }]] \
-                            [tcl::mathfunc::max {*}[lmap box $sites { lindex $box 2 }]] \
-                            [tcl::mathfunc::max {*}[lmap box $sites { lindex $box 3 }]]]
-  if {[llength $boxes($number)]} {
-    lappend measured $number
-  }
+  lappend measured $number
+  set bounds($number) [list [tcl::mathfunc::min {*}[lmap box $boxes($number) { lindex $box 0 }]] \
+                            [tcl::mathfunc::min {*}[lmap box $boxes($number) { lindex $box 1 }]] \
+                            [tcl::mathfunc::max {*}[lmap box $boxes($number) { lindex $box 2 }]] \
+                            [tcl::mathfunc::max {*}[lmap box $boxes($number) { lindex $box 3 }]]]
+  set nearest_count($number) 0
+  set nearest_worst($number) 0
 }
 foreach group $groups {
   set group_count($group) 0
@@ -1004,22 +791,12 @@ if {[llength $registers] == 0} {
   lappend faults "no register found"
 }
 say ""
-say "Clusters, with the spares left in each by kind"
-say [format "  %-7s %9s %9s %10s %9s %s" Cluster "x um" "y um" "Nearest to" Largest \
-       [join [lmap kind $left_kinds { format %5s $kind }] ""]]
-foreach number $numbers {
-  set counts [join [lmap kind $left_kinds { format %5d $left($number,$kind) }] ""]
-  if {![info exists bounds($number)]} {
-    say [format "  %-7s %9s %9s %10s %9s %s" $number - - - - $counts]
-    continue
-  }
+say "Clusters"
+say [format "  %-7s %9s %9s %10s %9s" Cluster "x um" "y um" "Nearest to" Largest]
+foreach number $measured {
   lassign $bounds($number) x_low y_low
-  set largest -
-  if {$number in $measured} {
-    set largest [format %.2f [expr {$nearest_worst($number) / $dbu}]]
-  }
-  say [format "  %-7s %9.2f %9.2f %10d %9s %s" $number [expr {$x_low / $dbu}] [expr {$y_low / $dbu}] \
-         $nearest_count($number) $largest $counts]
+  say [format "  %-7s %9.2f %9.2f %10d %9.2f" $number [expr {$x_low / $dbu}] [expr {$y_low / $dbu}] \
+         $nearest_count($number) [expr {$nearest_worst($number) / $dbu}]]
 }
 if {$groups ne "core"} {
   say ""
