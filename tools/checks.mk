@@ -31,11 +31,6 @@ SIM_SRAM   := $(PROJECT)/sim/fakeram_256x64.sv
 SIM_ICG    := $(PROJECT)/sim/ICGx1_ASAP7_75t_R.sv
 SIM_BENCH  := $(PROJECT)/tb/aru_tb.sv
 
-# The bench's includes and further arguments of every bench run, which a
-# patched copy of the bench changes
-SIM_BENCH_INC  ?= $(PROJECT)/tb
-SIM_BENCH_ARGS ?=
-
 # Netlist, size and write time, with the last commit made before it
 define sim_source
 	@for netlist in $(1); do test -s $$netlist || { echo "FAIL $(2): no netlist $$netlist"; exit 1; }; \
@@ -174,7 +169,7 @@ MBIST_BAD       := $(PROJECT)/tests/cases/mbist_bad
 
 # file list, seed or x, log, name, further options, further roots
 define bench_run
-	@$(call sim_poppy,$(1),aru_tb $(6),$(3),--seed 1 $(if $(filter x,$(2)),,-initreg random:$(2)) +period_ns=0.8333 $(SIM_BENCH_ARGS) $(5)); \
+	@$(call sim_poppy,$(1),aru_tb $(6),$(3),--seed 1 $(if $(filter x,$(2)),,-initreg random:$(2)) +period_ns=0.8333 $(5)); \
 	  $(SIM_PYTHON)/bench_verdict.py --log $(3) --exit $$? --name $(4) --limit "$(SIM_SECONDS) s"
 endef
 
@@ -182,7 +177,7 @@ endef
 check-mbist: $(SIM_CELLS) check-mbist-bad
 	$(call sim_source,$(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST),mbist_tap_netlist)
 	@mkdir -p $(SIM_MBIST)
-	@printf '%s\n' --timescale 1ns/1ps -nospecify -I $(SIM_BENCH_INC) $$(cat $(SIM_CELLS)) $(SIM_TOP_NETLIST) \
+	@printf '%s\n' --timescale 1ns/1ps -nospecify -I $(PROJECT)/tb $$(cat $(SIM_CELLS)) $(SIM_TOP_NETLIST) \
 	   $(SIM_TILE_NETLIST) $(SIM_SRAM) $(SIM_BENCH) > $(SIM_MBIST)/files.f
 	@status=0; for seed in $(SIM_MBIST_SEEDS); do \
 	   $(SIM_MAKE) sim-bench-one SIM_LIST=$(SIM_MBIST)/files.f SIM_SEED=$$seed \
@@ -200,7 +195,7 @@ check-mbist-bad: $(SIM_CELLS)
 	@sed -f $(MBIST_BAD)/stuck_bit.sed $(SIM_SRAM) > $(SIM_CHECKS)/bad/mbist/fakeram_256x64.sv
 	@! cmp -s $(SIM_CHECKS)/bad/mbist/fakeram_256x64.sv $(SIM_SRAM) || \
 	   { echo "the stuck bit no longer applies to $(SIM_SRAM)"; exit 1; }
-	@printf '%s\n' --timescale 1ns/1ps -nospecify -I $(SIM_BENCH_INC) $$(cat $(SIM_CELLS)) $(SIM_TOP_NETLIST) \
+	@printf '%s\n' --timescale 1ns/1ps -nospecify -I $(PROJECT)/tb $$(cat $(SIM_CELLS)) $(SIM_TOP_NETLIST) \
 	   $(SIM_TILE_NETLIST) $(SIM_CHECKS)/bad/mbist/fakeram_256x64.sv $(SIM_BENCH) > $(SIM_CHECKS)/bad/mbist/files.f
 	@if $(SIM_MAKE) sim-bench-one SIM_LIST=$(SIM_CHECKS)/bad/mbist/files.f SIM_SEED=3 \
 	      SIM_LOG=$(SIM_CHECKS)/bad/mbist/run.log SIM_NAME=mbist_tap_netlist SIM_TEST=mbist \
@@ -237,7 +232,7 @@ SRAM_BAD         := $(PROJECT)/tests/cases/sram_duty_bad
 check-power: $(SIM_CELLS) check-power-bad
 	$(call sim_source,$(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST) $(SIM_TILE_SPEF),power_ratios_tile)
 	@mkdir -p $(SIM_POWER)
-	@printf '%s\n' --timescale 1ns/1ps -nospecify -I $(SIM_BENCH_INC) $$(cat $(SIM_CELLS)) $(SIM_TOP_NETLIST) \
+	@printf '%s\n' --timescale 1ns/1ps -nospecify -I $(PROJECT)/tb $$(cat $(SIM_CELLS)) $(SIM_TOP_NETLIST) \
 	   $(SIM_TILE_NETLIST) $(SIM_SRAM) $(SIM_BENCH) $(PROJECT)/checks/sram_enable_dump.sv > $(SIM_POWER)/files.f
 	@for workload in workload partial idle; do \
 	   $(SIM_MAKE) sim-power-workload SIM_WORKLOAD=$$workload || exit 1; done

@@ -58,7 +58,7 @@ define eqcheck_stages
 	  $(GATESYN) tools/eqcheck/stages.tcl $(1) $(2) $(EQCHECK_BUILD)/$(1)/resynth \
 	  $(EQCHECK_THREADS) "$(3)" $(4) > $(EQCHECK_BUILD)/$(1)/resynth.log 2>&1 || \
 	  { tail -20 $(EQCHECK_BUILD)/$(1)/resynth.log; exit 1; }
-	@cmp -s $(EQCHECK_BUILD)/$(1)/resynth/$(1).v $(or $(EQCHECK_SYNTH_$(1)),$(BUILD)/$(1)/synth/$(1).v) && \
+	@cmp -s $(EQCHECK_BUILD)/$(1)/resynth/$(1).v $(BUILD)/$(1)/synth/$(1).v && \
 	  echo "eqcheck $(1): the stages lead to the flow's netlist" || \
 	  echo "eqcheck $(1): the stages lead to a netlist other than the flow's"
 endef
@@ -125,34 +125,4 @@ equivalence-top-reference: top-synth
 equivalence-top: $(EQUIVALENCE_TOP_FLOW) equivalence-top-reference
 	@$(EQCHECK_TOP) --job synth --netlist $(BUILD)/aru_top/synth/aru_top.v
 	$(call eqcheck_export,aru_top,$(EQUIVALENCE_TOP_DB))
-	@$(EQCHECK_TOP) --job layout --netlist $(EQCHECK_BUILD)/aru_top/layout/aru_top.v
-
-# ----------------------------------------------------------------------------
-# aru_tile and aru_top after the metal-only change
-# ----------------------------------------------------------------------------
-# The changed tile against the patched RTL, with the patched RTL's own
-# synthesis as hints, and the same netlist against release 1.1's RTL, which
-# must fail. The top's netlist is release 1.1's, with the tile compared at
-# its pins, against the patched sources.
-equivalence-tile-eco equivalence-top-eco: EQCHECK_BUILD = $(PROJECT)/build/eqcheck_eco
-equivalence-tile-eco-unpatched: EQCHECK_BUILD = $(PROJECT)/build/eqcheck_eco_unpatched
-equivalence-tile-eco: EQCHECK_SYNTH_aru_tile = $(TILE_ECO)/synth/aru_tile.v
-
-.PHONY: equivalence-tile-eco equivalence-tile-eco-unpatched equivalence-top-eco
-equivalence-tile-eco: tile-eco tile-eco-synth equivalence-tile-eco-unpatched
-	$(call eqcheck_reference,aru_tile,$(EQCHECK_CELL_LIBS),$(TILE_ECO_RTL),)
-	$(call eqcheck_stages,aru_tile,$(TILE_SDC),,$(TILE_ECO_RTL))
-	@$(EQCHECK_TILE) --job synth --netlist $(TILE_ECO)/synth/aru_tile.v
-	$(call eqcheck_export,aru_tile,$(TILE_ECO_FINAL)/aru_tile.odb)
-	@$(EQCHECK_TILE) --job layout --netlist $(EQCHECK_BUILD)/aru_tile/layout/aru_tile.v
-
-equivalence-tile-eco-unpatched: tile-eco tile-synth
-	$(call eqcheck_reference,aru_tile,$(EQCHECK_CELL_LIBS),$(TILE_RTL),)
-	$(call eqcheck_stages,aru_tile,$(TILE_SDC),,$(TILE_RTL))
-	$(call eqcheck_export,aru_tile,$(TILE_ECO_FINAL)/aru_tile.odb)
-	@$(EQCHECK_TILE) --job layout --netlist $(EQCHECK_BUILD)/aru_tile/layout/aru_tile.v --expect different
-
-equivalence-top-eco: top-eco eco-source
-	$(call eqcheck_reference,aru_top,$(EQCHECK_CELL_LIBS) $(EQCHECK_SRAM_LIB),$(addprefix $(ECO_SOURCE)/,$(EQCHECK_TOP_SOURCES)),aru_tile)
-	$(call eqcheck_export,aru_top,$(TOP_ECO_FINAL)/aru_top.odb)
 	@$(EQCHECK_TOP) --job layout --netlist $(EQCHECK_BUILD)/aru_top/layout/aru_top.v

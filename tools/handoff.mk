@@ -13,17 +13,6 @@ OPENROAD_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)
 # The corners of the views, as the flow names them: SS, TT and FF
 HANDOFF_CORNERS := WC TC BC
 
-# Release 1.2 hands off the changed tile and the kept top, with the ECO's
-# targets as the makers of their files.
-HANDOFF_FINAL_aru_tile  = $(TILE_ECO_FINAL)
-HANDOFF_FINAL_aru_top   = $(TOP_ECO_FINAL)
-HANDOFF_LAYOUT_aru_tile = tile-eco
-HANDOFF_LAYOUT_aru_top  = top-eco
-HANDOFF_VIEWS_aru_tile  = tile-eco-views
-HANDOFF_VIEWS_aru_top   = top-eco-views
-HANDOFF_TILE_FILES      = $(addprefix $(TILE_ECO_FINAL)/aru_tile,.lef .gds _WC.lib _TC.lib _BC.lib)
-HANDOFF_ORFS_aru_top    = TILE_VIEWS=$(TILE_ECO_FINAL)
-
 comma := ,
 define newline
 
@@ -48,11 +37,11 @@ top-abstract-final: top-final
 define handoff_netlists
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	@$(STAGE) --name $(1)-handoff-netlists --stamp $(BUILD)/$(1)/stamps/handoff-netlists \
-	  --inputs $(HANDOFF_FINAL_$(1))/$(1).odb flow/write_netlists.tcl flow/$(1)/config.mk tools/flow.mk $(2) \
+	  --inputs $(BUILD)/$(1)/final/$(1).odb flow/write_netlists.tcl flow/$(1)/config.mk tools/flow.mk $(2) \
 	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
 	  --outputs $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1)_physical.v -- \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/write_netlists.tcl RUN_LOG_NAME_STEM=handoff_netlists \
-	    CORNER=WC CORNERS= FINAL_DIR=$(HANDOFF_FINAL_$(1)) NETLIST_DIR=$(HANDOFF_WORK)/$(1) $(HANDOFF_ORFS_$(1))
+	    CORNER=WC CORNERS= FINAL_DIR=$(BUILD)/$(1)/final NETLIST_DIR=$(HANDOFF_WORK)/$(1)
 	@grep "^netlists:" $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base/handoff_netlists.log
 endef
 
@@ -65,10 +54,10 @@ endef
 define handoff_parasitics
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	@$(STAGE) --name $(1)-handoff-spef --stamp $(BUILD)/$(1)/stamps/handoff-spef \
-	  --inputs $(HANDOFF_FINAL_$(1))/$(1).def flow/extract_parasitics.tcl $(2) $(PLATFORM_RC) $(HANDOFF_UNITS) \
+	  --inputs $(BUILD)/$(1)/final/$(1).def flow/extract_parasitics.tcl $(2) $(PLATFORM_RC) $(HANDOFF_UNITS) \
 	  --settings "$(OPENROAD_VERSION)" "threads $(THREADS)" \
 	  --outputs $(HANDOFF_WORK)/$(1)/$(1).spef -- \
-	  sh -c 'EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(HANDOFF_FINAL_$(1))/$(1).def EXTRACT_SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef \
+	  sh -c 'EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(BUILD)/$(1)/final/$(1).def EXTRACT_SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef \
 	         EXTRACT_UNITS_LIBERTY=$(HANDOFF_UNITS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	         $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/extract_parasitics.tcl \
 	         > $(HANDOFF_WORK)/$(1)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/extract.log; exit 1; }'
@@ -80,13 +69,13 @@ endef
 # ----------------------------------------------------------------------------
 define handoff_constraints
 	@$(STAGE) --name $(1)-handoff-sdc-$(2)-$(4) --stamp $(BUILD)/$(1)/stamps/handoff-sdc-$(2)-$(4) \
-	  --inputs $(HANDOFF_FINAL_$(1))/$(1).odb $(HANDOFF_WORK)/$(1)/$(1).spef $(3) /opt/signoff/sdc.tcl \
+	  --inputs $(BUILD)/$(1)/final/$(1).odb $(HANDOFF_WORK)/$(1)/$(1).spef $(3) /opt/signoff/sdc.tcl \
 	           flow/write_constraints.tcl flow/$(1)/config.mk tools/flow.mk $(5) \
 	  --settings "$(LAYPNR_VERSION)" "threads $(THREADS)" \
 	  --outputs $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(4).sdc -- \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/write_constraints.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(2)_$(4) \
-	    CORNER=$(4) CORNERS= FINAL_DIR=$(HANDOFF_FINAL_$(1)) CONSTRAINTS_SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef \
-	    MODE_SDC="$(addprefix $(PROJECT)/,$(3))" MODE_SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(4).sdc $(HANDOFF_ORFS_$(1))
+	    CORNER=$(4) CORNERS= FINAL_DIR=$(BUILD)/$(1)/final CONSTRAINTS_SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef \
+	    MODE_SDC="$(addprefix $(PROJECT)/,$(3))" MODE_SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(4).sdc
 endef
 
 # Each mode of a level's sign-off configuration, as MODE:FILE,FILE
@@ -100,17 +89,17 @@ define handoff_level_constraints
 endef
 
 .PHONY: handoff-netlists handoff-parasitics handoff-constraints
-handoff-netlists: tile-eco top-eco tile-eco-views
+handoff-netlists: tile-final top-final
 	$(call handoff_netlists,aru_tile,)
-	$(call handoff_netlists,aru_top,$(HANDOFF_TILE_FILES))
+	$(call handoff_netlists,aru_top,$(TOP_TILE_FILES))
 
-handoff-parasitics: tile-eco top-eco tile-eco-views
+handoff-parasitics: tile-final top-final
 	$(call handoff_parasitics,aru_tile,$(CELL_LEF))
 	$(call handoff_parasitics,aru_top,$(TOP_LEF))
 
 handoff-constraints: handoff-parasitics
 	$(call handoff_level_constraints,aru_tile,)
-	$(call handoff_level_constraints,aru_top,$(HANDOFF_TILE_FILES))
+	$(call handoff_level_constraints,aru_top,$(TOP_TILE_FILES))
 
 # ----------------------------------------------------------------------------
 # Views: file in the hand-off, its source, make target, script
@@ -118,12 +107,12 @@ handoff-constraints: handoff-parasitics
 FLOW_GDS_MERGE := $$FLOW_HOME/util/def2stream.py
 
 HANDOFF_COPIES := \
-  gds/aru_tile.gds|$(HANDOFF_FINAL_aru_tile)/aru_tile.gds|$(HANDOFF_LAYOUT_aru_tile)|$(FLOW_GDS_MERGE) \
-  gds/aru_top.gds|$(HANDOFF_FINAL_aru_top)/aru_top.gds|$(HANDOFF_LAYOUT_aru_top)|$(FLOW_GDS_MERGE) \
-  lef/aru_tile.lef|$(HANDOFF_FINAL_aru_tile)/aru_tile.lef|$(HANDOFF_VIEWS_aru_tile)|flow/write_routed_views.tcl \
-  lef/aru_top.lef|$(HANDOFF_FINAL_aru_top)/aru_top.lef|$(HANDOFF_VIEWS_aru_top)|flow/write_routed_views.tcl \
-  $(foreach level,aru_tile aru_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,lib latency.rpt, \
-    lib/$(level)_$(corner).$(kind)|$(HANDOFF_FINAL_$(level))/$(level)_$(corner).$(kind)|$(HANDOFF_VIEWS_$(level))|flow/write_routed_views.tcl))) \
+  gds/aru_tile.gds|$(TILE_FINAL)/aru_tile.gds|tile-final|$(FLOW_GDS_MERGE) \
+  gds/aru_top.gds|$(TOP_FINAL)/aru_top.gds|top-final|$(FLOW_GDS_MERGE) \
+  lef/aru_tile.lef|$(TILE_FINAL)/aru_tile.lef|tile-abstract-final|flow/write_routed_views.tcl \
+  lef/aru_top.lef|$(TOP_FINAL)/aru_top.lef|top-abstract-final|flow/write_routed_views.tcl \
+  $(foreach level,tile top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach kind,lib latency.rpt, \
+    lib/aru_$(level)_$(corner).$(kind)|$(BUILD)/aru_$(level)/final/aru_$(level)_$(corner).$(kind)|$(level)-abstract-final|flow/write_routed_views.tcl))) \
   $(foreach level,tile top, \
     netlist/aru_$(level).v|$(HANDOFF_WORK)/aru_$(level)/aru_$(level).v|handoff-netlists|flow/write_netlists.tcl \
     netlist/aru_$(level)_physical.v|$(HANDOFF_WORK)/aru_$(level)/aru_$(level)_physical.v|handoff-netlists|flow/write_netlists.tcl \
@@ -153,7 +142,7 @@ copy_row    = $(word 1,$(subst |, ,$(1)))|$(word 3,$(subst |, ,$(1)))|$(word 4,$
 # Hand-off folder
 # ----------------------------------------------------------------------------
 .PHONY: handoff
-handoff: tile-eco tile-eco-views top-eco top-eco-views handoff-netlists handoff-parasitics \
+handoff: tile-final tile-abstract-final top-final top-abstract-final handoff-netlists handoff-parasitics \
          handoff-constraints handoff-check-bad
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_DIRS))
@@ -163,7 +152,7 @@ handoff: tile-eco tile-eco-views top-eco top-eco-views handoff-netlists handoff-
 	  --tile $(HANDOFF)/gds/aru_tile.gds --tile-cell aru_tile --count 8
 	$(foreach level,tile top,$(HANDOFF_PY) settings --script flow/aru_$(level)/pdn.tcl \
 	  --config flow/aru_$(level)/config.mk --out $(HANDOFF)/power/aru_$(level)_pdn_settings.txt$(newline))
-	$(HANDOFF_PY) bumps --config signoff/aru_top_eco.toml --def $(HANDOFF_FINAL_aru_top)/aru_top.def \
+	$(HANDOFF_PY) bumps --config signoff/aru_top.toml --def $(TOP_FINAL)/aru_top.def \
 	  --bumps $(HANDOFF)/power/aru_top_bumps.txt --points $(HANDOFF)/power/aru_top_feed_points.txt \
 	  --summary $(HANDOFF_WORK)/feed_points_off.txt
 	$(HANDOFF_PY) manifest --folder $(HANDOFF) --design "aru_top with eight aru_tile" \
