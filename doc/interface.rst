@@ -268,9 +268,9 @@ a header on vc 3 is chosen like one on vc 0 to 2. The decision is then:
 3. otherwise the class that has a candidate is taken;
 4. an entry with no valid slot gives a no-route decision.
 
-The cases in which the two releases differ, and those next to them that do
-not, are listed below. "Non-minimal wins" means candidates in both classes
-with ``value_min > value_nonmin``.
+The cases in which the two rules differ, and those next to them that do not,
+are listed below. "Non-minimal wins" means candidates in both classes with
+``value_min > value_nonmin``.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ with ``value_min > value_nonmin``.
    * - Header
      - Candidates
      - Release 1.1 and earlier
-     - Release 1.2
+     - Release 1.2 and later
    * - ``detour`` = 0, vc 0 to 2
      - non-minimal wins, or non-minimal alone
      - non-minimal, vc + 1
@@ -320,9 +320,9 @@ The decision fields are given below.
    * - 8:7
      - ``vc``
      - output virtual channel: the header's ``vc`` for a minimal or no-route
-       decision, ``vc + 1`` for a non-minimal one. A non-minimal decision
-       of release 1.2 always has a header on vc 0 to 2. In release 1.1 and
-       earlier a header on vc 3 can take a non-minimal hop, and its ``vc``
+       decision, ``vc + 1`` for a non-minimal one. From release 1.2 on, a
+       non-minimal decision always has a header on vc 0 to 2. In release 1.1
+       and earlier a header on vc 3 can take a non-minimal hop, and its ``vc``
        is then held at 3.
    * - 9
      - ``no_route``
