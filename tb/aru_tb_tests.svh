@@ -1104,13 +1104,23 @@ endtask
 // ----------------------------------------------------------------------------
 // mbist_fault
 // ----------------------------------------------------------------------------
-// The SRAM model holds one bit of every word read at 1 in one lane of each
-// tile, lane 15 among them. Table reads of every copy show which lanes carry
-// it, and a run must set the fail flags of exactly those lanes. The fault
-// then moves to the other lane of each tile for a second run, so each flag
-// is seen set while its own SRAM fails and clear while only other SRAMs
-// fail. The fail mask outlasts a test reset, and it clears at the start of
-// the next run and with a core reset.
+// MBIST runs eight times, each time with the SRAM model's stuck bit in its
+// own set of copies. Run b (0 to 3) fails the copies whose lane number has
+// bit b set, and run 4 + b those that have it clear. Every fail flag is
+// checked in every run, and the flags that a lane shows over the eight runs
+// form its own pattern: set in four runs and clear in four, and never held
+// inside another lane's. A flag that took another copy's result, or joined
+// it with its own, would therefore differ in some run. The fail mask
+// outlasts a test reset, and it clears at the start of the next run and
+// with a core reset.
+localparam int FAULT_RUNS = 8;
+
+// Copies that one run fails
+function automatic logic [15:0] fault_lanes(input int run);
+  logic [15:0] lanes;
+  for (int lane = 0; lane < 16; lane++) lanes[lane] = ((lane >> (run % 4)) & 1) != run / 4;
+  return lanes;
+endfunction
 
 // Writes 0 to one entry and reads it from every copy.
 task automatic stuck_copies(input int stuck_bit, output logic [15:0] lanes);
@@ -1130,7 +1140,7 @@ task automatic stuck_copies(input int stuck_bit, output logic [15:0] lanes);
 endtask
 
 // Runs MBIST and keeps the request high until the test reset.
-task automatic mbist_fault_run(input logic [15:0] lanes, input string which);
+task automatic mbist_fault_run(input int run, input logic [15:0] lanes, output logic [15:0] flags);
   logic [19:0] status;
   logic [19:0] expected;
   logic        previous;
@@ -1138,26 +1148,37 @@ task automatic mbist_fault_run(input logic [15:0] lanes, input string which);
   expected = {lanes, 4'h2};
   tap_request(1'b1, previous);
   mbist_wait_done(status);
-  `ARU_CHECK(status === expected,
-             ("MBIST_STATUS %h at the end of the %s run, stuck bit in lanes %h, expected %h (flags missing %h, extra %h)",
-              status, which, lanes, expected, lanes & ~status[19:4], status[19:4] & ~lanes))
-  tap_status(status);
-  `ARU_CHECK(status === expected, ("MBIST_STATUS %h read again while done after the %s run, expected %h", status,
-                                   which, expected))
+  flags = status[19:4];
+  `ARU_CHECK(status[3:0] === 4'h2, ("MBIST_STATUS %h at the end of run %0d, expected done without pass", status, run))
+  for (int lane = 0; lane < 16; lane++)
+    `ARU_CHECK(flags[lane] === lanes[lane],
+               ("run %0d with the copies of lanes %h failing: fail flag of lane %0d is %b, expected %b", run, lanes,
+                lane, flags[lane], lanes[lane]))
 
-  // tap_trst_n clears the request and done but keeps the result
+  // Done and the result hold until tap_trst_n, which keeps the result alone.
+  // Each read takes 500 ns of TCK, so only the first and last runs read
+  // again.
+  if (run == 0 || run == FAULT_RUNS - 1) begin
+    tap_status(status);
+    `ARU_CHECK(status === expected, ("MBIST_STATUS %h read again while done after run %0d, expected %h", status, run,
+                                     expected))
+  end
   tap_trst_pulse();
-  tap_status(status);
-  expected = {lanes, 4'h0};
-  `ARU_CHECK(status === expected, ("MBIST_STATUS %h after tap_trst_n that followed the %s run, expected %h", status,
-                                   which, expected))
+  if (run == 0 || run == FAULT_RUNS - 1) begin
+    tap_status(status);
+    expected = {lanes, 4'h0};
+    `ARU_CHECK(status === expected, ("MBIST_STATUS %h after tap_trst_n that followed run %0d, expected %h", status,
+                                     run, expected))
+  end
 endtask
 
 task automatic test_mbist_fault();
-  logic [19:0] status;
-  logic [15:0] first_lanes;
-  logic [15:0] second_lanes;
-  int          stuck_bit;
+  logic [19:0]           status;
+  logic [15:0]           lanes;
+  logic [15:0]           stuck;
+  logic [15:0]           flags;
+  logic [FAULT_RUNS-1:0] pattern [16];
+  int                    stuck_bit;
 
   if (!$value$plusargs("fakeram_stuck_bit=%d", stuck_bit) || stuck_bit < 0 || stuck_bit > 63) begin
     report_fail("run mbist_fault needs +fakeram_stuck_bit=N with N from 0 to 63");
@@ -1169,25 +1190,29 @@ task automatic test_mbist_fault();
   tap_status(status);
   `ARU_CHECK(status === 20'h0, ("MBIST_STATUS %h after all resets and before any run, expected 0", status))
 
-  // the copies that read the stuck bit
-  stuck_copies(stuck_bit, first_lanes);
-  for (int t = 0; t < 8; t++)
-    `ARU_CHECK(first_lanes[2*t] != first_lanes[2*t+1],
-               ("tile %0d has the stuck bit in %s of its lanes, the run needs exactly one", t,
-                choose(first_lanes[2*t], "both", "neither")))
-  `ARU_CHECK(first_lanes[15], ("lane 15 reads no stuck bit, the run needs it among the failing lanes"))
+  // each run clears the last run's flags and sets its own
+  for (int run = 0; run < FAULT_RUNS; run++) begin
+    lanes = fault_lanes(run);
+    fakeram_fault_pkg::stuck_lanes = lanes;
+    stuck_copies(stuck_bit, stuck);
+    `ARU_CHECK(stuck === lanes, ("run %0d: the stuck bit reads in the copies of lanes %h, expected %h", run, stuck,
+                                 lanes))
+    mbist_fault_run(run, lanes, flags);
+    for (int lane = 0; lane < 16; lane++) pattern[lane][run] = flags[lane];
+  end
 
-  // a run on the faulty copies
-  mbist_fault_run(first_lanes, "first");
-
-  // the fault moves to the other lane of each tile
-  fakeram_fault_pkg::stuck_lanes = ~first_lanes;
-  stuck_copies(stuck_bit, second_lanes);
-  `ARU_CHECK(second_lanes === ~first_lanes,
-             ("the stuck bit moved to the copies of lanes %h, expected %h", second_lanes, ~first_lanes))
-
-  // the next run clears the first run's flags and sets the others
-  mbist_fault_run(~first_lanes, "second");
+  // own pattern of each lane
+  for (int lane = 0; lane < 16; lane++) begin
+    note($sformatf("lane %2d fail flag in runs 7 to 0: %b", lane, pattern[lane]));
+    `ARU_CHECK(pattern[lane] !== '0 && pattern[lane] !== '1,
+               ("fail flag of lane %0d is %b over the runs, expected set in some and clear in others", lane,
+                pattern[lane]))
+    for (int other = 0; other < 16; other++)
+      if (other != lane)
+        `ARU_CHECK((pattern[lane] & ~pattern[other]) !== '0,
+                   ("fail flags of lane %0d (%b) are set only in runs that set those of lane %0d (%b)", lane,
+                    pattern[lane], other, pattern[other]))
+  end
 
   // a core reset clears the fail mask
   core_reset_pulse();
