@@ -4,19 +4,21 @@ Bighornet-ARU is the adaptive routing unit of a 64-port dragonfly switch, built 
 
 ![aru_top, routed](runs/aru_top/aru_top_final.png)
 
-The picture shows the routed top (release 1.1's layout, which release 1.2 keeps) without its M8 and M9 power straps, with the eight tiles above and below the spine. `runs/aru_tile/aru_tile_eco.png` shows the 14 nets of release 1.2's change in the tile highlighted, with the six spares that it took, `runs/aru_tile/aru_tile_spares.png` the routed tile with its 25 spare clusters marked, the top's global-route congestion map is `runs/aru_top/aru_top_congestion.png`, and `runs/aru_tile/aru_tile_final.png` shows the north-west corner of the routed tile's pin edge.
+The picture shows the routed top of release 1.1's layout, which release 1.2 kept, without its M8 and M9 power straps, with the eight tiles above and below the spine. `runs/aru_tile/aru_tile_eco.png` shows the 14 nets of release 1.2's change in the tile highlighted, with the six spares that it took, `runs/aru_tile/aru_tile_spares.png` the routed tile with its 25 spare clusters marked, the top's global-route congestion map is `runs/aru_top/aru_top_congestion.png`, and `runs/aru_tile/aru_tile_final.png` shows the north-west corner of the routed tile's pin edge.
 
 ## Status
 
-Release 1.2 is the first change of the tile's logic on the metal and via layers alone. A header on vc 3 is now routed as a detour header, because a non-minimal hop would leave it on the channel on which it arrived (interface specification, section 4.4). The change is made by a script on release 1.1's routed tile, which takes two NOR2 and an inverter from the spare cluster nearest each lane, and only the 14 changed nets are routed again; no cell is added, removed, moved or resized, and the top keeps its whole layout (specification, section 15; `runs/metal_change.rst`). The release 1.1 RTL, bench and layout scripts stay as they are, and the RTL, model, case and bench changes of release 1.2 are patches in `eco/` that make applies to a copy. The release also extends the bench's `mbist_fault` run, so that every lane's MBIST fail flag is seen set by its own SRAM and clear while only other SRAMs fail.
+Release 1.3 takes the change of release 1.2 into the sources and lays out both levels again. A header on vc 3 is routed as a detour header, because a non-minimal hop would leave it on the channel on which it arrived (interface specification, section 4.4). Release 1.2 made that change on release 1.1's routed tile, from spare cells and with the RTL, model, case and bench changes as patches applied to a copy (specification, section 15; `runs/metal_change.rst`). The RTL, the model, the cases and the bench now carry the rule themselves, and the patch set, its change script and the ECO sign-off configurations stay at release 1.2's commit. `make signoff` builds both levels from RTL to GDS, runs the base sign-off configurations of both levels and every own check on that design, and `make handoff` hands it off. The bench's `mbist_fault` run now runs MBIST eight times, each time with the fault in another set of SRAMs, so that every lane's fail flag is shown to follow its own SRAM alone.
 
-Every figure below comes from the release run of commit 665d7f5: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with the locked limits beside it and an empty `build/`, which took 143 minutes. It rebuilt both levels of release 1.1 with the frozen flow, and their final DEFs and GDS equal release 1.1's (`runs/release_1.1_layout.sha256`; a GDS is compared with its header dates set to zero). It then applied the change and ran the ECO sign-off configurations of both levels and every own check on the changed design; the base configurations were not run. `aru_tile_eco` ends SIGNOFF PASS with 28 checks passed and its own goals met (no cell added, removed, moved or resized, 14 nets routed again). `aru_top_eco` ends SIGNOFF OPEN with 28 checks passed: its frozen check does not run when the start and the final layout are the same file, which a top that keeps its whole layout is, and the goals on cells added, cells moved and nets routed again are figures of that check. Both stand in `signoff/pending` as rows whose reason starts with 'tool:', and `make top-eco` stands in, which fails unless the top's final DEF equals release 1.1's byte for byte; it did. Every other check of the top passed, the levels check among them, on the changed tile's run. The run exits 1 for two steps: the project's power check fails the partial-load ratio, a listed miss, and the clock gate check of the patched RTL stopped at its start because the patched copy lacks the check's script. That was fixed in 8bdcb0d, and the check with its bad enables, and the patched bench on release 1.1's RTL (which fails on all 32 vc 3 decisions of `pick_vc3`, as it must), then ran in a clean clone of 8bdcb0d. The hand-off views (`make handoff`) were built from the same build, with a `MANIFEST` that names 1b4984b, the commit that recorded the run's figures.
+Release 1.3 has not been laid out or signed off yet. Every figure below comes from the release run of release 1.2, commit 665d7f5: `make signoff SIGNOFF_FLAGS=--record` of that commit in a clean checkout with the locked limits beside it and an empty `build/`, which took 143 minutes. It rebuilt release 1.1's layout of both levels, applied the metal-only change and signed off each level in its ECO configuration. `aru_tile_eco` ended SIGNOFF PASS with its own goals met (no cell added, removed, moved or resized, 14 nets routed again). `aru_top_eco` ended SIGNOFF OPEN, because its frozen check does not run on a top that keeps its whole layout; a byte comparison of the top's DEF with release 1.1's stood in. Every other check of the top passed. The project's power check failed the partial-load ratio, a listed miss.
 
-Releases are rebuilt from their tags: check out the tag in a clean clone, put the locked limits beside it, and run `make signoff SIGNOFF_FLAGS=--record` and then `make handoff`. `v1.0` stands on commit c981704 and `v1.0.1` on commit e0b1e47, whose figures come from the release run of 62acf79 (its layout is that of 1.0); `v1.1` stands on commit f6f5c0a, whose figures come from the release run of 33bb3d7; `v1.2` stands on the commit that carries this README, whose figures come from the release run of 665d7f5. From release 1.2 on, `make signoff` and `make handoff` build release 1.1's layout and then the changed design; release 1.1's own sign-off is run from its tag.
+Releases are rebuilt from their tags: check out the tag in a clean clone, put the locked limits beside it, and run `make signoff SIGNOFF_FLAGS=--record` and then `make handoff`. `v1.0` stands on commit c981704 and `v1.0.1` on commit e0b1e47, whose figures come from the release run of 62acf79 (its layout is that of 1.0); `v1.1` stands on commit f6f5c0a, whose figures come from the release run of 33bb3d7; `v1.2` stands on commit 0a79c86, whose figures come from the release run of 665d7f5. From `v1.2`, `make signoff` and `make handoff` build release 1.1's layout and then the changed design.
 
-The spare clock gate's enable is tied low, and the timer takes the gate's output as constant once it is, whatever its test enable. The constraints of both levels set that enable to 1 by case analysis, so that the spare flops are timed as clocked in every mode; in function the gate is in fact shut, so this adds paths and removes none. The sign-off's equivalence check holds the same enable at 1 in its comparison (`[[inserted]]`), since with the gate shut the spare flops hold an unknown start with no partner in the synthesized netlist. The change of release 1.2 takes no spare flop, so the gate keeps its tied-low enable.
+The spare clock gate's enable is tied low, and the timer takes the gate's output as constant once it is, whatever its test enable. The constraints of both levels set that enable to 1 by case analysis, so that the spare flops are timed as clocked in every mode; in function the gate is in fact shut, so this adds paths and removes none. The sign-off's equivalence check holds the same enable at 1 in its comparison (`[[inserted]]`), since with the gate shut the spare flops hold an unknown start with no partner in the synthesized netlist. The change of release 1.2 took no spare flop, so the gate keeps its tied-low enable.
 
-RTL freeze: release 1.1's RTL is frozen; release 1.2 changes it only through `eco/rtl.patch`, one term of the lane's choice (`as_detour = t3_detour || t3_vc == 3`).
+RTL freeze: release 1.3's RTL is release 1.1's with the one term of release 1.2 in the lane's choice (`as_detour = t3_detour || t3_vc == 3`).
+
+The figures of release 1.2's run are given below, with the run of that release that measured each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,7 +28,7 @@ RTL freeze: release 1.1's RTL is frozen; release 1.2 changes it only through `ec
 | Hold at FF, tile | met | +9.5 ps, as in release 1.1 | tile ECO sign-off, SIGNOFF PASS |
 | Setup at SS, top | met | +28.3 ps (shift mode +2.28 ns), as in release 1.1; +35.9 ps in release 1.0.1 | top ECO sign-off |
 | Hold at FF, top | met | +7.6 ps, as in release 1.1 | top ECO sign-off |
-| Slack of the change's paths (SS setup, FF hold) | met | setup +260.3 ps and hold +108.8 ps through the new gates; hold of the scan paths from the changed registers +16.7 ps at least | `make tile-eco-timing` |
+| Slack of the change's paths (SS setup, FF hold) | met | setup +260.3 ps and hold +108.8 ps through the new gates; hold of the scan paths from the changed registers +16.7 ps at least | release 1.2's ECO stage |
 | Flat setup and hold, both levels, SS and FF, both modes | met | setup +3.1 ps (SS, func, `scan_en` to the AHB slave), hold +7.6 ps (FF), as in release 1.1 | own check `flat-timing` |
 | SLVT share, both levels | at most 28% | 14.1% of 271,086 cells | own check `slvt-share` |
 | Clock insertion, port to any flop or SRAM | at most 650 ps | 446.0 ps; 236.2 ps to a tile pin (380), 209.9 ps inside a tile (220) | own check `clock-insertion` |
@@ -40,18 +42,18 @@ RTL freeze: release 1.1's RTL is frozen; release 1.2 changes it only through `ec
 | MBIST and TAP on the final netlists | pass | pass from an unknown start and three random starts | own check `mbist_tap_netlist` |
 | Every chain shifts | pass | 40 chains, 25,143 flops (spare flops included), every bit intact | own check `scan_shift_top` |
 | Four-state from reset | no control output unknown | pass for RTL, tile and top | own check `fourstate_*` |
-| Spare cells as planned | tile 25 clusters, top 30; registers within 15 and 30 um | 6 spares taken in the tile (clusters 19 and 24), each at its site, wired and loaded; every other input tied and output open; 12.1 um in the tile, 27.7 um in the top's strip and 20.9 um in its SRAM gaps | own check `spare-report` with the taken list |
+| Spare cells as planned | tile 25 clusters, top 30; registers within 15 and 30 um | 6 spares taken in the tile (clusters 19 and 24), each at its site, wired and loaded; every other input tied and output open; 12.1 um in the tile, 27.7 um in the top's strip and 20.9 um in its SRAM gaps | own check `spare-report` with release 1.2's list of taken spares |
 | Mutants caught | 26 of 30, control 14 of 20 | tile 30 of 30 and 20 of 20; top 29 of 30 and 17 of 20 (survivors 25, 90, 92 and 93, clock gate enables); every drawn mutant of the new term caught | ECO sign-off, `mutants` |
-| Clock gates of the load copies and in-flight counts open exactly as specified | always | met in 5 runs and 8 tiles on the patched RTL (59,830,848 gate-cycles); the 7 bad enables, among them the 4 surviving mutants, fail it | own check `gate_enables` (patched RTL) |
-| Equivalence of each level's last netlist with the patched RTL | proved | proved at both levels; the changed tile also shown to differ from release 1.1's RTL | `make equivalence-tile-eco`, `equivalence-top-eco` |
-| Metal-only change | no cell added, removed, moved or resized; only the change's nets routed | 0, 0, 0 and 0 cells; 14 nets, on M1 to M4; M6 to M9 unchanged, one M5 segment removed | tile ECO sign-off, `frozen` and `goals`; `flow/eco_layers.py` |
+| Clock gates of the load copies and in-flight counts open exactly as specified | always | met in 5 runs and 8 tiles on release 1.2's RTL (59,830,848 gate-cycles); the 7 bad enables, among them the 4 surviving mutants, fail it | own check `gate_enables` (release 1.2's RTL) |
+| Equivalence of each level's last netlist with the RTL | proved | proved at both levels against release 1.2's RTL; the changed tile also shown to differ from release 1.1's RTL | release 1.2's equivalence proofs |
+| Metal-only change | no cell added, removed, moved or resized; only the change's nets routed | 0, 0, 0 and 0 cells; 14 nets, on M1 to M4; M6 to M9 unchanged, one M5 segment removed | tile ECO sign-off, `frozen` and `goals`; release 1.2's layer report |
 | Die | tile at most 5,240 um2, top at most 108,800 um2 | tile 72.31 x 72.36 um (5,232 um2) at 71.5%; top 327.4 x 332.1 um (108,730 um2) | tile and top ECO sign-off, `goals` |
 
-The routed block has 271,086 placed cells: 27,430 in each tile and 51,646 at the top, spares included (350 a tile and 420 at the top, with each level's spare clock gate and its tie), against the first estimates of 32,000 and 30,000 (planned 286,000). The synthesized tile has 23,360 cells (2,167 flops), and the patched RTL synthesizes to 23,047; the synthesized top has 26,937. Section 1.1 of the specification gives the counts by kind (`make cell-counts`). The power breakdown of release 1.1's block, by unit and by group, is in `runs/power_breakdown.rst`, and the run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures. The release run took 143 minutes, and the machine's used memory, sampled every 10 s, peaked at 29.7 GB until a CI run was started beside its own checks, 45.5 GB with it.
+The routed block has 271,086 placed cells: 27,430 in each tile and 51,646 at the top, spares included (350 a tile and 420 at the top, with each level's spare clock gate and its tie), against the first estimates of 32,000 and 30,000 (planned 286,000). The synthesized tile of release 1.1 has 23,360 cells (2,167 flops), and release 1.2's RTL, which release 1.3 takes, synthesizes to 23,047; the synthesized top has 26,937. Section 1.1 of the specification gives the counts by kind (`make cell-counts`). The power breakdown of release 1.1's block, by unit and by group, is in `runs/power_breakdown.rst`, and the run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures. The release run took 143 minutes, and the machine's used memory, sampled every 10 s, peaked at 29.7 GB until a CI run was started beside its own checks, 45.5 GB with it.
 
-Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels, the testbench (12 runs; mutants and coverage pass at both levels; `mbist_fault` sees every lane's fail flag set and clear), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, spare cells at both levels with their report, routing, leakage recovery after routing, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, release 1.1's sign-off of both levels (SIGNOFF PASS) and its rebuilt layouts, the metal-only change of release 1.2 with its patches, its scripted ECO on the routed tile and its checks, the tile's ECO sign-off (SIGNOFF PASS), flat timing of the kept top with the changed tile, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the clock gate enables of the tiles, the idle power ratio, equivalence of each level's last netlist with the patched RTL, the floorplan and scan check, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing with the ECO stage.
+Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels with the vc 3 rule, the testbench (12 runs; mutants and coverage pass at both levels; `mbist_fault` shows every lane's fail flag following its own SRAM alone), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, spare cells at both levels with their report, routing, leakage recovery after routing, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, release 1.1's sign-off of both levels (SIGNOFF PASS), the metal-only change of release 1.2 and its tile sign-off (SIGNOFF PASS), flat timing of release 1.2's top with the changed tile, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the clock gate enables of the tiles, the idle power ratio, equivalence of each level's last netlist with the RTL, the floorplan and scan check, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
 
-Open: The top's ECO configuration ends SIGNOFF OPEN on two 'tool:' rows: its frozen check cannot run on a kept layout, and so its goals on cells added, cells moved and nets routed again go unmeasured; `make top-eco` stands in with a byte comparison of the top's DEF with release 1.1's. The interface specification's rule for vc 3 and the model's cases hold only in the patched copy, since release 1.1's sources stay as they were. The items of release 1.1 that need a new placement stay open, since release 1.2 keeps its base layers: the top's setup margin fell from +35.9 to +28.3 ps in release 1.1, more than the 5 ps that a release allows without a fix (the MBIST write data to an SRAM of lane 9; the spare cluster in each SRAM pair's gap and the stronger SRAM clock taps are the likely causes, not measured apart; `runs/spare_cells.rst`, section 4), and flat timing meets setup by 3.1 ps on `scan_en` to the AHB slave's registers. The partial-load ratio misses (46.1% for the block, 43.0% for a tile, 43.4% for all eight tiles); the power that does not follow the headers follows the reports, which the partial workload keeps at the full rate (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -17.2 ps on a broadcast bit to tile 7; the routed and extracted top meets setup. The sign-off's mutant draw counts four survivors at the top, each a clock gate enable of a tile's in-flight counts that opens in extra cycles; the project's own check `gate_enables` fails on each of them, but it reads the enables by hierarchical name, which the sign-off's testbench must not do. The two MBIST runs of `mbist_fault` do not tell apart two lanes of one fault set, so a flag that also follows another SRAM of its own set would pass. The spare gates are the kit's xp33 and xp5 sizes, which the layout bars from its own repair, and 2,500 registers of the top outside its strip and SRAM gaps lie up to 69.9 um from a cluster. The change's route took lane 0's `t3_vc[0]` QN net, which release 1.1 ran up to M5, below M5, so M5 and V4 lose one segment. CI passed 28 of 28 steps in 53.6 minutes on 8bdcb0d, beside the release run's own checks (45.5 GB peak), with the ECO stage, the changed tile's equivalence and the mutants of the patched copy added; alone it would be nearer 45 minutes, as before (`runs/ci_time.rst`). The top's testbench runs take about 87 s together, against the 40 s that the sign-off asks for; the bench check passes. Each open item of the layout stands in `signoff/pending` with its figure and cause.
+Open: Release 1.3's layout, sign-off, own checks and CI have not been run; `make signoff` gives its figures. The items of release 1.1 that need a new placement are left to that layout: the top's setup margin fell from +35.9 to +28.3 ps in release 1.1, more than the 5 ps that a release allows without a fix (the MBIST write data to an SRAM of lane 9; the spare cluster in each SRAM pair's gap and the stronger SRAM clock taps are the likely causes, not measured apart; `runs/spare_cells.rst`, section 4), and flat timing meets setup by 3.1 ps on `scan_en` to the AHB slave's registers. The partial-load ratio misses (46.1% for the block, 43.0% for a tile, 43.4% for all eight tiles); the power that does not follow the headers follows the reports, which the partial workload keeps at the full rate (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -17.2 ps on a broadcast bit to tile 7; the routed and extracted top meets setup. The sign-off's mutant draw counts four survivors at the top, each a clock gate enable of a tile's in-flight counts that opens in extra cycles; the project's own check `gate_enables` fails on each of them, but it reads the enables by hierarchical name, which the sign-off's testbench must not do. The spare gates are the kit's xp33 and xp5 sizes, which the layout bars from its own repair, and 2,500 registers of the top outside its strip and SRAM gaps lie up to 69.9 um from a cluster. CI last passed 28 of 28 steps in 53.6 minutes on 8bdcb0d, with release 1.2's ECO steps and beside the release run's own checks; without those steps it ran in about 45 minutes (`runs/ci_time.rst`). The top's testbench runs took about 87 s together in release 1.2, against the 40 s that the sign-off asks for, and its bench check passed; the eight MBIST runs of `mbist_fault` add about 17 s to them (`runs/mbist_fault.rst`). Each open item of the layout stands in `signoff/pending` with its figure and cause.
 
 ## Layout of the repository
 
@@ -75,22 +77,17 @@ The project needs the installed `signoff` command (the sign-off; only SIGNOFF PA
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests; the bench on release 1.1's RTL, and bench, coverage and mutants of the patched copy under the ECO configurations at both levels; the clock gate enable check and its bad enables; the layout of both levels at full size through the final stage with the stage checks and sign-off's layout and constraint checks; the release 1.2 change of the tile with its checks and failing cases, the kept top and the spare report of the changed design; the floorplan and scan chain check and the equivalence proofs, the changed tile's among them |
-| `make signoff` | release 1.1's layout of both levels rebuilt and compared with its digests, the release 1.2 change, the ECO sign-off of the tile and then of the top, the pictures and every own check on the changed design; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. The clock gate enable check of the patched RTL and the patched bench on release 1.1's RTL run beside them. The release run took 143 minutes, so run nothing large beside it |
+| `bash .ci/run` | the test command: model tests; bench, coverage and mutants under the sign-off command at both levels; the clock gate enable check and its bad enables; the layout of both levels at full size through the final stage with the stage checks and sign-off's layout and constraint checks; the floorplan and scan chain check, the spare report and the equivalence proofs |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the top, the pictures, every own check, the floorplan check and the equivalence proofs; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. The clock gate enable check of the RTL runs beside them. The last release run took 143 minutes, so run nothing large beside it |
 | `make tile-final`, `make top-final` | each level from RTL to GDS and its routed views |
-| `make checks-timing`, `make checks-sim` (`checks-timing-eco`, `checks-sim-eco` on the changed design) | the own checks: flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP and power |
+| `make checks-timing`, `make checks-sim` | the own checks: flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP and power |
 | `make power-breakdown` | standard-cell power by unit and by group, after `make check-power` |
 | `make cell-counts` | placed cells of both levels by kind |
 | `make -f tb/bench.mk bench` | every bench run in Verilator |
 | `make -f tb/bench.mk bench-gates`, `bench-gates-bad` | the clock gate enable check on the RTL, and on a copy with seven bad enables, where it must fail |
-| `make spare-report`, `spare-report-bad`, `spare-report-eco` | the spare cells of both routed levels against their plan, a copy of the tile with a spare wired into a functional net, where it must fail, and the changed design with its taken list and the list with one spare left off, where it must fail |
+| `make spare-report`, `spare-report-bad` | the spare cells of both routed levels against their plan, and a copy of the tile with a spare wired into a functional net, where it must fail |
 | `make tile-picture-spares` | the routed tile with its spare clusters marked |
 | `make equivalence-tile`, `make equivalence-top` | equivalence of each level's last netlist with the RTL |
-| `make eco-source`, `eco-test`, `eco-bench-unpatched` | the patched copy of release 1.2 under `build/eco/src`, its model tests and bench, and its bench on release 1.1's RTL, where the vc 3 cases must fail |
-| `make tile-eco`, `tile-eco-views`, `tile-eco-timing`, `tile-eco-bad` | the change on the routed tile, its views, the slack of its paths before and after, and the failing cases of its splice and layer checks |
-| `make top-eco`, `tile-eco-signoff`, `top-eco-signoff` | the kept top with the changed tile's GDS, and the ECO sign-off of each level |
-| `make base-digest` | release 1.1's rebuilt DEF and GDS of both levels against their committed digests |
-| `make equivalence-tile-eco`, `equivalence-top-eco` | equivalence of the changed tile and the kept top with the patched RTL |
-| `make handoff` | the hand-off views of the changed design in `build/handoff`, with its `MANIFEST` (`doc/handoff.rst`) |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with its `MANIFEST` (`doc/handoff.rst`) |
 
 `build/` holds every output and is never committed.
