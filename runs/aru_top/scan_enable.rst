@@ -83,15 +83,16 @@ Sign-off requires every asynchronous input to keep a bound. And the flow
 repairs with these constraints, so a looser bound would let the fabric
 branch slow down unseen.
 
-3 Change
-========
+3 Change tried
+==============
 
-``flow/aru_top/scan_enable.tcl`` runs after the scan chains in the top's
-hook after global placement. It removes the placement's buffers on the
-enable and splits its loads into five groups: fabric domain, core clock
-gates, core registers, tile pins and spares. Each group gets its own root
-buffer (BUFx12f, RVT) on the port buffer's net at the centre of its loads,
-kept with dont_touch, and repair builds each group's tree below its root.
+A script run after the scan chains in the top's hook after global
+placement removed the placement's buffers on the enable and split its loads
+into five groups: fabric domain, core clock gates, core registers, tile
+pins and spares. Each group got its own root buffer (BUFx12f, RVT) on the
+port buffer's net at the centre of its loads, kept with dont_touch, and
+repair built each group's tree below its root. The script stands at commit
+9d2996f.
 
 4 Results
 =========
@@ -159,18 +160,19 @@ port buffer. The registers' tree then started 490 ps late at placement, and
 repair sized 28,000 cells up and kept 6,000 buffers more. It was stopped at
 global routing.
 
-5 Not done
+5 Decision
 ==========
 
-The hook line is not in the top's flow yet. It goes at the end of
-``flow/aru_top/global_place.tcl``, after ``scan_chains.tcl``, and the script
-goes into the top's placement inputs (``TOP_PLACE``) of the Makefile.
+The split is not part of release 1.3. On the release 1.3 layout the fabric
+branch already stands at +37.3 ps, because the spare flops near the port no
+longer pull a hold buffer into its head, and the split gains only 3.4 ps
+there while it costs 1.1 ps of flat setup and 3.1 ps of flat hold. The
+script was therefore removed from the flow's files again. The crossing
+bound on ``scan_en`` into the fabric domain stays as written, for the
+reasons of section 2, and the release 1.3 figures of the path are those of
+the release run.
 
 No sign-off was run on the trial layouts, so their figures rest on the
-flow's extraction. The logic is unchanged, since only buffers of the enable
-move, but equivalence and the scan shift simulation were not run on the
-trial netlists. The electrical stage would stop on a root whose net is over
-a limit, as the leakage stage did, and none was in the trials. Nothing holds
-the enables of the core registers, gates and tiles to a margin in the flat
-check, and the 37 ps between the flat check's reference and sign-off's was
-left as it is.
+flow's extraction. Nothing holds the enables of the core registers, gates
+and tiles to a margin in the flat check, and the 37 ps between the flat
+check's reference and sign-off's was left as it is.
