@@ -18,6 +18,16 @@ repair_timing_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# The first repair sizes and buffers against routes that its own hold
+# buffers and the legalisation then move. On release 1.3's first layout a
+# decision bit from tile 2 to its port register went from met to -42.6 ps
+# that way, so setup is repaired once more on the routes as they now stand.
+global_route -start_incremental
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # The route stops with an error where an edge overflows its tracks. Edges
