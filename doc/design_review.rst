@@ -16,7 +16,9 @@ the routed layouts. C1 to C3 come from the review of clock gates in front
 of the SRAMs, and C4 to C7 from the review of gates on the valid and update
 bits, each made on the requirements and the changed plan alone. The
 review of the spare cells and the first change planned to use them stands
-in section 6, with ids of its own.
+in section 6, with ids of its own. Release 1.3, which takes that change into
+the sources and lays out both levels again, is no change of the
+architecture and has no review of its own.
 
 A finding is serious where the case breaks the function or a target as
 planned, and moderate where the fault is confined to one rule, mode, setting
@@ -455,13 +457,16 @@ stage). Release 1.0 (c981704) has the power figures of bc1564c.
 
 The spare cells of release 1.1 (specification, section 14) and the first
 change planned to use them were reviewed on the requirements, the plan and
-the released project's RTL, flow scripts and documents. The planned change
-is in the tile's choice (interface specification, section 4.4): a header
-with vc 3 is treated as a detour header, since a non-minimal hop would
-otherwise reuse its channel. The review worked the spares and the change
-through the flow and the sign-off's frozen, equivalence and levels rules.
-The ids of this section are its own, and differ from the S cases of
-section 2. The findings are listed below.
+the RTL, flow scripts and documents of release 1.1. The
+planned change was in the tile's choice (interface specification, section
+4.4), where a header with vc 3 was to be treated as a detour header, since
+a non-minimal hop would otherwise reuse its channel. The review worked the
+spares and the change through the flow and the sign-off's frozen,
+equivalence and levels rules. Release 1.2 made the change on the tile's
+metal and via layers alone, and its change scripts, patches and sign-off
+configurations stand at commit 0a79c86. The ids of this section are its
+own, and differ from the S cases of section 2. The findings and the runs of
+release 1.2 that covered them are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -479,32 +484,32 @@ section 2. The findings are listed below.
        testbench simulates the old choice, and the levels check refuses a
        tile run made on the changed copy.
      - serious
-     - Both levels get a sign-off configuration of their own for the change.
-       It names the changed copy's RTL and testbench, points the tile macro
-       at the changed tile's views and report, includes the same limits and
-       has a ``[frozen]`` table against release 1.1, in which the top keeps
-       its whole layout.
-     - the release 1.2 run of 665d7f5: the tile's configuration ends
+     - Both levels got a sign-off configuration of their own for the
+       change. It named the changed copy's RTL and testbench, pointed the
+       tile macro at the changed tile's views and report, included the same
+       limits and had a ``[frozen]`` table against release 1.1, in which
+       the top kept its whole layout.
+     - the release 1.2 run of 665d7f5: the tile's configuration ended
        SIGNOFF PASS, with the bench case ``pick_vc3`` of vc 3 headers whose
        non-minimal value wins in all 16 lanes, which fails on release 1.1's
-       RTL. The top's configuration ends SIGNOFF OPEN only on its frozen
+       RTL. The top's configuration ended SIGNOFF OPEN only on its frozen
        check, which does not run on a layout equal to its start, and the
-       goals that it measures ('tool:' rows); its bench, gate simulation,
-       equivalence and levels checks pass on the changed tile
+       goals that it measures ('tool:' rows). Its bench, gate simulation,
+       equivalence and levels checks passed on the changed tile
    * - S2
      - A 4 x 4 grid at 18 um leaves the points midway between four clusters
        18 um from every cluster centre, so registers there lie about 16 um
        from the nearest spare gate against the planned 15 um. A cluster
        takes 1.3 um2, not 2.
      - moderate
-     - A 5 x 5 grid at about 14 um pitch, 350 cells a tile.
+     - A 5 x 5 grid at about 14 um pitch, 350 cells a tile, was planned.
      - the spare report's largest register distance in the release 1.1 run
    * - S3
      - The top has 8 SRAM pairs, so 8 gaps and not 16, and its logic strip
        is about 59 um high, so a 30 um pitch gives 22 strip clusters and
        not 36.
      - moderate
-     - About 30 clusters and 420 cells at the top.
+     - About 30 clusters and 420 cells were planned at the top.
      - the spare report's counts by level and kind in the release 1.1 run
    * - S4
      - A change's detailed routing moves neighbouring wires and clock
@@ -512,24 +517,25 @@ section 2. The findings are listed below.
        not wires. A few picoseconds on a tile's trunk can fail the kept top's
        hold (+5.1 ps) or the tile's 6 ps reserve for flat timing.
      - moderate
-     - Only the changed nets are routed. Every other net is held as special
-       wiring in a scratch session read from the DEF, and the changed nets'
-       wiring is spliced into the changed database. Flat timing of the kept
-       top with the changed tile is a release gate.
-     - the release 1.2 run of 665d7f5: 14 nets routed again (the
-       tile's ``nets_rerouted``), every other net's wiring unchanged
-       (``flow/eco_layers.py``), tile setup and hold as in release 1.1 (+18.3
-       and +9.5 ps), and flat timing of the kept top with the changed tile
-       at SS and FF in both modes as in release 1.1 (setup +3.1 ps, hold
-       +7.6 ps)
+     - Only the changed nets were routed. Every other net was held as
+       special wiring in a scratch session read from the DEF, and the
+       changed nets' wiring was spliced into the changed database. Flat
+       timing of the kept top with the changed tile was a release gate.
+     - the release 1.2 run of 665d7f5: 14 nets routed again (the tile's
+       ``nets_rerouted``), every other net's wiring unchanged (the layer
+       comparison ``flow/eco_layers.py`` of commit 0a79c86), tile setup and
+       hold as in release 1.1 (+18.3 and +9.5 ps), and flat timing of the
+       kept top with the changed tile at SS and FF in both modes as in
+       release 1.1 (setup +3.1 ps, hold +7.6 ps)
    * - S5
      - A ``dont_touch`` spare clock gate stops the tree builder, as a
        ``dont_touch`` flip-flop does. A change that ties its enable high
        leaves the flip-flops behind it untimed in the layout's timer, so
        their misses appear only at sign-off.
      - moderate
-     - The spare clock gate is not ``dont_touch``, and a change drives its
-       enable from a live net, never from a tie-high cell.
-     - the release 1.1 run (the tree is built through the spare clock gate
-       and sign-off's clocks check passes); the change of release 1.2 takes
-       no spare flip-flop, and its own timing report times every new path
+     - The spare clock gate was left without ``dont_touch``, and a change
+       was to drive its enable from a live net, never from a tie-high cell.
+     - the release 1.1 run, in which the tree was built through the spare
+       clock gate and sign-off's clocks check passed. The change of release
+       1.2 took no spare flip-flop, and its own timing report timed every
+       new path

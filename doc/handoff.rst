@@ -10,20 +10,21 @@ Bighornet-ARU is handed over as one hardened block, ``aru_top``, of 327.4 x
 ``aru_tile`` (72.31 x 72.36 um), which stand in two rows around a spine, and
 16 table SRAMs (``fakeram_256x64``) in two bands of the spine. Signals are
 routed on M1 to M7, and M8 and M9 carry power only. The layout is that of
-release 1.2 (tag ``v1.2``), built by the release run of commit 665d7f5:
-release 1.1's layout, rebuilt exactly, with the tile's first metal-only
-change, which treats a header on vc 3 as a detour header (interface
-specification, section 4.4; specification, section 15). The change took
-six spare gates of the tile and routed 14 nets again; no cell was added,
-removed, moved or resized, and the top keeps its whole layout. The tile's
-ECO configuration ends SIGNOFF PASS in the sign-off command. The top's ends
-SIGNOFF OPEN with every check passed but its frozen check and the goals
-that this check measures, which cannot run on a top whose layout equals
-its start (section 5). The views listed in section 4 were built from that
-layout, and their ``MANIFEST`` names commit 1b4984b. Release 1.2
-keeps the ports, pins and outlines of releases 1.0 to 1.1, with the
-tied-off spare cells of release 1.1 at both levels (section 3.6).
-The partial-load power ratio, which the project measures itself, is missed.
+release 1.3, in which both levels were laid out again from sources that
+carry the vc 3 rule. A header on vc 3 is routed as a detour header
+(interface specification, section 4.4), which release 1.2 had put into the
+routed tile on the metal and via layers alone (specification, section 15).
+Each level has a fresh set of tied-off spare cells, none of them taken
+(section 3.6). Release 1.3 keeps the ports, pins and outlines of releases
+1.0 to 1.2.
+
+The layout was built by the release run of commit 3932694 (``make
+signoff``), and each level was signed off in its base configuration, the
+tile with @@RUN@@ and the top with @@RUN@@. The views listed in section 4
+were built from that layout by ``make handoff`` after ``make signoff``, and
+their ``MANIFEST`` names commit @@RUN@@. The partial-load power ratio, which
+the project measures itself, reads @@RUN@@ for the block against its limit
+of 40%.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
 interface specification, and the hook-up of clocks, resets, software, MBIST
@@ -33,7 +34,7 @@ figures, what integration needs from the layout, and the open risks.
 2 Final figures
 ===============
 
-The figures of the signed-off layout are listed below. Each row names the
+The figures of the released layout are listed below. Each row names the
 run that measured it and the commit of the layout that it ran on. The
 project's own checks are named by the key under which ``signoff/pending``
 lists a miss.
@@ -49,106 +50,105 @@ lists a miss.
      - Layout
    * - Setup slack at SS, tile
      - met
-     - +18.3 ps (shift mode +3.23 ns)
-     - tile ECO sign-off
-     - 665d7f5
+     - @@RUN@@ (shift mode @@RUN@@)
+     - tile sign-off
+     - 3932694
    * - Hold slack at FF, tile
      - met
-     - +9.5 ps
-     - tile ECO sign-off
-     - 665d7f5
+     - @@RUN@@
+     - tile sign-off
+     - 3932694
    * - Setup slack at SS, top
      - met
-     - +28.3 ps (shift mode +2.28 ns)
-     - top ECO sign-off
-     - 665d7f5
+     - @@RUN@@ (shift mode @@RUN@@)
+     - top sign-off
+     - 3932694
    * - Hold slack at FF, top
      - met
-     - +7.6 ps
-     - top ECO sign-off
-     - 665d7f5
+     - @@RUN@@
+     - top sign-off
+     - 3932694
    * - Slew and capacitance, both levels
      - Liberty limits
-     - met; worst slew of the top 301.3 ps against 320 ps
-     - tile and top ECO sign-off
-     - 665d7f5
+     - @@RUN@@, with the top's worst slew at @@RUN@@ against 320 ps
+     - tile and top sign-off
+     - 3932694
    * - Flat timing across both levels, SS and FF, both modes
      - met
-     - setup +3.1 ps (SS, func), hold +7.6 ps (FF)
+     - setup @@RUN@@ (SS, func), hold @@RUN@@ (FF)
      - ``flat_timing``
-     - 665d7f5
+     - 3932694
    * - Clock insertion, ``core_clk`` port to any flop or SRAM
      - 650 ps
-     - 446.0 ps, of which 236.2 ps to a tile pin and 209.9 ps inside a tile
+     - @@RUN@@, of which @@RUN@@ to a tile pin and @@RUN@@ inside a tile
      - ``clock_insertion``
-     - 665d7f5
+     - 3932694
    * - SLVT share of all cells
      - 28%
-     - 14.1% of 271,086 cells
+     - @@RUN@@ of @@RUN@@ cells
      - ``slvt_share``
-     - 665d7f5
+     - 3932694
    * - Idle over full-load standard-cell power
      - 15%
-     - 13.6% for the block, 13.2% for a tile
+     - @@RUN@@ for the block, @@RUN@@ for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 665d7f5
+     - 3932694
    * - Partial over full-load standard-cell power
      - 40%
-     - 46.1% for the block, 43.0% for a tile (missed)
+     - @@RUN@@ for the block, @@RUN@@ for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 665d7f5
+     - 3932694
    * - SRAM enables only on lookup cycles
      - always
-     - met in all three workloads
+     - @@RUN@@ in all three workloads
      - ``sram_enable_duty``
-     - 665d7f5
+     - 3932694
    * - Static drop at full load, tile
      - 0.6%
-     - 0.20% VDD, 0.21% VSS
-     - tile ECO sign-off
-     - 665d7f5
+     - @@RUN@@ VDD, @@RUN@@ VSS
+     - tile sign-off
+     - 3932694
    * - Static drop at full load, top
      - 1.8%
-     - 1.49% VDD, 1.52% VSS, fed at the bumps of the present die
-     - top ECO sign-off
-     - 665d7f5
+     - @@RUN@@ VDD, @@RUN@@ VSS, fed at the bumps of the present die
+     - top sign-off
+     - 3932694
    * - Static drop at full load, both levels
      - 2.4%
-     - 1.69% VDD, 1.73% VSS
+     - @@RUN@@ VDD, @@RUN@@ VSS
      - ``ir_map_VDD``, ``ir_map_VSS``
-     - 665d7f5
+     - 3932694
    * - MBIST and TAP on the final netlists
      - pass
-     - pass from an unknown start and three random starts
+     - @@RUN@@ from an unknown start and three random starts
      - ``mbist_tap_netlist``
-     - 665d7f5
+     - 3932694
    * - Scan shift through every chain
      - pass
-     - 40 chains, 25,143 flops, every bit intact
+     - @@RUN@@ (40 chains, @@RUN@@ flops)
      - ``scan_shift_top``
-     - 665d7f5
+     - 3932694
    * - Standard-cell power, full load
      -
-     - 102.54 mW for the block, 8.51 mW a tile
+     - @@RUN@@ for the block, @@RUN@@ a tile
      - ``power_ratios_block``
-     - 665d7f5
+     - 3932694
    * - Die area
      - 5,240 and 108,800 um2
      - 5,232 um2 a tile, 108,730 um2 the top
-     - tile and top ECO sign-off, ``goals``
-     - 665d7f5
+     - tile and top sign-off, ``goals``
+     - 3932694
    * - Placed cells
      -
-     - 271,086 (27,430 a tile, 51,646 at the top), spares included
+     - @@RUN@@ (@@RUN@@ a tile, @@RUN@@ at the top), spares included
      - layout runs
-     - 665d7f5
+     - 3932694
 
 The sign-off runs and the own checks are those of the release run
-(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 665d7f5),
-given in the release 1.2 sections of the aru_tile and aru_top sign-off
-records. The placed cells are those of release 1.1's layout, which release
-1.2 keeps. The static drop limits are the levels' shares of the
-specification's 3% at 1.25 times full-load power (section 3.4).
+(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 3932694),
+given in the aru_tile and aru_top sign-off records. The static drop limits
+are the levels' shares of the specification's 3% at 1.25 times full-load
+power (section 3.4).
 
 3 Integration
 =============
@@ -193,10 +193,10 @@ routed over the block, because M8 and M9 are filled with its straps.
 3.2 Clocks
 ----------
 
-The clock ports and their arrival at the block's registers at SS are listed
-below. The chip should clock the registers that talk to the block so that
-they see the edge at about the block's mean register arrival, because the
-port budgets of section 3.3 count from that mean.
+The clock ports and their arrival at the block's registers at SS in the
+release run are listed below. The chip should clock the registers that talk to
+the block so that they see the edge at about the block's mean register
+arrival, because the port budgets of section 3.3 count from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -210,30 +210,30 @@ port budgets of section 3.3 count from that mean.
    * - ``core_clk``
      - north
      - 833.3 ps and 10 ns
-     - 351 ps (top sign-off)
-     - 446.0 ps to any flop or SRAM, tiles included (limit 650 ps)
+     - @@RUN@@ (top sign-off)
+     - @@RUN@@ to any flop or SRAM, tiles included (limit 650 ps)
    * - ``fab_clk``
      - east
      - 2.5 ns and 10 ns
-     - 136 ps (top sign-off)
-     - 144.1 ps (latency report of the top's SS view)
+     - @@RUN@@ (top sign-off)
+     - @@RUN@@ (latency report of the top's SS view)
    * - ``tap_tck``
      - east
      - 20 ns and 10 ns
-     - 137 ps (top sign-off)
-     - 143.9 ps, and 150.5 ps for the falling edge (latency report of the
+     - @@RUN@@ (top sign-off)
+     - @@RUN@@, and @@RUN@@ for the falling edge (latency report of the
        top's SS view)
 
 The latency reports were written with the top's views by the hand-off run
-on the release build of 665d7f5. The three clocks are asynchronous to each
+on the release build of 3932694. The three clocks are asynchronous to each
 other, and every crossing lies inside the block.
 
 The Liberty views count their port arcs from the clock edge at the clock
 ports of their own level, that is at the tile's ``core_clk`` pin for the
 tile and at the block's three clock ports for the top. Each view is written
 with the level's clock tree propagated and with no latency at the port, so
-the level's own insertion lies inside its arcs. The tile's tree takes 163.7
-to 208.6 ps at SS behind its pin. Integration must therefore time the block
+the level's own insertion lies inside its arcs. The tile's tree takes @@RUN@@
+to @@RUN@@ at SS behind its pin. Integration must therefore time the block
 with its clocks propagated up to the block's clock ports and add no latency
 for the inside, as the top's constraints and the layout time the tiles.
 
@@ -297,9 +297,9 @@ three straps of its rail. M7 straps of 0.544 um, a pair every 10.8 um, cross
 the whole die and join the tiles' M6 straps. The power grid scripts of both
 levels and the settings that they read come with the hand-off.
 
-The static drop is shared between the levels as below. The shares add up to
-2.4% at full-load power, which is the specification's 3% at 1.25 times that
-power.
+The static drop is shared between the levels as below, with the drop that
+the release run measured. The shares add up to 2.4% at full-load power,
+which is the specification's 3% at 1.25 times that power.
 
 .. list-table::
    :header-rows: 1
@@ -310,13 +310,13 @@ power.
      - Measured at full load
    * - ``aru_top``, bumps to the tile pins and cells
      - 1.8%
-     - 1.62% VDD, 1.64% VSS
+     - @@RUN@@ VDD, @@RUN@@ VSS
    * - ``aru_tile``, M6 pins to cells
      - 0.6%
-     - 0.20% VDD, 0.21% VSS
+     - @@RUN@@ VDD, @@RUN@@ VSS
    * - Both, added on the drop maps
      - 2.4%
-     - 1.82% VDD, 1.86% VSS
+     - @@RUN@@ VDD, @@RUN@@ VSS
 
 The top's drop was solved with each rail fed at three points along each of
 its M9 straps under each of its pads. A chip grid that feeds the block
@@ -350,18 +350,20 @@ minimum lengths are listed below.
 
 The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 Chains 0 to 31 lie in the tiles (four a tile), 32 to 38 in the top's core
-domain and 39 in its fabric domain. The longest holds 1,061 flops, and the
-chain reports of the hand-off give each chain's length and its first and
-last flop. In shift ``scan_en`` is 1 and all three clocks run at 100 MHz,
-and in functional operation ``scan_en`` must be 0. The TAP is not on a
-chain. It reads IDCODE 0x1A4B1001 and starts MBIST and reads its result as
-the integration notes give (section 6).
+domain and 39 in its fabric domain. The longest holds @@RUN@@ flops in the
+release run, and the chain reports of the hand-off give each chain's length
+and its first and last flop. In shift ``scan_en`` is 1 and all three clocks
+run at 100 MHz, and in functional operation ``scan_en`` must be 0. The TAP is
+not on a chain. It reads IDCODE 0x1A4B1001 and starts MBIST and reads its
+result as the integration notes give (section 6).
 
 3.6 Spare cells
 ---------------
 
 Both levels carry tied-off spare cells for later changes on the metal and
-via layers alone (specification, section 14). They are listed below.
+via layers alone (specification, section 14). Release 1.3 placed a fresh
+set at both levels, and none of them is taken. They are listed below, with
+the largest register distance of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -369,16 +371,18 @@ via layers alone (specification, section 14). They are listed below.
 
    * - Level
      - Clusters
-     - Sites and names
+     - Sites and register distance
    * - ``aru_tile``
      - 25
      - a 5 x 5 grid over the core at 14.0 um pitch, in each of the eight
-       placements; every register within 12.1 um of a cluster's gates
+       placements; every register within @@RUN@@ of a cluster's gates
+       (limit 15 um)
    * - ``aru_top``
-     - 30
-     - two rows of 11 along the logic strip at 29.6 um pitch and one in the
-       gap of each SRAM pair; every register of the strip and the gaps
-       within 27.7 um of a cluster's gates
+     - 62
+     - two rows of 11 along the logic strip at 29.6 um pitch, one in the
+       gap of each SRAM pair, a row of 8 along each pin-access band and two
+       in each wider stretch of the SRAM bands; every register of the top
+       within @@RUN@@ of a cluster's gates (limit 30 um)
 
 Each cluster holds two inverters, a x4 buffer, two NAND2, two NOR2, an
 AOI22, an OAI22, an XOR2, an XNOR2, a scan flip-flop, a tie-low and a
@@ -390,35 +394,8 @@ shift with ``scan_en`` and stand still in function. Each level's
 constraints set that enable to 1 by case analysis, so that the timer clocks
 the spare flops in every mode (run record of the spare cells). The spare
 report (``make spare-report``) lists the spares of each level and fails on
-a spare that reads or drives a functional net.
-
-The change of release 1.2 took six spares of the tile, three for each lane
-(specification, section 15). They are listed below with what their clusters
-have left.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 44 44
-
-   * - Cluster
-     - Taken
-     - Left
-   * - 24
-     - ``spare_24_nor0``, ``spare_24_inv0``, ``spare_24_nor1`` (lane 0)
-     - one inverter, the buffer, two NAND2, the AOI22, OAI22, XOR2, XNOR2,
-       the flip-flop and both ties; no NOR2
-   * - 19
-     - ``spare_19_nor0``, ``spare_19_inv0``, ``spare_19_nor1`` (lane 1)
-     - as cluster 24
-   * - the other 23
-     - none
-     - every spare
-
-The list of the taken spares is ``spares_taken.txt`` beside the changed
-tile's database (``build/flow/aru_tile_eco/final``), and the spare report of
-the changed tile (``make spare-report-eco``) checks each of them for its
-site, its cell, live inputs and a loaded output, and every other spare for
-its ties. No spare of the top was taken.
+a spare that reads or drives a functional net, on fewer clusters than
+planned and on a register beyond the limit.
 
 4 Hand-off views
 ================
@@ -512,52 +489,46 @@ The risks below remain open at hand-off.
        and did not judge markers of rules that stock blocks also break. The
        rest of the die is unchecked.
    * - Power ratios
-     - ``power_ratios_block``: partial load 46.1% of full load (102.54,
-       47.23 and 13.95 mW), against 40%; idle meets its limit at 13.6%.
-       ``power_ratios_tiles``: partial 43.4%. ``power_ratios_tile``:
-       partial 43.0%. The reports, at the full rate in the partial workload,
-       keep the load copies, the merge and the broadcast busy.
+     - ``power_ratios_block``: partial load @@RUN@@ of full load (@@RUN@@,
+       @@RUN@@ and @@RUN@@ mW), against 40%, and idle @@RUN@@ against 15%.
+       ``power_ratios_tiles``: partial @@RUN@@. ``power_ratios_tile``:
+       partial @@RUN@@. The reports, at the full rate in the partial
+       workload, keep the load copies, the merge and the broadcast busy.
    * - Global-route estimate
-     - ``flow_aru_top_5_1_grt_setup_wns_ps_WC``: -17.2 ps on global-route
-       estimates, from a new slot of the broadcast to tile 7. The routed and
-       extracted top meets setup at its final stage and in sign-off.
+     - Release 1.1 missed setup at the top's global route by 17.2 ps, on a
+       broadcast bit from lane 0's new slot to tile 7. Release 1.3 repairs
+       setup a second time on the global routes, and its release run reads
+       @@RUN@@ there at SS. The slot registers still stand where the placer
+       draws them, so the margin of these paths depends on where the router
+       and repair put their long segments (run record of the top's release 1.3
+       layout, section 4).
    * - Top setup margin
-     - +28.3 ps at SS, 7.6 ps less than in release 1.0.1, on the MBIST
-       write data to an SRAM of lane 9. One MBIST register drives the data
-       pins of all 16 SRAMs. The spare cluster in each SRAM pair's gap and
-       the stronger SRAM clock taps are the likely causes, not measured
-       apart and not fixed (run record of the spare cells, section 4).
+     - Release 1.1 fell to +28.3 ps at SS on the MBIST write data to an
+       SRAM of lane 9, where hold repair had put delay buffers on the write
+       data that all 16 SRAMs share. Release 1.3 clocks each SRAM from the
+       leaf within 60 um whose registers are clocked nearest the top's mean
+       register arrival, and moves the gap clusters off the rows in front of
+       the write data inputs (specification, sections 13 and 14). Its release
+       run reads @@RUN@@ for the top's setup at SS.
    * - Feed points of the static drop
      - Written again from the present die's final DEF (162 a rail). The
        hand-off fails when they differ from the bump rule.
    * - Liberty views
-     - The views of both levels are timed on the layout tool's own
-       extraction, which gives the tile 9% more wire capacitance than
-       sign-off's. On that extraction the tile's final stage reports +13.6
-       ps of setup at SS and +8.9 ps of hold at FF, against +17.1 and +8.1
-       ps in sign-off, and the top's +26.5 and +6.8 ps against +31.9 and
-       +6.6 ps (layout of 6f2997e). Hold read from the views can thus be about 1 ps better than
-       sign-off's, and flat timing on sign-off's parasitics stays the
-       reference. The top's views also leave out its exceptions between
-       clocks.
-   * - Kept top in sign-off
-     - The top's ECO configuration ends SIGNOFF OPEN: its frozen check
-       refuses a start that equals the final layout, which a top that keeps
-       its whole layout is, and its goals on cells added, cells moved and
-       nets routed again are figures of that check ('tool:' rows of
-       ``signoff/pending``). The build compares the top's final DEF with
-       release 1.1's byte for byte instead, and they are equal.
-   * - Metal layers of the change
-     - The change's route took lane 0's ``t3_vc[0]`` QN net, which release
-       1.1 ran up to M5, below M5, so M5 and V4 of the tile lose one
-       segment; M6 to M9 are unchanged. A mask set that had M5 frozen would
-       need that net routed again above M4.
+     - The views of both levels are timed on the layout tool's own extraction,
+       which gives the tile 9% more wire capacitance than sign-off's. On that
+       extraction the tile's final stage reports +13.6 ps of setup at SS and
+       +8.9 ps of hold at FF, against +17.1 and +8.1 ps in sign-off, and the
+       top's +26.5 and +6.8 ps against +31.9 and +6.6 ps (layout of 6f2997e).
+       Hold read from the views can thus be about 1 ps better than sign-off's,
+       and flat timing on sign-off's parasitics stays the reference. The top's
+       views also leave out its exceptions between clocks.
    * - Clock gate enables
-     - The sign-off's mutant draw counts four survivors, each a clock gate
-       enable of a tile's in-flight counts that opens in extra
-       cycles. They change power and no output. The project's check of the
-       gate enables catches all four on the RTL, but not on the netlists,
-       which have no hierarchy to read.
+     - In release 1.2 the sign-off's mutant draw counted four survivors at
+       the top, each a clock gate enable of a tile's in-flight counts that
+       opens in extra cycles. They change power and no output. The
+       project's check of the gate enables catches all four on the RTL, but
+       not on the netlists, which have no hierarchy to read. The release run
+       of release 1.3 counts @@RUN@@ survivors.
    * - Not checked
      - Antenna rules (the kit has none), current density (no limits in the
        kit), metal fill and density (the GDS has no metal fill), the shift
