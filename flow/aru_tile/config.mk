@@ -34,7 +34,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 export FLOORPLAN_UTILIZATION = 64
-export FLOORPLAN_ASPECT      = 1.0
+export FLOORPLAN_SITES       = 1299
+export FLOORPLAN_ROWS        = 260
 export FLOORPLAN_MARGIN      = 1.08
 export PRE_FLOORPLAN_TCL     = $(DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(DESIGN_DIR)/../scan_swap.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : tile outline from the netlist's own cell area
+# floorplan.tcl : tile outline and its starting utilization
 # ============================================================================
 
 # The flow sizes cells in this step before it reads the barred cells, so
@@ -37,11 +37,11 @@ foreach lib [$db getLibs] {
 set site_width  [expr {double([$site getWidth])  / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set core_area   [expr {$cell_area / $utilization}]
-set aspect      $::env(FLOORPLAN_ASPECT)
-set sites       [expr {int(ceil(sqrt($core_area / $aspect) / $site_width))}]
-set rows        [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+# The outline was sized from release 1.1's netlist at the starting
+# utilization and is frozen since, so that the die, the pins and the top's
+# floorplan stay as they are when the netlist changes.
+set sites       $::env(FLOORPLAN_SITES)
+set rows        $::env(FLOORPLAN_ROWS)
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows  * $row_height}]
 
@@ -53,5 +53,6 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                         [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "tile: %.1f um2 of cells with %d scan flops, core %.3f x %.3f um (%d rows)" \
-             $cell_area $flops $core_width $core_height $rows]
+puts [format "tile: %.1f um2 of cells with %d scan flops, core %.3f x %.3f um (%d rows), %.1f%% used" \
+             $cell_area $flops $core_width $core_height $rows \
+             [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
