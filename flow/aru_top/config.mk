@@ -146,10 +146,11 @@ export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 
-# Repair keeps 10 ps of setup and of hold in hand, for the gap between the
-# layout's estimates and sign-off's extraction. Without the setup margin a
-# broadcast bit to the far tile missed by 9 ps on the global routes.
-export SETUP_SLACK_MARGIN     = 10
+# Repair keeps 30 ps of setup and 10 ps of hold in hand, for the gap
+# between the layout's estimates and sign-off's extraction. With 10 ps of
+# setup the counters' 32-bit increments ended at +21 ps in the layout and
+# +29.3 ps at sign-off, under the +35.9 ps of release 1.0.1.
+export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
