@@ -18,13 +18,13 @@ Each level has a fresh set of tied-off spare cells, none of them taken
 (section 3.6). Release 1.3 keeps the ports, pins and outlines of releases
 1.0 to 1.2.
 
-The layout was built by the release run of commit 3932694 (``make
+The layout was built by the release run of commit 5863102 (``make
 signoff``), and each level was signed off in its base configuration, the
-tile with @@RUN@@ and the top with @@RUN@@. The views listed in section 4
-were built from that layout by ``make handoff`` after ``make signoff``, and
-their ``MANIFEST`` names commit @@RUN@@. The partial-load power ratio, which
-the project measures itself, reads @@RUN@@ for the block against its limit
-of 40%.
+tile with all 27 checks passed and the top with all 29 passed. The views
+listed in section 4 are built from that layout by ``make handoff`` after
+``make signoff``. The commit that their ``MANIFEST`` names was not read in
+this run. The partial-load power ratio, which the project measures itself,
+was not read in this run either, and its limit for the block is 40%.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
 interface specification, and the hook-up of clocks, resets, software, MBIST
@@ -50,102 +50,104 @@ lists a miss.
      - Layout
    * - Setup slack at SS, tile
      - met
-     - @@RUN@@ (shift mode @@RUN@@)
+     - +18.4 ps (shift mode +3,226.7 ps)
      - tile sign-off
-     - 3932694
+     - 5863102
    * - Hold slack at FF, tile
      - met
-     - @@RUN@@
+     - +11.2 ps
      - tile sign-off
-     - 3932694
+     - 5863102
    * - Setup slack at SS, top
      - met
-     - @@RUN@@ (shift mode @@RUN@@)
+     - +74.4 ps (shift mode +2,264.1 ps)
      - top sign-off
-     - 3932694
+     - 5863102
    * - Hold slack at FF, top
      - met
-     - @@RUN@@
+     - +6.5 ps
      - top sign-off
-     - 3932694
+     - 5863102
    * - Slew and capacitance, both levels
      - Liberty limits
-     - @@RUN@@, with the top's worst slew at @@RUN@@ against 320 ps
+     - no pin over its limit, with the top's worst slew at 276.6 ps against
+       320 ps
      - tile and top sign-off
-     - 3932694
+     - 5863102
    * - Flat timing across both levels, SS and FF, both modes
      - met
-     - setup @@RUN@@ (SS, func), hold @@RUN@@ (FF)
+     - setup +18.3 ps (SS, func), hold +0.5 ps (FF)
      - ``flat_timing``
-     - 3932694
+     - 5863102
    * - Clock insertion, ``core_clk`` port to any flop or SRAM
      - 650 ps
-     - @@RUN@@, of which @@RUN@@ to a tile pin and @@RUN@@ inside a tile
+     - 458.3 ps, of which 236.7 ps to a tile pin and 221.6 ps inside a
+       tile, which misses the tile's budget of 220 ps
      - ``clock_insertion``
-     - 3932694
+     - 5863102
    * - SLVT share of all cells
      - 28%
-     - @@RUN@@ of @@RUN@@ cells
+     - 15.2% of 275,629 cells
      - ``slvt_share``
-     - 3932694
+     - 5863102
    * - Idle over full-load standard-cell power
      - 15%
-     - @@RUN@@ for the block, @@RUN@@ for a tile
+     - not read in this run
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 3932694
+     - 5863102
    * - Partial over full-load standard-cell power
      - 40%
-     - @@RUN@@ for the block, @@RUN@@ for a tile
+     - not read in this run
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 3932694
+     - 5863102
    * - SRAM enables only on lookup cycles
      - always
-     - @@RUN@@ in all three workloads
+     - pass in all three workloads
      - ``sram_enable_duty``
-     - 3932694
+     - 5863102
    * - Static drop at full load, tile
      - 0.6%
-     - @@RUN@@ VDD, @@RUN@@ VSS
+     - 0.20% VDD, 0.19% VSS
      - tile sign-off
-     - 3932694
+     - 5863102
    * - Static drop at full load, top
      - 1.8%
-     - @@RUN@@ VDD, @@RUN@@ VSS, fed at the bumps of the present die
+     - 1.71% VDD, 1.66% VSS, fed at the bumps of the present die
      - top sign-off
-     - 3932694
+     - 5863102
    * - Static drop at full load, both levels
      - 2.4%
-     - @@RUN@@ VDD, @@RUN@@ VSS
+     - 1.91% VDD, 1.85% VSS
      - ``ir_map_VDD``, ``ir_map_VSS``
-     - 3932694
+     - 5863102
    * - MBIST and TAP on the final netlists
      - pass
-     - @@RUN@@ from an unknown start and three random starts
+     - pass from an unknown start and three random starts
      - ``mbist_tap_netlist``
-     - 3932694
+     - 5863102
    * - Scan shift through every chain
      - pass
-     - @@RUN@@ (40 chains, @@RUN@@ flops)
+     - pass (40 chains, 25,175 flops)
      - ``scan_shift_top``
-     - 3932694
+     - 5863102
    * - Standard-cell power, full load
      -
-     - @@RUN@@ for the block, @@RUN@@ a tile
+     - not read in this run
      - ``power_ratios_block``
-     - 3932694
+     - 5863102
    * - Die area
      - 5,240 and 108,800 um2
      - 5,232 um2 a tile, 108,730 um2 the top
      - tile and top sign-off, ``goals``
-     - 3932694
+     - 5863102
    * - Placed cells
      -
-     - @@RUN@@ (@@RUN@@ a tile, @@RUN@@ at the top), spares included
+     - 275,629 (27,864 a tile, 52,717 at the top), spares included
      - layout runs
-     - 3932694
+     - 5863102
 
 The sign-off runs and the own checks are those of the release run
-(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 3932694),
+(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 5863102),
 given in the aru_tile and aru_top sign-off records. The static drop limits
 are the levels' shares of the specification's 3% at 1.25 times full-load
 power (section 3.4).
@@ -194,8 +196,8 @@ routed over the block, because M8 and M9 are filled with its straps.
 ----------
 
 The clock ports and their arrival at the block's registers at SS in the
-release run are listed below. The chip should clock the registers that talk to
-the block so that they see the edge at about the block's mean register
+release run of 5863102 are listed below. The chip should clock the
+registers that talk to the block so that they see the edge at about the block's mean register
 arrival, because the port budgets of section 3.3 count from that mean.
 
 .. list-table::
@@ -210,32 +212,34 @@ arrival, because the port budgets of section 3.3 count from that mean.
    * - ``core_clk``
      - north
      - 833.3 ps and 10 ns
-     - @@RUN@@ (top sign-off)
-     - @@RUN@@ to any flop or SRAM, tiles included (limit 650 ps)
+     - 351.1 ps (top sign-off)
+     - 458.3 ps to any flop or SRAM, tiles included (limit 650 ps,
+       ``clock_insertion``)
    * - ``fab_clk``
      - east
      - 2.5 ns and 10 ns
-     - @@RUN@@ (top sign-off)
-     - @@RUN@@ (latency report of the top's SS view)
+     - 144.0 ps (top sign-off)
+     - not read in this run, since the top's views were not built
    * - ``tap_tck``
      - east
      - 20 ns and 10 ns
-     - @@RUN@@ (top sign-off)
-     - @@RUN@@, and @@RUN@@ for the falling edge (latency report of the
-       top's SS view)
+     - 130.5 ps (top sign-off)
+     - not read in this run for either edge, since the top's views were not
+       built
 
-The latency reports were written with the top's views by the hand-off run
-on the release build of 3932694. The three clocks are asynchronous to each
-other, and every crossing lies inside the block.
+The top's latency reports are written with its views by the hand-off run,
+which was not made on the release build of 5863102. The three clocks are
+asynchronous to each other, and every crossing lies inside the block.
 
 The Liberty views count their port arcs from the clock edge at the clock
 ports of their own level, that is at the tile's ``core_clk`` pin for the
 tile and at the block's three clock ports for the top. Each view is written
 with the level's clock tree propagated and with no latency at the port, so
-the level's own insertion lies inside its arcs. The tile's tree takes @@RUN@@
-to @@RUN@@ at SS behind its pin. Integration must therefore time the block
-with its clocks propagated up to the block's clock ports and add no latency
-for the inside, as the top's constraints and the layout time the tiles.
+the level's own insertion lies inside its arcs. In the release run of
+5863102 the tile's tree takes 173.4 to 220.9 ps at SS behind its pin
+(latency report of the tile's SS view). Integration must therefore time
+the block with its clocks propagated up to the block's clock ports and add
+no latency for the inside, as the top's constraints and the layout time the tiles.
 
 3.3 Port budgets
 ----------------
@@ -310,13 +314,13 @@ which is the specification's 3% at 1.25 times that power.
      - Measured at full load
    * - ``aru_top``, bumps to the tile pins and cells
      - 1.8%
-     - @@RUN@@ VDD, @@RUN@@ VSS
+     - 1.71% VDD, 1.66% VSS
    * - ``aru_tile``, M6 pins to cells
      - 0.6%
-     - @@RUN@@ VDD, @@RUN@@ VSS
+     - 0.20% VDD, 0.19% VSS
    * - Both, added on the drop maps
      - 2.4%
-     - @@RUN@@ VDD, @@RUN@@ VSS
+     - 1.91% VDD, 1.85% VSS
 
 The top's drop was solved with each rail fed at three points along each of
 its M9 straps under each of its pads. A chip grid that feeds the block
@@ -350,10 +354,10 @@ minimum lengths are listed below.
 
 The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 Chains 0 to 31 lie in the tiles (four a tile), 32 to 38 in the top's core
-domain and 39 in its fabric domain. The longest holds @@RUN@@ flops in the
-release run, and the chain reports of the hand-off give each chain's length
-and its first and last flop. In shift ``scan_en`` is 1 and all three clocks
-run at 100 MHz, and in functional operation ``scan_en`` must be 0. The TAP is
+domain and 39 in its fabric domain. The longest holds 1,065 flops in the
+release run of 5863102, and the chain reports of the hand-off give each
+chain's length and its first and last flop. In shift ``scan_en`` is 1 and
+all three clocks run at 100 MHz, and in functional operation ``scan_en`` must be 0. The TAP is
 not on a chain. It reads IDCODE 0x1A4B1001 and starts MBIST and reads its
 result as the integration notes give (section 6).
 
@@ -363,7 +367,8 @@ result as the integration notes give (section 6).
 Both levels carry tied-off spare cells for later changes on the metal and
 via layers alone (specification, section 14). Release 1.3 placed a fresh
 set at both levels, and none of them is taken. They are listed below, with
-the largest register distance of the release run.
+the limit of the register distance. The release run of 5863102 had not
+reported the largest distances when these figures were read.
 
 .. list-table::
    :header-rows: 1
@@ -375,14 +380,15 @@ the largest register distance of the release run.
    * - ``aru_tile``
      - 25
      - a 5 x 5 grid over the core at 14.0 um pitch, in each of the eight
-       placements; every register within @@RUN@@ of a cluster's gates
-       (limit 15 um)
+       placements; the largest distance of a register from a cluster's
+       gates was not read in this run (limit 15 um)
    * - ``aru_top``
      - 62
      - two rows of 11 along the logic strip at 29.6 um pitch, one in the
        gap of each SRAM pair, a row of 8 along each pin-access band and two
-       in each wider stretch of the SRAM bands; every register of the top
-       within @@RUN@@ of a cluster's gates (limit 30 um)
+       in each wider stretch of the SRAM bands; the largest distance of a
+       register of the top from a cluster's gates was not read in this run
+       (limit 30 um)
 
 Each cluster holds two inverters, a x4 buffer, two NAND2, two NOR2, an
 AOI22, an OAI22, an XOR2, an XNOR2, a scan flip-flop, a tie-low and a
@@ -489,16 +495,16 @@ The risks below remain open at hand-off.
        and did not judge markers of rules that stock blocks also break. The
        rest of the die is unchecked.
    * - Power ratios
-     - ``power_ratios_block``: partial load @@RUN@@ of full load (@@RUN@@,
-       @@RUN@@ and @@RUN@@ mW), against 40%, and idle @@RUN@@ against 15%.
-       ``power_ratios_tiles``: partial @@RUN@@. ``power_ratios_tile``:
-       partial @@RUN@@. The reports, at the full rate in the partial
-       workload, keep the load copies, the merge and the broadcast busy.
+     - The ratios ``power_ratios_block``, ``power_ratios_tiles`` and
+       ``power_ratios_tile`` were not read in the release run of 5863102,
+       against limits of 40% for partial and 15% for idle load. The
+       reports, at the full rate in the partial workload, keep the load
+       copies, the merge and the broadcast busy.
    * - Global-route estimate
      - Release 1.1 missed setup at the top's global route by 17.2 ps, on a
        broadcast bit from lane 0's new slot to tile 7. Release 1.3 repairs
-       setup a second time on the global routes, and its release run reads
-       @@RUN@@ there at SS. The slot registers still stand where the placer
+       setup a second time on the global routes, and its release run of
+       5863102 reads +37.0 ps there at SS. The slot registers still stand where the placer
        draws them, so the margin of these paths depends on where the router
        and repair put their long segments (run record of the top's release 1.3
        layout, section 4).
@@ -509,7 +515,7 @@ The risks below remain open at hand-off.
        leaf within 60 um whose registers are clocked nearest the top's mean
        register arrival, and moves the gap clusters off the rows in front of
        the write data inputs (specification, sections 13 and 14). Its release
-       run reads @@RUN@@ for the top's setup at SS.
+       run of 5863102 reads +74.4 ps for the top's setup at SS.
    * - Feed points of the static drop
      - Written again from the present die's final DEF (162 a rail). The
        hand-off fails when they differ from the bump rule.
@@ -528,7 +534,9 @@ The risks below remain open at hand-off.
        opens in extra cycles. They change power and no output. The
        project's check of the gate enables catches all four on the RTL, but
        not on the netlists, which have no hierarchy to read. The release run
-       of release 1.3 counts @@RUN@@ survivors.
+       of release 1.3 (5863102) counts four survivors at the top, mutants 25,
+       90, 92 and 93, with 29 of 30 mutants and 17 of 20 control mutants
+       caught.
    * - Not checked
      - Antenna rules (the kit has none), current density (no limits in the
        kit), metal fill and density (the GDS has no metal fill), the shift
