@@ -24,7 +24,7 @@ tile with all 27 checks passed and the top with all 29 passed. The views
 listed in section 4 are built from that layout by ``make handoff`` after
 ``make signoff``. The commit that their ``MANIFEST`` names was not read in
 this run. The partial-load power ratio, which the project measures itself,
-was not read in this run either, and its limit for the block is 40%.
+reads 46.0% for the block against its limit of 40%.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
 interface specification, and the hook-up of clocks, resets, software, MBIST
@@ -92,12 +92,12 @@ lists a miss.
      - 5863102
    * - Idle over full-load standard-cell power
      - 15%
-     - not read in this run
+     - 13.3% for the block, 12.9% for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
      - 5863102
    * - Partial over full-load standard-cell power
      - 40%
-     - not read in this run
+     - 46.0% for the block, 43.1% for a tile, both over the limit
      - ``power_ratios_block``, ``power_ratios_tile``
      - 5863102
    * - SRAM enables only on lookup cycles
@@ -132,7 +132,7 @@ lists a miss.
      - 5863102
    * - Standard-cell power, full load
      -
-     - not read in this run
+     - 106.51 mW for the block, 8.98 mW a tile
      - ``power_ratios_block``
      - 5863102
    * - Die area
@@ -367,8 +367,7 @@ result as the integration notes give (section 6).
 Both levels carry tied-off spare cells for later changes on the metal and
 via layers alone (specification, section 14). Release 1.3 placed a fresh
 set at both levels, and none of them is taken. They are listed below, with
-the limit of the register distance. The release run of 5863102 had not
-reported the largest distances when these figures were read.
+the largest register distance of the release run of 5863102.
 
 .. list-table::
    :header-rows: 1
@@ -380,15 +379,14 @@ reported the largest distances when these figures were read.
    * - ``aru_tile``
      - 25
      - a 5 x 5 grid over the core at 14.0 um pitch, in each of the eight
-       placements; the largest distance of a register from a cluster's
-       gates was not read in this run (limit 15 um)
+       placements; every register within 11.56 um of a cluster's gates
+       (limit 15 um)
    * - ``aru_top``
      - 62
      - two rows of 11 along the logic strip at 29.6 um pitch, one in the
        gap of each SRAM pair, a row of 8 along each pin-access band and two
-       in each wider stretch of the SRAM bands; the largest distance of a
-       register of the top from a cluster's gates was not read in this run
-       (limit 30 um)
+       in each wider stretch of the SRAM bands; every register of the top
+       within 27.81 um of a cluster's gates (limit 30 um)
 
 Each cluster holds two inverters, a x4 buffer, two NAND2, two NOR2, an
 AOI22, an OAI22, an XOR2, an XNOR2, a scan flip-flop, a tie-low and a
@@ -495,10 +493,10 @@ The risks below remain open at hand-off.
        and did not judge markers of rules that stock blocks also break. The
        rest of the die is unchecked.
    * - Power ratios
-     - The ratios ``power_ratios_block``, ``power_ratios_tiles`` and
-       ``power_ratios_tile`` were not read in the release run of 5863102,
-       against limits of 40% for partial and 15% for idle load. The
-       reports, at the full rate in the partial workload, keep the load
+     - In the release run of 5863102, ``power_ratios_block`` reads partial
+       load 46.0% of full load (106.51, 49.02 and 14.14 mW), against 40%,
+       and idle 13.3% against 15%. ``power_ratios_tiles``: partial 43.5%.
+       ``power_ratios_tile``: partial 43.1%. The reports, at the full rate in the partial workload, keep the load
        copies, the merge and the broadcast busy.
    * - Global-route estimate
      - Release 1.1 missed setup at the top's global route by 17.2 ps, on a
