@@ -77,6 +77,28 @@ The ECO steps add 2.6 minutes to the layout chain, and the mutant runs
 moved from the base configurations to the ECO ones, which keeps the
 number of runs in the background as before.
 
+The run of fa1cd2b (17:58 to 18:39 on 25 December), on release 1.3,
+passed 23 of 23 steps in 41.0 minutes. It judges the constraints of both
+levels on the placed layouts alone, in sign-off's early run, and the routed
+layouts on placement, macros, supplies and routing, since the constraint
+checks of the routed top had taken about 30 of the run's 50 minutes. It was
+not alone: the release run of 5863102 signed off the top and then ran its
+own checks beside it, and the machine's used memory peaked at 40.3 GB.
+Its steps are listed below.
+
+=======================================  ==========
+Step                                     Time
+=======================================  ==========
+Tile to its final stage, views           7.0 min
+Top to its final stage                   13.7 min
+Tile's early check, routed checks        2.3 min, 3.5 min
+Top's early check, routed checks         2.4 min, 18.1 min
+Equivalence of the tile, the top         4.1 min, 0.7 min
+Bench, coverage, mutants, top, tile      19.9 min, 10.7 min
+Clock gate check, its bad enables        9.4 min, 10.1 min
+Whole run                                41.0 min
+=======================================  ==========
+
 In the run of 0fce7ad a bench build of another worktree shared the machine
 for its first 30 minutes, and the peak of 38.0 GB fell in that time
 (17:45, the start of the top's layout beside the tile's routed checks and

@@ -3,18 +3,18 @@ aru_tile,bench_decisions_per_cycle,16
 aru_tile,bench_latency_cycles,7
 aru_tile,bench_playback_end_ns,5892
 aru_tile,bench_playback_start_ns,4643
-aru_tile,cell_area_um2,3518.47
+aru_tile,cell_area_um2,3570.35
 aru_tile,core_area_um2,4924.25
 aru_tile,die_area_um2,5232.06
 aru_tile,excepted_endpoints,0
 aru_tile,exceptions,3
-aru_tile,hold_slack_ns,0.009531
+aru_tile,hold_slack_ns,0.011226
 aru_tile,period_ns,0.8333
-aru_tile,power_mw,8.4072
-aru_tile,setup_slack_ns,0.018311
-aru_tile,synth_cells,23360
+aru_tile,power_mw,8.87964
+aru_tile,setup_slack_ns,0.0184
+aru_tile,synth_cells,23047
 aru_tile,timed_endpoints,11566
-aru_tile,wire_length_um,164743
+aru_tile,wire_length_um,160877
 aru_tile_eco,bench_decisions_per_cycle,16
 aru_tile_eco,bench_latency_cycles,7
 aru_tile_eco,bench_playback_end_ns,5892
@@ -35,19 +35,19 @@ aru_top,bench_decisions_per_cycle,16
 aru_top,bench_latency_cycles,7
 aru_top,bench_playback_end_ns,5892
 aru_top,bench_playback_start_ns,4643
-aru_top,cell_area_um2,7715.79
+aru_top,cell_area_um2,7937.16
 aru_top,core_area_um2,107310
 aru_top,die_area_um2,108730
 aru_top,excepted_endpoints,1340
 aru_top,exceptions,19
-aru_top,hold_slack_ns,0.007637
+aru_top,hold_slack_ns,0.006489
 aru_top,max_delays_ns,10.8333
 aru_top,period_ns,0.8333
-aru_top,power_mw,156.579
-aru_top,setup_slack_ns,0.028332
-aru_top,synth_cells,26937
-aru_top,timed_endpoints,59156
-aru_top,wire_length_um,1.61712e+06
+aru_top,power_mw,160.373
+aru_top,setup_slack_ns,0.074443
+aru_top,synth_cells,27011
+aru_top,timed_endpoints,59252
+aru_top,wire_length_um,1.62242e+06
 aru_top_eco,bench_decisions_per_cycle,16
 aru_top_eco,bench_latency_cycles,7
 aru_top_eco,bench_playback_end_ns,5892

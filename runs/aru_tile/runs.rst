@@ -44,6 +44,17 @@ bdf4ea2   final      27,128      +10.9     0.0       +9.5                  0    
 33bb3d7   leakage    27,430      +16.5     0.0       +9.6                        71.5%   3,518.5
 33bb3d7   final      27,430      +17.5     0.0       +9.6                 0      71.5%   3,518.5
 665d7f5   eco        27,430      +17.5     0.0       +9.6                 0      71.5%   3,518.5
+55ec375   place      25,254      +36.4     0.0                                   67.6%
+55ec375   cts        27,045      +20.6     0.0       +10.1                       71.3%   3,480.1
+55ec375   grt        27,196      +10.1     0.0       +10.1                       71.8%   3,506.5
+55ec375   final      27,196      +16.3     0.0       +8.6                 0      71.8%   3,506.5
+151421a   final      27,367      +21.1     0.0       +10.1                0      72.0%   3,517.4
+1a1fc96   place      25,240      +20.0     0.0                                   67.0%
+1a1fc96   cts        27,543      +14.2     0.0       +12.0                       71.8%   3,534.2
+1a1fc96   grt        27,864      +9.0      0.0       +12.1      28               72.5%   3,570.4
+1a1fc96   route      27,864                                               0      72.5%   3,570.4
+1a1fc96   leakage    27,864      +17.2     0.0       +11.5                       72.5%   3,570.4
+1a1fc96   final      27,864      +17.1     0.0       +11.5                0      72.5%   3,570.4
 ========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
 
 The cell count of a placed run leaves out taps and fillers. Commit 9d769d8
@@ -60,6 +71,23 @@ area count the spares. Commit 665d7f5 is release 1.2: its release run
 rebuilt the layout of 33bb3d7 exactly and made the metal-only change on it
 (``eco`` row, the final stage of the changed tile, runs/metal_change.rst).
 The router of the change left no violation on its 14 nets.
+
+Release 1.3 lays the tile out again from the RTL that carries the vc 3
+rule. The first layout (55ec375) sized its outline from the netlist's cell
+area as before, and the new netlist, 1% smaller, gave a die of 5,189 um2
+instead of release 1.1's 5,232 um2. Its hold repair kept 10 ps in hand, and
+sign-off read +18.0 ps of setup and +9.3 ps of hold (``--only slack``),
+both under release 1.1's +18.3 and +9.5 ps. The worst hold path was a scan
+link inside lane 1 (``dec_data[7]`` to ``t1_side[0]/SI``), which routing
+took from +10.1 ps at global route to +8.6 ps. With 12 ps in hand (151421a)
+the same outline read +25.5 and +10.0 ps for 171 more cells. Commit 1a1fc96
+then froze the outline at release 1.1's core of 1,299 sites by 260 rows,
+where the netlist starts at 63.3% instead of 64%, and its layout is the one
+of the release run. Its overflow at global route was 28 edges, and the
+overflow of the first two runs was not kept. The grt rows of 55ec375 and the
+final row of 151421a come from the development build. The rows of 1a1fc96
+equal those of the release run of 5863102, whose tile they are, and the
+stopped release run of 3932694 signed off the tile of 151421a.
 
 2 Sign-off runs
 ===============
@@ -84,6 +112,10 @@ bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mu
                                                              1.1)
 665d7f5   +18.3         +9.5          8.41        0.21%      none (SIGNOFF PASS, release
                                                              1.2, ECO configuration)
+3932694   +25.5         +10.0         8.51        not kept   none (SIGNOFF PASS, die of
+                                                             5,189 um2, run stopped)
+5863102   +18.4         +11.2         8.88        0.20%      none (SIGNOFF PASS, release
+                                                             1.3)
 ========  ============  ============  ==========  =========  ==========================
 
 The first run's power and drop come from a run of its own, once the
@@ -94,7 +126,7 @@ power grid and sign-off give the causes and fixes.
 =========
 
 The picture ``aru_tile_final.png`` (``make tile-picture-final``) shows the
-north-west corner of the routed tile of the release run of 33bb3d7, over
+north-west corner of the routed tile of the release run of 5863102, over
 19.2 x 12.8 um at 20 nm a pixel with the pin
 edge at the top. Cells are drawn light grey by their M1 shapes, the signal
 wires translucent (M2 red, M3 green, M4 blue, M5 magenta, M6 cyan) and the

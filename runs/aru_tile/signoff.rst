@@ -274,3 +274,32 @@ RTL's own synthesis (23,047 cells), and the testbench runs ``workload`` and
 ``pick``, which holds the vc 3 case. The mutant draw of the patched RTL
 catches 30 of 30 and 20 of 20, with no survivor; three of its control
 mutants lie on the new term's use in ``routed`` and are caught by ``pick``.
+
+
+10 Release 1.3
+==============
+
+The release run of commit 5863102 laid the tile out again from the RTL
+with the vc 3 rule, on release 1.1's outline, and ran the base
+configuration (``signoff/aru_tile.toml``, no ``[frozen]`` table). It ends as
+follows::
+
+  PASS  equiv        5 of 5 items passed, 207 s
+  PASS  slack        30 of 30 items passed, 262 s
+  PASS  rtl          6 of 6 items passed, 658 s
+  PASS  mutants      2 of 2 items passed, 1351 s
+  PASS  ir           2 of 2 items passed, 1683 s
+  PASS  sdc          20 of 20 items passed, 1968 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS aru_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, faults, record
+
+Setup slack at SS is +18.4 ps, from ``bcast[599]`` to the enable of the
+load copy's clock gate of group 14 as in release 1.1 (+18.3 ps), and hold
+slack at FF is +11.2 ps (+9.5 ps), on a scan link between the lanes
+(``g_lane[1].u_lane.t2_port[17]`` to ``g_lane[0].u_lane.t2_cost[0]/SI``).
+The hold repair keeps 12 ps in hand instead of 10. The tile has 434 cells
+more than release 1.1 (27,864), and the full-load window takes 8.88 mW
+against 8.41 mW; that rise was not broken down by cause. The drop is 0.20% on VDD and 0.19%
+on VSS, and the die is 5,232 um2 as before. The netlist synthesizes to
+23,047 cells, and the mutant draw catches 30 of 30 and 20 of 20.

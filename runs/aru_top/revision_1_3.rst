@@ -262,7 +262,66 @@ flop of the lower pin-access band at the end of chain 32, through its
 output buffer to ``scan_out[32]``. The spare clock gate's branch clocks the
 flop 59 ps before the tile register that the port's budget refers to.
 
-6 Not checked
+6 Release layout
+================
+
+The trials above ran on a tile whose outline had been sized from its own
+netlist, as in earlier releases. The netlist with the vc 3 rule is 1%
+smaller, so the tile's die shrank from 5,232 to 5,189 um2 and the top's
+from 327.4 x 332.1 to 326.1 x 331.6 um. Commit 1a1fc96 freezes the tile's
+core at release 1.1's 1,299 sites by 260 rows, and the top's die follows
+it back to release 1.1's. Two more changes came from the runs on the way
+to the release.
+
+* In the first layout with the new tile views (151421a) the global route
+  missed by 42.6 ps, on a decision bit from tile 2 through a chain of
+  BUFx2 repeaters to its port register. The repair had met that path, but
+  its 1,965 hold buffers and the legalisation after it moved the routes.
+  Commit 1a29b35 repairs setup once more on the routes as they then stand,
+  and the global route met by +17.7 ps.
+* On the frozen outline (1a1fc96) the worst path at sign-off became the
+  32-bit increment of an event counter (``g_counter[31].value[1]`` to
+  ``value[31]``, 22 levels of logic), at +29.3 ps, with an SRAM's read data
+  to the AHB read register at +31.4 ps. Both lie inside the top and were at
+  +21 ps in the layout's final stage, because the repair keeps only 10 ps
+  in hand and leakage recovery keeps every path above the worst. Commit
+  5863102 keeps 30 ps in hand. On the same layout the final stage then read
+  +67.4 ps and sign-off +74.4 ps (``--only slack``), with hold +6.5 ps at
+  FF on ``ahb_hwdata[31]`` to ``u_control.u_ahb.stage_low[31]``.
+
+The figures of the release run of 5863102 against release 1.1 are listed
+below, setup at SS and hold at FF in the functional mode.
+
+=================================  =============  =============  ========
+Figure                             Release 1.1    Release 1.3    Change
+=================================  =============  =============  ========
+Top setup, sign-off                +28.3 ps       +74.4 ps       +46.1
+Top hold, sign-off                 +7.6 ps        +6.5 ps        -1.1
+Top global route, setup            -17.2 ps       +37.0 ps       +54.2
+Tile setup, sign-off               +18.3 ps       +18.4 ps       +0.1
+Tile hold, sign-off                +9.5 ps        +11.2 ps       +1.7
+Flat setup, SS func                +3.1 ps        +18.3 ps       +15.2
+Flat hold, FF func                 +7.6 ps        +0.5 ps        -7.1
+Top register to nearest cluster    69.9 um        27.8 um        -42.1
+Top drop, VDD                      1.49%          1.71%          +0.22
+=================================  =============  =============  ========
+
+The top's hold fell by 1.1 ps, on the input ``ahb_hwdata[31]`` to
+``u_control.u_ahb.stage_low[31]`` at FF, whose input budget starts at the
+mean clock arrival of the top's registers. Flat hold fell by 7.1 ps, on
+``spare_37_flop0``, the spare flop at the end of scan chain 32, through its
+output buffer to ``scan_out[32]``. That flop is clocked through the spare
+clock gate's own branch at 193.8 ps, while the flat check refers the port's
+output delay to an SRAM clock pin at 260.4 ps, about 37 ps after the
+reference that sign-off takes (record of the scan enable tree, section 1).
+Sign-off reads the top's output hold on the scan outputs with more margin.
+The chain's order comes from the stitch by location, which made the spare
+flop the last of chain 32 in this placement as in run F (+6.1 ps there).
+No buffer was added for it, since the check passes and the port carries
+data only in shift. The drop of the top rose with the cells that the larger
+repair sized up, and stays under its share of 1.8%.
+
+7 Not checked
 =============
 
 The following was not run or not settled here:
@@ -273,9 +332,8 @@ The following was not run or not settled here:
 * Sign-off was run with ``--only slack`` on runs A and F. The clock
   checks, the early check of the placed DEF and the rest of sign-off were
   not run.
-* The floorplan check fails on run F's spare sites, since it still plans
-  30 clusters at the gap's middle height. It passes once it plans the
-  band clusters and the gap clusters at the read data outputs, as the
-  layout script does. The spare report's plan count is still 30.
-* Equivalence, scan shift, power and the SRAM clock skew at port registers
-  were not run on run F.
+* The floorplan check and the spare report planned 30 clusters at the
+  gap's middle height when run F was laid out. Commit 5fbbc71 gives both
+  the plan of 62 clusters, and both pass on the release layout.
+* Equivalence, scan shift, power and the rest of sign-off were not run on
+  the trials. The release run of 5863102 ran them on the release layout.

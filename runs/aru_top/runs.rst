@@ -74,6 +74,22 @@ c981704   final      50,693    +30.3     0.0       +4.5                 0      7
 33bb3d7   leakage    51,644    +22.3     0.0       +7.8                         7.2%    7,715.6
 33bb3d7   repair     51,646    +22.3     0.0       +7.8                 0      7.2%    7,715.8
 33bb3d7   final      51,646    +12.8     0.0       +7.8                 0      7.2%    7,715.8
+151421a   grt        52,549    -42.6     -96.9     +10.0      2,270              7.1%    7,580.4
+151421a   final      52,549    +37.4     0.0       +8.2                 0      7.1%    7,580.4
+3932694   place      47,214    +43.7     0.0                                    6.0%
+3932694   cts        50,580    +32.6     0.0       +10.0                        6.3%    6,751.4
+3932694   grt        52,560    +17.7     0.0       +8.3       2,019              7.2%    7,643.1
+3932694   final      52,562    +50.1     0.0       +7.5                 0      7.2%    7,643.3
+1a1fc96   place      46,709    +58.9     0.0                                    5.9%
+1a1fc96   cts        51,057    +22.6     0.0       +10.0                        6.3%    6,789.9
+1a1fc96   grt        53,931    +19.9     0.0       +10.0      1,763              7.4%    7,959.0
+1a1fc96   route      53,931                                             0      7.4%    7,959.0
+1a1fc96   final      53,931    +21.4     0.0       +7.2                 0      7.4%    7,959.0
+5863102   place      53,095    +65.5     0.0                                    6.5%
+5863102   cts        50,540    +63.6     0.0       +10.0                        6.3%    6,769.5
+5863102   grt        52,716    +37.0     0.0       +10.0      2,319              7.4%    7,937.0
+5863102   route      52,716                                             0      7.4%    7,937.0
+5863102   final      52,717    +67.4     0.0       +6.5                 0      7.4%    7,937.2
 ========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
 
 The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
@@ -123,6 +139,20 @@ constraints, in which ``scan_en`` is free, and its worst path runs from
 ``scan_en`` to the AHB slave's registers, which the sign-off's modes hold
 constant.
 
+Release 1.3 lays the top out again from the RTL that carries the vc 3 rule,
+with the top's new spare plan and SRAM clock taps (the release 1.3 layout
+record). The runs of 151421a and 3932694 stood on a tile whose outline had
+shrunk with its netlist, so their die was 326.1 x 331.6 um. In 151421a the
+global route missed by 42.6 ps on a decision bit from tile 2 to its port
+register, on routes that the first repair's hold buffers and legalisation
+had moved after it. A second setup repair on the routes as they then stood
+(3932694) met at +17.7 ps. From 1a1fc96 on the tile's outline, and with it
+the top's die of 327.4 x 332.1 um, is release 1.1's again. That layout met
+at the global route too, but its counters' increments ended at +21.4 ps in
+the final stage and +29.3 ps at sign-off (``--only slack``, hold +7.1 ps),
+so the repair of 5863102 keeps 30 ps of setup in hand instead of 10. The
+rows of 5863102 are those of the release run of release 1.3.
+
 2 Sign-off runs
 ===============
 
@@ -148,6 +178,8 @@ c981704      +35.9       +5.1       156.1       1.51%      none (SIGNOFF PASS)
                                                            'tool:' rows (SIGNOFF
                                                            OPEN, release 1.2, ECO
                                                            configuration)
+5863102      +74.4       +6.5       160.4       1.71%      none (SIGNOFF PASS,
+                                                           release 1.3)
 ===========  ==========  =========  ==========  =========  ====================
 
 Both runs had the clock trunk's net names of commit 115b967, which change

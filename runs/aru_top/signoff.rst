@@ -346,8 +346,41 @@ numbers, and the project's own check ``gate_enables`` fails on each of
 them (its bad enables). Control mutant 91 of this draw lies on the new
 term's use in ``routed`` and is caught.
 
-9 Left out and estimated
-========================
+9 Release 1.3
+=============
+
+The release run of commit 5863102 laid the top out again from the RTL with
+the vc 3 rule, on release 1.3's tile, and ran the base configuration
+(``signoff/aru_top.toml``, no ``[frozen]`` table). It ends as follows::
+
+  PASS  equiv        6 of 6 items passed, 222 s
+  PASS  slack        36 of 36 items passed, 1244 s
+  PASS  power        5 of 5 items passed, 1311 s
+  PASS  ir           2 of 2 items passed, 2396 s
+  PASS  clocks       22 of 22 items passed, 2556 s
+  PASS  routing      6 of 6 items passed, 3158 s
+  PASS  mutants      2 of 2 items passed, 3211 s
+  PASS  drc          3 of 3 items passed, 3387 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS aru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+          record
+
+Setup slack at SS is +74.4 ps (release 1.1: +28.3 ps), on the 32-bit
+increment of event counter 5, and hold slack at FF is +6.5 ps (+7.6 ps), on
+the input ``ahb_hwdata[31]`` to ``u_control.u_ahb.stage_low[31]``. The
+repair keeps 30 ps of setup in hand, which sized many cells up: the top
+has 52,717 cells against 51,646, the full-load window takes 160.4 mW against
+156.6 mW, and the drop rose from 1.49% to 1.71% on VDD (at a repeater near
+the lower SRAM band) and from 1.52% to 1.66% on VSS, against the top's
+limit of 1.8%. The worst slew is 276.6 ps against 320 ps. The mutant draw
+catches 29 of 30 and 17 of 20. Its survivors 25, 90, 92 and 93 are the
+same clock gate enables of the tiles' in-flight counts as in release 1.2,
+and ``gate_enables`` fails on each of them. Control mutant 91 lies on the
+vc 3 term's use in ``routed`` and is caught by ``hotport``.
+
+10 Left out and estimated
+=========================
 
 The tiles are timed by their Liberty views, so the top's slack leaves out
 the paths inside them. Flat timing across both levels is the project's own
