@@ -1,59 +1,77 @@
 # Bighornet-ARU
 
-Bighornet-ARU is the adaptive routing unit of a 64-port dragonfly switch, built in ASAP7 for 1.2 GHz at SS (0.63 V, 100 C). Each of its 16 lanes takes one 32-bit routing header a cycle, reads the destination group's entry from its own copy of the routing table, costs two minimal and two non-minimal candidate ports against queue depth, congestion hints and decisions still in flight, and returns an output port, a path class and a virtual channel seven cycles later. The block has two levels: eight identical hardened tiles (`aru_tile`, two lanes each, with their own copy of the load of all 64 ports) and a top (`aru_top`) with the 16 table SRAMs, the load merge and its 896-bit broadcast, an AHB-Lite slave, MBIST and a test access port. `LANES_PER_TILE` is 2.
+Bighornet-ARU is the adaptive routing unit of a 64-port dragonfly switch, built in ASAP7 for 1.2 GHz at SS (0.63 V, 100 C). Each of its 16 lanes takes one 32-bit routing header a cycle, reads the destination group's entry from its own copy of the routing table, costs two minimal and two non-minimal candidate ports against queue depth, congestion hints and decisions still in flight, and returns an output port, a path class and a virtual channel seven cycles later. The block has two levels: eight identical hardened tiles (`aru_tile`, two lanes each, with their own copy of the load of all 64 ports) and a top (`aru_top`) with the 16 table SRAMs, the load merge and its 896-bit broadcast, an AHB-Lite slave, MBIST and a test access port.
 
 ![aru_top, routed](runs/aru_top/aru_top_final.png)
 
-The picture shows the routed top of release 1.1's layout, which release 1.2 kept, without its M8 and M9 power straps, with the eight tiles above and below the spine. `runs/aru_tile/aru_tile_eco.png` shows the 14 nets of release 1.2's change in the tile highlighted, with the six spares that it took, `runs/aru_tile/aru_tile_spares.png` the routed tile with its 25 spare clusters marked, the top's global-route congestion map is `runs/aru_top/aru_top_congestion.png`, and `runs/aru_tile/aru_tile_final.png` shows the north-west corner of the routed tile's pin edge.
+The picture shows the routed top of release 1.3 without its M8 and M9 power straps, with the eight tiles above and below the spine. `runs/aru_tile/aru_tile_spares.png` shows the routed tile with its 25 spare clusters marked.
 
 ## Status
 
-Release 1.3 takes the change of release 1.2 into the sources and lays out both levels again. A header on vc 3 is routed as a detour header, because a non-minimal hop would leave it on the channel on which it arrived (interface specification, section 4.4). Release 1.2 made that change on release 1.1's routed tile, from spare cells and with the RTL, model, case and bench changes as patches applied to a copy (specification, section 15; `runs/metal_change.rst`). The RTL, the model, the cases and the bench now carry the rule themselves, and the patch set, its change script and the ECO sign-off configurations stay at release 1.2's commit. `make signoff` builds both levels from RTL to GDS, runs the base sign-off configurations of both levels and every own check on that design, and `make handoff` hands it off. The bench's `mbist_fault` run now runs MBIST eight times, each time with the fault in another set of SRAMs, so that every lane's fail flag is shown to follow its own SRAM alone.
+Release 1.3 is the commit that carries this README, tagged `v1.3`. Its figures come from the release run of commit 5863102: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout with the locked limits beside it and an empty `build/`, which took 141 minutes. Both base configurations end SIGNOFF PASS on its layout, `aru_tile` with 27 checks and `aru_top` with 29, with the locked limits checked and the die-area goals met. The run exits 2 for two of the project's own checks, both listed misses: the partial-load power ratio, and the clock insertion inside a tile, 1.6 ps over the tile's budget on a spare flop. The hand-off views (`make handoff`) were built from the same build, with a `MANIFEST` that names 50962cd, the commit that recorded the run.
 
-Release 1.3 has not been laid out or signed off yet. Every figure below comes from the release run of release 1.2, commit 665d7f5: `make signoff SIGNOFF_FLAGS=--record` of that commit in a clean checkout with the locked limits beside it and an empty `build/`, which took 143 minutes. It rebuilt release 1.1's layout of both levels, applied the metal-only change and signed off each level in its ECO configuration. `aru_tile_eco` ended SIGNOFF PASS with its own goals met (no cell added, removed, moved or resized, 14 nets routed again). `aru_top_eco` ended SIGNOFF OPEN, because its frozen check does not run on a top that keeps its whole layout; a byte comparison of the top's DEF with release 1.1's stood in. Every other check of the top passed. The project's power check failed the partial-load ratio, a listed miss.
+RTL freeze: the RTL of release 1.3 is frozen at commit 55ec375, which took the vc 3 rule of release 1.2 into the lane's choice; no RTL changed after it, and the release run signed off that RTL.
 
-Releases are rebuilt from their tags: check out the tag in a clean clone, put the locked limits beside it, and run `make signoff SIGNOFF_FLAGS=--record` and then `make handoff`. `v1.0` stands on commit c981704 and `v1.0.1` on commit e0b1e47, whose figures come from the release run of 62acf79 (its layout is that of 1.0); `v1.1` stands on commit f6f5c0a, whose figures come from the release run of 33bb3d7; `v1.2` stands on commit 0a79c86, whose figures come from the release run of 665d7f5. From `v1.2`, `make signoff` and `make handoff` build release 1.1's layout and then the changed design.
-
-The spare clock gate's enable is tied low, and the timer takes the gate's output as constant once it is, whatever its test enable. The constraints of both levels set that enable to 1 by case analysis, so that the spare flops are timed as clocked in every mode; in function the gate is in fact shut, so this adds paths and removes none. The sign-off's equivalence check holds the same enable at 1 in its comparison (`[[inserted]]`), since with the gate shut the spare flops hold an unknown start with no partner in the synthesized netlist. The change of release 1.2 took no spare flop, so the gate keeps its tied-low enable.
-
-RTL freeze: release 1.3's RTL is release 1.1's with the one term of release 1.2 in the lane's choice (`as_detour = t3_detour || t3_vc == 3`).
-
-The figures of release 1.2's run are given below, with the run of that release that measured each.
+The targets against the measured figures of that run are given below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Decisions a cycle, full load | at least 16 | 16 | bench `workload`, tile and top sign-off |
 | Header to decision | at most 10 cycles | 7 | bench `workload`, tile and top sign-off |
-| Setup at SS, tile | met | +18.3 ps, as in release 1.1 | tile ECO sign-off, SIGNOFF PASS |
-| Hold at FF, tile | met | +9.5 ps, as in release 1.1 | tile ECO sign-off, SIGNOFF PASS |
-| Setup at SS, top | met | +28.3 ps (shift mode +2.28 ns), as in release 1.1; +35.9 ps in release 1.0.1 | top ECO sign-off |
-| Hold at FF, top | met | +7.6 ps, as in release 1.1 | top ECO sign-off |
-| Slack of the change's paths (SS setup, FF hold) | met | setup +260.3 ps and hold +108.8 ps through the new gates; hold of the scan paths from the changed registers +16.7 ps at least | release 1.2's ECO stage |
-| Flat setup and hold, both levels, SS and FF, both modes | met | setup +3.1 ps (SS, func, `scan_en` to the AHB slave), hold +7.6 ps (FF), as in release 1.1 | own check `flat-timing` |
-| SLVT share, both levels | at most 28% | 14.1% of 271,086 cells | own check `slvt-share` |
-| Clock insertion, port to any flop or SRAM | at most 650 ps | 446.0 ps; 236.2 ps to a tile pin (380), 209.9 ps inside a tile (220) | own check `clock-insertion` |
-| Idle power over full load, standard cells | at most 15% | 13.6% for the block, 13.2% for a tile (13.6% and 13.2% in release 1.1) | own check `power_ratios_block`, `power_ratios_tile` |
-| Partial-load power over full load | at most 40% | 46.1% for the block, 43.0% for a tile, 43.4% for all eight tiles (miss; 46.1%, 43.1% and 43.5% in release 1.1) | own check `power_ratios_block`, `power_ratios_tile` |
-| Standard-cell power, full load, block | | 102.54 mW (13.95 mW idle, 47.23 mW partial); 102.68 mW in release 1.1, with release 1.1's cases | own check `power_ratios_block` |
+| Setup at SS, tile | met | +18.4 ps (release 1.1: +18.3 ps) | tile sign-off |
+| Hold at FF, tile | met | +11.2 ps (+9.5 ps) | tile sign-off |
+| Setup at SS, top | met | +74.4 ps (+28.3 ps; release 1.0.1: +35.9 ps) | top sign-off |
+| Hold at FF, top | met | +6.5 ps (+7.6 ps) | top sign-off |
+| Flat setup and hold, both levels, SS and FF, both modes | met | setup +18.3 ps at SS (+3.1 ps), hold +0.5 ps at FF (+7.6 ps) | own check `flat-timing` |
+| SLVT share, both levels | at most 28% | 15.2% of 275,629 cells | own check `slvt-share` |
+| Clock insertion, port to any flop or SRAM | at most 650 ps | 458.3 ps; 236.7 ps to a tile pin (budget 380 ps), 221.6 ps inside a tile (budget 220 ps, missed on a spare flop) | own check `clock-insertion` |
+| Idle power over full load, standard cells | at most 15% | 13.3% for the block, 13.0% for the eight tiles, 12.9% for a tile | own check `power_ratios_*` |
+| Partial-load power over full load | at most 40% | 46.0% for the block (106.51 mW full, 49.02 mW partial, 14.14 mW idle), 43.5% for the eight tiles, 43.1% for a tile (miss) | own check `power_ratios_*` |
 | SRAM enables only on lookup cycles | always | met in the workload, partial and idle runs | own check `sram_enable_duty` |
-| Static IR drop, tile | at most 0.6% | 0.20% VDD, 0.21% VSS | tile ECO sign-off |
-| Static IR drop, top | at most 1.8% | 1.49% VDD, 1.52% VSS | top ECO sign-off, `ir` |
-| Static IR drop, both levels | at most 3% at 1.25 times full load | 1.69% VDD, 1.73% VSS at full load (limit 2.4%) | own check `ir-map` |
+| Static IR drop, tile | at most 0.6% | 0.20% VDD, 0.19% VSS | tile sign-off |
+| Static IR drop, top | at most 1.8% | 1.71% VDD, 1.66% VSS | top sign-off |
+| Static IR drop, both levels | at most 3% at 1.25 times full load | 1.91% VDD, 1.85% VSS at full load (limit 2.4%) | own check `ir-map` |
 | MBIST and TAP on the final netlists | pass | pass from an unknown start and three random starts | own check `mbist_tap_netlist` |
-| Every chain shifts | pass | 40 chains, 25,143 flops (spare flops included), every bit intact | own check `scan_shift_top` |
+| Every chain shifts | pass | 40 chains, 25,175 flops, every bit intact | own check `scan_shift_top` |
 | Four-state from reset | no control output unknown | pass for RTL, tile and top | own check `fourstate_*` |
-| Spare cells as planned | tile 25 clusters, top 30; registers within 15 and 30 um | 6 spares taken in the tile (clusters 19 and 24), each at its site, wired and loaded; every other input tied and output open; 12.1 um in the tile, 27.7 um in the top's strip and 20.9 um in its SRAM gaps | own check `spare-report` with release 1.2's list of taken spares |
-| Mutants caught | 26 of 30, control 14 of 20 | tile 30 of 30 and 20 of 20; top 29 of 30 and 17 of 20 (survivors 25, 90, 92 and 93, clock gate enables); every drawn mutant of the new term caught | ECO sign-off, `mutants` |
-| Clock gates of the load copies and in-flight counts open exactly as specified | always | met in 5 runs and 8 tiles on release 1.2's RTL (59,830,848 gate-cycles); the 7 bad enables, among them the 4 surviving mutants, fail it | own check `gate_enables` (release 1.2's RTL) |
-| Equivalence of each level's last netlist with the RTL | proved | proved at both levels against release 1.2's RTL; the changed tile also shown to differ from release 1.1's RTL | release 1.2's equivalence proofs |
-| Metal-only change | no cell added, removed, moved or resized; only the change's nets routed | 0, 0, 0 and 0 cells; 14 nets, on M1 to M4; M6 to M9 unchanged, one M5 segment removed | tile ECO sign-off, `frozen` and `goals`; release 1.2's layer report |
-| Die | tile at most 5,240 um2, top at most 108,800 um2 | tile 72.31 x 72.36 um (5,232 um2) at 71.5%; top 327.4 x 332.1 um (108,730 um2) | tile and top ECO sign-off, `goals` |
+| Spare cells | tile 25 clusters, top at least 30; every register within 15 um (tile) and 30 um (top) | 25 clusters in the tile and 62 at the top; largest distance 11.6 um in the tile and 27.8 um at the top; every input tied and output open | own check `spare-report` |
+| Mutants caught | 85% of all, 70% of control | tile 30 of 30 and 20 of 20; top 29 of 30 and 17 of 20 (survivors 25, 90, 92 and 93, clock gate enables that `gate_enables` catches) | tile and top sign-off |
+| Equivalence of each level's last netlist with the RTL | proved | proved at both levels, for the synthesized and the routed netlist | `make equivalence-tile`, `equivalence-top` |
+| Die | tile at most 5,240 um2, top at most 108,800 um2 | tile 72.31 x 72.36 um (5,232 um2), top 327.4 x 332.1 um (108,730 um2), as in release 1.1 | tile and top sign-off, `goals` |
 
-The routed block has 271,086 placed cells: 27,430 in each tile and 51,646 at the top, spares included (350 a tile and 420 at the top, with each level's spare clock gate and its tie), against the first estimates of 32,000 and 30,000 (planned 286,000). The synthesized tile of release 1.1 has 23,360 cells (2,167 flops), and release 1.2's RTL, which release 1.3 takes, synthesizes to 23,047; the synthesized top has 26,937. Section 1.1 of the specification gives the counts by kind (`make cell-counts`). The power breakdown of release 1.1's block, by unit and by group, is in `runs/power_breakdown.rst`, and the run records in `runs/` and the results in `checks/README.rst` give the excerpts; `runs/signoff.csv` holds the recorded sign-off figures. The release run took 143 minutes, and the machine's used memory, sampled every 10 s, peaked at 29.7 GB until a CI run was started beside its own checks, 45.5 GB with it.
+## Releases
 
-Closed: the specification and interface specification, the reference model and its cases, the RTL of both levels with the vc 3 rule, the testbench (12 runs; mutants and coverage pass at both levels; `mbist_fault` shows every lane's fail flag following its own SRAM alone), constraints by level and mode, scan chains by placement and by clock domain, designed clock trees, power grids to M6 in the tile and to M9 at the top fed at the bumps of the present die, spare cells at both levels with their report, routing, leakage recovery after routing, a repair stage for routed nets over a limit, GDS of both levels with the tiles merged, release 1.1's sign-off of both levels (SIGNOFF PASS), the metal-only change of release 1.2 and its tile sign-off (SIGNOFF PASS), flat timing of release 1.2's top with the changed tile, clock insertion, SLVT share, IR maps, scan shift, four-state and MBIST/TAP simulations of the final netlists, SRAM enable duty, the clock gate enables of the tiles, the idle power ratio, equivalence of each level's last netlist with the RTL, the floorplan and scan check, the hand-off views (`make handoff`) and note (`doc/handoff.rst`), and CI through detailed routing.
+Each release is rebuilt from its commit: check it out in a clean clone, put the locked limits beside it, and run `make signoff SIGNOFF_FLAGS=--record` and then `make handoff`. The releases are listed below.
 
-Open: Release 1.3's layout, sign-off, own checks and CI have not been run; `make signoff` gives its figures. The items of release 1.1 that need a new placement are left to that layout: the top's setup margin fell from +35.9 to +28.3 ps in release 1.1, more than the 5 ps that a release allows without a fix (the MBIST write data to an SRAM of lane 9; the spare cluster in each SRAM pair's gap and the stronger SRAM clock taps are the likely causes, not measured apart; `runs/spare_cells.rst`, section 4), and flat timing meets setup by 3.1 ps on `scan_en` to the AHB slave's registers. The partial-load ratio misses (46.1% for the block, 43.0% for a tile, 43.4% for all eight tiles); the power that does not follow the headers follows the reports, which the partial workload keeps at the full rate (Power breakdown of the routed block, section 5; design review, section 5). The global route of the top reads -17.2 ps on a broadcast bit to tile 7; the routed and extracted top meets setup. The sign-off's mutant draw counts four survivors at the top, each a clock gate enable of a tile's in-flight counts that opens in extra cycles; the project's own check `gate_enables` fails on each of them, but it reads the enables by hierarchical name, which the sign-off's testbench must not do. The spare gates are the kit's xp33 and xp5 sizes, which the layout bars from its own repair, and 2,500 registers of the top outside its strip and SRAM gaps lie up to 69.9 um from a cluster. CI last passed 28 of 28 steps in 53.6 minutes on 8bdcb0d, with release 1.2's ECO steps and beside the release run's own checks; without those steps it ran in about 45 minutes (`runs/ci_time.rst`). The top's testbench runs took about 87 s together in release 1.2, against the 40 s that the sign-off asks for, and its bench check passed; the eight MBIST runs of `mbist_fault` add about 17 s to them (`runs/mbist_fault.rst`). Each open item of the layout stands in `signoff/pending` with its figure and cause.
+| Release | Commit | Figures from | Change |
+|---|---|---|---|
+| 1.0 | c981704 | release run of c981704 | first sign-off of both levels (SIGNOFF PASS) |
+| 1.0.1 | e0b1e47 | release run of 62acf79 | `mbist_fault` and the clock gate enable check added, power breakdown corrected; layout of 1.0 |
+| 1.1 | f6f5c0a | release run of 33bb3d7 | spare cells at both levels, new layout |
+| 1.2 | 0a79c86 | release run of 665d7f5 | vc 3 headers routed as detours, made on the metal layers of release 1.1's tile from spares (`runs/metal_change.rst`); its `make signoff` rebuilds release 1.1's layout and applies the change |
+| 1.3 | tag `v1.3` | release run of 5863102 | vc 3 rule in the sources, new layout of both levels with fresh spares, the margin items of release 1.1 fixed (`runs/aru_top/revision_1_3.rst`), `mbist_fault` with eight MBIST runs |
+
+## Closed
+
+- The vc 3 rule stands in the RTL, the model, its cases (`pick_vc3` in all 16 lanes), the bench and the interface specification, which gives the rule of each release. Release 1.2's patches, ECO stage and ECO configurations stand at 0a79c86 alone.
+- Both levels laid out again with a fresh set of spares: 25 clusters in the tile and 62 at the top, every top register within 30 um of a cluster (`runs/aru_top/revision_1_3.rst`, section 2).
+- The top's setup margin: +74.4 ps against +28.3 ps in release 1.1, after the SRAM clock taps were chosen by arrival and the repair was given 30 ps in hand (same record, sections 3 and 6).
+- The top's global-route miss: +37.0 ps on the routes after a second setup repair, and its pending row is gone (same record, sections 4 and 6).
+- Flat setup: +18.3 ps against +3.1 ps. The path of release 1.1 from `scan_en` to the AHB slave's registers now stands at +37 ps or more, and the crossing bound on it stays (`runs/aru_top/scan_enable.rst`).
+- The tile keeps its margins (+18.4 and +11.2 ps), on release 1.1's outline, which is now fixed in the flow.
+- `mbist_fault` runs MBIST eight times, so that every lane's fail flag is shown to follow its own SRAM alone (`runs/mbist_fault.rst`).
+- Both base configurations end SIGNOFF PASS, and every own check passes but the two listed below. CI runs sign-off's early check on both placed levels again.
+
+## Open
+
+- Partial-load power misses 40% at every level (pending rows `power_ratios_block`, `power_ratios_tiles`, `power_ratios_tile`; the design review, section 5).
+- Clock insertion inside a tile is 221.6 ps against the tile's budget of 220 ps, on a spare flop behind the spare clock gate (pending row `clock_insertion_in_tile`).
+- Flat hold at FF fell from +7.6 to +0.5 ps, on a spare flop at the end of scan chain 32 to `scan_out[32]`, against a reference that the flat check takes 37 ps later than sign-off (`runs/aru_top/revision_1_3.rst`, section 6). Sign-off's own output hold passes.
+- The top's drop rose from 1.49% to 1.71% on VDD with the larger repair, against its limit of 1.8%.
+- Four top mutants survive the sign-off's draw (25, 90, 92, 93); they are clock gate enables of the tiles' in-flight counts, which `gate_enables` catches by hierarchical name only (`runs/aru_top/signoff.rst`).
+- The top's bench runs take about two minutes together against the 40 s that the sign-off asks for; `mbist_fault` now takes 24 s of it.
+- The spare gates are the kit's xp33 and xp5 sizes, which the layout bars from its own repair.
+- The flat check's reference for port delays lies about 37 ps after sign-off's, and the scan enables of the core registers and tiles are held to no margin of their own there (`runs/aru_top/scan_enable.rst`, section 5).
 
 ## Layout of the repository
 
@@ -65,29 +83,24 @@ Open: Release 1.3's layout, sign-off, own checks and CI have not been run; `make
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | layout settings and hook scripts of both levels, the floorplan, stage and hand-off scripts |
-| `checks/` | the project's own checks across the hierarchy and on the netlists |
+| `checks/` | the project's own checks across the hierarchy and on the netlists (`checks/README.rst`) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, integration notes, design review, hand-off note |
-| `runs/` | the run table and records of the runs that decided something |
+| `runs/` | the run tables and records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; its README gives their versions and which tool runs each step |
 
 ## Building and testing
 
-The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the four tools named in `tools/README.rst`.
+The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with pytest, and the four tools named in `tools/README.rst`. `build/` holds every output and is never committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests; bench, coverage and mutants under the sign-off command at both levels; the clock gate enable check and its bad enables; the layout of both levels at full size through the final stage with the stage checks and sign-off's layout and constraint checks; the floorplan and scan chain check, the spare report and the equivalence proofs |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the top, the pictures, every own check, the floorplan check and the equivalence proofs; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv`. The clock gate enable check of the RTL runs beside them. The last release run took 143 minutes, so run nothing large beside it |
+| `bash .ci/run` | the test command: model tests, documents and the checks' bad cases; bench, coverage and mutants at both levels; the clock gate enable check; both levels laid out at full size through the final stage, with the stage checks, sign-off's early check on the placed layout and its layout and constraint checks on the routed one; spare report, floorplan check and equivalence |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of the tile and then of the top, the pictures and every own check; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make tile-final`, `make top-final` | each level from RTL to GDS and its routed views |
-| `make checks-timing`, `make checks-sim` | the own checks: flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP and power |
-| `make power-breakdown` | standard-cell power by unit and by group, after `make check-power` |
-| `make cell-counts` | placed cells of both levels by kind |
-| `make -f tb/bench.mk bench` | every bench run in Verilator |
-| `make -f tb/bench.mk bench-gates`, `bench-gates-bad` | the clock gate enable check on the RTL, and on a copy with seven bad enables, where it must fail |
-| `make spare-report`, `spare-report-bad` | the spare cells of both routed levels against their plan, and a copy of the tile with a spare wired into a functional net, where it must fail |
-| `make tile-picture-spares` | the routed tile with its spare clusters marked |
+| `make checks-timing`, `make checks-sim` | flat timing, clock insertion, SLVT share and IR maps; scan shift, four-state, MBIST/TAP, SRAM enable duty and power |
+| `make spare-report`, `spare-report-bad`, `floorplan-check` | the spares of both levels against their plan, and its failing case; the floorplan and scan check |
 | `make equivalence-tile`, `make equivalence-top` | equivalence of each level's last netlist with the RTL |
+| `make -f tb/bench.mk bench`, `bench-gates`, `bench-gates-bad` | every bench run, and the clock gate enable check with its failing case |
+| `make power-breakdown`, `make cell-counts` | power by unit and group, and placed cells by kind |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with its `MANIFEST` (`doc/handoff.rst`) |
-
-`build/` holds every output and is never committed.
