@@ -60,7 +60,7 @@ Each release is rebuilt from its commit: check it out in a clean clone, put the 
 - Flat setup: +18.3 ps against +3.1 ps. The path of release 1.1 from `scan_en` to the AHB slave's registers now stands at +37 ps or more, and the crossing bound on it stays (`runs/aru_top/scan_enable.rst`).
 - The tile keeps its margins (+18.4 and +11.2 ps), on release 1.1's outline, which is now fixed in the flow.
 - `mbist_fault` runs MBIST eight times, so that every lane's fail flag is shown to follow its own SRAM alone (`runs/mbist_fault.rst`).
-- Both base configurations end SIGNOFF PASS, and every own check passes but the two listed below. CI runs sign-off's early check on both placed levels again.
+- Both base configurations end SIGNOFF PASS, and every own check passes but the two listed below. CI runs sign-off's early check on both placed levels again, and passed 23 of 23 steps in 41.0 minutes on fa1cd2b beside the release run's last stages (`runs/ci_time.rst`); the commits after it change only records and documents.
 
 ## Open
 
