@@ -187,7 +187,8 @@ top-picture: top-place
 # aru_top from the clock tree to GDS
 # ----------------------------------------------------------------------------
 TOP_CTS    := flow/aru_top/config.mk flow/aru_top/wire_rc.tcl flow/aru_top/clock_trunk.tcl \
-              flow/aru_top/cts.tcl flow/stage_summary.tcl $(TOP_SDC) $(TOP_TILE_FILES)
+              flow/aru_top/cts.tcl flow/stage_summary.tcl $(TOP_SDC) $(TOP_TILE_FILES) \
+              $(TOP_TILE_VIEWS)/aru_tile_WC.insertion
 TOP_GRT    := flow/aru_top/config.mk flow/aru_top/wire_rc.tcl flow/aru_top/global_route.tcl \
               flow/stage_summary.tcl $(TOP_TILE_FILES)
 TOP_ROUTE  := flow/aru_top/config.mk flow/aru_top/detail_route.tcl flow/stage_summary.tcl

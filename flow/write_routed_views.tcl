@@ -43,3 +43,31 @@ if {$corner eq "WC"} {
 }
 
 report_clock_latency -digits 1 > $views/${design}_$corner.latency.rpt
+
+# ----------------------------------------------------------------------------
+# Register clock arrival
+# ----------------------------------------------------------------------------
+# The top balances its register tree against the mean arrival at the tile's
+# registers behind the clock pin, read here from the routed timing. Spare
+# flops take no data and are left out.
+set arrival_sum 0.0
+set arrival_min 1e9
+set arrival_max 0.0
+set registers   0
+foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name [get_property $pin instance]]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+  set arrival_min [expr {min($arrival_min, $arrival)}]
+  set arrival_max [expr {max($arrival_max, $arrival)}]
+  incr registers
+}
+if {$registers == 0} {
+  error "views: no register clock pin in $design"
+}
+set insertion [open $views/${design}_$corner.insertion w]
+puts $insertion [format "mean %.1f min %.1f max %.1f registers %d" \
+  [expr {$arrival_sum / $registers}] $arrival_min $arrival_max $registers]
+close $insertion

@@ -134,10 +134,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                                 $(CTS_TOOL_ARGS)
 
-# Mean arrival at the tile's registers behind its clock pin at SS (ps), from
-# the tile's routed timing. The register tree is balanced against it, to
+# Mean arrival at the tile's registers behind its clock pin at SS, written
+# with the tile's routed views. The register tree is balanced against it, to
 # within the tolerance (ps), by buffers of the delay cell.
-export TILE_CLOCK_INSERTION   = 155
+export TILE_INSERTION_FILE    = $(TILE_VIEWS)/aru_tile_WC.insertion
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_DELAY_CELL       = BUFx4f_ASAP7_75t_L
 

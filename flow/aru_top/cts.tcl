@@ -56,6 +56,15 @@ read_sdc $::env(CONSTRAINTS_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Mean arrival at the tile's registers behind its clock pin, from the
+# tile's routed views
+set source [open $::env(TILE_INSERTION_FILE)]
+if {![regexp {^mean ([0-9.]+) } [gets $source] line ::tile_insertion]} {
+  error "cts: no mean arrival in $::env(TILE_INSERTION_FILE)"
+}
+close $source
+puts [format "cts: tile registers %.1f ps behind the tile pin" $::tile_insertion]
+
 proc mean_arrivals {} {
   set tile_sum 0.0
   set tiles    0
@@ -77,7 +86,7 @@ proc mean_arrivals {} {
     set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
     incr registers
   }
-  list [expr {$tile_sum / $tiles + $::env(TILE_CLOCK_INSERTION)}] [expr {$register_sum / $registers}]
+  list [expr {$tile_sum / $tiles + $::tile_insertion}] [expr {$register_sum / $registers}]
 }
 
 # ----------------------------------------------------------------------------
@@ -192,8 +201,7 @@ estimate_parasitics -placement
 # Register tree against the tiles
 # ----------------------------------------------------------------------------
 # The top's registers and SRAMs are to be clocked with the tiles' own
-# registers, which lie TILE_CLOCK_INSERTION behind the tile pins on
-# average. Where the two sides differ by more than the tolerance, buffers
+# registers, which lie the tile's mean insertion behind the tile pins. Where the two sides differ by more than the tolerance, buffers
 # are put in front of the early side at the spine centre, one at a time:
 # small ones before the register tree's root, and trunk buffers before the
 # two halves of the H, whose long wires a small one would drive slowly.
