@@ -196,7 +196,8 @@ TOP_LEAKAGE := flow/aru_top/config.mk flow/leakage_recovery.tcl flow/limit_fault
                flow/stage_summary.tcl $(TOP_SDC) $(TOP_TILE_FILES)
 TOP_ELECTRICAL := flow/aru_top/config.mk flow/electrical_repair.tcl flow/limit_faults.tcl \
                   flow/stage_summary.tcl $(TOP_SDC) $(TOP_TILE_FILES)
-TOP_FINISH := flow/aru_top/config.mk flow/aru_top/final_report.tcl flow/stage_summary.tcl $(TOP_TILE_FILES)
+TOP_FINISH := flow/aru_top/config.mk flow/aru_top/final_report.tcl flow/stage_summary.tcl $(TOP_TILE_FILES) \
+              $(TOP_TILE_VIEWS)/aru_tile_WC.insertion
 
 .PHONY: top-cts top-grt top-route top-leakage top-electrical top-final top-picture-final top-early top-signoff
 top-cts: top-place
