@@ -78,6 +78,7 @@ module aru_control
   // --------------------------------------------------------------------------
   // MBIST request and status between the TAP and the core
   // --------------------------------------------------------------------------
+  logic               tap_reset;
   logic               mbist_request;
   logic               status_busy;
   logic               status_done;
@@ -161,6 +162,7 @@ module aru_control
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
+    .tap_reset        (tap_reset),
     .mbist_request    (mbist_request),
     .status_busy      (status_busy),
     .status_done      (status_done),
@@ -188,6 +190,7 @@ module aru_control
     .tap_tdi         (tap_tdi),
     .tap_tdo         (tap_tdo),
     .scan_en         (scan_en),
+    .tap_reset       (tap_reset),
     .mbist_request   (mbist_request),
     .mbist_busy      (status_busy),
     .mbist_done      (status_done),

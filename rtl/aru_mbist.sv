@@ -9,7 +9,8 @@ module aru_mbist
   input  logic                     core_rst_n,
   input  logic                     scan_en,
 
-  // request from the TAP and status back to it
+  // Test-Logic-Reset and the request from the TAP, status back to it
+  input  logic                     tap_reset,
   input  logic                     mbist_request,
   output logic                     status_busy,
   output logic                     status_done,
@@ -51,9 +52,13 @@ module aru_mbist
   // --------------------------------------------------------------------------
   // Request synchronizer and arming
   // --------------------------------------------------------------------------
-  // A request counts only after it has been seen low since the last core
-  // reset. An aborted run therefore never restarts by itself.
+  // A request counts only once the core has seen the TAP in Test-Logic-Reset
+  // with the request low since the core's last reset. A request flop or a
+  // controller state that came up at random while tap_tck was stopped, a
+  // test reset through TMS that passes Update-DR, and a run aborted by a core
+  // reset therefore never start a run by themselves.
   logic request;
+  logic in_reset;
   logic armed;
 
   aru_sync #(.RESET_VALUE(1'b1)) u_request_sync (
@@ -63,10 +68,17 @@ module aru_mbist
     .q     (request)
   );
 
+  aru_sync u_tap_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (tap_reset),
+    .q     (in_reset)
+  );
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       armed <= 1'b0;
-    end else if (!request) begin
+    end else if (in_reset & ~request) begin
       armed <= 1'b1;
     end
   end

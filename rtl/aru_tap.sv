@@ -12,7 +12,8 @@ module aru_tap
   output logic             tap_tdo,
   input  logic             scan_en,
 
-  // MBIST request and status from the core
+  // Test-Logic-Reset and the MBIST request to the core, status from it
+  output logic             tap_reset,
   output logic             mbist_request,
   input  logic             mbist_busy,
   input  logic             mbist_done,
@@ -49,8 +50,17 @@ module aru_tap
     UPDATE_IR
   } state_t;
 
+  // The controller is in Test-Logic-Reset while reset_q is 1, whatever
+  // state_q holds, and state_q gives the other fifteen states. reset_q is a
+  // flop of its own, so the core sees the test reset through a synchronizer
+  // and takes no request from a TAP that has not been reset since the core's
+  // own reset (specification, 8.3).
+  logic   reset_q;
+  state_t state_q;
   state_t state;
   state_t state_next;
+
+  assign state = reset_q ? TEST_LOGIC_RESET : state_q;
 
   // --------------------------------------------------------------------------
   // Controller
@@ -79,11 +89,15 @@ module aru_tap
 
   always_ff @(posedge tap_tck) begin
     if (!tap_trst_n) begin
-      state <= TEST_LOGIC_RESET;
+      reset_q <= 1'b1;
+      state_q <= TEST_LOGIC_RESET;
     end else begin
-      state <= state_next;
+      reset_q <= state_next == TEST_LOGIC_RESET;
+      state_q <= state_next;
     end
   end
+
+  assign tap_reset = reset_q;
 
   // --------------------------------------------------------------------------
   // Instruction register
@@ -170,10 +184,14 @@ module aru_tap
   logic [31:0] dr_shift;
   logic        request_q;
 
+  // The request is cleared on the edge that enters Test-Logic-Reset, so the
+  // core sees it low for as long as it sees the reset. It takes the shifted
+  // bit only when Update-DR is left for Run-Test/Idle: a test reset through
+  // TMS passes Update-DR with TMS high and must not set it.
   always_ff @(posedge tap_tck) begin
-    if (!tap_trst_n | (state == TEST_LOGIC_RESET)) begin
+    if (!tap_trst_n | (state == TEST_LOGIC_RESET) | (state_next == TEST_LOGIC_RESET)) begin
       request_q <= 1'b0;
-    end else if ((state == UPDATE_DR) & (instruction == IR_MBIST_CTRL)) begin
+    end else if ((state == UPDATE_DR) & ~tap_tms & (instruction == IR_MBIST_CTRL)) begin
       request_q <= dr_shift[0];
     end
   end

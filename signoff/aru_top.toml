@@ -237,12 +237,13 @@ scheme = "qualified"
 from   = ["u_control.u_core.rdata_q", "u_control.u_core.error_q"]
 reason = "held response of the core, stable from before the acknowledge until the next take, read under the synchronized acknowledge"
 
-# TAP to MBIST: the request and the run's status each pass a two-stage
+# TAP to MBIST: the request, the controller's Test-Logic-Reset flag and the
+# run's status each pass a two-stage
 # synchronizer. The fail mask stands still from the end of the run, before
 # done rises, until the request falls.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.u_tap.request_q", "u_control.u_mbist.busy_q", "u_control.u_mbist.done_q",
+from   = ["u_control.u_tap.request_q", "u_control.u_tap.reset_q", "u_control.u_mbist.busy_q", "u_control.u_mbist.done_q",
           "u_control.u_mbist.pass_q", "u_control.u_mbist.blocked_q", "u_control.u_mbist.fail_mask"]
 reason = "MBIST request from the TAP and the run's status back to it, levels of a four-phase handshake"
 
