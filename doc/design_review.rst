@@ -255,11 +255,17 @@ unless the Bighornet-ARU specification is named.
        and every core reset then started a run that wiped the tables. This
        held for the plan.
      - serious
-     - The core's synchronizer for the request resets to 1, and a request
-       counts only once it has been seen low after each core reset. While it
-       waits, the TAP reads the run as aborted (10.2).
-     - bench run ``mbist``, with the request held high and TCK stopped across
-       a core reset
+     - The TAP holds Test-Logic-Reset in a flop of its own, which reaches the
+       core through a synchronizer, and the core's synchronizer for the
+       request resets to 1. After a core reset the core takes a request only
+       once it has seen the TAP in Test-Logic-Reset with the request low.
+       The request takes the shifted bit only when Update-DR is left for
+       Run-Test/Idle, so a controller that comes up in a DR state with
+       ``MBIST_CTRL`` selected and is reset through TMS, passing Update-DR,
+       starts no run. While a request waits, the TAP reads the run as aborted
+       (9.3, 10.2).
+     - bench runs ``mbist`` and ``tap_reset``, and the check
+       ``mbist_tap_netlist`` on the final netlist
    * - S3
      - No-route decisions corrupted the in-flight counts. A no-route decision
        carries port 0. The deciding tile did not add it, but the top sent it

@@ -341,7 +341,7 @@ minimum lengths are listed below.
      - Minimum
      - What it must cover
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles and no less than three ``fab_clk`` cycles
      - the three-stage reset tree to the tiles and the three ``fab_clk``
        edges that the fabric side needs to see the reset
    * - ``fab_rst_n``

@@ -32,8 +32,10 @@ tap_tck     tap_trst_n    east        test access port
 ==========  ============  ==========  ==================================================
 
 The three clocks are asynchronous to each other, and the block makes no
-assumption about their phase or ratio. All crossings between them are inside
-the block.
+assumption about their phase. Their ratio bounds the length of a core reset,
+which must last at least 16 ``core_clk`` cycles and no less than three
+``fab_clk`` cycles (interface specification, section 9.1). All crossings
+between them are inside the block.
 
 Each reset is active low and synchronous to its own clock. The block has no
 reset synchronizer, so the chip must drive each reset port from a register
@@ -130,12 +132,13 @@ A core reset clears the lane pipelines. Headers accepted before it get no
 decision, and the sender must treat them as lost.
 
 The depth and hint channels are sampled in each cycle without a handshake
-(interface specification, section 5). The in-flight accounting assumes that a
-decision shows in the depth reports a fixed time after the merge,
-``RETIRE_DELAY`` of the RTL package (interface specification, section 6.1). A
+(interface specification, section 5). The switch must include a routed
+decision in the depth that it reports 15 cycles after the decision leaves the
+port (cycle c+22 for a header accepted in cycle c, interface specification,
+section 6.1). One cycle earlier or later, a port is counted twice or missed in
+a gather. The delay is set by ``RETIRE_DELAY`` of the RTL package, and a
 switch whose delay from decision to depth report differs needs that constant
-changed and the block rebuilt, or the counts will cover too long or too short a
-time.
+changed and the block rebuilt.
 
 5 Bring-up by software
 ======================
@@ -209,28 +212,37 @@ status fields are given in the interface specification (section 10).
      - TAP operation
      - Purpose
    * - 1
-     - load ``MBIST_CTRL``, then shift and update 0, then 1
-     - the core takes a request only after it has seen it low since its last
-       reset, so the 0 comes first
+     - after the core reset, hold ``tap_trst_n`` low for two ``tap_tck``
+       cycles, or TMS high for five
+     - the core takes a request only once it has seen the TAP in
+       Test-Logic-Reset with the request low since its last reset
    * - 2
+     - load ``MBIST_CTRL``, then shift and update 1
+     - the run starts within 12 ``core_clk`` cycles of the update
+   * - 3
      - load ``MBIST_STATUS`` and shift it out until ``done`` reads 1
      - a run lasts about 107 ``tap_tck`` cycles at 50 MHz (Bighornet-ARU
        specification, section 6)
-   * - 3
+   * - 4
      - read ``pass`` and ``fail_mask`` from the same status
      - ``fail_mask`` has one bit for each SRAM
-   * - 4
+   * - 5
      - load ``MBIST_CTRL``, then shift and update 0
      - clears ``done``
-   * - 5
+   * - 6
      - reload the tables and set ``table_ready`` (section 5)
      - the run left all entries at zero
 
+Step 1 is needed once after each core reset, and later runs start from the
+load of step 2. The update of step 2 must leave Update-DR for Run-Test/Idle
+(TMS low), since an update left towards Select-DR does not set the request.
+
 A core reset during a run aborts it. The status then reads ``aborted`` = 1 and
-``busy`` = 0 until the request is set to 0, and a new run needs step 1 again.
-A test reset, or five cycles with TMS high, clears the request. While MBIST
-runs, AHB table accesses and ``CONTROL`` writes end with ERROR, and
-``hdr_ready`` stays low on all lanes.
+``busy`` = 0 while the request stays high, and a new run needs steps 1 and 2
+again. Lowering and raising the request alone does not start it. A test
+reset clears the request, and a run that has started then goes on to its end
+without showing ``done``. While MBIST runs, AHB table accesses and
+``CONTROL`` writes end with ERROR, and ``hdr_ready`` stays low on all lanes.
 
 The TAP is not on a scan chain and runs while the core runs.
 

@@ -382,6 +382,13 @@ changes at these edges:
 The count that a gather reads in cycle g is the value after the edge that ends
 cycle g-1.
 
+The count of a decision made in cycle x covers the gathers up to cycle x+19,
+and a depth report sampled in cycle u reaches the gathers from cycle u+3 (5).
+The switch must therefore include a routed decision in the depth that it
+reports 15 cycles after the decision leaves the port (cycle c+22 for a header
+accepted in cycle c). One cycle earlier or later, a gather counts the
+decision twice or misses it.
+
 6.2 Own decisions of the last cycles
 ------------------------------------
 
@@ -441,9 +448,14 @@ Registers marked "fab" are in the fabric domain and answer with no wait state.
 Registers marked "core" are in the core domain. An access to one crosses to
 the core by a four-phase handshake and ends with wait states, at most 12
 ``fab_clk`` cycles long. A core access ends with ERROR, and has no effect, when
-the core is in reset as the fabric side sees it (``STATUS.core_reset``). A core
-reset that begins before the core has acknowledged an access ends that access
-with ERROR, whether or not it took effect. One that begins after the
+the core is in reset as the fabric side sees it (``STATUS.core_reset``). The
+fabric side judges the flag when it passes the access to the core, no earlier
+than the third ``fab_clk`` cycle after a fabric reset, so an access in the
+first two cycles after a fabric reset alone can end OKAY while ``STATUS``
+still reads 1.
+
+A core reset that begins before the core has acknowledged an access ends that
+access with ERROR, whether or not it took effect. One that begins after the
 acknowledge, in the last cycles of the data phase, can let the access end
 OKAY: it then took effect before the reset (a read returns the value from
 before the reset), and the reset clears its effect like that of any other
@@ -581,27 +593,34 @@ depth, hint and in-flight count is 0. The table contents are kept, but
 
 An open AHB access ends with ERROR (8.1). An MBIST run is aborted (10.2).
 
-The minimum length of a core reset is 16 ``core_clk`` cycles. It covers the
-reset tree and the three ``fab_clk`` edges that the fabric side needs to see
-the reset.
+The minimum length of a core reset is 16 ``core_clk`` cycles and no less than
+three ``fab_clk`` cycles, so that the fabric side sees the reset and ends a
+waiting core access (8.1). A shorter reset can stall the bus with
+``ahb_hreadyout`` low.
 
 9.2 Fabric reset
 ----------------
 
 ``fab_rst_n`` resets the AHB slave. A transfer whose address phase falls in a
 cycle in which ``fab_rst_n`` is low is ignored; one in the first cycle after
-the reset ends is taken. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 during the
-reset. A fabric reset in the middle of a core access drops the request. The
-core finishes an operation that it had already taken, and takes no new one
-from held data. The minimum length is 4 ``fab_clk`` cycles, which lets the
-core see the request fall and lower its acknowledge.
+the reset ends is taken. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the
+cycle after ``fab_rst_n`` is first sampled low until the reset ends. A fabric
+reset in the middle of a core access drops the request. The core finishes an
+operation that it had already taken, and takes no new one from held data.
+The minimum length is 4 ``fab_clk`` cycles, which lets the core see the
+request fall and lower its acknowledge.
 
 9.3 Test reset
 --------------
 
 ``tap_trst_n`` puts the TAP into Test-Logic-Reset, loads the IDCODE
 instruction and clears the MBIST request. Its minimum length is 2
-``tap_tck`` cycles. Holding TMS high for five cycles does the same.
+``tap_tck`` cycles. Holding TMS high for five cycles does the same from any
+state. The request is cleared on the edge that enters Test-Logic-Reset.
+
+The core sees the TAP in Test-Logic-Reset through a synchronizer. After a
+core reset it takes an MBIST request only once it has seen a test reset, as
+section 10.2 gives.
 
 9.4 All resets together
 -----------------------
@@ -633,10 +652,13 @@ given below. Any other code selects BYPASS.
      - Data register
    * - 0x1
      - IDCODE
-     - 32 bits, 0x1A4B1001
+     - 32 bits, 0x1A4B1001; bits 11:1 are 0 in place of a JEDEC
+       manufacturer code, which the chip's maker sets
    * - 0x8
      - MBIST_CTRL
-     - 1 bit, the MBIST request; captures the request, update sets it
+     - 1 bit, the MBIST request; captures the request, and Update-DR left
+       for Run-Test/Idle sets it (an Update-DR left with TMS high leaves it
+       unchanged)
    * - 0x9
      - MBIST_STATUS
      - 20 bits, read only: bit 0 ``busy``, bit 1 ``done``, bit 2 ``pass``,
@@ -655,23 +677,38 @@ has no three-state outputs.
 MBIST runs March C- over every word of all 16 SRAMs together, with all-zero
 and all-one data. A run is requested by setting the MBIST request to 1 and
 ends when ``done`` reads 1. ``pass`` and ``fail_mask`` are valid while
-``done`` is 1. The request is then set to 0, which clears ``done``; a new run
-needs the request to rise again.
+``done`` is 1. The request is then set to 0, which clears ``done``, and a new
+run needs the request to rise again.
+
+A run starts at most 12 ``core_clk`` cycles after the ``tap_tck`` edge that
+sets the request, once the core has seen a test reset since its last reset
+(below). A table access in progress delays the start within that bound (11).
+A run clears ``table_ready`` when it starts, and ``hdr_ready`` is low as
+section 3.2 gives. The run leaves every entry of every copy at zero. An AHB
+access to a table or to ``CONTROL`` during a run ends with ERROR.
+
+A run that has started goes on to its end if the request falls, and ``done``
+then stays 0. A request that falls and rises again during a run starts no
+second run, and ``done`` reads 1 when the first one ends. A core reset during
+a run aborts it.
 
 Bit n of ``fail_mask`` is set during a run when the SRAM of lane n returns a
 wrong word, and it holds until the next run starts or a core reset clears it.
 A test reset leaves it unchanged. After a core reset, and before any run,
 every bit of ``fail_mask`` reads 0.
 
-The core starts a run only on a request that it has seen low since its last
-reset. A request that is already high when a core reset ends, because TCK is
-stopped, because the request flop came up at 1, or because a run was aborted,
-is therefore never taken until it has fallen. While it waits, the status reads
-``aborted`` = 1 and ``busy`` = 0.
+After a core reset the core takes a request only once it has seen the TAP in
+Test-Logic-Reset with the request low. A run after a core reset, including one
+that aborted a run, therefore needs a test reset first and then the request
+rising. ``tap_trst_n`` for its minimum length, five cycles of TMS high, or the
+TAP resting in Test-Logic-Reset when the core reset ends will do. Lowering and
+raising the request alone does not make the core take it. While a raised
+request waits, the status reads ``aborted`` = 1 and ``busy`` = 0.
 
-A run clears ``table_ready`` and leaves every entry of every copy at zero. An
-AHB access to a table or to ``CONTROL`` during a run ends with ERROR. A core
-reset during a run aborts it.
+A test reset never starts a run. Through TMS it leaves Update-DR towards
+Select-DR, which does not update the request, and from any power-up state of
+the TAP no ``tap_tck`` sequence before the first test reset after a core
+reset starts a run.
 
 11 Where requests meet
 ======================
@@ -701,5 +738,8 @@ The outcome where two requests meet on one resource is given below.
    * - MBIST request and AHB core access taken in the same core cycle
      - MBIST starts first; the AHB access then ends with ERROR if it touches
        a table or ``CONTROL``, and is done normally otherwise
+   * - MBIST request while a table write or read is in progress
+     - the access ends normally and the run starts after it, within the bound
+       of 10.2
    * - two lanes of one tile choosing in one cycle
      - neither sees the other's choice of that cycle (6.2)
