@@ -83,6 +83,7 @@
       "+test=fab_reset",
       "+test=core_reset",
       "+test=mbist",
+      "+test=tap_reset",
       "+test=resets",
       "+test=registers",
       "+test=mbist_fault +fakeram_stuck_bit=37"

@@ -191,6 +191,7 @@ module aru_tb;
       "fab_reset":    test_fab_reset();
       "core_reset":   test_core_reset();
       "mbist":        test_mbist();
+      "tap_reset":    test_tap_reset();
       "mbist_fault":  test_mbist_fault();
       "resets":       test_resets();
       "registers":    test_registers();

@@ -64,6 +64,28 @@ function automatic int tap_next(input int state, input logic tms);
   endcase
 endfunction
 
+function automatic string tap_state_name(input int state);
+  case (state)
+    TS_RESET:    return "Test-Logic-Reset";
+    TS_IDLE:     return "Run-Test/Idle";
+    TS_SEL_DR:   return "Select-DR-Scan";
+    TS_CAP_DR:   return "Capture-DR";
+    TS_SHIFT_DR: return "Shift-DR";
+    TS_EXIT1_DR: return "Exit1-DR";
+    TS_PAUSE_DR: return "Pause-DR";
+    TS_EXIT2_DR: return "Exit2-DR";
+    TS_UPD_DR:   return "Update-DR";
+    TS_SEL_IR:   return "Select-IR-Scan";
+    TS_CAP_IR:   return "Capture-IR";
+    TS_SHIFT_IR: return "Shift-IR";
+    TS_EXIT1_IR: return "Exit1-IR";
+    TS_PAUSE_IR: return "Pause-IR";
+    TS_EXIT2_IR: return "Exit2-IR";
+    TS_UPD_IR:   return "Update-IR";
+    default:     return "unknown";
+  endcase
+endfunction
+
 initial begin
   for (int s = 0; s < 16; s++) tap_state_visits[s] = 0;
 end

@@ -1066,9 +1066,22 @@ task automatic test_mbist();
   `ARU_CHECK(status[STATUS_ABORTED] === 1'b1 && status[STATUS_BUSY] === 1'b0,
              ("MBIST_STATUS %h while the request waits, expected aborted and not busy", status))
 
-  // the request falls and rises again: a full run
+  // lowering and raising the request alone starts no run after a core reset
   tap_request(1'b0, previous);
   tap_request(1'b1, previous);
+  `ARU_CHECK(previous === 1'b0, ("MBIST_CTRL captured %b after the request was set to 0", previous))
+  mbist_expect_idle(1200, "with the request raised again after an aborted run, without a test reset");
+  tap_status(status);
+  `ARU_CHECK(status[STATUS_ABORTED] === 1'b1 && status[STATUS_BUSY] === 1'b0 && status[STATUS_DONE] === 1'b0,
+             ("MBIST_STATUS %h with the request raised again without a test reset, expected aborted and not busy",
+              status))
+  table_expect(5, 8'h10, 64'hFEDC_BA98_7654_3210, "kept while the raised request waits for a test reset");
+
+  // a test reset through TMS, then the request rises: a full run
+  tap_walk(8'b0001_1111, 6);
+  tb_tap_ir = IR_IDCODE;
+  tap_request(1'b1, previous);
+  `ARU_CHECK(previous === 1'b0, ("MBIST_CTRL captured %b after the test reset by TMS", previous))
   mbist_wait_active();
   mbist_wait_done(status);
   `ARU_CHECK(status[STATUS_PASS] === 1'b1 && status[19:4] === 16'h0,
@@ -1219,6 +1232,234 @@ task automatic test_mbist_fault();
   wait_core_running();
   tap_status(status);
   `ARU_CHECK(status === 20'h0, ("MBIST_STATUS %h after a core reset that followed a failed run, expected 0", status))
+endtask
+
+// ----------------------------------------------------------------------------
+// tap_reset
+// ----------------------------------------------------------------------------
+// Each controller state is taken in turn as the state in which the TAP came
+// up, with MBIST_CTRL selected, bit 0 of the shift register at 1 and the
+// request at 0. The TAP is walked there over its pins and TCK is stopped
+// before the core and fabric resets. Nothing in the core is clocked by TCK,
+// so the core cannot tell the walk from a power-up in that state, and the
+// walk needs no internal name, so it also runs on the netlist.
+localparam int TAP_RESET_EDGES = 5;
+localparam int TAP_RESET_WATCH = 400;
+localparam int TAP_RESET_ENTRIES = 4;
+
+// Refused headers while a run must not start
+bit          ready_watch = 1'b0;
+int          ready_low_cycles = 0;
+int          ready_first_low = 0;
+logic [15:0] ready_low_lanes = '0;
+logic [15:0] ready_refused;
+
+always @(negedge core_clk) begin
+  if (ready_watch) begin
+    ready_refused = hdr_valid & ~hdr_ready;
+    if (ready_refused !== 16'h0) begin
+      if (ready_low_cycles == 0) ready_first_low = core_cycle;
+      ready_low_cycles++;
+      ready_low_lanes = ready_low_lanes | ready_refused;
+    end
+  end
+end
+
+// TMS from Run-Test/Idle to each state, one character an edge
+function automatic string start_path(input int state);
+  case (state)
+    TS_RESET:    return "111";
+    TS_IDLE:     return "0";
+    TS_SEL_DR:   return "1";
+    TS_CAP_DR:   return "10";
+    TS_SHIFT_DR: return "1000";
+    TS_EXIT1_DR: return "10001";
+    TS_PAUSE_DR: return "100010";
+    TS_EXIT2_DR: return "1000101";
+    TS_UPD_DR:   return "10001011";
+    TS_SEL_IR:   return "11";
+    TS_CAP_IR:   return "110";
+    TS_SHIFT_IR: return "1100000";
+    TS_EXIT1_IR: return "11000001";
+    TS_PAUSE_IR: return "110000010";
+    TS_EXIT2_IR: return "1100000101";
+    default:     return "11000001011";
+  endcase
+endfunction
+
+// Leaves TCK stopped in the target state. Bit 0 is set under BYPASS, which
+// shares the shift register, because every path out of the DR column with
+// MBIST_CTRL selected passes Update-DR. The DR states set it again in
+// Shift-DR after the capture of the request. The IR states shift in the
+// MBIST_CTRL code, so that Update-IR on the way to Test-Logic-Reset keeps it
+// selected.
+task automatic tap_reach(input int target);
+  logic [63:0] tms_bits;
+  logic [63:0] tdi_bits;
+  logic [63:0] tdo_bits;
+  logic [63:0] expected;
+  logic [31:0] data;
+  logic [3:0]  ir_model;
+  logic        dr_model;
+  logic        tdo_stopped;
+  string       path;
+  string       name;
+  int          state;
+  int          shifts;
+
+  name = tap_state_name(target);
+
+  // request cleared, bit 0 set, MBIST_CTRL selected
+  tap_walk(8'b0001_1111, 6);
+  tb_tap_ir = IR_IDCODE;
+  tap_ir(IR_MBIST_CTRL);
+  tap_dr(1, 32'h0, data);
+  `ARU_CHECK(data[0] === 1'b0, ("walk to %s: MBIST_CTRL captured %b after a test reset", name, data[0]))
+  tap_ir(IR_BYPASS);
+  tap_dr(1, 32'h1, data);
+  `ARU_CHECK(data[0] === 1'b0, ("walk to %s: BYPASS captured %b", name, data[0]))
+  tap_ir(IR_MBIST_CTRL);
+
+  // TDI and the expected TDO of each edge
+  path = start_path(target);
+  tms_bits = '0;
+  tdi_bits = '0;
+  expected = '0;
+  state = TS_IDLE;
+  dr_model = 1'b1;
+  ir_model = IR_CAPTURE;
+  shifts = 0;
+  for (int i = 0; i < path.len(); i++) begin
+    tms_bits[i] = path[i] == "1";
+    case (state)
+      TS_CAP_DR: dr_model = 1'b0;
+      TS_CAP_IR: ir_model = IR_CAPTURE;
+      TS_SHIFT_DR: begin
+        expected[i] = dr_model;
+        tdi_bits[i] = 1'b1;
+        dr_model = 1'b1;
+      end
+      TS_SHIFT_IR: begin
+        expected[i] = ir_model[0];
+        tdi_bits[i] = IR_MBIST_CTRL[shifts];
+        ir_model = {tdi_bits[i], ir_model[3:1]};
+        shifts++;
+      end
+      default: ;
+    endcase
+    state = tap_next(state, tms_bits[i]);
+  end
+  if (state != target) report_fail($sformatf("the path to %s ends in %s", name, tap_state_name(state)));
+
+  // walk and stop
+  tap_bits(tms_bits, tdi_bits, path.len(), tdo_bits);
+  tck_run = 1'b0;
+  tdo_stopped = target == TS_SHIFT_DR ? dr_model : target == TS_SHIFT_IR ? ir_model[0] : 1'b0;
+  #(TCK_HALF_NS + TCK_SKEW_NS);
+  for (int i = 0; i < path.len(); i++)
+    `ARU_CHECK(tdo_bits[i] === expected[i],
+               ("walk to %s: tap_tdo %b before edge %0d, expected %b", name, tdo_bits[i], i + 1, expected[i]))
+  `ARU_CHECK(tap_state == target, ("walk to %s ended in TAP state %0d", name, tap_state))
+  `ARU_CHECK(tap_tdo === tdo_stopped, ("tap_tdo %b with TCK stopped in %s, expected %b", tap_tdo, name, tdo_stopped))
+endtask
+
+task automatic test_tap_reset();
+  logic [19:0] status;
+  logic [63:0] entries [TAP_RESET_ENTRIES];
+  logic        previous;
+  string       name;
+
+  power_up();
+  pred_on = 1'b1;
+  traffic_group_count = TAP_RESET_ENTRIES;
+
+  for (int target = 0; target < 16; target++) begin
+    name = tap_state_name(target);
+    tap_reach(target);
+
+    // core and fabric reset with TCK stopped
+    core_step();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    fork
+      begin
+        fab_step(4);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        core_step(CORE_RESET_MIN);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_core_running();
+
+    // weights, a few entries, table_ready and traffic
+    reg_write(REG_WEIGHTS, rand32());
+    for (int i = 0; i < TAP_RESET_ENTRIES; i++) begin
+      traffic_groups[i] = 8'(8'h40 + TAP_RESET_ENTRIES * target + i);
+      entries[i] = simple_entry(rand_below(256));
+      table_write(traffic_groups[i], entries[i]);
+    end
+    lanes_open();
+    traffic_start(16'hffff, 256, GROUPS_LIST);
+    core_step(20);
+
+    // TCK starts with TMS and TDI high
+    ready_low_cycles = 0;
+    ready_low_lanes = '0;
+    ready_watch = 1'b1;
+    ready_relax_open = 1'b1;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b1;
+    tck_run = 1'b1;
+    repeat (TAP_RESET_EDGES) @(posedge tap_tck);
+    @(negedge tap_tck);
+    #(TCK_SKEW_NS);
+    tap_tms = 1'b0;
+    core_step(TAP_RESET_WATCH);
+    ready_watch = 1'b0;
+    `ARU_CHECK(ready_low_cycles == 0,
+               ("start state %s: hdr_ready low on lanes %h in %0d cycles from core cycle %0d on, an MBIST run started",
+                name, ready_low_lanes, ready_low_cycles, ready_first_low))
+    lanes_drain();
+
+    // After a failure the bench follows the cleared table_ready, so that
+    // the checks below report the run once rather than every cycle.
+    if (ready_low_cycles != 0) tb_table_ready = 1'b0;
+    ready_relax_open = 1'b0;
+
+    // table_ready, entries and status as before
+    reg_expect(REG_CORE_STATUS, 32'h1, $sformatf("after the test reset from %s", name));
+    for (int i = 0; i < TAP_RESET_ENTRIES; i++)
+      table_expect(rand_below(16), traffic_groups[i], entries[i], $sformatf("after the test reset from %s", name));
+    tap_walk(8'b0, 1);
+    tb_tap_ir = IR_IDCODE;
+    tap_status(status);
+    `ARU_CHECK(status[STATUS_BUSY] === 1'b0 && status[STATUS_DONE] === 1'b0 && status[STATUS_ABORTED] === 1'b0,
+               ("start state %s: MBIST_STATUS %h after the test reset by TMS, expected neither busy nor done", name,
+                status))
+    tap_request(1'b0, previous);
+    `ARU_CHECK(previous === 1'b0, ("start state %s: MBIST_CTRL captured %b after the test reset by TMS", name,
+                                   previous))
+  end
+
+  // a request after the last test reset, five edges with TMS high and then
+  // Run-Test/Idle, starts a full run
+  ready_relax_open = 1'b1;
+  tap_request(1'b1, previous);
+  mbist_wait_active();
+  tb_table_ready = 1'b0;
+  ready_relax_open = 1'b0;
+  mbist_wait_done(status);
+  `ARU_CHECK(status[STATUS_PASS] === 1'b1 && status[STATUS_ABORTED] === 1'b0 && status[19:4] === 16'h0,
+             ("MBIST_STATUS %h at the end of the run after the test resets", status))
+  for (int i = 0; i < TAP_RESET_ENTRIES; i++) pred_table[traffic_groups[i]] = 64'h0;
+  reg_expect(REG_CORE_STATUS, 32'h0, "after the run");
+  table_expect(rand_below(16), traffic_groups[0], 64'h0, "after the run");
+  tap_request(1'b0, previous);
+  tap_status(status);
+  `ARU_CHECK(status[STATUS_DONE] === 1'b0 && status[STATUS_BUSY] === 1'b0,
+             ("MBIST_STATUS %h after the request fell", status))
 endtask
 
 // ----------------------------------------------------------------------------

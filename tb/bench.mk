@@ -5,8 +5,8 @@
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 3
 BENCH_PERIOD ?= 0.8333
-BENCH_TESTS  := workload partial idle hotport pick table_access fab_reset core_reset mbist resets registers \
-                mbist_fault
+BENCH_TESTS  := workload partial idle hotport pick table_access fab_reset core_reset mbist tap_reset resets \
+                registers mbist_fault
 
 # The fault run needs the SRAM model's stuck bit.
 BENCH_ARGS_mbist_fault := +fakeram_stuck_bit=37
