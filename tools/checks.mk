@@ -162,9 +162,12 @@ check-fourstate-bad:
 # The bench's mbist run on the top's netlist with the tiles' netlist, from
 # an unknown start (x) and with every flop of the cell models starting at a
 # random value. Registers without reset decide a random start as they do
-# after power-up, where an unknown start hides them behind X.
+# after power-up, where an unknown start hides them behind X. The tap_reset
+# run walks the TAP into each of its start states over the pins, so it runs
+# from the unknown start alone.
 SIM_MBIST       := $(SIM_CHECKS)/mbist
 SIM_MBIST_SEEDS ?= x 1 2 3
+SIM_TAP_SEED    ?= x
 MBIST_BAD       := $(PROJECT)/tests/cases/mbist_bad
 
 # file list, seed or x, log, name, further options, further roots
@@ -182,8 +185,11 @@ check-mbist: $(SIM_CELLS) check-mbist-bad
 	@status=0; for seed in $(SIM_MBIST_SEEDS); do \
 	   $(SIM_MAKE) sim-bench-one SIM_LIST=$(SIM_MBIST)/files.f SIM_SEED=$$seed \
 	     SIM_LOG=$(SIM_MBIST)/start_$$seed.log SIM_NAME=mbist_tap_netlist SIM_TEST=mbist || status=1; done; \
-	 [ $$status -eq 0 ] && echo "PASS mbist_tap_netlist: every start state" || \
-	   { echo "FAIL mbist_tap_netlist: a start state failed, logs in $(SIM_MBIST)"; exit 1; }
+	 $(SIM_MAKE) sim-bench-one SIM_LIST=$(SIM_MBIST)/files.f SIM_SEED=$(SIM_TAP_SEED) \
+	   SIM_LOG=$(SIM_MBIST)/tap_reset_start_$(SIM_TAP_SEED).log SIM_NAME=mbist_tap_netlist_tap_reset \
+	   SIM_TEST=tap_reset || status=1; \
+	 [ $$status -eq 0 ] && echo "PASS mbist_tap_netlist: mbist from every start state and tap_reset" || \
+	   { echo "FAIL mbist_tap_netlist: a run or a start state failed, logs in $(SIM_MBIST)"; exit 1; }
 
 .PHONY: sim-bench-one
 sim-bench-one:
