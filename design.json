@@ -82,8 +82,7 @@
       "+test=table_access",
       "+test=fab_reset",
       "+test=core_reset",
-      "+test=mbist",
-      "+test=tap_reset",
+      "+test=mbist_tap",
       "+test=resets",
       "+test=registers",
       "+test=mbist_fault +fakeram_stuck_bit=37"

@@ -192,6 +192,10 @@ module aru_tb;
       "core_reset":   test_core_reset();
       "mbist":        test_mbist();
       "tap_reset":    test_tap_reset();
+      "mbist_tap":    begin
+                        test_mbist();
+                        test_tap_reset();
+                      end
       "mbist_fault":  test_mbist_fault();
       "resets":       test_resets();
       "registers":    test_registers();

@@ -5,7 +5,9 @@
 BENCH_DIR    ?= build/bench
 BENCH_JOBS   ?= 3
 BENCH_PERIOD ?= 0.8333
-BENCH_TESTS  := workload partial idle hotport pick table_access fab_reset core_reset mbist tap_reset resets \
+# The sign-off takes at most 12 runs, so mbist_tap plays the mbist and
+# tap_reset runs one after the other. The netlist check plays them apart.
+BENCH_TESTS  := workload partial idle hotport pick table_access fab_reset core_reset mbist_tap resets \
                 registers mbist_fault
 
 # The fault run needs the SRAM model's stuck bit.
