@@ -35,19 +35,19 @@ aru_top,bench_decisions_per_cycle,16
 aru_top,bench_latency_cycles,7
 aru_top,bench_playback_end_ns,5892
 aru_top,bench_playback_start_ns,4643
-aru_top,cell_area_um2,7937.16
+aru_top,cell_area_um2,7841.59
 aru_top,core_area_um2,107310
 aru_top,die_area_um2,108730
-aru_top,excepted_endpoints,1340
+aru_top,excepted_endpoints,1344
 aru_top,exceptions,19
-aru_top,hold_slack_ns,0.006489
+aru_top,hold_slack_ns,0.002904
 aru_top,max_delays_ns,10.8333
 aru_top,period_ns,0.8333
-aru_top,power_mw,160.373
-aru_top,setup_slack_ns,0.074443
-aru_top,synth_cells,27011
-aru_top,timed_endpoints,59252
-aru_top,wire_length_um,1.62242e+06
+aru_top,power_mw,160.348
+aru_top,setup_slack_ns,0.067146
+aru_top,synth_cells,26897
+aru_top,timed_endpoints,59264
+aru_top,wire_length_um,1.59004e+06
 aru_top_eco,bench_decisions_per_cycle,16
 aru_top_eco,bench_latency_cycles,7
 aru_top_eco,bench_playback_end_ns,5892

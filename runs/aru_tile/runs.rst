@@ -55,6 +55,7 @@ bdf4ea2   final      27,128      +10.9     0.0       +9.5                  0    
 1a1fc96   route      27,864                                               0      72.5%   3,570.4
 1a1fc96   leakage    27,864      +17.2     0.0       +11.5                       72.5%   3,570.4
 1a1fc96   final      27,864      +17.1     0.0       +11.5                0      72.5%   3,570.4
+599f7a2   final      27,864      +17.1     0.0       +11.5                0      72.5%   3,570.4
 ========  =========  ==========  ========  ========  =========  ========  =====  ======  ==========
 
 The cell count of a placed run leaves out taps and fillers. Commit 9d769d8
@@ -89,6 +90,16 @@ final row of 151421a come from the development build. The rows of 1a1fc96
 equal those of the release run of 5863102, whose tile they are, and the
 stopped release run of 3932694 signed off the tile of 151421a.
 
+Release 1.4 changes the top alone. Its release run of 599f7a2 built the
+tile again from the same RTL, constraints and layout scripts, and every
+stage gave the figures of 1a1fc96 above, down to the 28 edges of overflow
+at global route, so the table lists its final stage only. The routed
+netlist has the sha256 of release 1.3's (``a397619067f91ec2``), and both
+pictures of section 3 came out byte for byte as committed. The tile's views
+now also give its mean register insertion behind the clock pin (211.9 ps at
+SS over 2,167 registers), which the top's clock tree reads. Nothing of the
+tile's layout differs.
+
 2 Sign-off runs
 ===============
 
@@ -116,6 +127,8 @@ bdf4ea2   +13.6         +10.0         9.59        0.83%      bench, coverage, mu
                                                              5,189 um2, run stopped)
 5863102   +18.4         +11.2         8.88        0.20%      none (SIGNOFF PASS, release
                                                              1.3)
+599f7a2   +18.4         +11.2         8.88        0.20%      none (SIGNOFF PASS, release
+                                                             1.4, tile of release 1.3)
 ========  ============  ============  ==========  =========  ==========================
 
 The first run's power and drop come from a run of its own, once the

@@ -303,3 +303,46 @@ more than release 1.1 (27,864), and the full-load window takes 8.88 mW
 against 8.41 mW; that rise was not broken down by cause. The drop is 0.20% on VDD and 0.19%
 on VSS, and the die is 5,232 um2 as before. The netlist synthesizes to
 23,047 cells, and the mutant draw catches 30 of 30 and 20 of 20.
+
+
+11 Release 1.4
+==============
+
+Release 1.4 changes the top alone. The release run of commit 599f7a2 built
+the tile again in a clean checkout from the RTL, constraints and layout
+scripts of release 1.3 and ran the base configuration. It ends as
+follows::
+
+  PASS  equiv        5 of 5 items passed, 133 s
+  PASS  slack        30 of 30 items passed, 175 s
+  PASS  rtl          6 of 6 items passed, 377 s
+  PASS  mutants      2 of 2 items passed, 1168 s
+  PASS  ir           2 of 2 items passed, 1387 s
+  PASS  sdc          20 of 20 items passed, 1451 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS aru_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, faults, record
+
+The main figures are compared below with those of release 1.3.
+
+==============================  ====================  ====================
+Figure                          5863102               599f7a2
+==============================  ====================  ====================
+Setup slack, SS                 +18.4 ps              +18.4 ps
+Hold slack, FF                  +11.2 ps              +11.2 ps
+Setup slack, SS, shift mode     +3.23 ns              +3.23 ns
+Power, full-load window         8.88 mW               8.88 mW
+Static drop, VDD and VSS        0.20%, 0.19%          0.20%, 0.19%
+Mutants, all and control        30 of 30, 20 of 20    30 of 30, 20 of 20
+Cells, cell area                27,864, 3,570 um2     27,864, 3,570 um2
+Synthesized cells               23,047                23,047
+Die                             72.31 x 72.36 um      72.31 x 72.36 um
+==============================  ====================  ====================
+
+No figure differs. The 16 figures that the run wrote to
+``runs/signoff.csv`` equal those of 5863102 in every digit, the netlist
+that sign-off timed has the same sha256 (``5e839a8510cf431e``), and the
+worst setup and hold paths are those of section 10. The DRC deck ran on 36
+of the die's 64 windows and left 24,557 markers of 11 rules that stock
+blocks also break unjudged, and LVS again traced the metal to the cells'
+pins without extracting devices.

@@ -18,8 +18,10 @@ as it is.
 The SRAM clock pins are taken off before the tree is built. Afterwards each
 SRAM gets a buffer of its own beside the nearest leaf of the register tree,
 fed from that leaf's input. The register tree is then held to the mean
-arrival at the tiles' registers (pin arrival plus 155 ps inside the tile)
-by delay buffers at the spine centre.
+arrival at the tiles' registers (the pins' mean arrival plus the tile's own
+mean insertion, read from the tile's routed views) by delay buffers at the
+spine centre. Sections 2 to 4 are runs of release 1.0, which used a fixed
+155 ps for the tile's insertion.
 
 2 SRAM clock behind a clock gate
 ================================
@@ -80,3 +82,41 @@ for.
 
 Runs 3 and 4 were stopped at the global route, so their SRAM figures were
 not kept.
+
+5 Balance against the routed tile
+=================================
+
+Up to release 1.3 the tile's insertion was a fixed 155 ps in the top's
+settings. The routed tile's views now give the mean late arrival at its
+2,167 registers behind the clock pin, spare flops left out, one figure a
+corner::
+
+  WC  mean 211.9 min 206.4 max 219.2 registers 2167
+  TC  mean 154.9 min 150.2 max 160.0 registers 2167
+  BC  mean 122.9 min 118.0 max 128.6 registers 2167
+
+The fixed figure matched the typical corner, while the tree is balanced at
+SS. The top's registers and SRAMs were therefore clocked about 57 ps ahead
+of the tile registers that they exchange data with. The tree hook now reads
+the SS figure, and the top was laid out again with the release 1.3 tile
+and the RTL of release 1.4 (commit 8c6f352).
+
+=====================  ==============  ===============  ==============  =========
+Balance step (on the   Tile pins plus  Top registers    Difference      Delay
+tree, estimated)       insertion (ps)  mean (ps)        (ps)            buffers
+=====================  ==============  ===============  ==============  =========
+before balance         438.7           411.1            -27.6           0
+after one buffer       437.8           431.1            -6.7            1
+=====================  ==============  ===============  ==============  =========
+
+The figures below are those of the release run of 599f7a2, whose layout
+equals that of the trial. On the extracted layout at SS the tiles' registers are reached at 425.0 ps
+on average (pins 211.1 to 216.8 ps, mean 213.1, plus 211.9) and the top's
+7,409 registers at 416.8 ps, 8.2 ps ahead of them. The SRAM clock pins lie
+at 422.3 to 446.2 ps. Sign-off read +67.1 ps of setup at SS and +2.9 ps
+of hold at FF,
+against +74.4 and +6.5 ps in the release run of release 1.3. The worst hold
+path is an input from ``dep_depth[39]`` to a depth report register, whose
+port budget counts from the mean arrival while the register is clocked
+32 ps later. Flat timing of both levels read +24.2 ps of setup and +5.6 ps
+of hold (release 1.3: +18.3 and +0.5 ps).

@@ -73,7 +73,7 @@ slow. Detailed routing of run 6 ends with no violation, and the extracted
 final layout meets setup by 56.7 ps and hold by 7.1 ps.
 
 The router's own lines behind these figures stand with the tools' log
-excerpts. The congestion map of the final global route of the release run of 5863102
+excerpts. The congestion map of the final global route of the release run of 599f7a2
 (``aru_top_congestion.png``) was drawn by a global route of its own from the
 DEF, with three rounds of rip-up. It shows the pin-access bands and the
 middle of the spine, where the merge sits, as the busiest places. The

@@ -90,6 +90,11 @@ c981704   final      50,693    +30.3     0.0       +4.5                 0      7
 5863102   grt        52,716    +37.0     0.0       +10.0      2,319              7.4%    7,937.0
 5863102   route      52,716                                             0      7.4%    7,937.0
 5863102   final      52,717    +67.4     0.0       +6.5                 0      7.4%    7,937.2
+599f7a2   place      46,503    +49.1     0.0                                    5.9%
+599f7a2   cts        50,007    +36.1     0.0       +10.0                        6.3%    6,751.2
+599f7a2   grt        52,530    +56.1     0.0       +10.0      5,362              7.3%    7,841.6
+599f7a2   route      52,530                                             0      7.3%    7,841.6
+599f7a2   final      52,530    +59.3     0.0       +4.2                 0      7.3%    7,841.6
 ========  =========  ========  ========  ========  =========  ========  =====  ======  ==========
 
 The die is 322.4 x 315.6 um at commit 6b37190 and 322.4 x 329.4 um from
@@ -153,6 +158,14 @@ the final stage and +29.3 ps at sign-off (``--only slack``, hold +7.1 ps),
 so the repair of 5863102 keeps 30 ps of setup in hand instead of 10. The
 rows of 5863102 are those of the release run of release 1.3.
 
+Release 1.4 lays the top out again from the RTL of 8c6f352, in which a test
+reset never starts MBIST, with the register tree balanced to the routed
+tile's mean insertion of 211.9 ps at SS instead of 155 ps (the release 1.4
+layout record). The rows of 599f7a2 are those of its release run, and the
+layout equals that of the trial of the same sources in the release 1.4
+record, run 2. The balance puts one delay buffer ahead of the register tree,
+and the final hold of +4.2 ps lies on an input from ``dep_depth[39]``.
+
 2 Sign-off runs
 ===============
 
@@ -180,6 +193,10 @@ c981704      +35.9       +5.1       156.1       1.51%      none (SIGNOFF PASS)
                                                            configuration)
 5863102      +74.4       +6.5       160.4       1.71%      none (SIGNOFF PASS,
                                                            release 1.3)
+c607ac3                                                    design (13 bench runs
+                                                           against 12), run stopped
+599f7a2      +67.1       +2.9       160.3       1.60%      none (SIGNOFF PASS,
+                                                           release 1.4)
 ===========  ==========  =========  ==========  =========  ====================
 
 Both runs had the clock trunk's net names of commit 115b967, which change

@@ -379,7 +379,44 @@ same clock gate enables of the tiles' in-flight counts as in release 1.2,
 and ``gate_enables`` fails on each of them. Control mutant 91 lies on the
 vc 3 term's use in ``routed`` and is caught by ``hotport``.
 
-10 Left out and estimated
+10 Release 1.4
+==============
+
+The release run of commit 599f7a2 laid the top out again from the RTL of
+8c6f352, in which a test reset never starts MBIST, with the register tree
+balanced to the routed tile's own insertion, on release 1.3's tile. It ran
+the base configuration and ends as follows::
+
+  PASS  equiv        6 of 6 items passed, 102 s
+  PASS  slack        36 of 36 items passed, 736 s
+  PASS  power        5 of 5 items passed, 930 s
+  PASS  ir           2 of 2 items passed, 1466 s
+  PASS  clocks       22 of 22 items passed, 1531 s
+  PASS  routing      6 of 6 items passed, 1820 s
+  PASS  drc          3 of 3 items passed, 1980 s
+  PASS  mutants      2 of 2 items passed, 2084 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS aru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+          record
+
+Setup slack at SS is +67.1 ps (release 1.3: +74.4 ps), on the 32-bit
+increment of event counter 45, and hold slack at FF is +2.9 ps (+6.5 ps),
+on the input ``dep_depth[39]`` to a depth report register of the merge,
+whose port budget counts from the mean register arrival while the register
+is clocked 32 ps later. The full-load window takes 160.3 mW, and the drop is
+1.57% on VDD and 1.60% on VSS. The worst slew is 269.5 ps against 320 ps.
+The crossing check takes the TAP's new Test-Logic-Reset flag as a
+synchronized level. The mutant draw catches 29 of 30 and 17 of 20, with the
+same four survivors (25, 90, 92 and 93) as in releases 1.2 and 1.3. The
+bench check counts the 12 runs in 110 s, against the 40 s that it asks for.
+
+The first release run of the same sources (c607ac3) listed ``mbist`` and
+``tap_reset`` as two runs, 13 in all, and its design check failed
+(``bench/runs: 13 runs (at most 12)``). It was stopped, and 599f7a2 plays
+the two as one run, ``mbist_tap``.
+
+11 Left out and estimated
 =========================
 
 The tiles are timed by their Liberty views, so the top's slack leaves out
