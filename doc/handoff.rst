@@ -10,21 +10,20 @@ Bighornet-ARU is handed over as one hardened block, ``aru_top``, of 327.4 x
 ``aru_tile`` (72.31 x 72.36 um), which stand in two rows around a spine, and
 16 table SRAMs (``fakeram_256x64``) in two bands of the spine. Signals are
 routed on M1 to M7, and M8 and M9 carry power only. The layout is that of
-release 1.3, in which both levels were laid out again from sources that
-carry the vc 3 rule. A header on vc 3 is routed as a detour header
-(interface specification, section 4.4), which release 1.2 had put into the
-routed tile on the metal and via layers alone (specification, section 15).
-Each level has a fresh set of tied-off spare cells, none of them taken
-(section 3.6). Release 1.3 keeps the ports, pins and outlines of releases
-1.0 to 1.2.
+release 1.4. The top was laid out again from the RTL of commit 8c6f352, in
+which a test reset never starts MBIST. The tile is that of release 1.3,
+which routes a header on vc 3 as a detour header (interface specification,
+section 4.4). Each level has its own set of tied-off spare cells, none of
+them taken (section 3.6). Release 1.4 keeps the ports, pins and outlines of
+releases 1.0 to 1.3.
 
-The layout was built by the release run of commit 5863102 (``make
+The layout was built by the release run of commit 599f7a2 (``make
 signoff``), and each level was signed off in its base configuration, the
 tile with all 27 checks passed and the top with all 29 passed. The views
 listed in section 4 are built from that layout by ``make handoff`` after
-``make signoff``, and their ``MANIFEST`` names commit 50962cd, which
-recorded the run's figures. The partial-load power ratio, which the project measures itself,
-reads 46.0% for the block against its limit of 40%.
+``make signoff``, and their ``MANIFEST`` names commit 605d2b7, which
+records the run's figures. The partial-load power ratio, which the project
+measures itself, reads 46.3% for the block against its limit of 40%.
 
 The ports, registers and cycle rules are defined in the Bighornet-ARU
 interface specification, and the hook-up of clocks, resets, software, MBIST
@@ -52,102 +51,104 @@ lists a miss.
      - met
      - +18.4 ps (shift mode +3,226.7 ps)
      - tile sign-off
-     - 5863102
+     - 599f7a2
    * - Hold slack at FF, tile
      - met
      - +11.2 ps
      - tile sign-off
-     - 5863102
+     - 599f7a2
    * - Setup slack at SS, top
      - met
-     - +74.4 ps (shift mode +2,264.1 ps)
+     - +67.1 ps (shift mode +2,290.6 ps)
      - top sign-off
-     - 5863102
+     - 599f7a2
    * - Hold slack at FF, top
      - met
-     - +6.5 ps
+     - +2.9 ps
      - top sign-off
-     - 5863102
+     - 599f7a2
    * - Slew and capacitance, both levels
      - Liberty limits
-     - no pin over its limit, with the top's worst slew at 276.6 ps against
+     - no pin over its limit, with the top's worst slew at 269.5 ps against
        320 ps
      - tile and top sign-off
-     - 5863102
+     - 599f7a2
    * - Flat timing across both levels, SS and FF, both modes
      - met
-     - setup +18.3 ps (SS, func), hold +0.5 ps (FF)
+     - setup +24.2 ps (SS, func), hold +5.6 ps (FF)
      - ``flat_timing``
-     - 5863102
+     - 599f7a2
    * - Clock insertion, ``core_clk`` port to any flop or SRAM
      - 650 ps
-     - 458.3 ps, of which 236.7 ps to a tile pin and 221.6 ps inside a
-       tile, which misses the tile's budget of 220 ps
+     - 447.6 ps at the latest SRAM clock pin. The tile pins lie at most
+       221.3 ps behind the port, and a tile's flops at most 221.5 ps behind
+       its pin, which misses the tile's budget of 220 ps
      - ``clock_insertion``
-     - 5863102
+     - 599f7a2
    * - SLVT share of all cells
      - 28%
-     - 15.2% of 275,629 cells
+     - 15.3% of 275,442 cells
      - ``slvt_share``
-     - 5863102
+     - 599f7a2
    * - Idle over full-load standard-cell power
      - 15%
-     - 13.3% for the block, 12.9% for a tile
+     - 13.7% for the block, 13.0% for a tile
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 5863102
+     - 599f7a2
    * - Partial over full-load standard-cell power
      - 40%
-     - 46.0% for the block, 43.1% for a tile, both over the limit
+     - 46.3% for the block, 43.1% for a tile, both over the limit
      - ``power_ratios_block``, ``power_ratios_tile``
-     - 5863102
+     - 599f7a2
    * - SRAM enables only on lookup cycles
      - always
      - pass in all three workloads
      - ``sram_enable_duty``
-     - 5863102
+     - 599f7a2
    * - Static drop at full load, tile
      - 0.6%
      - 0.20% VDD, 0.19% VSS
      - tile sign-off
-     - 5863102
+     - 599f7a2
    * - Static drop at full load, top
      - 1.8%
-     - 1.71% VDD, 1.66% VSS, fed at the bumps of the present die
+     - 1.57% VDD, 1.60% VSS, fed at the bumps of the present die
      - top sign-off
-     - 5863102
+     - 599f7a2
    * - Static drop at full load, both levels
      - 2.4%
-     - 1.91% VDD, 1.85% VSS
+     - 1.77% VDD, 1.78% VSS
      - ``ir_map_VDD``, ``ir_map_VSS``
-     - 5863102
+     - 599f7a2
    * - MBIST and TAP on the final netlists
      - pass
-     - pass from an unknown start and three random starts
+     - ``mbist`` passes from an unknown start and three random starts,
+       and ``tap_reset`` from the unknown start
      - ``mbist_tap_netlist``
-     - 5863102
+     - 599f7a2
    * - Scan shift through every chain
      - pass
-     - pass (40 chains, 25,175 flops)
+     - pass (40 chains, 25,177 flops)
      - ``scan_shift_top``
-     - 5863102
+     - 599f7a2
    * - Standard-cell power, full load
      -
-     - 106.51 mW for the block, 8.98 mW a tile
+     - 106.44 mW for the block, 8.98 mW a tile
      - ``power_ratios_block``
-     - 5863102
+     - 599f7a2
    * - Die area
      - 5,240 and 108,800 um2
      - 5,232 um2 a tile, 108,730 um2 the top
      - tile and top sign-off, ``goals``
-     - 5863102
+     - 599f7a2
    * - Placed cells
      -
-     - 275,629 (27,864 a tile, 52,717 at the top), spares included
+     - 275,442 (27,864 a tile, 52,530 at the top), spares included
      - layout runs
-     - 5863102
+     - 599f7a2
 
 The sign-off runs and the own checks are those of the release run
-(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 5863102),
+(``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 599f7a2),
 given in the aru_tile and aru_top sign-off records. The static drop limits
 are the levels' shares of the specification's 3% at 1.25 times full-load
 power (section 3.4).
@@ -196,7 +197,7 @@ routed over the block, because M8 and M9 are filled with its straps.
 ----------
 
 The clock ports and their arrival at the block's registers at SS in the
-release run of 5863102 are listed below. The chip should clock the
+release run of 599f7a2 are listed below. The chip should clock the
 registers that talk to the block so that they see the edge at about the block's mean register
 arrival, because the port budgets of section 3.3 count from that mean.
 
@@ -212,34 +213,39 @@ arrival, because the port budgets of section 3.3 count from that mean.
    * - ``core_clk``
      - north
      - 833.3 ps and 10 ns
-     - 351.1 ps (top sign-off)
-     - 458.3 ps to any flop or SRAM, tiles included (limit 650 ps,
+     - 387.1 ps (top sign-off)
+     - 447.6 ps to any flop or SRAM, tiles included (limit 650 ps,
        ``clock_insertion``)
    * - ``fab_clk``
      - east
      - 2.5 ns and 10 ns
-     - 144.0 ps (top sign-off)
-     - 149.5 ps (latency report of the top's SS view)
+     - 155.9 ps (top sign-off)
+     - 161.4 ps (latency report of the top's SS view)
    * - ``tap_tck``
      - east
      - 20 ns and 10 ns
-     - 130.5 ps (top sign-off)
-     - 136.6 ps, and 142.2 ps for the falling edge (latency report of the
+     - 159.4 ps (top sign-off)
+     - 167.3 ps, and 170.8 ps for the falling edge (latency report of the
        top's SS view)
 
 The top's latency reports were written with its views by the hand-off run
-on the release build of 5863102. The three clocks are
+on the release build of 599f7a2. The three clocks are
 asynchronous to each other, and every crossing lies inside the block.
 
 The Liberty views count their port arcs from the clock edge at the clock
 ports of their own level, that is at the tile's ``core_clk`` pin for the
 tile and at the block's three clock ports for the top. Each view is written
 with the level's clock tree propagated and with no latency at the port, so
-the level's own insertion lies inside its arcs. In the release run of
-5863102 the tile's tree takes 173.4 to 220.9 ps at SS behind its pin
-(latency report of the tile's SS view). Integration must therefore time
-the block with its clocks propagated up to the block's clock ports and add
-no latency for the inside, as the top's constraints and the layout time the tiles.
+the level's own insertion lies inside its arcs. The tile's tree takes 173.4
+to 220.9 ps at SS behind its pin (latency report of the tile's SS view).
+Integration must therefore time the block with its clocks propagated up to
+the block's clock ports and add no latency for the inside, as the top's
+constraints and the layout time the tiles.
+
+The top's register tree is balanced to the tile's mean register arrival of
+211.9 ps at SS behind its pin, which is read from the tile's routed views.
+On the extracted layout the top's registers are reached 8.2 ps ahead of the
+tiles' registers at SS.
 
 3.3 Port budgets
 ----------------
@@ -314,13 +320,13 @@ which is the specification's 3% at 1.25 times that power.
      - Measured at full load
    * - ``aru_top``, bumps to the tile pins and cells
      - 1.8%
-     - 1.71% VDD, 1.66% VSS
+     - 1.57% VDD, 1.60% VSS
    * - ``aru_tile``, M6 pins to cells
      - 0.6%
      - 0.20% VDD, 0.19% VSS
    * - Both, added on the drop maps
      - 2.4%
-     - 1.91% VDD, 1.85% VSS
+     - 1.77% VDD, 1.78% VSS
 
 The top's drop was solved with each rail fed at three points along each of
 its M9 straps under each of its pads. A chip grid that feeds the block
@@ -354,20 +360,23 @@ minimum lengths are listed below.
 
 The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 Chains 0 to 31 lie in the tiles (four a tile), 32 to 38 in the top's core
-domain and 39 in its fabric domain. The longest holds 1,065 flops in the
-release run of 5863102, and the chain reports of the hand-off give each
+domain and 39 in its fabric domain. The longest holds 1,067 flops in the
+release run of 599f7a2, and the chain reports of the hand-off give each
 chain's length and its first and last flop. In shift ``scan_en`` is 1 and
 all three clocks run at 100 MHz, and in functional operation ``scan_en`` must be 0. The TAP is
 not on a chain. It reads IDCODE 0x1A4B1001 and starts MBIST and reads its
-result as the integration notes give (section 6).
+result as the integration notes give (section 6). After a core reset the
+core takes an MBIST request only once it has seen the TAP in
+Test-Logic-Reset with the request low, and a test reset never starts a run.
 
 3.6 Spare cells
 ---------------
 
 Both levels carry tied-off spare cells for later changes on the metal and
-via layers alone (specification, section 14). Release 1.3 placed a fresh
-set at both levels, and none of them is taken. They are listed below, with
-the largest register distance of the release run of 5863102.
+via layers alone (specification, section 14). The tile carries the set of
+release 1.3 and the top the set of release 1.4, and none of them is taken.
+They are listed below, with the largest register distance of the release
+run of 599f7a2.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +395,7 @@ the largest register distance of the release run of 5863102.
      - two rows of 11 along the logic strip at 29.6 um pitch, one in the
        gap of each SRAM pair, a row of 8 along each pin-access band and two
        in each wider stretch of the SRAM bands; every register of the top
-       within 27.81 um of a cluster's gates (limit 30 um)
+       within 27.86 um of a cluster's gates (limit 30 um)
 
 Each cluster holds two inverters, a x4 buffer, two NAND2, two NOR2, an
 AOI22, an OAI22, an XOR2, an XNOR2, a scan flip-flop, a tie-low and a
@@ -462,8 +471,8 @@ the register nearest the mean clock arrival, which differs between corners,
 so each file names its corner's reference pin and needs no helper script.
 Where two registers lie equally near the mean, a file can name another one
 than sign-off did. In release 1.0 the tile's mean arrival at SS was 194.01 ps
-there and 194.03 ps in sign-off, and the two registers differed by 0.02 ps;
-this was not compared again for release 1.1. The SRAM's
+there and 194.03 ps in sign-off, and the two registers differed by 0.02 ps.
+Later releases did not compare them again. The SRAM's
 views are the kit's and are not copied.
 
 5 Open risks
@@ -493,27 +502,30 @@ The risks below remain open at hand-off.
        and did not judge markers of rules that stock blocks also break. The
        rest of the die is unchecked.
    * - Power ratios
-     - In the release run of 5863102, ``power_ratios_block`` reads partial
-       load 46.0% of full load (106.51, 49.02 and 14.14 mW), against 40%,
-       and idle 13.3% against 15%. ``power_ratios_tiles``: partial 43.5%.
-       ``power_ratios_tile``: partial 43.1%. The reports, at the full rate in the partial workload, keep the load
-       copies, the merge and the broadcast busy.
+     - In the release run of 599f7a2, ``power_ratios_block`` reads partial
+       load 46.3% of full load (106.44, 49.24 and 14.62 mW), against 40%,
+       and idle 13.7% against 15%. ``power_ratios_tiles`` reads partial
+       load 43.5% and ``power_ratios_tile`` 43.1%. The reports, at the full
+       rate in the partial workload, keep the load copies, the merge and the
+       broadcast busy.
    * - Global-route estimate
-     - Release 1.1 missed setup at the top's global route by 17.2 ps, on a
-       broadcast bit from lane 0's new slot to tile 7. Release 1.3 repairs
-       setup a second time on the global routes, and its release run of
-       5863102 reads +37.0 ps there at SS. The slot registers still stand where the placer
-       draws them, so the margin of these paths depends on where the router
-       and repair put their long segments (run record of the top's release 1.3
-       layout, section 4).
+     - The slot registers stand where the placer draws them, so the margin
+       of the broadcast from a new slot to the far tiles depends on where
+       the router and repair put its long segments (run record of the top's
+       release 1.3 layout, section 4). The top repairs setup a second time
+       on the global routes, and the release run of 599f7a2 reads +56.1 ps
+       there at SS.
    * - Top setup margin
-     - Release 1.1 fell to +28.3 ps at SS on the MBIST write data to an
-       SRAM of lane 9, where hold repair had put delay buffers on the write
-       data that all 16 SRAMs share. Release 1.3 clocks each SRAM from the
-       leaf within 60 um whose registers are clocked nearest the top's mean
-       register arrival, and moves the gap clusters off the rows in front of
-       the write data inputs (specification, sections 13 and 14). Its release
-       run of 5863102 reads +74.4 ps for the top's setup at SS.
+     - Hold buffers on the table write data, which all 16 SRAMs share, can
+       take the setup of the far SRAMs. Each SRAM is therefore clocked from
+       the leaf within 60 um whose registers are clocked nearest the top's
+       mean register arrival, and the gap clusters stay off the rows in
+       front of the write data inputs (specification, sections 13 and 14).
+       The register tree is now balanced to the tiles' registers, which
+       moves time from the paths into the tiles to the paths into the top.
+       The release run of 599f7a2 reads +67.1 ps of setup at SS, on a
+       32-bit counter increment, and +2.9 ps of hold at FF, on the input
+       ``dep_depth[39]``.
    * - Feed points of the static drop
      - Written again from the present die's final DEF (162 a rail). The
        hand-off fails when they differ from the bump rule.
@@ -527,14 +539,13 @@ The risks below remain open at hand-off.
        and flat timing on sign-off's parasitics stays the reference. The top's
        views also leave out its exceptions between clocks.
    * - Clock gate enables
-     - In release 1.2 the sign-off's mutant draw counted four survivors at
-       the top, each a clock gate enable of a tile's in-flight counts that
-       opens in extra cycles. They change power and no output. The
-       project's check of the gate enables catches all four on the RTL, but
-       not on the netlists, which have no hierarchy to read. The release run
-       of release 1.3 (5863102) counts four survivors at the top, mutants 25,
-       90, 92 and 93, with 29 of 30 mutants and 17 of 20 control mutants
-       caught.
+     - The sign-off's mutant draw leaves four survivors at the top, each a
+       clock gate enable of a tile's in-flight counts that opens in extra
+       cycles. They change power and no output. The project's check of the
+       gate enables catches all four on the RTL, but not on the netlists,
+       which have no hierarchy to read. In the release run of 599f7a2 they
+       are mutants 25, 90, 92 and 93, with 29 of 30 mutants and 17 of 20
+       control mutants caught.
    * - Not checked
      - Antenna rules (the kit has none), current density (no limits in the
        kit), metal fill and density (the GDS has no metal fill), the shift

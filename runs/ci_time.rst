@@ -99,6 +99,28 @@ Clock gate check, its bad enables        9.4 min, 10.1 min
 Whole run                                41.0 min
 =======================================  ==========
 
+The run of 599f7a2 (04:40 to 05:05 on 26 December), on release 1.4,
+passed 23 of 23 steps in 25.5 minutes. The top's layout is the release 1.4
+layout, and the bench runs of the top play ``mbist_tap``. It was not alone:
+the release run of 599f7a2 ran its last own checks beside it, and the
+hand-off views were built from that run's build during it. The machine's
+used memory, sampled every 30 s, peaked at 36.2 GB (04:54). The commits
+after 599f7a2 change only records and documents. Its steps are listed
+below.
+
+=======================================  ==========
+Step                                     Time
+=======================================  ==========
+Tile to its final stage, views           2.3 min, 0.2 min
+Top to its final stage                   5.1 min
+Tile's early check, routed checks        0.9 min, 1.5 min
+Top's early check, routed checks         2.0 min, 13.8 min
+Equivalence of the tile, the top         1.8 min, 0.6 min
+Bench, coverage, mutants, top, tile      17.6 min, 8.9 min
+Clock gate check, its bad enables        7.4 min, 7.3 min
+Whole run                                25.5 min
+=======================================  ==========
+
 In the run of 0fce7ad a bench build of another worktree shared the machine
 for its first 30 minutes, and the peak of 38.0 GB fell in that time
 (17:45, the start of the top's layout beside the tile's routed checks and
